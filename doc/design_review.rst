@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, budgets across levels and corners,
+clocks, resets, power and the design's own hazards. Each row below is a fault
+shown by a failing case, with the change made to the plan and what covers
+it. Rows R10 to R13 were found in a second pass over the plan. The
+specification and the interface document (``doc/interface.rst``) describe
+the design as fixed. A covering run marked planned does not exist yet, and
+none of the runs named here has been run at this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A lone strobe at clock 5 has its row written at clock 11. A reverse
+       taken at clock 10 reads row 6 while the counter is still 7, its read
+       meets the row-7 write on the single-port table, and the banks pop
+       records stamped 7 against cycle-6 counts. A write one clock ahead of
+       the start still pushes a record after it.
+     - High
+     - The lanes stop taking writes and strobes in one clock, and the
+       sequencer waits for the drain and for the row of the last strobe
+       before it reads the table. Where the port closes is set by R12.
+     - Planned: ``test=reverse_edges``, the Murphi pipeline model
+   * - R2
+     - After one TAP BIST start, request and acknowledge of a toggle
+       handshake are both 1. ``trst_n`` alone clears the request, the core
+       sees a toggle and starts a March run during traffic, overwriting all
+       50 macros. ``hresetn`` alone after one AHB-Lite write makes the
+       core repeat it, and ``core_rst_n`` alone in a wait state leaves an
+       OKAY for an access that never happened.
+     - High
+     - Four-phase level handshakes. Each side clears its half when either
+       reset asserts, seen through a synchronizer. A waiting transfer ends
+       with ERROR or a failed BIST status. The core acts only on a request
+       seen low since its reset ended.
+     - Planned: ``test=reset_core``, ``test=reset_hclk``,
+       ``test=reset_tck``, ``signoff`` crossings
+   * - R3
+     - Bank 0 makes one record in cycle 0 and none in cycles 1 to 256, so
+       row 0 holds cycle 256's zeros. A reverse of 257 steps reaches the
+       cycle-0 step, reads zero counts and reports success with address 5
+       unrestored. Right after reset or BIST the table holds old or zero
+       rows and fails the same way.
+     - High
+     - A table occupancy counts cycle ends up to 256 and drops by the steps
+       undone. A reverse stops with ``HISTORY_EXHAUSTED`` when it runs out.
+       Reset, BIST and clear empty both occupancies.
+     - Planned: ``test=history_limits``
+   * - R4
+     - The kit's only reset flop, DFFASRHQNx1, has no scan twin, and SDFH has
+       no reset pin. The history flags, pointers, occupancies and counts,
+       several hundred flops a lane, would stay off the chains.
+     - Medium
+     - Only synchronizer stages and the TAP keep an asynchronous reset.
+       Every other flop resets synchronously, and ``test_mode`` hands the
+       core reset to the pin.
+     - Planned: the scan script's count of flops off the chains, the scan
+       shift simulation, the four-state reset simulation
+   * - R5
+     - ``hresetn`` rises after ``hclk`` edge 0. A write sampled at edge 1
+       meets an address-phase register still held by a local synchronizer,
+       and answers OKAY while the write is lost.
+     - Medium
+     - ``hresetn`` is used synchronously without a synchronizer, since
+       AHB-Lite releases it on an ``hclk`` edge. It is budgeted with the
+       ``ahb_*`` ports.
+     - Planned: ``test=reset_hclk`` (access in the first cycle, read back)
+   * - R6
+     - 32 steps of 4 records each cost about 7 clocks of table read and
+       handshake per step, about 6 restores per clock against 16. A figure
+       taken within one full step still reports 16.
+     - Medium
+     - Rows are read ahead, whole steps are released on running totals and
+       each bank pops back to back. The restore rate is taken per bank over
+       a whole reverse of many uneven steps. Refined by R11.
+     - Planned: ``test=workload`` (``FIGURE restore_rate``, bound to at
+       least 16)
+   * - R7
+     - With ``tck`` at 10 ns in ``shift``, TDO launched at the falling edge
+       misses its 10 ns budget by about 0.18 ns, and TDI's 10 ns input delay
+       equals the period.
+     - Medium
+     - ``tck`` keeps 20 ns in ``shift``, because the TAP is on no chain.
+       The locked limits say so.
+     - Planned: ``signoff`` timing in mode ``shift`` at every corner
+   * - R8
+     - With 300-flop lane chains and 360 top flops, one top chain is 19%
+       long, two give 2.4% and three 5.4%. About a fifth of top flop counts
+       have no passing number of top chains.
+     - Medium
+     - The top's flops fill whole chains of the lane chain length, and the
+       remainder is appended to lane chains after their lockup latches.
+     - Planned: the chain balance check on the routed design, the scan
+       shift simulation
+   * - R9
+     - Timed from the ``core_clk`` port, lane 3's east path (spine about
+       160 ps, lane tree about 150 ps, clock-to-output and buffers) needs
+       about 490 ps of the 441 ps left by the 470 ps budget.
+     - High as found, accepted in part
+     - ``signoff`` counts budgets from the mean register arrival, so the
+       insertion cancels. The difference between the lanes' and the top's
+       registers remains. The top's registers are balanced to the lanes',
+       and the lane budgets carry 50 ps for it (west 475 ps, east 570 ps).
+     - Planned: the flat timing script at the slow and fast corners,
+       ``signoff`` timing at both levels
+   * - R10
+     - Address 5 of bank 0 is written in cycle 7, setting its flag and an
+       open count of 1. A clear or BIST run empties the rings and the
+       table. A later write to address 5 in cycle 7 finds the flag set and
+       makes no record, and the stale count of 1 closes with cycle 7. A
+       reverse of one step then pops a record from before the clear, or
+       leaves address 5 unrestored.
+     - High
+     - Clear and BIST close the west port, drain the pipelines and clear
+       every history flag and open record count before the port reopens.
+       The three operations exclude one another.
+     - Planned: ``test=clear_bist``, the Murphi pipeline model
+   * - R11
+     - Bank 0 has counts (8, 0) and bank 1 (0, 8) in two steps. Per-step
+       counts released in lockstep take 16 clocks for 8 records a bank, a
+       restore rate of 8. Queues of per-step counts would need 256 entries
+       a bank.
+     - Medium
+     - Each bank gets one total for the ``S`` released steps and pops it
+       back to back. It checks that each record is valid, that its distance
+       from the newest cycle is less than ``S`` and that the distance never
+       decreases, else ``REPLAY_ERROR``.
+     - Planned: ``test=workload`` (``FIGURE restore_rate``), the Murphi
+       message model
+   * - R12
+     - A reverse asked for while the open cycle holds a record is refused
+       after the drain. The writes and strobes dropped from the request
+       until the refusal are lost, so the state banks and the east stream
+       miss them although nothing was undone.
+     - High
+     - The request arms the lanes. They accept the next strobe with its
+       writes and close from the clock after it, so no cycle is open and no
+       reverse is refused. A stopped stream must send one strobe for the
+       reverse to go on.
+     - Planned: ``test=reverse_edges``, the Murphi message model
+   * - R13
+     - ``core_rst_n`` falls just before a clock edge. The synchronizer
+       output reaches the synchronous reset logic of some flops before the
+       edge and of others after it, so a state bank write can go ahead with
+       its address reset and its enable not, and corrupt a word.
+     - High
+     - A plain ``core_clk`` flop re-times the synchronized reset, and its
+       output is the synchronous reset of every other core flop and of the
+       lanes' ``core_rst_n`` pins. In ``test_mode`` the pin replaces the
+       synchronizer output ahead of that flop.
+     - Planned: ``test=reset_core``, ``signoff`` crossings (reset scheme)
+       and timing of the reset net, the four-state reset simulation

@@ -1,0 +1,9 @@
+Shiso-CKPT
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

@@ -1,0 +1,940 @@
+Shiso-CKPT specification
+========================
+
+Shiso-CKPT keeps an undo log of the state writes of one emulation processor
+cluster and plays it backwards on request. The emulator chip carries 32 of
+them. Each block is built in ASAP7 with a core clock of 1.0625 GHz
+(0.94118 ns). The top level ``shiso_ckpt`` holds four placements of one
+hardened partition, ``ckpt_lane`` (``u_lane0`` to ``u_lane3``), and its own
+logic: the AHB-Lite register port, the step sequencer with the cycle table,
+the IEEE 1149.1 TAP and the BIST controller.
+
+Writes enter on the west edge, old and restored words leave on the east edge,
+and registers, test access, clocks and resets come in on the north edge. The
+ports, registers, TAP instructions and everything seen at the pins are
+specified in the interface document (``doc/interface.rst``). This document
+describes the design behind them and derives its sizes and margins.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Level
+     - Contents
+     - Cells (estimate)
+     - SRAMs
+   * - ``ckpt_lane``
+     - Four banks, each with a state bank, a value ring, a meta ring, its
+       history flags and its forward and reverse pipelines
+     - 20,000 each
+     - 12 each
+   * - ``shiso_ckpt``
+     - AHB-Lite slave and registers, sequencer, cycle counter, cycle table,
+       TAP, BIST controller, reset synchronizers, port buffers
+     - 13,000
+     - 2
+   * - Block
+     - Top and four lanes, as placed
+     - 93,000
+     - 50
+
+The cell counts are first estimates. Words per state bank moves the size
+most, and it is set after the first synthesis (see Memories).
+
+Operation
+---------
+
+Write stream
+~~~~~~~~~~~~
+
+The west port carries the value-change stream of the emulated design: sixteen
+write slots per clock, each a valid bit, a 7-bit word address and 64 bits of
+data, and one cycle-end strobe. Slot ``4*k + b`` always goes to bank ``b`` of
+lane ``k``. Every one of the 16 state banks therefore takes at most one write
+per clock, and the port has no back-pressure. The sustained write rate is 16
+writes per clock for the block.
+
+Every accepted write reads the old word at its address and sends it east as
+(valid, address, old data) in the west format. The forward pipeline has five
+stages (S0 to S4), so the old word of a write sampled at clock ``n`` is
+sampled by the receiver at clock ``n + 5``. This end-to-end latency of five
+clocks is fixed by the emulator's compiled schedule.
+
+History flags and undo records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each state word has a history flag. The first write to an address in a design
+cycle finds the flag clear, sets it and becomes an undo record. Later writes
+to that address in the same cycle find the flag set and make no record. The
+cycle-end strobe clears every flag after the writes of its own clock have
+been looked up, so a write in the strobe's clock belongs to the ending cycle.
+This is the history table of the Reli checkpoint and recovery report
+(section 4.1, Algorithm 1), with the design cycle in place of the basic
+block. Unlike Reli, which logs every memory store, each state word here has
+its own flag, so a bank makes at most ``WORDS`` (128) records in a cycle.
+
+An undo record is a pair of ring entries at the same ring address. The value
+ring holds the 64-bit old data. The meta ring holds a 32-bit word of a valid
+bit, the 7-bit address and the 24-bit sequence number, which is the low 24
+bits of the design-cycle number.
+
+Rings
+~~~~~
+
+Each bank has its own value ring (256x64) and meta ring (256x32), both
+written at one push pointer. Records are pushed in write order. When a ring
+is full the next push overwrites the oldest record, so each bank keeps its
+latest 256 records. The top keeps a ring occupancy for each bank, the number
+of records held, which saturates at 256. Pushes happen only in forward
+operation and pops only during a reverse, so the rings never see both in one
+clock and are single-port macros.
+
+Cycle ends and the cycle table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a strobe each bank closes its count of records made in the ending cycle
+(0 to 128, 8 bits). The counts close in S3, after the strobe's own writes
+have been stamped, and the lane sends them north with ``rec_valid``. The top
+writes the 16 counts as one 128-bit row of the cycle table, at row
+``cycle mod 256`` where ``cycle`` is the number of the cycle that ended. It
+then increments the 32-bit cycle counter, increments the table occupancy
+(saturating at 256) and adds each count to its bank's ring occupancy
+(saturating at 256). Each lane keeps its own 24-bit copy of the cycle number,
+which advances in S3 with the strobe and is loaded by the top after reset and
+after a reverse. A strobe is in flight from the west pins until its row has
+been written.
+
+Reverse
+~~~~~~~
+
+A reverse of ``N`` steps (1 to 256) undoes the ``N`` most recently ended
+design cycles, newest first. It runs as follows.
+
+1. **Arm.** The start raises ``seq_arm``, which reaches the four lanes in the
+   same clock through equal register stages. An armed lane accepts the next
+   strobe that it samples, with the writes of that clock, and closes its west
+   port from the following clock. All four lanes sample the one
+   ``west_cycle_end`` pin, so they close after the same strobe. Writes and
+   strobes that arrive while the port is closed are dropped and counted.
+2. **Drain.** Each lane raises ``rec_drained`` once its forward pipeline is
+   empty and the ``rec_valid`` of its last strobe has been sent. The
+   sequencer waits for all four and for the table row of that strobe. The
+   port closed right after a cycle end, so no cycle is open and the reverse
+   is never refused.
+3. **Release.** The sequencer reads the rows of cycles ``c - 1``, ``c - 2``
+   and so on, where ``c`` is the open cycle, one row per clock. It adds each
+   row into 16 running totals of 9 bits and stops at the first step for
+   which the table occupancy is smaller than the step number or some running
+   total exceeds its bank's ring occupancy, or after ``N`` steps. The steps
+   passed are ``S``. Each bank then receives one total, the records of those
+   ``S`` cycles (``seq_pop_total``), together with the newest undone cycle
+   ``(c - 1) mod 2^24`` (``seq_cycle``) and ``S`` (``seq_steps``). With ``S``
+   of zero no pop starts.
+4. **Pop.** Each bank pops its total, newest record first, one record per
+   clock without gaps, writes each old word back into its state bank and
+   sends it east as a restored word. Because the newest record is restored
+   first, the oldest value of an address lands last, as in the recovery of
+   the Reli report (section 4.2, Algorithm 2).
+5. **End.** When every bank has finished, the cycle counter and the table
+   occupancy drop by ``S`` and each ring occupancy by its bank's total. The
+   top loads the lanes' cycle numbers, sets ``STEPS_DONE`` to ``S``, sets
+   ``REVERSE_DONE`` (with ``HISTORY_EXHAUSTED`` when ``S`` is less than
+   ``N``) and lowers ``seq_arm``, which reopens the port.
+
+The restore throughput is one record per bank per clock, 16 per clock for the
+block. Reading up to 256 rows before the first pop costs up to 256 clocks,
+which is outside the restore window (see Verification).
+
+Each bank checks every record that it pops. With ``d`` the distance
+``(seq_cycle - seq) mod 2^24``, the record must have its valid bit set,
+``d`` must be less than ``S``, and ``d`` must be no smaller than the distance
+of the record popped before it in the same reverse (the first pop compares
+with 0). A record that fails stops its bank, is not written back, and raises
+``rec_error``. The reverse then ends with ``REPLAY_ERROR``, the state banks
+are partly restored, both occupancies are emptied and the cycle counter
+drops by ``S``. The check needs no step boundaries inside the bank, which is
+what allows one total per bank. It sees a lost or stale record and a record
+out of order, but not a record whose valid bit and sequence number are intact
+and whose address or data are corrupt, because the rings carry no code.
+
+Note that the reverse waits for a strobe while it is armed. A stream that has
+stopped must send one strobe for the reverse to go on.
+
+Clear
+~~~~~
+
+A clear raises ``seq_close``, which closes the west port of every lane at
+once. After the lanes report ``rec_drained``, the sequencer pulses
+``seq_clear``. Each bank then writes zero into words 0 to ``WORDS - 1`` of
+its state bank, one word per clock (128 clocks), and clears its history flags
+and its open record count. The top empties the table occupancy and the 16
+ring occupancies. The cycle counter keeps its value. The port reopens when
+``seq_close`` falls, and ``CLEAR_DONE`` is set.
+
+Clearing the flags and the open counts matters because a write to an address
+in the open cycle before the clear would otherwise leave its flag set, and
+the next write to that address after the clear would make no record.
+
+BIST
+~~~~
+
+A BIST run, started through ``CONTROL`` or through the TAP, closes and drains
+the west port like a clear, then gives every macro to the BIST controller
+(``bist_mode``) and runs March C- over all 50 macros at the core clock (see
+BIST controller). Afterwards every history flag and open record count is
+cleared and both occupancies are emptied, because the run has overwritten
+every ring and table row. The state banks hold unspecified data. The top
+collects the 50 fail flags, sets ``BIST_DONE`` (and ``BIST_FAIL`` when any
+flag is set) and reopens the port.
+
+Only one of reverse, clear and BIST runs at a time. A start that meets a
+running operation is refused, as the interface states.
+
+Power-up and reset state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - After power-up
+     - After a core reset
+   * - State banks
+     - Unknown
+     - Kept
+   * - Rings and cycle table
+     - Unknown
+     - Kept, with both occupancies 0
+   * - History flags, open counts
+     - Unknown until the first reset
+     - Cleared
+   * - Cycle counter, lane cycle numbers
+     - Unknown until the first reset
+     - 0
+
+Old words sent east are unknown until a clear has run, so the testbench runs
+a clear after reset before it checks east data. A reverse straight after a
+reset finds a table occupancy of zero and ends with ``HISTORY_EXHAUSTED``
+without popping, so unknown ring contents are never restored.
+
+Lane
+----
+
+A lane holds four banks side by side. Each bank owns three macros behind the
+project's wrappers (``ckpt_mem_state``, ``ckpt_mem_value``,
+``ckpt_mem_meta``), ``WORDS`` history flags in flip-flops, an 8-bit ring
+pointer, an 8-bit open record count and its forward and reverse pipelines.
+The banks share the lane's port state, its cycle number and its north port
+registers.
+
+Forward pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work in each bank
+   * - S0
+     - Port register of valid, address, data and strobe. A write or strobe
+       that meets a closed port is dropped here and counted.
+   * - S1
+     - History flag lookup and set, state bank read address, compare of this
+       address with the write in S2. A strobe clears every flag at the end
+       of S1, and the clear wins over a set in the same clock.
+   * - S2
+     - State bank write of the new data. Old-word select between the macro's
+       read data and the held data of the previous write.
+   * - S3
+     - Ring pushes of a record, record count, east register load. A strobe
+       closes the counts and advances the cycle number after its own writes
+       are stamped.
+   * - S4
+     - East output register.
+
+A write sampled into S0 at edge ``n`` reaches S4 at edge ``n + 4`` and is
+sampled east at ``n + 5``.
+
+The state bank is read at the edge that ends S1 and written at the edge that
+ends S2. A write in S1 and the write one clock ahead of it in S2 therefore
+meet at one edge, where the macro would return the word before the earlier
+write. S1 compares the two addresses, and on a match S2 selects the earlier
+write's data, held in S3, in place of the macro's read data. Writes two or
+more clocks apart need no bypass, because the earlier write lands before the
+later read. The 7-bit compare and the 64-bit select take one stage each and
+are not pipelined further, since the five-clock latency leaves no spare
+stage.
+
+Reverse pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work in each bank
+   * - R0
+     - Read of both rings at the pop pointer, which then steps back by one.
+   * - R1
+     - Record check, state bank write of the old data at the record's
+       address, east register load. The word leaves through S4.
+
+The forward and reverse pipelines share the macros and the east registers
+and never run together, since the port is closed and drained before the
+first pop.
+
+Port state
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - State
+     - Entered
+     - West writes and strobes
+   * - Open
+     - One clock after the lane leaves reset, and when ``seq_arm`` and
+       ``seq_close`` are both low
+     - Accepted
+   * - Armed
+     - ``seq_arm`` high and no strobe sampled since
+     - Accepted. A sampled strobe closes the port from the next clock.
+   * - Closed
+     - ``seq_close`` high, or a strobe taken while armed, and during reset
+     - Dropped, and counted on ``rec_drop`` and ``rec_drop_strobe`` (not
+       counted in reset)
+
+The port opens one clock after reset ends. With the two synchronizer stages
+and the re-timing flop in the top, the first write accepted after
+``core_rst_n`` rises is the one sampled at the fifth rising edge of
+``core_clk``.
+
+Clock gating
+~~~~~~~~~~~~
+
+The clock of each state bank passes an ICG (``ckpt_icg``) that is enabled
+only in clocks where the macro reads or writes: a write, a restore, a clear
+or a BIST operation. The ICG's test enable is driven by ``scan_en``.
+
+BIST multiplexers and comparators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each wrapper has a multiplexer on every macro input that hands the macro to
+the BIST controller while ``bist_mode`` is high. One clock after a BIST read
+the wrapper compares the read data with the expected background and sets its
+sticky fail flag on a mismatch. ``bist_clear`` clears the flags. The 128-word
+state banks ignore BIST addresses above 127. These multiplexers sit on every
+SRAM input at full rate, which the S1 read address and the S2 and S3 write
+paths must absorb.
+
+North ports
+~~~~~~~~~~~
+
+The ``seq_*`` and ``bist_*`` inputs are registered at the lane's north edge,
+and the ``rec_*`` and ``bist_fail`` outputs leave from registers. The top
+registers the same signals on its side. A value driven by a top register in
+clock ``n`` thus acts inside the lane in clock ``n + 2``. ``core_rst_n`` is
+the one north input without a lane register (see Reset distribution), and
+``scan_en`` and ``test_mode`` are static.
+
+Top
+---
+
+AHB-Lite slave and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on ``hclk`` and takes ``hresetn`` synchronously, with
+no local synchronizer, because AHB-Lite releases that reset on an ``hclk``
+edge and the first transfer after it must be taken. The ``ID`` register is
+held in the ``hclk`` domain. Every other register lives in the core domain
+and is reached through a four-phase handshake. The slave inserts wait states
+until the core's acknowledge returns. The register map is in the
+interface document.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both handshakes use a level request and a level acknowledge, each
+synchronized by two flops (``ckpt_sync``), with the request's data held
+stable until the acknowledge (scheme ``qualified``). Each side sees the
+other side's reset through a synchronizer and clears its own half of the
+handshake, so a reset of either domain alone leaves both ends idle. A
+transfer that is waiting when either reset asserts ends with ERROR, or with
+a failed BIST status on the TAP side. The core acts only on a request that it
+has seen low since its own reset ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 44 20
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``hclk``
+     - ``core_clk``
+     - Register request, with address, direction and write data held
+     - synchronizer, qualified
+   * - ``core_clk``
+     - ``hclk``
+     - Register acknowledge, with read data and response held
+     - synchronizer, qualified
+   * - ``core_clk``
+     - ``hclk``
+     - Interrupt level, core reset state
+     - synchronizer
+   * - ``hclk``
+     - ``core_clk``
+     - ``hclk`` reset state
+     - synchronizer
+   * - ``tck``
+     - ``core_clk``
+     - BIST request, TAP reset state
+     - synchronizer
+   * - ``core_clk``
+     - ``tck``
+     - BIST acknowledge, with busy, done, fail and the 50 fail flags held
+     - synchronizer, qualified
+   * - ``core_clk``
+     - ``tck``
+     - Core reset state
+     - synchronizer
+
+Sequencer
+~~~~~~~~~
+
+The sequencer runs each operation through the lanes' north ports: arm or
+close, wait for drain, then the reverse's row reads and release, the clear,
+or the March run, and finally the occupancy and counter updates and the
+reopening of the port. It reads the table only while the port is closed and
+drained, so a row read never meets a row write on the single-port table. It
+holds the 16 running totals (9 bits each) during the release.
+
+Cycle table
+~~~~~~~~~~~
+
+The cycle table is two 256x64 macros side by side. The first holds the counts
+of slots 0 to 7 (lanes 0 and 1), the second those of slots 8 to 15. A row is
+written at each ``rec_valid`` and read only by the sequencer. Beside the
+macros stand the 32-bit cycle counter, the table occupancy and the 16 ring
+occupancies.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller on ``tck`` with a 4-bit instruction
+register, reset asynchronously by ``trst_n``. It implements ``IDCODE``,
+``BYPASS`` and two data registers for BIST control and status, whose codes
+and layouts are given in the interface document. TDO changes on the
+falling edge of ``tck``. The TAP and its registers are on no scan chain,
+because they control test access.
+
+BIST controller
+~~~~~~~~~~~~~~~
+
+The controller broadcasts one March operation per clock (write or read,
+address, background) to all 50 macro wrappers and runs them at once. It uses
+March C- with solid backgrounds. Elements marked either way run in ascending
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Element
+     - Address order
+     - Operations at each address
+   * - M0
+     - either
+     - write 0
+   * - M1
+     - ascending
+     - read 0, write 1
+   * - M2
+     - ascending
+     - read 1, write 0
+   * - M3
+     - descending
+     - read 0, write 1
+   * - M4
+     - descending
+     - read 1, write 0
+   * - M5
+     - either
+     - read 0
+
+That is 10 operations for each of 256 addresses, 2,560 clocks of operations.
+The 128-word state banks take the same stream and ignore the 1,280
+operations above address 127. Drain, the two north register stages each way,
+the read and the compare add about 20 clocks (first estimate), so a run ends
+within 2,600 clocks (2.45 us) of its start in the core domain. Solid
+backgrounds find stuck-at, transition, address-decoder and word-to-word
+coupling faults, but not coupling between bits of one word.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` asserts asynchronously and is released through a two-flop
+synchronizer (``ckpt_reset_sync``). Its output is re-timed by a plain
+``core_clk`` flop without reset, and that flop's output is the synchronous
+reset of every other core flop in the top and drives the ``core_rst_n`` pins
+of the four lanes. The flop is needed because the synchronizer output falls
+at any time within a clock. Fed straight to the synchronous reset logic, its
+fall would reach some flops before an edge and others after it, and a state
+bank could be written with part of its controls reset. After the flop, both
+assertion and release are single-cycle paths that the timer checks. The
+reset therefore takes effect at the second rising edge after the
+synchronizer output falls, and ``core_clk`` must run for at least three
+clocks while ``core_rst_n`` is low.
+
+In ``test_mode`` the ``core_rst_n`` pin replaces the synchronizer output
+ahead of the re-timing flop, so the tester holds reset inactive during shift
+and controls it in capture. The synchronizer stages and the re-timing flop
+are left off the scan chains.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 19 14 10 8 8 8 16
+
+   * - Role
+     - Macro
+     - Size (um)
+     - Area (um2)
+     - Per lane
+     - Top
+     - Total
+     - Power for IR (mW)
+   * - State bank, 1R1W 128x64
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9
+     - 4
+     -
+     - 16
+     - 3.0
+   * - Value ring, 256x64
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2
+     - 4
+     - 2 (cycle table)
+     - 18
+     - 2.0
+   * - Meta ring, 256x32
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 351.1
+     - 4
+     -
+     - 16
+     - 1.2
+
+A lane's macros take 5,337.0 um2 and the block's 22,752.6 um2. All 50 are
+used as the kit's abstracts, a LEF and a Liberty view at the typical corner
+only (clock-to-output 218 ps, setup 50 ps), without GDS. Timing through
+macro pins and the macro power figures above are therefore estimates. The
+kit's behavioral models are empty or have other ports, so the project has its
+own models with the LEF's pins in ``rtl/models``. Every signal pin of these
+macros lies on the macro's west edge, on M4.
+
+Words per state bank is the parameter ``WORDS``, planned at 128 and accepted
+from 64 to 128. It is set after the first synthesis to come nearest 93,000
+placed cells. At 64 the state bank becomes ``fakeregfile_64x64``
+(8.36 x 28.0 um), a bank has 64 flags and a cycle makes at most 64 records.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Clock
+     - Period
+     - Period in ``shift``
+     - Used by
+   * - ``core_clk``
+     - 0.94118 ns (1.0625 GHz)
+     - 10 ns
+     - Lanes, sequencer, cycle table, BIST controller, core registers
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB-Lite slave, ``ID`` and its half of the register handshake
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous to one another. Setup is checked at SS
+(0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, hold at SS and FF with
+8 ps. Skew within a domain must stay under 100 ps. ``tck`` keeps 20 ns in
+``shift`` because the TAP is on no chain, and its 10 ns port budgets would
+not fit a 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Timing
+     - Flops that use it
+   * - ``core_rst_n``
+     - Asserted asynchronously, released through two synchronizer flops,
+       then re-timed by one plain flop
+     - Every core flop, synchronously, except synchronizer stages
+   * - ``hresetn``
+     - Synchronous to ``hclk``, no synchronizer
+     - Every ``hclk`` flop, synchronously
+   * - ``trst_n``
+     - Asynchronous
+     - The TAP
+
+Only synchronizer stages and the TAP have flops with an asynchronous reset.
+Every other flop takes its domain's reset synchronously, so it maps to a
+plain flop and becomes a scan flop. What each reset does alone is stated in
+the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - Functional periods
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select 0
+   * - ``shift``
+     - ``core_clk`` and ``hclk`` at 10 ns, ``tck`` at 20 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - ``core_clk`` at speed, others functional
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - ``bist``
+     - Functional periods
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select 1
+
+These level, clock and mode names are the ones in the locked limits.
+
+Port budgets
+------------
+
+Every port at both levels meets a buffer before any logic. Budgets count from
+the mean clock arrival at the registers, so clock insertion cancels and only
+the difference between the registers' arrivals remains. The top's own
+registers are balanced to the lanes' registers.
+
+.. list-table:: Top-level budgets (locked)
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - Ports
+     - Direction
+     - Budget
+     - Time left inside
+   * - ``west_*``
+     - in
+     - 375 ps against ``core_clk``
+     - 941 - 375 - 30 = 536 ps
+   * - ``east_*``
+     - out
+     - 470 ps against ``core_clk``
+     - 941 - 470 - 30 = 441 ps
+   * - ``ahb_*``, ``hresetn``
+     - in, out
+     - 1.25 ns against ``hclk``
+     - 2,500 - 1,250 - 30 = 1,220 ps
+   * - ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 10 ns against ``tck``
+     - 9.97 ns
+   * - ``tdo``
+     - out
+     - 10 ns after the falling edge of ``tck``
+     - 9.97 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 ns in ``shift``
+     - 5.97 ns
+
+The lane's budgets are the project's own. A west or east signal passes the
+top's port buffer and wire between the top pin and the lane pin, which gets
+50 ps. The lane's registers may also arrive up to 50 ps away from the mean
+that the top-level budget counts from. Each locked figure therefore grows by
+100 ps at the lane. The north ports are registered on both sides, and 550 ps
+of the clock covers the top's clock-to-output, its port buffer, the
+repeated wire to the farthest lane and the arrival difference. That wire
+runs from the top strip over three lanes and three channels,
+3 x 78.3 + 3 x 10 = 265 um.
+
+.. list-table:: Lane budgets (project's own)
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Ports
+     - External budget
+     - Time left inside the lane
+   * - ``west_*``
+     - 375 + 50 + 50 = 475 ps
+     - 941 - 475 - 30 = 436 ps
+   * - ``east_*``
+     - 470 + 50 + 50 = 570 ps
+     - 941 - 570 - 30 = 341 ps
+   * - ``seq_*``, ``bist_*``, ``core_rst_n`` in, ``rec_*``, ``bist_fail``
+       out
+     - 550 ps
+     - 941 - 550 - 30 = 361 ps
+
+The west and east figures are tight because each lane's 288 data bits in and
+288 out cross the lane between its 12 macros. The S0 registers of all four
+banks stand by the west edge and the S4 registers by the east edge, and the
+crossing happens in the full-cycle stages S0 to S1 and S3 to S4. The S2 path
+has room. The macro's clock-to-output of 218 ps becomes 240 ps with the 10%
+derate that a typical-only view gets, which leaves 941 - 30 - 240 = 671 ps
+for the select and the S3 setup.
+
+Floorplan
+---------
+
+The sizes below are first estimates. They are fixed at RTL freeze from the
+synthesized cell area at 53% utilization, counted as standard cells plus
+macros over the core area.
+
+Lane
+~~~~
+
+The lane's cell area after scan and repair is estimated at 2,800 um2. Its 12
+macros take
+
+    4 x 8.36 x 33.6 + 4 x 16.72 x 42.0 + 4 x 8.36 x 42.0
+    = 1,123.6 + 2,809.0 + 1,404.5 = 5,337.0 um2.
+
+At 53% the core is (2,800 + 5,337.0) / 0.53 = 15,353 um2. At 2.5:1 its height
+is the square root of 15,353 / 2.5, 78.4 um, rounded to 290 rows of 0.27 um
+(78.3 um), and its width 15,353 / 78.3 = 196.1 um, rounded to 3,630 sites of
+0.054 um (196.02 um). The core of 196.02 x 78.3 um gives 53.0%.
+
+The 12 macros stand in one row along the south edge, bank 0 at the west, in
+the order state bank, value ring, meta ring within each bank. They take
+4 x (8.36 + 16.72 + 8.36) = 133.8 um of the width, which leaves 62.3 um for
+gaps. Their orientation alternates (R0, MY, R0 and so on), so the pin edges of
+neighbours face each other across five shared channels, the first state
+bank's pins face the west end and the last meta ring's pins face the east
+end. Five shared channels of 7 um, two end channels of 7.6 um and six
+back-to-back gaps of 2 um use 5 x 7 + 2 x 7.6 + 6 x 2 = 62.2 um.
+
+The logic band above the macros is 78.3 - 42.0 = 36.3 um tall and runs west to
+east with the data. Its cells need about 28% of the free area,
+2,800 / (15,348 - 5,337). The pin edges are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Layers
+     - Pins
+   * - West
+     - M4, M6
+     - 289 (``west_valid``, ``west_addr``, ``west_data``,
+       ``west_cycle_end``). The edge has 1,631 M4 tracks.
+   * - East
+     - M4, M6
+     - 288 (``east_valid``, ``east_addr``, ``east_data``)
+   * - North
+     - M5
+     - 159 (74 ``seq_*``, 40 ``rec_*``, 25 ``bist_*``, 18 scan, the clock
+       and the reset)
+   * - South
+     -
+     - None
+
+Top
+~~~
+
+The four lanes are stacked north to south, ``u_lane0`` just under the top
+strip, with channels of 10 um between them (the limit is 12 um) for the
+top's repeaters. A column of about 4.5 um on each side holds the west and east
+port buffers, level with each lane's own pins. The top strip is 55 um
+tall. The two cycle-table macros (42 um tall) stand at its south side, close
+to the lanes' north pins, with the AHB-Lite, TAP, sequencer and BIST logic
+beside them, and 13 um above them hold more logic and the pin row. The
+AHB-Lite, TAP, scan, clock and reset pins are on the north edge.
+
+The block is then 196.02 + 2 x 4.5 = 205 um wide and
+55 + 4 x 78.3 + 3 x 10 = 398.2 um tall, rounded to about 205 x 400 um. The
+top's cells, about 13,000 at the lane's mean of 0.14 um2 a cell, take
+1,820 um2, which with the table macros' 1,404.5 um2 fills 29% of the strip's
+205 x 55 um.
+
+Lanes route on M1 to M6 and carry their power pins on M6. The top routes
+signals up to M7, which is vertical and crosses the lanes to reach the north
+pins of lanes 1 to 3, and uses M8 and M9 for power only.
+
+``core_clk`` enters on the north edge and runs down a balanced spine to each
+lane's clock pin, so the four lane pins arrive within 20 ps of one another.
+The top's own core registers are balanced to the lanes' mean register arrival
+within the 50 ps that the lane budgets carry. ``hclk`` and ``tck`` stay in
+the top strip.
+
+Power
+-----
+
+Supply bumps lie on a 50 um pitch with VDD and VSS alternating, each a 16 um
+pad over the M9 straps. The 205 x 400 um block takes 4 columns of 8 bumps,
+16 for each supply.
+
+The static drop must stay within 3% at 1.25 times the power of the
+sustained-write workload. Drop scales with current, so at the workload's own
+power the block has 3% / 1.25 = 2.4%. The levels' drops add, and the 2.4% is
+shared as 1.8% for the top and 0.6% for each lane (12.6 mV and 4.2 mV at
+0.7 V). The lane's share is small because its grid is short and fed from the
+top's M7 straps over its M6 pins.
+
+SRAM power for this analysis is fixed at 3.0 mW per state bank, 2.0 mW per
+256x64 macro and 1.2 mW per meta ring. That is 4 x (3.0 + 2.0 + 1.2) =
+24.8 mW per lane, 4.0 mW in the top and 103.2 mW for the block, about
+147 mA at 0.7 V. The logic's power comes from the workload run on the final
+netlist and has not been measured yet.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan is full and inserted by the project's own odb script. DFFHQN flops are
+swapped for SDFH after floorplan and stitched in placement order after global
+placement. SDFH has only QN, so every chain inverts. Each lane has eight
+chains, each ending in a lockup latch (DLLx1) before its ``scan_out``.
+
+The top's flops fill whole chains of the lane chain length ``L``, split by
+clock domain where that keeps the balance, with a lockup latch wherever a
+chain changes domain. The remainder ``r`` (less than ``L``) is appended at the
+top to the 32 lane chains after their lockup latches. With ``k`` top chains
+the longest chain has ``L + ceil(r / 32)`` flops and the mean is
+``L + r / (32 + k)``, so the longest exceeds the mean by less than
+``k / (32 * (32 + k))`` of ``L`` plus one flop. That stays under the 2% limit
+for any ``k`` up to 56. For example, lanes of 2,400 flops (``L`` = 300) and
+1,650 top flops give five top chains and 150 appended flops. The longest
+chain is 305, 0.3% above the mean of 304.05.
+
+Synchronizer stages, the core reset's re-timing flop and the TAP with its
+registers are left off the chains. No chain ends on a synchronizer's first
+stage. ICG test enables are driven by ``scan_en``, and shift hold must close
+at FF with hold buffers under 8% of the cell area.
+
+BIST
+~~~~
+
+March C- (see BIST controller) covers all 50 macros at the core clock. It is
+started and read through the TAP and through AHB-Lite, and it must pass in
+simulation of the final netlists.
+
+Verification
+------------
+
+A Python reference model (``model/ckpt_model.py``) follows this document and
+the interface document clock by clock at the pins. The self-checking
+testbench is written from the same two documents, independently of the
+RTL, and compares every east word with the model.
+
+Two Murphi models under ``model/murphi``, run by ``make model``, check the
+replay protocol before the RTL. One models the messages between the four
+lanes and the sequencer, in which a message that a state does not expect is
+an error. The other follows one bank's pipeline clock by clock with its
+flags, the S1 to S2 bypass, the port state, the rings and the table. They
+check data, replay order and deadlock at the smallest size at which requests
+collide. Their results, what they leave out and the choices they forced go
+into this section when they have run. No model has run at this revision.
+
+The planned testbench runs are listed below. The design review table
+(``doc/design_review.rst``) refers to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Clear, then 16 writes per clock with strobes at varied intervals,
+       then reverses spanning many steps with uneven counts across banks,
+       some steps short, ending with 128 records in every bank. Prints both
+       figures and gives the activity for power.
+   * - ``test=reverse_edges``
+     - A write and a lone strobe in each clock around a reverse start, and a
+       reverse that waits for its strobe.
+   * - ``test=history_limits``
+     - Reverses deeper than 256 cycles and past the ring occupancy, and
+       reverses straight after reset, clear and BIST.
+   * - ``test=clear_bist``
+     - Clear and BIST against traffic, with writes to flagged addresses
+       before the start, and starts that meet a running operation.
+   * - ``test=reset_core``, ``test=reset_hclk``, ``test=reset_tck``
+     - Each reset alone in mid-traffic and mid-transfer, and an access in
+       the first cycle after it ends.
+   * - ``test=registers``
+     - Register access, errors, W1C and WC behaviour and the interrupt.
+   * - ``test=tap``
+     - IDCODE, BYPASS and a BIST run through the TAP.
+
+``FIGURE write_rate`` is the number of writes whose old word was checked,
+divided by the clocks of the sustained window from its first to its last
+write, both counted. For ``FIGURE restore_rate`` the records that each bank
+restored in a whole reverse are divided by the clocks from its first to its
+last restored word, both counted. The figure is 16 times the
+smallest of the 16 bank rates. The limits bind both to at least 16.
+
+No port can make a ring hold a bad record, so a replay error cannot be
+reached from the pins in a correct design. It is covered by the pipeline
+model, and the coverage of its branch in the RTL needs a written exclusion.
+
+The project's own scripts cover what ``signoff`` does not measure: scan shift
+through every chain on the final netlists, a four-state reset simulation in
+Icarus, flat timing across the levels at the slow and fast corners, and the
+targets of utilization, channel width, macro orientation, pin sides, SLVT
+share (at most 25% of cells), hold buffer area, skew and chain balance.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First estimate or target
+     - Measured
+   * - Lane cells, top cells
+     - 20,000, 13,000
+     - not yet
+   * - Lane cell area
+     - 2,800 um2
+     - not yet
+   * - Lane core, utilization
+     - 196.02 x 78.3 um, 53%
+     - not yet
+   * - Block outline
+     - about 205 x 400 um
+     - not yet
+   * - BIST run
+     - 2,560 operation clocks, under 2,600 in all
+     - not yet
+   * - ``bench_write_rate``
+     - 16 (at least)
+     - not yet
+   * - ``bench_restore_rate``
+     - 16 (at least)
+     - not yet
+   * - Static drop, top and lane
+     - at most 1.8% and 0.6%
+     - not yet
