@@ -1,23 +1,111 @@
 {
   "top": "shiso_ckpt",
-  "files": [],
+  "files": [
+    "rtl/common/ckpt_icg.sv",
+    "rtl/common/ckpt_mem_meta.sv",
+    "rtl/common/ckpt_mem_state.sv",
+    "rtl/common/ckpt_mem_value.sv",
+    "rtl/common/ckpt_reset_sync.sv",
+    "rtl/common/ckpt_sync.sv",
+    "rtl/lane/ckpt_bank.sv",
+    "rtl/lane/ckpt_history_flags.sv",
+    "rtl/lane/ckpt_lane.sv",
+    "rtl/lane/ckpt_record_check.sv",
+    "rtl/top/ckpt_ahb_slave.sv",
+    "rtl/top/ckpt_bist_controller.sv",
+    "rtl/top/ckpt_cycle_table.sv",
+    "rtl/top/ckpt_handshake_response.sv",
+    "rtl/top/ckpt_registers.sv",
+    "rtl/top/ckpt_sequencer.sv",
+    "rtl/top/ckpt_tap.sv",
+    "rtl/top/shiso_ckpt.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "shiso_ckpt_tb",
+    "files": [
+      "tb/shiso_ckpt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/reset_core.hex",
+      "tests/cases/reset_host.hex",
+      "tests/cases/arm.hex",
+      "tests/cases/exhaust.hex",
+      "tests/cases/review.hex",
+      "tests/cases/clear.hex",
+      "tests/cases/ahb.hex",
+      "tests/cases/tap.hex"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=arm",
+      "+test=exhaust",
+      "+test=review",
+      "+test=clear",
+      "+test=ahb",
+      "+test=tap"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/ckpt_model.py",
-  "macros": ["ckpt_lane", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "ckpt_lane",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/shiso_ckpt.mk", "sdc": ["constraints/shiso_ckpt.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/shiso_ckpt.mk",
+    "sdc": [
+      "constraints/shiso_ckpt/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -125,12 +125,11 @@ module ckpt_tap (
   // test data out on the falling edge
   assign serial_out = (state == SHIFT_IR) ? instruction_shift[0] : data_shift[0];
 
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      tdo <= 1'b0;
-    end else begin
-      tdo <= ((state == SHIFT_IR) | (state == SHIFT_DR)) & serial_out;
-    end
+  // no reset here: a trst_n release timed from the rising edge would meet
+  // this flop's falling edge with no recovery margin, and the reset state
+  // drives zero at the next falling edge anyway
+  always_ff @(negedge tck) begin
+    tdo <= ((state == SHIFT_IR) | (state == SHIFT_DR)) & serial_out;
   end
 
   // bist request crossing

@@ -1,0 +1,89 @@
+{
+  "top": "ckpt_lane",
+  "files": [
+    "rtl/common/ckpt_icg.sv",
+    "rtl/common/ckpt_mem_meta.sv",
+    "rtl/common/ckpt_mem_state.sv",
+    "rtl/common/ckpt_mem_value.sv",
+    "rtl/common/ckpt_reset_sync.sv",
+    "rtl/common/ckpt_sync.sv",
+    "rtl/lane/ckpt_bank.sv",
+    "rtl/lane/ckpt_history_flags.sv",
+    "rtl/lane/ckpt_lane.sv",
+    "rtl/lane/ckpt_record_check.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "shiso_ckpt_tb",
+    "files": [
+      "rtl/top/ckpt_ahb_slave.sv",
+      "rtl/top/ckpt_bist_controller.sv",
+      "rtl/top/ckpt_cycle_table.sv",
+      "rtl/top/ckpt_handshake_response.sv",
+      "rtl/top/ckpt_registers.sv",
+      "rtl/top/ckpt_sequencer.sv",
+      "rtl/top/ckpt_tap.sv",
+      "rtl/top/shiso_ckpt.sv",
+      "tb/shiso_ckpt_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/reset_core.hex",
+      "tests/cases/reset_host.hex",
+      "tests/cases/arm.hex",
+      "tests/cases/exhaust.hex",
+      "tests/cases/review.hex",
+      "tests/cases/clear.hex",
+      "tests/cases/ahb.hex",
+      "tests/cases/tap.hex"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=arm",
+      "+test=exhaust",
+      "+test=review",
+      "+test=clear",
+      "+test=ahb",
+      "+test=tap"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ckpt_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ckpt_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,110 @@
+include = "signoff/shiso_ckpt.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/shiso_ckpt/synth/shiso_ckpt.v"
+odb = "build/shiso_ckpt/final.odb"
+gds = "build/shiso_ckpt/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shiso_ckpt/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shiso_ckpt/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/shiso_ckpt/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/shiso_ckpt/bist.sdc"]
+
+# outside shift the scan ports carry nothing and take the budgets of the west and east streams
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.470]
+
+# in capture the tester drives the core reset through the test mode bypass, with the west budget
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 0.375]
+
+[[macro]]
+name = "ckpt_lane"
+lef = "build/abstract/ckpt_lane.lef"
+gds = "build/ckpt_lane/final.gds"
+lib = { slow = "build/abstract/ckpt_lane_SS.lib", typical = "build/abstract/ckpt_lane_TT.lib", fast = "build/abstract/ckpt_lane_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after floorplan and global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "burst, protection and lock are accepted and ignored by the register port"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "asserts asynchronously, released through the two-flop reset synchronizer"
+
+# register handshake with the AHB-Lite side and bist handshake with the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_request", "host_acknowledge", "host_ready", "core_irq", "tap_request", "tap_acknowledge", "tap_ready"]
+reason = "four-phase level request and acknowledge, ready and interrupt, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["host_index", "host_write", "host_wdata"]
+reason = "request data held by the AHB-Lite side until the acknowledge, taken by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["host_rdata", "host_error"]
+reason = "response held by the core until the request falls, used by the AHB-Lite side after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tap_fail", "tap_flags"]
+reason = "bist result held by the core until the request falls, captured by the TAP after the synchronized acknowledge"
+
+# each side clears its half of a handshake when the other side's reset is seen through a synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_registers.u_host_handshake.u_source_reset_sync.stage1"]
+reason = "hresetn seen by the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_registers.u_tap_handshake.u_source_reset_sync.stage1"]
+reason = "trst_n seen by the core through a two-flop synchronizer"
+
+[power]
+workload = "test=workload"
