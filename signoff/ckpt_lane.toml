@@ -52,12 +52,13 @@ output_ns = [0.0, 4.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# outside shift the scan ports carry nothing and take the budgets of the west and east streams
+# outside shift the scan ports carry nothing: inputs take the west budget, outputs 100 ps
+# because the lockup latch ahead of each output opens on the falling edge
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.475]
-output_ns = [0.0, 0.570]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["*"]

@@ -23,12 +23,13 @@ sdc = ["constraints/shiso_ckpt/capture.sdc"]
 name = "bist"
 sdc = ["constraints/shiso_ckpt/bist.sdc"]
 
-# outside shift the scan ports carry nothing and take the budgets of the west and east streams
+# outside shift the scan ports carry nothing: inputs take the west budget, outputs 100 ps
+# because the lockup latch ahead of each output opens on the falling edge
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.470]
+output_ns = [0.0, 0.100]
 
 # in capture the tester drives the core reset through the test mode bypass, with the west budget
 [[timing.port]]

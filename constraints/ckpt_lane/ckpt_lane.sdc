@@ -78,9 +78,10 @@ if {$ckpt_mode eq "shift"} {
   set scan_input_budget 4100
   set scan_output_budget 4100
 } else {
-  # idle outside shift, so held to the budgets of the west and east streams
+  # idle outside shift: inputs take the west budget, and outputs 100 ps
+  # because the lockup latch ahead of each output opens on the falling edge
   set scan_input_budget 475
-  set scan_output_budget 570
+  set scan_output_budget 100
 }
 set_input_delay {*}$core -max $scan_input_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
