@@ -33,6 +33,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supply pins of the buffers that placement and repair added
+global_connect
+
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > build/$level/reports/place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/$level/reports/place_electrical.rpt
