@@ -250,8 +250,9 @@ access to them inserts wait states while it crosses to ``core_clk`` and back.
      - ``RING_OCCUPANCY[16]``
      - RO, core
      - 0
-     - Bits 8:0: records held by bank ``b`` of lane ``k`` at
-       0x040 + 4*(4*k + b), 0 to 256.
+     - Bits 8:0: records of ended cycles held by bank ``b`` of lane ``k``
+       at 0x040 + 4*(4*k + b), 0 to 256. Records of the open cycle are
+       added when its strobe is sampled.
 
 Within a lane the fail flags are ordered by bank, then state bank, value
 ring, meta ring: bit ``3*b`` is the state bank of bank ``b``, ``3*b + 1`` its
@@ -289,7 +290,8 @@ BIST
 A BIST run, started through ``CONTROL`` or through the TAP, closes the west
 port like a clear, runs March C- over all 50 macros, clears every history
 flag and open record count, empties both occupancies and records one fail
-flag per macro. The state banks then hold unspecified data. ``BIST_DONE`` is
+flag per macro. The state banks then hold unspecified data. The cycle
+counter keeps its value. ``BIST_DONE`` is
 set, and ``BIST_FAIL`` too when any flag is set, and the port reopens.
 
 Reverse
@@ -377,7 +379,9 @@ Resets
        history flags, record counts, drop counters, ``STATUS``, ``STEPS``
        (1), ``IRQ_ENABLE`` and the BIST controller. An operation in progress
        is abandoned. State banks, rings and the table keep their contents,
-       but both occupancies are empty. West inputs are ignored up to and
+       but both occupancies are empty. A write sampled in the last few
+       clocks before the reset asserts may or may not have reached its
+       state bank. West inputs are ignored up to and
        including the fourth rising edge of ``core_clk`` after
        ``core_rst_n`` rises; the fifth edge samples the first write that is
        accepted. AHB accesses to core registers
@@ -418,6 +422,7 @@ Concurrent requests
        later ones are dropped. The clear then overwrites their data.
    * - A start while an operation runs
      - ERROR on AHB-Lite; a TAP request waits for the core to be idle.
+       A ``CONTROL`` write of zero is accepted even while ``BUSY``.
    * - BIST against traffic
      - Traffic is dropped and counted while BIST runs.
    * - AHB-Lite against a core reset

@@ -1,0 +1,825 @@
+#!/usr/bin/env python3
+"""Writes the testbench programs in tests/cases/ from the reference model.
+
+Each program is a list of bench operations (tb/shiso_ckpt_tb.sv reads them
+with $readmemh). Write data is not stored: the bench and the model both derive
+it from the write tag with write_data().
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ckpt_model as m
+
+COMMAND = "python3 model/gen_cases.py"
+SIGNATURE = 0x5C4B7E57
+
+OP_END = 0x00
+OP_CLOCK = 0x01
+OP_IDLE = 0x02
+OP_AHB = 0x03
+OP_AHB_WAIT = 0x04
+OP_POLL = 0x05
+OP_BRANCH = 0x06
+OP_JUMP = 0x07
+OP_CORE_RESET = 0x08
+OP_AHB_RESET = 0x09
+OP_TAP_TRST = 0x0A
+OP_TAP_IR = 0x0B
+OP_TAP_DR = 0x0C
+OP_TAP_WAIT = 0x0D
+OP_TAP_POLL = 0x0E
+OP_TAP_RESET = 0x0F
+OP_EXPECT_RESTORE = 0x10
+OP_RESTORE_END = 0x11
+OP_WINDOW = 0x12
+OP_CHECK_MISSED = 0x13
+OP_RATE_START = 0x14
+OP_RATE_STOP = 0x15
+OP_MARK = 0x16
+OP_WAIT_HCLK = 0x17
+OP_CHECK_IRQ = 0x18
+OP_FAIL = 0x19
+OP_BEGIN = 0xA5
+
+KIND_ACCEPT = 0
+KIND_DROP = 1
+KIND_MAYBE = 2
+
+TAG_BITS = 20
+FULL = 0xFFFFFFFF
+
+IR_IDCODE = 0b0001
+IR_BIST_CTRL = 0b1000
+IR_BIST_STATUS = 0b1001
+IR_BYPASS = 0b1111
+
+
+def field(value, low, width):
+    assert 0 <= value < (1 << width), (value, width)
+    return value << low
+
+
+class Program:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = m.Checkpoint()
+        self.model.in_reset = True
+        self.ops = [OP_BEGIN | field(SIGNATURE, 8, 32)]
+        self.tag = 0
+        self.labels = {}
+        self.fixups = []
+        self.marks = 0
+
+    def emit(self, value):
+        self.ops.append(value)
+
+    def mark(self):
+        self.marks += 1
+        self.emit(OP_MARK | field(self.marks, 8, 32))
+
+    # write stream
+
+    def tag_writes(self, writes):
+        tagged = {}
+        for slot in sorted(writes):
+            self.tag += 1
+            assert self.tag < (1 << TAG_BITS)
+            tagged[slot] = (writes[slot], self.tag)
+        return tagged
+
+    def emit_clock(self, strobe, tagged, kinds):
+        value = OP_CLOCK | field(int(strobe), 8, 1)
+        for slot, (address, _) in tagged.items():
+            kind, old = kinds[slot]
+            unknown = old == m.UNKNOWN
+            value |= field(1, 9 + slot, 1)
+            value |= field(address, 25 + 7 * slot, 7)
+            expectation = kind | (int(unknown) << 2) | ((0 if unknown else old) << 3)
+            value |= field(expectation, 137 + 24 * slot, 24)
+        self.emit(value)
+
+    def clock(self, writes=None, strobe=False, maybe=False):
+        """One clock through the model. Returns the tagged writes."""
+        tagged = self.tag_writes(writes or {})
+        results = self.model.clock(strobe, tagged)
+        kinds = {}
+        for slot, result in results.items():
+            if result[0] == "east":
+                kinds[slot] = (KIND_MAYBE if maybe else KIND_ACCEPT, result[2])
+            else:
+                kinds[slot] = (KIND_DROP, 0)
+        self.emit_clock(strobe, tagged, kinds)
+        return tagged
+
+    def idle(self, clocks):
+        if clocks:
+            self.emit(OP_IDLE | field(clocks, 8, 32))
+
+    def expect_restores(self, model=None):
+        model = model or self.model
+        for slot in range(m.BANKS):
+            for address, old in model.restored[slot]:
+                unknown = old == m.UNKNOWN
+                self.emit(OP_EXPECT_RESTORE | field(slot, 8, 4) | field(address, 12, 7)
+                          | field(int(unknown), 19, 1) | field(0 if unknown else old, 20, TAG_BITS))
+        model.restored = [[] for _ in range(m.BANKS)]
+
+    def restore_end(self, figure=False):
+        self.emit(OP_RESTORE_END | field(int(figure), 8, 1))
+
+    # register port
+
+    def ahb(self, write, offset, value=0, expect=0, mask=FULL, error=False, size=2,
+            add_missed=False, background=False, core_reset=False, host_reset=False,
+            trans=None, zero_wait=False):
+        op = OP_AHB | field(int(write), 8, 1) | field(size, 9, 3) | field(offset, 12, 12)
+        op |= field(value, 24, 32) | field(int(error), 56, 1) | field(expect, 57, 32)
+        op |= field(mask, 89, 32) | field(int(add_missed), 121, 1) | field(int(background), 122, 1)
+        op |= field(int(core_reset), 123, 1) | field(int(host_reset), 124, 1)
+        if trans is not None:
+            op |= field(1, 125, 1) | field(trans, 126, 2)
+        op |= field(int(zero_wait), 128, 1)
+        self.emit(op)
+
+    def read(self, offset, expect=None, mask=FULL, error=None, size=2, **options):
+        model_error, model_value = self.model.read(offset, size)
+        if expect is None:
+            expect = model_value
+        if error is None:
+            error = model_error
+        self.ahb(False, offset, expect=expect & mask, mask=mask if not error else 0,
+                 error=error, size=size, **options)
+
+    def write(self, offset, value, apply=True, error=None, size=2, **options):
+        if apply:
+            model_error = self.model.write(offset, value, size)
+            if error is None:
+                error = model_error
+        self.ahb(True, offset, value=value, error=bool(error), size=size, **options)
+
+    def ahb_wait(self):
+        self.emit(OP_AHB_WAIT)
+
+    def poll(self, offset, value, mask, tries=400):
+        self.emit(OP_POLL | field(offset, 12, 12) | field(value, 24, 32) | field(mask, 56, 32)
+                  | field(tries, 88, 32))
+
+    def label(self, name):
+        self.labels[name] = len(self.ops)
+
+    def branch(self, offset, value, mask, target):
+        self.fixups.append((len(self.ops), target))
+        self.emit(OP_BRANCH | field(offset, 12, 12) | field(value, 24, 32) | field(mask, 56, 32))
+
+    def jump(self, target):
+        self.fixups.append((len(self.ops), target))
+        self.emit(OP_JUMP)
+
+    def fail_here(self, code):
+        self.emit(OP_FAIL | field(code, 8, 32))
+
+    def wait_idle(self):
+        """Poll until BUSY clears, then let the model finish the operation."""
+        self.poll(m.STATUS, 0, m.BUSY)
+        self.model.finish()
+
+    def check_registers(self, add_missed=False):
+        for offset in (m.STATUS, m.CYCLE, m.TABLE_OCCUPANCY, m.STEPS_DONE, m.STEPS):
+            self.read(offset)
+        self.read(m.DROPPED_WRITES, add_missed=add_missed)
+        self.read(m.DROPPED_STROBES)
+        # the interface leaves open whether records of the open cycle count as held
+        if any(bank.open_count for bank in self.model.banks):
+            return
+        for slot in range(m.BANKS):
+            self.read(m.RING_OCCUPANCY + 4 * slot)
+
+    def acknowledge(self):
+        self.read(m.STATUS)
+        self.write(m.STATUS, m.STICKY_BITS)
+        self.write(m.DROPPED_WRITES, 0)
+        self.write(m.DROPPED_STROBES, 0)
+
+    # resets and tap
+
+    def core_reset(self, level):
+        self.emit(OP_CORE_RESET | field(level, 8, 1))
+
+    def host_reset(self, cycles):
+        self.emit(OP_AHB_RESET | field(cycles, 8, 8))
+
+    def tap_reset(self):
+        self.emit(OP_TAP_RESET)
+
+    def tap_trst(self, cycles):
+        self.emit(OP_TAP_TRST | field(cycles, 8, 8))
+
+    def tap_ir(self, code, background=False):
+        self.emit(OP_TAP_IR | field(code, 8, 4) | field(int(background), 16, 1))
+
+    def tap_dr(self, length, data_in=0, expect=0, mask=0, background=False, trst_after=0):
+        self.emit(OP_TAP_DR | field(length, 8, 8) | field(int(background), 16, 1)
+                  | field(trst_after, 17, 8) | field(data_in, 32, 64) | field(expect, 96, 64)
+                  | field(mask, 160, 64))
+
+    def tap_wait(self):
+        self.emit(OP_TAP_WAIT)
+
+    def tap_poll(self, length, value, mask, tries=50):
+        self.emit(OP_TAP_POLL | field(length, 8, 8) | field(value, 32, 64) | field(mask, 96, 64)
+                  | field(tries, 160, 32))
+
+    # common sequences
+
+    def start(self):
+        """Release the core reset, then run a clear so that old words are known."""
+        self.core_reset(1)
+        self.model.release_core()
+        self.idle(8)
+        self.read(m.ID)
+        self.read(m.STATUS)
+        self.write(m.CONTROL, m.START_CLEAR)
+        self.wait_idle()
+        self.read(m.STATUS)
+        self.write(m.STATUS, m.CLEAR_DONE)
+
+    def reverse(self, steps, closing_writes=None, figure=False, after=None):
+        """Arm a reverse, send the closing strobe once ARMED reads 1, check it."""
+        self.write(m.STEPS, steps)
+        self.write(m.CONTROL, m.START_REVERSE)
+        self.poll(m.STATUS, m.ARMED, m.ARMED)
+        self.clock(closing_writes, strobe=True)
+        self.expect_restores()
+        if after:
+            after()
+        self.wait_idle()
+        self.restore_end(figure)
+        self.check_registers()
+        self.acknowledge()
+
+    def finish(self):
+        self.emit(OP_END)
+        for index, target in self.fixups:
+            self.ops[index] |= field(self.labels[target], 88 if self.ops[index] & 0xFF == OP_BRANCH else 8, 32)
+
+    def save(self, directory):
+        path = os.path.join(directory, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// generated by model/gen_cases.py, regenerate with: %s\n" % COMMAND)
+            for value in self.ops:
+                handle.write("%x\n" % value)
+        return path
+
+
+def random_writes(program, slots, spread=128):
+    return {slot: program.random.randrange(spread) for slot in slots}
+
+
+def check_old_words(program, addresses):
+    """A write to each address shows the word that the bank holds."""
+    program.clock(addresses)
+
+
+# runs
+
+
+def build_workload():
+    program = Program("workload", 1)
+    program.start()
+    program.mark()
+
+    # sustained traffic with short cycles, uneven per bank
+    sustained = 800
+    previous = {}
+    cycle_left = 0
+    spreads = [128] * m.BANKS
+    program.emit(OP_RATE_START)
+    for index in range(sustained):
+        if cycle_left == 0:
+            cycle_left = program.random.choice([1, 1, 2, 3, 4, 6, 8, 12])
+            spreads = [program.random.choice([1, 2, 4, 16, 128]) for _ in range(m.BANKS)]
+            bases = [program.random.randrange(128) for _ in range(m.BANKS)]
+        writes = {}
+        for slot in range(m.BANKS):
+            if slot in previous and program.random.random() < 0.25:
+                writes[slot] = previous[slot]
+            else:
+                writes[slot] = (bases[slot] + program.random.randrange(spreads[slot])) % 128
+        cycle_left -= 1
+        strobe = cycle_left == 0 or index == sustained - 1
+        if index == sustained - 1:
+            cycle_left = 0
+        program.clock(writes, strobe=strobe)
+        previous = writes
+    program.emit(OP_RATE_STOP)
+
+    # deepest reverse whose records are all still held
+    closing = random_writes(program, range(m.BANKS))
+    steps = fitting_steps(program.model, closing)
+
+    def dropped_traffic():
+        for _ in range(3):
+            program.clock(random_writes(program, range(m.BANKS)))
+        program.clock(strobe=True)
+        program.clock(random_writes(program, range(0, m.BANKS, 3)), strobe=True)
+
+    program.mark()
+    program.reverse(steps, closing, figure=True, after=dropped_traffic)
+
+    # restored state seen through old words
+    program.mark()
+    for _ in range(8):
+        program.clock(random_writes(program, range(m.BANKS)))
+    program.clock(strobe=True)
+    program.idle(8)
+    program.check_registers()
+    program.finish()
+    return program
+
+
+def fitting_steps(model, closing):
+    """Steps that a reverse after this closing clock can undo completely."""
+    trial = model.copy()
+    tagged = {slot: (address, 0) for slot, address in closing.items()}
+    trial.clock(True, tagged)
+    totals = [0] * m.BANKS
+    steps = 0
+    for cycle, counts in reversed(trial.table):
+        if steps == 256:
+            break
+        new = [totals[b] + counts[b] for b in range(m.BANKS)]
+        if any(new[b] > len(trial.banks[b].ring) for b in range(m.BANKS)):
+            break
+        totals = new
+        steps += 1
+    return steps
+
+
+def build_reset_core():
+    program = Program("reset_core", 2)
+    program.start()
+
+    # traffic, then core_rst_n alone in mid-traffic
+    program.mark()
+    for index in range(40):
+        program.clock(random_writes(program, range(m.BANKS)), strobe=index % 7 == 6)
+    # writes in flight at the assertion may or may not reach their banks
+    uncertain = []
+    for index in range(8):
+        if index == 6:
+            program.core_reset(0)
+        tagged = program.clock(random_writes(program, range(m.BANKS), 64), maybe=True)
+        uncertain += [(slot, address) for slot, (address, _) in tagged.items()]
+    program.model.reset_core(uncertain)
+
+    # inputs ignored in reset, registers refused, ID still served
+    program.mark()
+    for _ in range(4):
+        program.clock(random_writes(program, range(m.BANKS), 64))
+    program.read(m.ID)
+    program.read(m.CYCLE)
+    program.write(m.STEPS, 9)
+    for _ in range(3):
+        program.clock(random_writes(program, range(m.BANKS), 64), strobe=True)
+
+    # the fifth edge after release takes the first write
+    program.mark()
+    program.core_reset(1)
+    program.model.release_core()
+    program.emit(OP_WINDOW)
+    for _ in range(4):
+        tagged = program.tag_writes(random_writes(program, range(m.BANKS), 64))
+        program.emit_clock(True, tagged, {slot: (KIND_DROP, 0) for slot in tagged})
+    program.clock({slot: 64 + slot for slot in range(m.BANKS)})
+    for _ in range(20):
+        program.clock(random_writes(program, range(m.BANKS), 128))
+    program.idle(8)
+    program.check_registers()
+
+    # reverse right after reset: only the closing cycle is held
+    program.mark()
+    program.reverse(3, {slot: 100 + slot for slot in range(m.BANKS)})
+    program.read(m.STATUS)
+
+    # core_rst_n alone while an ahb access waits for the core
+    program.mark()
+    program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.idle(8)
+    program.read(m.CYCLE, error=True, core_reset=True)
+    program.model.reset_core()
+    program.idle(4)
+    program.read(m.CYCLE)
+    program.core_reset(1)
+    program.model.release_core()
+    for _ in range(4):
+        tagged = program.tag_writes({0: 3})
+        program.emit_clock(False, tagged, {0: (KIND_DROP, 0)})
+    program.clock({slot: 3 for slot in range(m.BANKS)})
+    program.idle(8)
+    program.check_registers()
+    program.finish()
+    return program
+
+
+def build_reset_host():
+    program = Program("reset_host", 3)
+    program.start()
+
+    # hresetn alone during a core access and during west traffic
+    program.mark()
+    for index in range(20):
+        program.clock(random_writes(program, range(m.BANKS)), strobe=index % 5 == 4)
+    program.read(m.CYCLE, mask=0, background=True, host_reset=True)
+    program.write(m.STEPS, 7, background=True)
+    program.read(m.STEPS, background=True)
+    for index in range(80):
+        program.clock(random_writes(program, range(m.BANKS)), strobe=index % 9 == 8)
+    program.ahb_wait()
+    program.idle(8)
+    program.check_registers()
+
+    # hresetn alone between transfers, then a transfer in its first cycle
+    program.mark()
+    program.host_reset(4)
+    program.write(m.IRQ_ENABLE, m.CLEAR_DONE)
+    program.read(m.IRQ_ENABLE)
+    program.host_reset(2)
+    program.read(m.ID)
+
+    # trst_n alone in the middle of a data register scan and of west traffic
+    program.mark()
+    program.tap_ir(IR_BYPASS, background=True)
+    program.tap_dr(32, data_in=0xFFFFFFFF, background=True, trst_after=10)
+    program.tap_dr(32, expect=m.IDCODE, mask=FULL, background=True)
+    for index in range(700):
+        program.clock(random_writes(program, range(2)), strobe=index % 11 == 10)
+    program.tap_wait()
+    program.idle(8)
+    program.check_registers()
+    program.tap_dr(32, expect=m.IDCODE, mask=FULL)
+    program.finish()
+    return program
+
+
+def build_arm():
+    program = Program("arm", 4)
+    program.start()
+    program.write(m.STEPS, 2)
+
+    # strobe position in core clocks from the reverse request; None places it
+    # after ARMED has been read back
+    cases = [(-3, True), (-1, False), (0, True), (2, False), (5, True), (9, False),
+             (14, True), (20, False), (30, True), (None, True), (None, False)]
+    for number, (offset, lone) in enumerate(cases):
+        program.mark()
+        program.emit(OP_WINDOW)
+
+        # history for two steps
+        for _ in range(3):
+            program.clock(random_writes(program, range(m.BANKS), 32))
+        program.clock(random_writes(program, range(m.BANKS), 32), strobe=True)
+        program.clock(random_writes(program, range(m.BANKS), 32), strobe=True)
+        program.idle(4)
+
+        # variant a: the strobe came before the arm; variant b: it closed the port
+        forced_a = offset is not None and offset < 0
+        forced_b = offset is None
+        request_at = 0 if forced_b else 8
+        strobe_at = 6 if forced_b else request_at + offset
+        model_a = program.model
+        model_b = program.model.copy()
+        missed = 0
+        # the window ends before the reverse can have reopened the port
+        for position in range(strobe_at + 6):
+            if position == request_at:
+                program.write(m.CONTROL, m.START_REVERSE, apply=False, background=True)
+                if forced_b:
+                    program.ahb_wait()
+                    program.poll(m.STATUS, m.ARMED, m.ARMED)
+            strobe = position == strobe_at
+            writes = {} if strobe and lone else {position % m.BANKS: 64 + position}
+            tagged = program.tag_writes(writes)
+            if strobe:
+                model_b.start(m.START_REVERSE)
+            results = model_a.clock(strobe, tagged)
+            model_b.clock(strobe, tagged)
+            if strobe:
+                model_a.start(m.START_REVERSE)
+            kinds = {}
+            for slot in tagged:
+                if position <= strobe_at or forced_a:
+                    kind = KIND_ACCEPT
+                elif forced_b:
+                    kind = KIND_DROP
+                else:
+                    kind = KIND_MAYBE
+                    missed += 1
+                kinds[slot] = (kind, results[slot][2])
+            program.emit_clock(strobe, tagged, kinds)
+        program.ahb_wait()
+        program.idle(8)
+        program.branch(m.STATUS, m.ARMED, m.ARMED, "armed_%d" % number)
+
+        # variant b
+        program.model = model_b
+        if forced_a:
+            program.fail_here(100 + number)
+        program.emit(OP_CHECK_MISSED | field(missed, 8, 32))
+        program.expect_restores()
+        program.wait_idle()
+        program.restore_end()
+        program.check_registers()
+        program.acknowledge()
+        program.clock(strobe=True)
+        program.idle(4)
+        program.jump("joined_%d" % number)
+
+        # variant a: the lanes are still armed, so a further strobe closes
+        program.label("armed_%d" % number)
+        program.model = model_a
+        if forced_b:
+            program.fail_here(200 + number)
+        program.emit(OP_CHECK_MISSED | field(0, 8, 32))
+        program.clock(strobe=True)
+        program.expect_restores()
+        program.wait_idle()
+        program.restore_end()
+        program.check_registers()
+        program.acknowledge()
+        program.idle(4)
+
+        # both variants end with the same cycle number, and a clear evens the rest
+        program.label("joined_%d" % number)
+        assert model_a.cycle == model_b.cycle
+        program.write(m.CONTROL, m.START_CLEAR)
+        program.wait_idle()
+        program.write(m.STATUS, m.CLEAR_DONE)
+        program.read(m.CYCLE)
+    program.finish()
+    return program
+
+
+def build_exhaust():
+    program = Program("exhaust", 5)
+    program.start()
+
+    # one record in cycle 0, then more cycle ends than the table holds
+    program.mark()
+    program.clock({0: 5, 7: 9}, strobe=True)
+    for _ in range(260):
+        program.clock(strobe=True)
+    program.idle(8)
+    program.check_registers()
+    program.reverse(256)
+    program.mark()
+    program.reverse(2)
+    program.read(m.RING_OCCUPANCY)
+    check_old_words(program, {0: 5, 7: 9})
+
+    # bist through CONTROL against west traffic
+    program.mark()
+    program.clock(strobe=True)
+    program.emit(OP_WINDOW)
+    program.write(m.CONTROL, m.START_BIST, apply=False, background=True)
+    for index in range(40):
+        program.clock({slot: 32 + index for slot in range(0, m.BANKS, 5)}, maybe=True)
+    program.ahb_wait()
+    program.model.start(m.START_BIST)
+    for _ in range(6):
+        program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.idle(8)
+    program.read(m.STATUS, expect=m.BUSY, mask=m.BUSY)
+    program.wait_idle()
+    program.check_registers(add_missed=True)
+    for offset in (m.BIST_FAIL0, m.BIST_FAIL1, m.BIST_FAIL2):
+        program.read(offset)
+    program.acknowledge()
+    program.emit(OP_WINDOW)
+
+    # reverse right after bist: only the closing cycle is held
+    program.mark()
+    program.clock({slot: 17 for slot in range(m.BANKS)})
+    program.reverse(4, {slot: 18 for slot in range(m.BANKS)})
+
+    # a ring that no longer holds the oldest requested step limits the reverse
+    program.mark()
+    for cycle in range(3):
+        for address in range(128):
+            writes = {0: address}
+            if address == 0:
+                writes.update({slot: cycle for slot in range(1, m.BANKS)})
+            program.clock(writes, strobe=address == 127 and cycle < 2)
+    program.idle(8)
+    program.read(m.RING_OCCUPANCY)
+    program.reverse(3)
+    program.finish()
+    return program
+
+
+def build_review():
+    program = Program("review", 6)
+    program.start()
+
+    # bank a: one record in each older step and 128 in the newest; others one a step
+    program.mark()
+    for step in range(127):
+        program.clock({slot: (step + 3 * slot) % 128 for slot in range(m.BANKS)}, strobe=True)
+    program.write(m.STEPS, 128)
+    program.write(m.CONTROL, m.START_REVERSE)
+    program.poll(m.STATUS, m.ARMED, m.ARMED)
+    for address in range(128):
+        writes = {0: address}
+        if address == 0:
+            writes.update({slot: 50 + slot for slot in range(1, m.BANKS)})
+        program.clock(writes, strobe=address == 127)
+    program.expect_restores()
+    program.wait_idle()
+    program.restore_end(figure=True)
+    program.check_registers()
+    program.finish()
+    return program
+
+
+def build_clear():
+    program = Program("clear", 7)
+    program.start()
+
+    # a clear against writes in the middle of a cycle
+    program.mark()
+    program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.clock({slot: 20 for slot in range(m.BANKS)})
+    program.emit(OP_WINDOW)
+    program.write(m.CONTROL, m.START_CLEAR, apply=False, background=True)
+    for index in range(30):
+        program.clock({slot: 20 + (index % 3) for slot in range(m.BANKS)}, maybe=True)
+    program.ahb_wait()
+    program.model.start(m.START_CLEAR)
+    for _ in range(6):
+        program.clock(random_writes(program, range(m.BANKS)))
+    program.clock(strobe=True)
+    program.idle(8)
+    program.wait_idle()
+    program.check_registers(add_missed=True)
+    program.acknowledge()
+
+    # same address again in the same cycle, then one step back to the cleared zero
+    program.mark()
+    program.clock({slot: 20 for slot in range(m.BANKS)})
+    program.clock({slot: 20 for slot in range(m.BANKS)})
+    program.clock({slot: 21 for slot in range(0, m.BANKS, 2)})
+    program.reverse(1)
+    program.clock({slot: 20 for slot in range(m.BANKS)})
+    program.clock({slot: 21 for slot in range(m.BANKS)})
+    program.idle(8)
+    program.check_registers()
+    program.finish()
+    return program
+
+
+def build_ahb():
+    program = Program("ahb", 8)
+    program.start()
+
+    # error responses
+    program.mark()
+    for offset in (0x034, 0x038, 0x03C, 0x080, 0x400, 0xFFC):
+        program.read(offset)
+        program.write(offset, 0x1)
+    for size in (0, 1, 3):
+        program.read(m.ID, size=size)
+        program.write(m.STEPS, 5, size=size)
+    program.read(m.ID + 2)
+    program.write(m.STEPS + 1, 5)
+    for offset in (m.ID, m.CYCLE, m.TABLE_OCCUPANCY, m.STEPS_DONE, m.BIST_FAIL0,
+                   m.BIST_FAIL1, m.BIST_FAIL2, m.RING_OCCUPANCY, m.RING_OCCUPANCY + 60):
+        program.write(offset, 0x55)
+    program.read(m.ID)
+    for value in (0, 257, 0x1FF, 0x10001):
+        program.write(m.STEPS, value)
+    program.read(m.STEPS)
+    program.write(m.STEPS, 256)
+    program.read(m.STEPS)
+    program.write(m.CONTROL, m.START_REVERSE | m.START_CLEAR)
+    program.write(m.CONTROL, m.START_CLEAR | m.START_BIST)
+    program.write(m.CONTROL, 0)
+    program.read(m.STATUS)
+    program.read(m.CONTROL)
+
+    # idle and busy transfers get a zero-wait okay
+    program.mark()
+    program.ahb(False, m.CYCLE, mask=0, trans=0, zero_wait=True)
+    program.ahb(True, m.CONTROL, value=m.START_CLEAR, trans=1, zero_wait=True)
+    program.read(m.STATUS)
+
+    # a start while busy, sticky bits and the interrupt
+    program.mark()
+    program.write(m.IRQ_ENABLE, m.CLEAR_DONE | m.REVERSE_DONE)
+    program.read(m.IRQ_ENABLE)
+    program.write(m.CONTROL, m.START_CLEAR)
+    program.write(m.CONTROL, m.START_REVERSE)
+    program.write(m.CONTROL, m.START_BIST)
+    program.write(m.STEPS, 3)
+    program.read(m.STEPS)
+    program.emit(OP_CHECK_IRQ | field(0, 8, 1))
+    program.wait_idle()
+    program.emit(OP_WAIT_HCLK | field(12, 8, 32))
+    program.emit(OP_CHECK_IRQ | field(1, 8, 1))
+    program.write(m.STATUS, m.CLEAR_DONE)
+    program.emit(OP_WAIT_HCLK | field(12, 8, 32))
+    program.emit(OP_CHECK_IRQ | field(0, 8, 1))
+    program.read(m.STATUS)
+
+    # drop counters clear on any write
+    program.mark()
+    program.write(m.CONTROL, m.START_REVERSE)
+    program.poll(m.STATUS, m.ARMED, m.ARMED)
+    program.clock({0: 1}, strobe=True)
+    for _ in range(3):
+        program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.expect_restores()
+    program.wait_idle()
+    program.restore_end()
+    program.read(m.DROPPED_WRITES)
+    program.read(m.DROPPED_STROBES)
+    program.write(m.DROPPED_WRITES, 0x1234)
+    program.write(m.DROPPED_STROBES, 0)
+    program.read(m.DROPPED_WRITES)
+    program.read(m.DROPPED_STROBES)
+    program.emit(OP_WAIT_HCLK | field(12, 8, 32))
+    program.emit(OP_CHECK_IRQ | field(1, 8, 1))
+    program.write(m.STATUS, m.STICKY_BITS)
+    program.emit(OP_WAIT_HCLK | field(12, 8, 32))
+    program.emit(OP_CHECK_IRQ | field(0, 8, 1))
+    program.read(m.STATUS)
+    program.finish()
+    return program
+
+
+def build_tap():
+    program = Program("tap", 9)
+    program.start()
+
+    # identification and bypass
+    program.mark()
+    program.tap_dr(32, expect=m.IDCODE, mask=FULL)
+    program.tap_ir(IR_IDCODE)
+    program.tap_dr(32, expect=m.IDCODE, mask=FULL)
+    for code in (IR_BYPASS, 0b0011, 0b0110):
+        program.tap_ir(code)
+        program.tap_dr(9, data_in=0x1A5, expect=0x1A5 << 1 & 0x1FF, mask=0x1FF)
+    program.tap_reset()
+    program.tap_dr(32, expect=m.IDCODE, mask=FULL)
+
+    # march bist through the tap, then its status on both ports
+    program.mark()
+    program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.idle(8)
+    program.tap_ir(IR_BIST_CTRL)
+    program.tap_dr(1, data_in=1)
+    program.tap_ir(IR_BIST_STATUS)
+    program.tap_poll(53, 0b010, 0b011, tries=40)
+    program.tap_dr(53, expect=0b010, mask=(1 << 53) - 1)
+    program.model.start(m.START_BIST)
+    program.model.finish()
+    program.read(m.STATUS)
+    for offset in (m.BIST_FAIL0, m.BIST_FAIL1, m.BIST_FAIL2):
+        program.read(offset)
+    program.check_registers()
+
+    # traffic after bist makes records again, with unspecified old words
+    program.mark()
+    program.clock({slot: 9 for slot in range(m.BANKS)})
+    program.clock({slot: 9 for slot in range(m.BANKS)}, strobe=True)
+    program.idle(8)
+    program.check_registers()
+    program.tap_reset()
+    program.tap_dr(32, expect=m.IDCODE, mask=FULL)
+    program.finish()
+    return program
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    total = 0
+    for build in (build_workload, build_reset_core, build_reset_host, build_arm, build_exhaust,
+                  build_review, build_clear, build_ahb, build_tap):
+        program = build()
+        path = program.save(arguments.out)
+        size = os.path.getsize(path)
+        total += size
+        print("%s: %d operations, %d bytes" % (path, len(program.ops), size))
+    print("total %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()
