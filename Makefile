@@ -31,3 +31,4 @@ gate-selftest: build/ckpt_lane/place.odb
 	@if $(call GATE_RUN,ckpt_lane,tests/cases/gate/unmatched.sdc,build/ckpt_lane/logs/gate_selftest.log); then \
 	  echo "gate-selftest: the gate passed a bad input"; exit 1; \
 	else echo "gate-selftest: the gate refused the unmatched constraint, as it must"; fi
+-include flow/checks.mk
