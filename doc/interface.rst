@@ -440,6 +440,17 @@ registered on both sides, so a value driven by a top register in clock ``n``
 acts inside the lane in clock ``n + 2`` and a lane output register seen by
 the top in clock ``n + 1`` is acted on in clock ``n + 2``.
 
+The sequencer must keep three rules, because the registers on both sides
+delay what each side sees of the other:
+
+* ``seq_arm`` and ``seq_close`` reach every lane in the same clock, so that
+  all lanes close after the same strobe.
+* ``rec_busy`` is ignored until the fourth clock after the clock in which the
+  sequencer decides to send ``seq_pop`` or ``seq_clear``.
+* An operation ends, and ``BUSY`` falls, only after every lane's
+  ``rec_drained`` has fallen, so that the next start never sees an old
+  drained level.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 8 67

@@ -6,9 +6,10 @@ const
   RING: 2;
   ROWS: 2;
   SEQ: 3;
+  BOUND: 10;
 
-  -- 0 is the design; make model-selftest sets another value in a copy under build/
-  -- 1: no bypass, 2: port closes one clock late, 3: flag set wins over the strobe's clear
+  -- make model-selftest sets a mutation number in a copy under build/
+  -- 1 no bypass, 2 port closes one clock late, 3 flag set wins over the clear
   MUTANT: 0;
 
 type
@@ -73,6 +74,7 @@ var
   lastdistance: seqnum;
   r1: entry;
   wipeaddr: address;
+  closed: 0..BOUND;
 
   -- reference model
   ref: memory;
@@ -175,6 +177,7 @@ begin
   op := IDLE;
   step := NONE;
   port := OPEN;
+  closed := 0;
 end;
 
 procedure EndClear();
@@ -199,6 +202,7 @@ begin
   op := IDLE;
   step := NONE;
   port := OPEN;
+  closed := 0;
 end;
 
 procedure Clock(wvalid: boolean; waddr: address; wdata: value; wstrobe: boolean);
@@ -374,7 +378,11 @@ begin
     end;
   end;
 
-  -- sequencer
+  -- sequencer, bounded once the port has closed
+  if op != IDLE & port = CLOSED then
+    assert closed < BOUND "operation ends after the port closes";
+    closed := closed + 1;
+  end;
   if step = DRAIN & Drained() then
     if op = REVERSING then
       Release();
@@ -435,6 +443,7 @@ begin
   undefine r1;
   r1.valid := false;
   undefine wipeaddr;
+  closed := 0;
   undefine hist;
   hist[0] := ref;
   known := 0;
@@ -487,6 +496,3 @@ invariant "table within the reference history"
 
 invariant "state bank follows the accepted writes"
   (!s1.valid & !s2.valid & step != POP & step != WIPE) -> mem = ref;
-
-liveness "every operation can end"
-  op = IDLE;
