@@ -251,11 +251,12 @@ module ckpt_sequencer (
           wait_count <= '0;
         end
 
-        // busy stays set until the lanes have reopened the port
+        // busy stays set until every lane has reopened the port, so that the
+        // next operation never sees an old drained level
         REOPEN: begin
           seq_arm   <= 1'b0;
           seq_close <= 1'b0;
-          if (wait_count == 4'd3) begin
+          if (wait_count >= 4'd3 && !(|lane_drained)) begin
             state <= IDLE;
             if (operation_reverse) begin
               reverse_done      <= 1'b1;
