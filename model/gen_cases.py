@@ -44,6 +44,7 @@ OP_MARK = 0x16
 OP_WAIT_HCLK = 0x17
 OP_CHECK_IRQ = 0x18
 OP_FAIL = 0x19
+OP_TEST_MODE = 0x1A
 OP_BEGIN = 0xA5
 
 KIND_ACCEPT = 0
@@ -138,14 +139,14 @@ class Program:
 
     def ahb(self, write, offset, value=0, expect=0, mask=FULL, error=False, size=2,
             add_missed=False, background=False, core_reset=False, host_reset=False,
-            trans=None, zero_wait=False):
+            trans=None, zero_wait=False, reset_wait=0):
         op = OP_AHB | field(int(write), 8, 1) | field(size, 9, 3) | field(offset, 12, 12)
         op |= field(value, 24, 32) | field(int(error), 56, 1) | field(expect, 57, 32)
         op |= field(mask, 89, 32) | field(int(add_missed), 121, 1) | field(int(background), 122, 1)
         op |= field(int(core_reset), 123, 1) | field(int(host_reset), 124, 1)
         if trans is not None:
             op |= field(1, 125, 1) | field(trans, 126, 2)
-        op |= field(int(zero_wait), 128, 1)
+        op |= field(int(zero_wait), 128, 1) | field(reset_wait, 129, 3)
         self.emit(op)
 
     def read(self, offset, expect=None, mask=FULL, error=None, size=2, **options):
@@ -195,11 +196,21 @@ class Program:
             self.read(offset)
         self.read(m.DROPPED_WRITES, add_missed=add_missed)
         self.read(m.DROPPED_STROBES)
+        # fail flags hold the last bist result through traffic and reverses
+        for offset in (m.BIST_FAIL0, m.BIST_FAIL1, m.BIST_FAIL2):
+            self.read(offset)
         # the interface leaves open whether records of the open cycle count as held
         if any(bank.open_count for bank in self.model.banks):
             return
         for slot in range(m.BANKS):
             self.read(m.RING_OCCUPANCY + 4 * slot)
+
+    def check_irq(self):
+        self.emit(OP_WAIT_HCLK | field(12, 8, 32))
+        self.emit(OP_CHECK_IRQ | field(int(self.model.irq()), 8, 1))
+
+    def test_mode(self, level):
+        self.emit(OP_TEST_MODE | field(level, 8, 1))
 
     def acknowledge(self):
         self.read(m.STATUS)
@@ -221,13 +232,13 @@ class Program:
     def tap_trst(self, cycles):
         self.emit(OP_TAP_TRST | field(cycles, 8, 8))
 
-    def tap_ir(self, code, background=False):
-        self.emit(OP_TAP_IR | field(code, 8, 4) | field(int(background), 16, 1))
+    def tap_ir(self, code, background=False, pause=0):
+        self.emit(OP_TAP_IR | field(code, 8, 4) | field(int(background), 16, 1) | field(pause, 25, 7))
 
-    def tap_dr(self, length, data_in=0, expect=0, mask=0, background=False, trst_after=0):
+    def tap_dr(self, length, data_in=0, expect=0, mask=0, background=False, trst_after=0, pause=0):
         self.emit(OP_TAP_DR | field(length, 8, 8) | field(int(background), 16, 1)
-                  | field(trst_after, 17, 8) | field(data_in, 32, 64) | field(expect, 96, 64)
-                  | field(mask, 160, 64))
+                  | field(trst_after, 17, 8) | field(pause, 25, 7) | field(data_in, 32, 64)
+                  | field(expect, 96, 64) | field(mask, 160, 64))
 
     def tap_wait(self):
         self.emit(OP_TAP_WAIT)
@@ -424,6 +435,30 @@ def build_reset_core():
     program.clock({slot: 3 for slot in range(m.BANKS)})
     program.idle(8)
     program.check_registers()
+
+    # test_mode hands the core reset to the pin, which then acts without the synchronizer
+    program.mark()
+    program.test_mode(1)
+    program.idle(4)
+    program.read(m.STEPS)
+    for index in range(12):
+        program.clock(random_writes(program, range(m.BANKS)), strobe=index % 4 == 3)
+    program.idle(8)
+    program.check_registers()
+    program.core_reset(0)
+    program.model.reset_core()
+    program.idle(16)
+    program.read(m.STEPS)
+    program.core_reset(1)
+    program.model.release_core()
+    program.idle(16)
+    program.check_registers()
+    for index in range(12):
+        program.clock(random_writes(program, range(m.BANKS)), strobe=index % 4 == 3)
+    program.idle(8)
+    program.test_mode(0)
+    program.idle(4)
+    program.check_registers()
     program.finish()
     return program
 
@@ -441,6 +476,17 @@ def build_reset_host():
     program.read(m.STEPS, background=True)
     for index in range(80):
         program.clock(random_writes(program, range(m.BANKS)), strobe=index % 9 == 8)
+    program.ahb_wait()
+    program.idle(8)
+    program.check_registers()
+
+    # hresetn alone while a write is in the core: the write completes there, the next
+    # transfer follows in the first cycle after the reset and reads it back
+    program.mark()
+    program.write(m.STEPS, 11, background=True, host_reset=True, reset_wait=1)
+    program.read(m.STEPS, background=True)
+    program.write(m.IRQ_ENABLE, m.BIST_DONE, background=True, host_reset=True, reset_wait=1)
+    program.read(m.IRQ_ENABLE, background=True)
     program.ahb_wait()
     program.idle(8)
     program.check_registers()
@@ -475,8 +521,9 @@ def build_arm():
 
     # strobe position in core clocks from the reverse request; None places it
     # after ARMED has been read back
-    cases = [(-3, True), (-1, False), (0, True), (2, False), (5, True), (9, False),
-             (14, True), (20, False), (30, True), (None, True), (None, False)]
+    cases = [(-3, True), (-2, False)]
+    cases += [(offset, lone) for offset in range(-1, 15) for lone in (True, False)]
+    cases += [(20, False), (30, True), (None, True), (None, False)]
     for number, (offset, lone) in enumerate(cases):
         program.mark()
         program.emit(OP_WINDOW)
@@ -596,6 +643,9 @@ def build_exhaust():
         program.clock(random_writes(program, range(m.BANKS)), strobe=True)
     program.idle(8)
     program.read(m.STATUS, expect=m.BUSY, mask=m.BUSY)
+    # march c- alone takes 2,560 clocks from the start, so the run is still busy here
+    program.idle(2400)
+    program.read(m.STATUS, expect=m.BUSY, mask=m.BUSY)
     program.wait_idle()
     program.check_registers(add_missed=True)
     for offset in (m.BIST_FAIL0, m.BIST_FAIL1, m.BIST_FAIL2):
@@ -612,9 +662,7 @@ def build_exhaust():
     program.mark()
     for cycle in range(3):
         for address in range(128):
-            writes = {0: address}
-            if address == 0:
-                writes.update({slot: cycle for slot in range(1, m.BANKS)})
+            writes = {slot: (address + 9 * slot) % 128 for slot in range(m.BANKS)}
             program.clock(writes, strobe=address == 127 and cycle < 2)
     program.idle(8)
     program.read(m.RING_OCCUPANCY)
@@ -643,6 +691,18 @@ def build_review():
     program.wait_idle()
     program.restore_end(figure=True)
     program.check_registers()
+    program.acknowledge()
+
+    # reverses whose records straddle a multiple of 256 in the sequence number
+    for boundary in (256, 512, 1024):
+        program.mark()
+        while program.model.cycle < boundary - 6:
+            program.clock(strobe=True)
+        for _ in range(12):
+            program.clock(random_writes(program, range(m.BANKS)))
+            program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+        program.idle(8)
+        program.reverse(10, random_writes(program, range(m.BANKS)))
     program.finish()
     return program
 
@@ -758,6 +818,37 @@ def build_ahb():
     program.emit(OP_WAIT_HCLK | field(12, 8, 32))
     program.emit(OP_CHECK_IRQ | field(0, 8, 1))
     program.read(m.STATUS)
+
+    # core accesses back to back, each waiting for the last acknowledge to fall
+    program.mark()
+    program.write(m.STEPS, 200, background=True)
+    for offset in (m.STEPS, m.STATUS, m.CYCLE, m.STEPS):
+        program.read(offset, background=True)
+    program.ahb_wait()
+
+    # each sticky bit raises the interrupt through its own enable only
+    program.mark()
+    program.write(m.STEPS, 256)
+    program.write(m.CONTROL, m.START_REVERSE)
+    program.poll(m.STATUS, m.ARMED, m.ARMED)
+    program.clock({slot: 40 + slot for slot in range(m.BANKS)}, strobe=True)
+    program.expect_restores()
+    program.wait_idle()
+    program.restore_end()
+    program.write(m.CONTROL, m.START_CLEAR)
+    program.wait_idle()
+    program.write(m.CONTROL, m.START_BIST)
+    program.wait_idle()
+    program.check_registers()
+    for bit in range(2, 8):
+        program.write(m.IRQ_ENABLE, 1 << bit)
+        program.check_irq()
+    program.write(m.IRQ_ENABLE, m.STICKY_BITS)
+    program.check_irq()
+    for bit in (m.BIST_DONE, m.REVERSE_DONE, m.CLEAR_DONE, m.HISTORY_EXHAUSTED):
+        program.write(m.STATUS, bit)
+        program.read(m.STATUS)
+        program.check_irq()
     program.finish()
     return program
 
@@ -770,6 +861,8 @@ def build_tap():
     program.mark()
     program.tap_dr(32, expect=m.IDCODE, mask=FULL)
     program.tap_ir(IR_IDCODE)
+    program.tap_dr(32, expect=m.IDCODE, mask=FULL, pause=13)
+    program.tap_ir(IR_IDCODE, pause=2)
     program.tap_dr(32, expect=m.IDCODE, mask=FULL)
     for code in (IR_BYPASS, 0b0011, 0b0110):
         program.tap_ir(code)
@@ -799,6 +892,86 @@ def build_tap():
     program.clock({slot: 9 for slot in range(m.BANKS)}, strobe=True)
     program.idle(8)
     program.check_registers()
+    program.write(m.CONTROL, m.START_CLEAR)
+    program.wait_idle()
+    program.acknowledge()
+
+    # core_rst_n alone while a tap request waits behind an armed reverse
+    program.mark()
+    program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.idle(8)
+    program.write(m.CONTROL, m.START_REVERSE)
+    program.poll(m.STATUS, m.ARMED, m.ARMED)
+    program.tap_ir(IR_BIST_CTRL)
+    program.tap_dr(1, data_in=1)
+    program.tap_ir(IR_BIST_STATUS)
+    program.tap_dr(53, expect=0b001, mask=0b111)
+    program.core_reset(0)
+    program.model.reset_core()
+    program.idle(64)
+    program.read(m.STATUS)
+    program.core_reset(1)
+    program.model.release_core()
+    program.idle(40)
+    program.tap_dr(53, expect=0b110, mask=0b111)
+    program.check_registers()
+
+    # a tap request waits behind an armed reverse, then runs
+    program.mark()
+    program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.idle(8)
+    program.write(m.STEPS, 3)
+    program.write(m.CONTROL, m.START_REVERSE)
+    program.poll(m.STATUS, m.ARMED, m.ARMED)
+    program.tap_ir(IR_BIST_CTRL)
+    program.tap_dr(1, data_in=1)
+    program.tap_ir(IR_BIST_STATUS)
+    program.tap_dr(53, expect=0b001, mask=0b111)
+    program.idle(64)
+    program.read(m.STATUS)
+    program.clock(random_writes(program, range(m.BANKS)), strobe=True)
+    program.expect_restores()
+    program.poll(m.STATUS, m.BIST_DONE, m.BIST_DONE | m.BUSY)
+    program.model.finish()
+    program.model.start(m.START_BIST)
+    program.model.finish()
+    program.restore_end()
+    program.check_registers()
+    program.tap_poll(53, 0b010, 0b111)
+    program.tap_dr(53, expect=0b010, mask=(1 << 53) - 1)
+    program.acknowledge()
+
+    # a tap request that arrives during a clear runs after it; the update comes about
+    # 120 ns into the scan and the clear, started 66 ns into it, runs for about 140 ns
+    program.mark()
+    program.tap_ir(IR_BIST_CTRL)
+    program.tap_dr(1, data_in=1, background=True)
+    program.idle(70)
+    program.write(m.CONTROL, m.START_CLEAR)
+    program.tap_wait()
+    program.poll(m.STATUS, m.CLEAR_DONE | m.BIST_DONE, m.CLEAR_DONE | m.BIST_DONE | m.BUSY)
+    program.model.finish()
+    program.model.start(m.START_BIST)
+    program.model.finish()
+    program.check_registers()
+    program.tap_ir(IR_BIST_STATUS)
+    program.tap_poll(53, 0b010, 0b111)
+    program.acknowledge()
+
+    # trst_n alone during a bist run: the core completes it, the tap shows nothing
+    program.mark()
+    program.tap_ir(IR_BIST_CTRL)
+    program.tap_dr(1, data_in=1)
+    program.poll(m.STATUS, m.BUSY, m.BUSY)
+    program.tap_trst(2)
+    program.tap_ir(IR_BIST_STATUS)
+    program.tap_dr(53, expect=0, mask=0b111)
+    program.poll(m.STATUS, m.BIST_DONE, m.BIST_DONE | m.BUSY)
+    program.model.start(m.START_BIST)
+    program.model.finish()
+    program.check_registers()
+    program.tap_dr(53, expect=0, mask=0b111)
     program.tap_reset()
     program.tap_dr(32, expect=m.IDCODE, mask=FULL)
     program.finish()

@@ -39,6 +39,7 @@ module shiso_ckpt_tb;
   localparam logic [7:0] OP_WAIT_HCLK = 8'h17;
   localparam logic [7:0] OP_CHECK_IRQ = 8'h18;
   localparam logic [7:0] OP_FAIL = 8'h19;
+  localparam logic [7:0] OP_TEST_MODE = 8'h1A;
   localparam logic [7:0] OP_BEGIN = 8'hA5;
   localparam logic [31:0] BEGIN_SIGNATURE = 32'h5C4B7E57;
 
@@ -56,6 +57,7 @@ module shiso_ckpt_tb;
   logic core_rst_n;
   logic hresetn;
   logic trst_n;
+  logic test_mode;
 
   // ports
   logic [15:0] west_valid;
@@ -116,7 +118,7 @@ module shiso_ckpt_tb;
     .scan_in        ('0),
     .scan_out       (scan_out),
     .scan_en        (1'b0),
-    .test_mode      (1'b0)
+    .test_mode      (test_mode)
   );
 
   // run state
@@ -377,6 +379,9 @@ module shiso_ckpt_tb;
     logic [31:0] sampled_data;
     logic error_first;
     logic reset_abandon;
+    logic reset_wanted;
+    logic reset_applied;
+    int reset_wait;
     int waits;
     write = op[8];
     size = op[11:9];
@@ -384,6 +389,9 @@ module shiso_ckpt_tb;
     wdata = op[55:24];
     trans = op[125] ? op[127:126] : 2'b10;
     reset_abandon = 1'b0;
+    reset_wanted = op[123] | op[124];
+    reset_applied = 1'b0;
+    reset_wait = int'(op[131:129]);
 
     // address phase
     ahb_hsel = 1'b1;
@@ -409,7 +417,8 @@ module shiso_ckpt_tb;
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    ahb_hwdata = wdata;
+    // a read leaves ones on hwdata, which the slave must ignore
+    ahb_hwdata = write ? wdata : 32'hFFFFFFFF;
     error_first = 1'b0;
     waits = 0;
     forever begin
@@ -417,9 +426,10 @@ module shiso_ckpt_tb;
       sampled_ready = ahb_hreadyout;
       sampled_response = ahb_hresp;
       sampled_data = ahb_hrdata;
-      if (sampled_ready === 1'b0 && sampled_response === 1'b0 && waits == 0) begin
+      if (sampled_ready === 1'b0 && sampled_response === 1'b0 && waits == reset_wait) begin
         if (op[123]) ahb_core_rst_n = 1'b0;
         if (op[124]) reset_abandon = 1'b1;
+        reset_applied = reset_wanted;
       end
       if (error_first && !(sampled_response === 1'b1 && sampled_ready === 1'b1)) begin
         fail($sformatf("ahb ERROR at 0x%03h not held for its second cycle", address));
@@ -445,6 +455,9 @@ module shiso_ckpt_tb;
     end
 
     // response checks
+    if (reset_wanted && !reset_applied) begin
+      fail($sformatf("ahb transfer at 0x%03h ended before its reset at wait state %0d", address, reset_wait));
+    end
     if (sampled_response === 1'b1 && !error_first) begin
       fail($sformatf("ahb ERROR at 0x%03h without its first cycle", address));
     end
@@ -514,8 +527,9 @@ module shiso_ckpt_tb;
     end
   endtask
 
-  task automatic tap_scan(input logic instruction, input int length, input logic [63:0] data_in, input int trst_after, output logic [63:0] data_out, output logic abandoned);
+  task automatic tap_scan(input logic instruction, input int length, input logic [63:0] data_in, input int trst_after, input int pause_at, output logic [63:0] data_out, output logic abandoned);
     logic bit_out;
+    logic pause_out;
     tap_leave_reset();
     data_out = 64'h0;
     abandoned = 1'b0;
@@ -534,8 +548,20 @@ module shiso_ckpt_tb;
         abandoned = 1'b1;
         return;
       end
-      tap_step(i == length - 1, data_in[i], bit_out);
+      tap_step(i == length - 1 || i == pause_at - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
+
+      // exit1, two clocks in pause, exit2 and back to shift, with tdo low throughout
+      if (i == pause_at - 1 && i != length - 1) begin
+        tap_step(1'b0, 1'b0, pause_out);
+        if (pause_out !== 1'b0) fail("tdo not low in exit1");
+        tap_step(1'b0, 1'b0, pause_out);
+        if (pause_out !== 1'b0) fail("tdo not low in pause");
+        tap_step(1'b1, 1'b0, pause_out);
+        if (pause_out !== 1'b0) fail("tdo not low in pause");
+        tap_step(1'b0, 1'b0, pause_out);
+        if (pause_out !== 1'b0) fail("tdo not low in exit2");
+      end
     end
     tap_step(1'b1, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
@@ -559,13 +585,13 @@ module shiso_ckpt_tb;
         tap_in_reset_state = 1'b1;
       end
       OP_TAP_IR: begin
-        tap_scan(1'b1, 4, 64'(op[11:8]), 0, data_out, abandoned);
+        tap_scan(1'b1, 4, 64'(op[11:8]), 0, int'(op[31:25]), data_out, abandoned);
         if (data_out[3:0] !== 4'b0101) begin
           fail($sformatf("tap instruction capture %b, expected 0101", data_out[3:0]));
         end
       end
       OP_TAP_DR: begin
-        tap_scan(1'b0, int'(op[15:8]), op[95:32], int'(op[24:17]), data_out, abandoned);
+        tap_scan(1'b0, int'(op[15:8]), op[95:32], int'(op[24:17]), int'(op[31:25]), data_out, abandoned);
         tap_last_out = data_out;
         if (!abandoned && (data_out & op[223:160]) !== (op[159:96] & op[223:160])) begin
           fail($sformatf("tap data register out %h, expected %h under mask %h", data_out, op[159:96], op[223:160]));
@@ -685,6 +711,7 @@ module shiso_ckpt_tb;
     pending_reset_valid = 1'b0;
     program_core_rst_n = 1'b0;
     ahb_core_rst_n = 1'b1;
+    test_mode = 1'b0;
     west_valid = '0;
     west_addr = '0;
     west_data = '0;
@@ -855,6 +882,7 @@ module shiso_ckpt_tb;
           if (ahb_irq !== op[8]) fail($sformatf("ahb_irq is %b, expected %b", ahb_irq, op[8]));
         end
         OP_FAIL: fail($sformatf("program reached failure point %0d", op[39:8]));
+        OP_TEST_MODE: test_mode = op[8];
         default: begin
           fail($sformatf("bad opcode %h", op[7:0]));
           finish_run();
