@@ -1,9 +1,9 @@
-include = "signoff/shiso_ckpt.limits.toml"
+include = ["signoff/shiso_ckpt.limits.toml", "signoff/shiso_ckpt.power.toml"]
 design = "design.json"
 patience = 3
 
 [files]
-synth = "build/shiso_ckpt/synth/shiso_ckpt.v"
+synth = "build/shiso_ckpt/synth.v"
 odb = "build/shiso_ckpt/final.odb"
 gds = "build/shiso_ckpt/final.gds"
 
@@ -109,3 +109,8 @@ reason = "trst_n seen by the core through a two-flop synchronizer"
 
 [power]
 workload = "test=workload"
+
+# the bump feed points follow the floorplan, so the committed copy must equal the one the grid stage writes
+[[rebuilt]]
+committed = "signoff/shiso_ckpt.power.toml"
+built = "build/shiso_ckpt/power_sources.toml"

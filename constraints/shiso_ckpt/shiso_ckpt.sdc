@@ -125,3 +125,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] 941.18
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# reset ports into core synchronizers
+# trst_n and hresetn reach core_clk only through synchronizers, so their bound is
+# the port's own budget plus one core period; the clock-to-clock bound would
+# count the port budget against a single core period
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks core_clk] [expr {10000 + 941.18}]
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk] [expr {1250 + 941.18}]

@@ -1,0 +1,108 @@
+source flow/shiso_ckpt/settings.tcl
+source flow/shiso_ckpt/scan.tcl
+
+set corner $::env(VIEW_CORNER)
+set source_db $::env(VIEW_SOURCE)
+file mkdir $abstract_dir
+
+read_db $source_db
+set block [ord::get_db_block]
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [[$inst getMaster] getName] 1
+  }
+}
+foreach macro [dict keys $macros] {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# the lane's constraints leave the clock port without a driving cell for the
+# views, because write_timing_model would count its delay into every arc
+set ::ckpt_timing_views 1
+read_sdc $::env(VIEW_SDC)
+
+# stage of the source database
+set placed 0
+set routed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+    set placed 1
+    break
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set clock_net [[$block findBTerm core_clk] getNet]
+set tree 1
+foreach iterm [$clock_net getITerms] {
+  if {![regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    set tree 0
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $abstract_dir/${lane_cell}_$corner.spef
+  read_spef $abstract_dir/${lane_cell}_$corner.spef
+  set stage routed
+} elseif {$placed} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set stage placed
+} else {
+  set stage floorplan
+}
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${lane_cell}_$corner -cell_name $lane_cell $abstract_dir/${lane_cell}_$corner.lib
+
+if {$::env(VIEW_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$lane_cell.lef
+
+  # scan chain lengths for the top's balance, estimated until the lane is stitched
+  set lengths {}
+  for {set j 0} {$j < $lane_chains} {incr j} {
+    lassign [trace_chain [[$block findBTerm "scan_in\[$j\]"] getNet] {}] flops lockups lanes end
+    if {$end ne "scan_out\[$j\]"} {
+      set lengths {}
+      break
+    }
+    lappend lengths $flops
+  }
+  set file [open $abstract_dir/$lane_cell.chains w]
+  if {[llength $lengths] == $lane_chains} {
+    puts $file "# traced in $source_db"
+  } else {
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm SI] ne "NULL"} {
+        incr scan_flops
+      }
+    }
+    set lengths [lrepeat $lane_chains [expr {int(ceil(double($scan_flops) / $lane_chains))}]]
+    puts $file "# estimate from $scan_flops scan flops in $source_db, chains not stitched"
+  }
+  for {set j 0} {$j < $lane_chains} {incr j} {
+    puts $file "chain $j [lindex $lengths $j]"
+  }
+  close $file
+
+  set file [open $abstract_dir/source.txt w]
+  puts $file "$lane_cell views from $source_db, stage $stage, clocks [expr {$tree ? "propagated" : "ideal"}]"
+  if {$stage ne "routed"} {
+    puts $file "provisional: the views change once the lane is routed"
+  }
+  close $file
+}
+puts "views: $corner from $source_db ($stage)"

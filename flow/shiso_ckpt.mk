@@ -1,0 +1,90 @@
+.PHONY: lane-abstract top-synth top-floorplan top-place top-image check-floorplan check-floorplan-selftest
+
+# lane views: the routed lane once it exists, the placed one before, the floorplan until then
+LANE_VIEW_SOURCE ?= $(firstword $(wildcard build/ckpt_lane/final.odb build/ckpt_lane/route.odb build/ckpt_lane/place.odb) build/ckpt_lane/floorplan.odb)
+LANE_VIEW_SDC ?= $(ckpt_lane_SDC)
+ABSTRACT_SCRIPTS = flow/abstract/write_views.tcl flow/shiso_ckpt/settings.tcl flow/shiso_ckpt/scan.tcl
+ABSTRACT_INPUTS = $(LANE_VIEW_SOURCE) $(LANE_VIEW_SDC) $(ABSTRACT_SCRIPTS)
+LANE_VIEWS = build/abstract/ckpt_lane.lef build/abstract/ckpt_lane_SS.lib build/abstract/ckpt_lane_TT.lib build/abstract/ckpt_lane_FF.lib build/abstract/ckpt_lane.chains
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# the lane's own files are hashed but left to the lane's rules to build
+build/abstract/views.sha256: $(ABSTRACT_SCRIPTS) FORCE
+	$(call hash_inputs,$(ABSTRACT_INPUTS),$(LANE_VIEW_SOURCE) $(LANE_VIEW_SDC))
+
+# one session a corner, so that each view keeps its own clock-to-output
+build/abstract/ckpt_lane.lef: build/abstract/views.sha256
+	$(call run_stage,abstract,views_SS,env VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=SS VIEW_LEF=1 $(TOP_OPENROAD) flow/abstract/write_views.tcl)
+	$(call run_stage,abstract,views_TT,env VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=TT VIEW_LEF=0 $(TOP_OPENROAD) flow/abstract/write_views.tcl)
+	$(call run_stage,abstract,views_FF,env VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=FF VIEW_LEF=0 $(TOP_OPENROAD) flow/abstract/write_views.tcl)
+
+lane-abstract: build/abstract/ckpt_lane.lef
+
+# top synthesis with the lane as a black box that keeps the ports of its RTL
+shiso_ckpt_RTL = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv))
+TOP_SYNTH_INPUTS = $(shiso_ckpt_RTL) flow/common/synth.tcl flow/common/kit.tcl flow/ckpt_lane/synth.tcl flow/shiso_ckpt/synth.tcl
+
+build/shiso_ckpt/synth.sha256: $(TOP_SYNTH_INPUTS) FORCE | kit
+	$(call hash_inputs,$(TOP_SYNTH_INPUTS),)
+
+build/shiso_ckpt/synth/shiso_ckpt.v: build/shiso_ckpt/synth.sha256
+	$(call run_stage,shiso_ckpt,synth,env FLOW_LEVEL=shiso_ckpt FLOW_RTL="--blackboxed-module ckpt_lane $(shiso_ckpt_RTL)" FLOW_PARAMS= yosys -c flow/common/synth.tcl)
+
+build/shiso_ckpt/synth.v: build/shiso_ckpt/synth/shiso_ckpt.v flow/shiso_ckpt/drop_lane_parameters.py
+	python3 flow/shiso_ckpt/drop_lane_parameters.py $< $@ ckpt_lane
+
+top-synth: build/shiso_ckpt/synth.v
+
+TOP_SDC ?= constraints/shiso_ckpt/func.sdc
+TOP_STAGE_FILES = flow/shiso_ckpt/settings.tcl flow/shiso_ckpt/load.tcl flow/shiso_ckpt/scan.tcl scripts/scan/swap.tcl $(TOP_SDC) $(wildcard constraints/shiso_ckpt/*.sdc) $(LANE_VIEWS)
+TOP_FLOORPLAN_INPUTS = build/shiso_ckpt/synth.v flow/shiso_ckpt/floorplan.tcl flow/shiso_ckpt/pdn.tcl $(TOP_STAGE_FILES)
+
+build/shiso_ckpt/floorplan.sha256: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call hash_inputs,$(TOP_FLOORPLAN_INPUTS),$(TOP_SDC))
+
+build/shiso_ckpt/floorplan.odb: build/shiso_ckpt/floorplan.sha256
+	$(call run_stage,shiso_ckpt,floorplan,env TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/shiso_ckpt/floorplan.tcl)
+
+top-floorplan: build/shiso_ckpt/floorplan.odb
+
+TOP_PLACE_INPUTS = build/shiso_ckpt/floorplan.odb flow/shiso_ckpt/place.tcl $(TOP_STAGE_FILES)
+
+build/shiso_ckpt/place.sha256: $(TOP_PLACE_INPUTS) FORCE
+	$(call hash_inputs,$(TOP_PLACE_INPUTS),$(TOP_SDC))
+
+build/shiso_ckpt/place.odb: build/shiso_ckpt/place.sha256
+	$(call run_stage,shiso_ckpt,place,env TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/shiso_ckpt/place.tcl)
+
+build/shiso_ckpt/floorplan.json: build/shiso_ckpt/place.odb flow/shiso_ckpt/report_floorplan.tcl
+	$(call run_stage,shiso_ckpt,report,env REPORT_DB=build/shiso_ckpt/place.odb REPORT_JSON=$@ $(TOP_OPENROAD) flow/shiso_ckpt/report_floorplan.tcl)
+
+top-place: build/shiso_ckpt/place.odb build/shiso_ckpt/floorplan.json
+
+build/shiso_ckpt/place.png: build/shiso_ckpt/place.odb flow/shiso_ckpt/image.tcl
+	$(call run_stage,shiso_ckpt,image,env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/shiso_ckpt/image.tcl)
+
+top-image: build/shiso_ckpt/place.png
+
+# floorplan and scan targets of both levels, from reports of the placed databases
+LANE_PLACED ?= build/ckpt_lane/place.odb
+
+build/abstract/ckpt_lane.floorplan.json: flow/shiso_ckpt/report_floorplan.tcl flow/shiso_ckpt/settings.tcl FORCE
+	$(call run_stage,abstract,report_lane,env REPORT_DB=$(LANE_PLACED) REPORT_JSON=$@ $(TOP_OPENROAD) flow/shiso_ckpt/report_floorplan.tcl)
+
+check-floorplan: build/shiso_ckpt/floorplan.json build/abstract/ckpt_lane.floorplan.json
+	python3 scripts/check_floorplan.py --top build/shiso_ckpt/floorplan.json --lane build/abstract/ckpt_lane.floorplan.json
+
+# every case in expected.txt must give its verdict and, when bad, its first failure
+check-floorplan-selftest:
+	@mkdir -p build/shiso_ckpt
+	@while read -r case expected; do \
+	  python3 scripts/check_floorplan.py --top tests/cases/check_floorplan/$$case > build/shiso_ckpt/check_floorplan_selftest.log 2>&1; \
+	  status=$$?; \
+	  if [ "$$expected" = PASS ]; then \
+	    [ $$status -eq 0 ] || { echo "check_floorplan fails the good case $$case"; exit 1; }; \
+	  else \
+	    [ $$status -ne 0 ] || { echo "check_floorplan passes the bad case $$case"; exit 1; }; \
+	    grep -m1 '^FAIL' build/shiso_ckpt/check_floorplan_selftest.log | grep -qF "$$expected" || { echo "check_floorplan fails $$case for another reason:"; grep -m1 '^FAIL' build/shiso_ckpt/check_floorplan_selftest.log; exit 1; }; \
+	  fi; \
+	  echo "$$case: $$expected"; \
+	done < tests/cases/check_floorplan/expected.txt

@@ -1,0 +1,12 @@
+source flow/shiso_ckpt/settings.tcl
+
+read_db $build_dir/place.odb
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+
+# cells, macros and the M9 mesh, without the lower straps
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+gui::set_display_controls "Misc/Instances/Names" visible true
+save_image -area $area -width 900 $build_dir/place.png

@@ -1,0 +1,387 @@
+proc scan_block {} {
+  return [ord::get_db_block]
+}
+
+proc db_instances {sta_instances} {
+  set insts {}
+  foreach inst $sta_instances {
+    lappend insts [sta::sta_to_db_inst $inst]
+  }
+  return $insts
+}
+
+# exact names as patterns for string match
+proc name_patterns {insts} {
+  set patterns {}
+  foreach inst $insts {
+    lappend patterns [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$inst getName]]
+  }
+  return $patterns
+}
+
+# flops fed by this flop's output, through buffers and inverters
+proc flops_after {flop} {
+  set found {}
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match DFF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# a chain must not end on a synchronizer's first stage
+proc move_sync_end {flops} {
+  set count 0
+  while {$count < [llength $flops] && [string match *_sync.stage1* [[lindex $flops end] getName]]} {
+    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+    incr count
+  }
+  return $flops
+}
+
+proc scan_flops_of {domain} {
+  set flops {}
+  foreach inst [db_instances [all_registers -clock $domain -edge_triggered]] {
+    if {[$inst findITerm SI] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# serpentine order in bands of the row height times four
+proc placement_order {insts} {
+  set band 1080
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list [expr {-$row}] $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc port_net {port_name} {
+  set bterm [[scan_block] findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port_name"
+  }
+  return [$bterm getNet]
+}
+
+# the net behind an input port buffer, or the port net itself
+proc input_net {port_name} {
+  set net [port_net $port_name]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# the input pin of the buffer that drives an output port
+proc output_sink {port_name} {
+  set net [port_net $port_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        error "scan: $port_name is not driven by a port buffer"
+      }
+      return [$inst findITerm A]
+    }
+  }
+  error "scan: $port_name has no driver"
+}
+
+proc attach {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc scan_net_name {base} {
+  set block [scan_block]
+  set index 0
+  while {[$block findNet ${base}_$index] ne "NULL"} {
+    incr index
+  }
+  return ${base}_$index
+}
+
+proc output_net {iterm base} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [scan_block] [scan_net_name $base]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc clock_net_of {flop} {
+  return [[$flop findITerm CLK] getNet]
+}
+
+# a lockup latch holds the launching flop's data for half a cycle of its own clock
+proc add_lockup {from_net clock_net near} {
+  set block [scan_block]
+  set master [[ord::get_db] findMaster $::lockup_cell]
+  set name [scan_net_name scan_lockup]
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $from_net
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+  $latch setLocation {*}[$near getLocation]
+  $latch setPlacementStatus PLACED
+  return $out
+}
+
+# string flops from a net, inserting a lockup latch where the clock domain changes
+proc stitch {head_net head_clock flops scan_enable} {
+  set net $head_net
+  set clock $head_clock
+  set lockups 0
+  foreach flop $flops {
+    set flop_clock [dict get $::flop_domain [$flop getName]]
+    if {$clock ne "" && $flop_clock ne $clock} {
+      set net [add_lockup $net [dict get $::domain_clock_net $clock] $flop]
+      incr lockups
+    }
+    attach [$flop findITerm SI] $net
+    attach [$flop findITerm SE] $scan_enable
+    set net [output_net [$flop findITerm QN] scan_q]
+    set clock $flop_clock
+  }
+  return [list $net $clock $lockups]
+}
+
+# top chains: whole chains of about the lane length, the rest after the lane chains
+proc scan_stitch {lane_length domains} {
+  set block [scan_block]
+  set chain_count [llength [get_ports scan_in*]]
+  set lanes [lane_instances]
+  set lane_chain_count [expr {[llength $lanes] * $::lane_chains}]
+  set top_chain_count [expr {$chain_count - $lane_chain_count}]
+  if {$top_chain_count < 0} {
+    error "scan: $chain_count scan ports for $lane_chain_count lane chains"
+  }
+
+  set ::flop_domain {}
+  set ::domain_clock_net {}
+  set queues {}
+  set total 0
+  foreach domain $domains {
+    set flops [placement_order [scan_flops_of $domain]]
+    foreach flop $flops {
+      dict set ::flop_domain [$flop getName] $domain
+    }
+    dict set ::domain_clock_net $domain [clock_net_of [lindex $flops 0]]
+    dict set queues $domain $flops
+    incr total [llength $flops]
+  }
+
+  # even length over every chain, lane chains topped up from the first domain
+  set target [expr {double($lane_chain_count * $lane_length + $total) / $chain_count}]
+  set appended [expr {int(round($target - $lane_length))}]
+  if {$appended < 0} {
+    error "scan: $top_chain_count top chains leave the lane chains longer than the mean"
+  }
+  set first [lindex $domains 0]
+  set first_flops [dict get $queues $first]
+  if {[llength $first_flops] < $appended * $lane_chain_count} {
+    error "scan: too few $first flops to append to the lane chains"
+  }
+
+  set scan_enable [input_net scan_en]
+  set report {}
+  set used 0
+  set chain 0
+  foreach lane $lanes {
+    for {set j 0} {$j < $::lane_chains} {incr j} {
+      set lane_in [$lane findITerm "scan_in\[$j\]"]
+      set in_net [input_net "scan_in\[$chain\]"]
+      if {[$lane_in getNet] ne $in_net} {
+        attach $lane_in $in_net
+      }
+      set lane_out [output_net [$lane findITerm "scan_out\[$j\]"] scan_lane_out]
+      set part [move_sync_end [lrange $first_flops $used [expr {$used + $appended - 1}]]]
+      incr used $appended
+      lassign [stitch $lane_out $first $part $scan_enable] tail clock lockups
+      attach [output_sink "scan_out\[$chain\]"] $tail
+      lappend report [list $chain [$lane getName] [llength $part] $lockups]
+      incr chain
+    }
+  }
+
+  set rest [lrange $first_flops $used end]
+  foreach domain [lrange $domains 1 end] {
+    lappend rest {*}[dict get $queues $domain]
+  }
+  set left [llength $rest]
+  set start 0
+  for {set k 0} {$k < $top_chain_count} {incr k} {
+    set size [expr {($left - $start) / ($top_chain_count - $k)}]
+    set part [move_sync_end [lrange $rest $start [expr {$start + $size - 1}]]]
+    incr start $size
+    lassign [stitch [input_net "scan_in\[$chain\]"] "" $part $scan_enable] tail clock lockups
+    attach [output_sink "scan_out\[$chain\]"] $tail
+    lappend report [list $chain top [llength $part] $lockups]
+    incr chain
+  }
+  remove_dead_ties
+  return $report
+}
+
+# tie cells that drove the scan outputs in the RTL
+proc remove_dead_ties {} {
+  foreach inst [[scan_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+proc lane_instances {} {
+  set lanes {}
+  foreach inst [[scan_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::lane_cell} {
+      regexp {(\d+)\D*$} [$inst getName] -> index
+      lappend lanes [list $index $inst]
+    }
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $lanes] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
+}
+
+# sinks of a net with repair buffers looked through
+proc net_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      } else {
+        lappend sinks [list pin $iterm]
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks [list port $bterm]
+      }
+    }
+  }
+  return $sinks
+}
+
+# follow a chain from a net: scan flops, lockup latches and lane hops
+proc trace_chain {net lane_lengths} {
+  set flops 0
+  set lockups 0
+  set lanes {}
+  set seen {}
+  while {1} {
+    set next {}
+    foreach item [net_sinks $net] {
+      lassign $item kind sink
+      if {$kind eq "port"} {
+        lappend next $item
+        continue
+      }
+      set pin [[$sink getMTerm] getName]
+      set master [[$sink getInst] getMaster]
+      if {$pin eq "SI" || ([string match DLL* [$master getName]] && $pin eq "D") ||
+          ([$master getName] eq $::lane_cell && [string match scan_in* $pin])} {
+        lappend next $item
+      }
+    }
+    if {[llength $next] != 1} {
+      return [list $flops $lockups $lanes ""]
+    }
+    lassign [lindex $next 0] kind next
+    if {$kind eq "port"} {
+      return [list $flops $lockups $lanes [$next getName]]
+    }
+    set inst [$next getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      return [list $flops $lockups $lanes ""]
+    }
+    dict set seen [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    set pin [[$next getMTerm] getName]
+    if {$master eq $::lane_cell} {
+      regexp {(\d+)} $pin -> j
+      incr flops [lindex $lane_lengths $j]
+      lappend lanes [$inst getName]
+      set out [$inst findITerm "scan_out\[$j\]"]
+    } elseif {$pin eq "SI"} {
+      incr flops
+      set out [$inst findITerm QN]
+    } else {
+      incr lockups
+      set out [$inst findITerm Q]
+    }
+    set net [$out getNet]
+    if {$net eq "NULL"} {
+      return [list $flops $lockups $lanes ""]
+    }
+  }
+}
+
+proc read_lane_lengths {path} {
+  set lengths {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain (\d+) (\d+)$} $line -> j length]} {
+      lappend lengths $length
+    }
+  }
+  close $file
+  if {[llength $lengths] != $::lane_chains} {
+    error "scan: $path gives [llength $lengths] lane chains"
+  }
+  return $lengths
+}
