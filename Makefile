@@ -7,7 +7,7 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 help:
-	@echo "targets: model sim synth place signoff early ci"
+	@echo "targets: model sim lane-place top-place checks ci"
 
 -include model/model.mk
 -include tb/tb.mk
@@ -32,3 +32,36 @@ gate-selftest: build/ckpt_lane/place.odb
 	  echo "gate-selftest: the gate passed a bad input"; exit 1; \
 	else echo "gate-selftest: the gate refused the unmatched constraint, as it must"; fi
 -include flow/checks.mk
+
+# continuous integration: bench, coverage and mutants at both levels, the lane
+# and the top through placement with their gates, and the early sign-off runs
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-lane ci-top
+ci: ci-function ci-lane ci-top
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run signoff/shiso_ckpt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/shiso_ckpt_function
+	signoff run signoff/ckpt_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ckpt_lane_function
+
+ci-lane: lane-place lane-gate gate-selftest
+	signoff run signoff/ckpt_lane.toml --early build/ckpt_lane/place.odb --out $(CI_OUT)/ckpt_lane_early
+
+ci-top: top-place check-floorplan check-floorplan-selftest
+	signoff run signoff/shiso_ckpt.toml --early build/shiso_ckpt/place.odb --out $(CI_OUT)/shiso_ckpt_early
+
+# proof behind the top's setup false path from the lane chain ends
+.PHONY: proofs proofs-selftest
+proofs:
+	@mkdir -p build/proofs
+	env KIT=$(KIT) yosys -c scripts/proofs/scan_select.tcl > build/proofs/scan_select.log 2>&1
+	@grep -q "Induction step proven: SUCCESS" build/proofs/scan_select.log && echo "proof scan_select: SI never reaches the state with scan_en low"
+
+# with scan_en high the same proof must fail
+proofs-selftest:
+	@mkdir -p build/proofs/selftest/scripts/proofs
+	sed "s/.SE  (1'b0)/.SE  (1'b1)/" scripts/proofs/scan_select.sv > build/proofs/selftest/scripts/proofs/scan_select.sv
+	@if (cd build/proofs/selftest && env KIT=$(KIT) yosys -c $(CURDIR)/scripts/proofs/scan_select.tcl > selftest.log 2>&1); then \
+	  echo "proofs-selftest: the proof passed with scan_en high"; exit 1; \
+	else echo "proofs-selftest: the proof fails with scan_en high, as it must"; fi

@@ -98,6 +98,15 @@ if {$ckpt_mode eq "shift"} {
 }
 set_input_delay {*}$core -max $scan_input_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
+
+# lane chain ends into the top's appended flops
+# Outside shift scan_en is held at 0, so these SI pins are never selected, and
+# the lockup latch at each lane chain end would leave them only half a cycle.
+# Setup is not timed there; hold stays, and shift times both at 10 ns.
+# make proofs shows that SI never reaches a scan flop's state with scan_en low.
+if {$ckpt_mode ne "shift"} {
+  set_false_path -setup -through [get_pins {u_lane*/scan_out[*]}]
+}
 set_output_delay {*}$core -max $scan_output_budget $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 

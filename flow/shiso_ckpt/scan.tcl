@@ -51,6 +51,36 @@ proc move_sync_end {flops} {
   return $flops
 }
 
+# the flops nearest a lane's chain end, each next one nearest the last, taken
+# out of the pool; far ones would leave half a cycle for a long wire from the
+# lane's lockup latch in the modes that time the scan inputs at speed
+proc nearest_flops {pool_name iterm count} {
+  upvar 1 $pool_name pool
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set picked {}
+  for {set n 0} {$n < $count} {incr n} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $pool {
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $pool $best]
+    set pool [lreplace $pool $best $best]
+    lappend picked $flop
+    lassign [$flop getLocation] x y
+  }
+  return $picked
+}
+
 proc scan_flops_of {domain} {
   set flops {}
   foreach inst [db_instances [all_registers -clock $domain -edge_triggered]] {
@@ -216,7 +246,7 @@ proc scan_stitch {lane_length domains} {
 
   set scan_enable [input_net scan_en]
   set report {}
-  set used 0
+  set pool $first_flops
   set chain 0
   foreach lane $lanes {
     for {set j 0} {$j < $::lane_chains} {incr j} {
@@ -225,9 +255,9 @@ proc scan_stitch {lane_length domains} {
       if {[$lane_in getNet] ne $in_net} {
         attach $lane_in $in_net
       }
-      set lane_out [output_net [$lane findITerm "scan_out\[$j\]"] scan_lane_out]
-      set part [move_sync_end [lrange $first_flops $used [expr {$used + $appended - 1}]]]
-      incr used $appended
+      set lane_out_pin [$lane findITerm "scan_out\[$j\]"]
+      set lane_out [output_net $lane_out_pin scan_lane_out]
+      set part [move_sync_end [nearest_flops pool $lane_out_pin $appended]]
       lassign [stitch $lane_out $first $part $scan_enable] tail clock lockups
       attach [output_sink "scan_out\[$chain\]"] $tail
       lappend report [list $chain [$lane getName] [llength $part] $lockups]
@@ -235,7 +265,7 @@ proc scan_stitch {lane_length domains} {
     }
   }
 
-  set rest [lrange $first_flops $used end]
+  set rest $pool
   foreach domain [lrange $domains 1 end] {
     lappend rest {*}[dict get $queues $domain]
   }
