@@ -5,6 +5,8 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
 
 help:
 	@echo "targets: model sim lane-place top-place checks ci"
