@@ -7,8 +7,10 @@ clocks, resets, power and the design's own hazards. Each row below is a fault
 shown by a failing case, with the change made to the plan and what covers
 it. Rows R10 to R13 were found in a second pass over the plan. The
 specification and the interface document (``doc/interface.rst``) describe
-the design as fixed. A covering run marked planned does not exist yet, and
-none of the runs named here has been run at this revision.
+the design as fixed. The testbench runs named here pass on RTL, and the
+Murphi models found no error (runs bench-1, mutants-2 and models-1 of
+``runs/index.rst``). A covering item marked not yet run has not run on any
+committed build.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ none of the runs named here has been run at this revision.
      - The lanes stop taking writes and strobes in one clock, and the
        sequencer waits for the drain and for the row of the last strobe
        before it reads the table. Where the port closes is set by R12.
-     - Planned: ``test=reverse_edges``, the Murphi pipeline model
+     - ``test=arm`` (pass), the Murphi bank model (no error)
    * - R2
      - After one TAP BIST start, request and acknowledge of a toggle
        handshake are both 1. ``trst_n`` alone clears the request, the core
@@ -42,8 +44,8 @@ none of the runs named here has been run at this revision.
        reset asserts, seen through a synchronizer. A waiting transfer ends
        with ERROR or a failed BIST status. The core acts only on a request
        seen low since its reset ended.
-     - Planned: ``test=reset_core``, ``test=reset_hclk``,
-       ``test=reset_tck``, ``signoff`` crossings
+     - ``test=reset_core``, ``test=reset_host``, ``test=tap`` (pass).
+       Not yet run: ``signoff`` crossings
    * - R3
      - Bank 0 makes one record in cycle 0 and none in cycles 1 to 256, so
        row 0 holds cycle 256's zeros. A reverse of 257 steps reaches the
@@ -54,7 +56,7 @@ none of the runs named here has been run at this revision.
      - A table occupancy counts cycle ends up to 256 and drops by the steps
        undone. A reverse stops with ``HISTORY_EXHAUSTED`` when it runs out.
        Reset, BIST and clear empty both occupancies.
-     - Planned: ``test=history_limits``
+     - ``test=exhaust``, ``test=reset_core``, ``test=clear`` (pass)
    * - R4
      - The kit's only reset flop, DFFASRHQNx1, has no scan twin, and SDFH has
        no reset pin. The history flags, pointers, occupancies and counts,
@@ -63,8 +65,10 @@ none of the runs named here has been run at this revision.
      - Only synchronizer stages and the TAP keep an asynchronous reset.
        Every other flop resets synchronously, and ``test_mode`` hands the
        core reset to the pin.
-     - Planned: the scan script's count of flops off the chains, the scan
-       shift simulation, the four-state reset simulation
+     - The scan script's count (139 top flops off the chains), the scan
+       shift simulation and the four-state reset simulation on placed
+       netlists (pass, run checks-1). Not yet run: both on the final
+       netlists
    * - R5
      - ``hresetn`` rises after ``hclk`` edge 0. A write sampled at edge 1
        meets an address-phase register still held by a local synchronizer,
@@ -73,7 +77,7 @@ none of the runs named here has been run at this revision.
      - ``hresetn`` is used synchronously without a synchronizer, since
        AHB-Lite releases it on an ``hclk`` edge. It is budgeted with the
        ``ahb_*`` ports.
-     - Planned: ``test=reset_hclk`` (access in the first cycle, read back)
+     - ``test=reset_host`` (access in the first cycle, read back, pass)
    * - R6
      - 32 steps of 4 records each cost about 7 clocks of table read and
        handshake per step, about 6 restores per clock against 16. A figure
@@ -82,8 +86,8 @@ none of the runs named here has been run at this revision.
      - Rows are read ahead, whole steps are released on running totals and
        each bank pops back to back. The restore rate is taken per bank over
        a whole reverse of many uneven steps. Refined by R11.
-     - Planned: ``test=workload`` (``FIGURE restore_rate``, bound to at
-       least 16)
+     - ``test=workload`` and ``test=review`` (``FIGURE restore_rate``
+       16.00, bound to at least 16)
    * - R7
      - With ``tck`` at 10 ns in ``shift``, TDO launched at the falling edge
        misses its 10 ns budget by about 0.18 ns, and TDI's 10 ns input delay
@@ -91,7 +95,7 @@ none of the runs named here has been run at this revision.
      - Medium
      - ``tck`` keeps 20 ns in ``shift``, because the TAP is on no chain.
        The locked limits say so.
-     - Planned: ``signoff`` timing in mode ``shift`` at every corner
+     - Not yet run: ``signoff`` timing in mode ``shift`` at every corner
    * - R8
      - With 300-flop lane chains and 360 top flops, one top chain is 19%
        long, two give 2.4% and three 5.4%. About a fifth of top flop counts
@@ -99,8 +103,9 @@ none of the runs named here has been run at this revision.
      - Medium
      - The top's flops fill whole chains of the lane chain length, and the
        remainder is appended to lane chains after their lockup latches.
-     - Planned: the chain balance check on the routed design, the scan
-       shift simulation
+     - The chain balance check on the placed top (325 to 327 flops, 0.46%,
+       run top-place-6) and the scan shift simulation on placed netlists
+       (pass, run checks-1). Not yet run: both on the routed design
    * - R9
      - Timed from the ``core_clk`` port, lane 3's east path (spine about
        160 ps, lane tree about 150 ps, clock-to-output and buffers) needs
@@ -110,7 +115,7 @@ none of the runs named here has been run at this revision.
        insertion cancels. The difference between the lanes' and the top's
        registers remains. The top's registers are balanced to the lanes',
        and the lane budgets carry 50 ps for it (west 475 ps, east 570 ps).
-     - Planned: the flat timing script at the slow and fast corners,
+     - Not yet run: the flat timing script at the slow and fast corners,
        ``signoff`` timing at both levels
    * - R10
      - Address 5 of bank 0 is written in cycle 7, setting its flag and an
@@ -123,7 +128,8 @@ none of the runs named here has been run at this revision.
      - Clear and BIST close the west port, drain the pipelines and clear
        every history flag and open record count before the port reopens.
        The three operations exclude one another.
-     - Planned: ``test=clear_bist``, the Murphi pipeline model
+     - ``test=clear``, ``test=exhaust`` (pass), the Murphi bank model (no
+       error)
    * - R11
      - Bank 0 has counts (8, 0) and bank 1 (0, 8) in two steps. Per-step
        counts released in lockstep take 16 clocks for 8 records a bank, a
@@ -134,8 +140,8 @@ none of the runs named here has been run at this revision.
        back to back. It checks that each record is valid, that its distance
        from the newest cycle is less than ``S`` and that the distance never
        decreases, else ``REPLAY_ERROR``.
-     - Planned: ``test=workload`` (``FIGURE restore_rate``), the Murphi
-       message model
+     - ``test=review`` and ``test=workload`` (``FIGURE restore_rate``
+       16.00), the Murphi message model (no error)
    * - R12
      - A reverse asked for while the open cycle holds a record is refused
        after the drain. The writes and strobes dropped from the request
@@ -146,7 +152,7 @@ none of the runs named here has been run at this revision.
        writes and close from the clock after it, so no cycle is open and no
        reverse is refused. A stopped stream must send one strobe for the
        reverse to go on.
-     - Planned: ``test=reverse_edges``, the Murphi message model
+     - ``test=arm`` (pass), the Murphi message model (no error)
    * - R13
      - ``core_rst_n`` falls just before a clock edge. The synchronizer
        output reaches the synchronous reset logic of some flops before the
@@ -157,5 +163,6 @@ none of the runs named here has been run at this revision.
        output is the synchronous reset of every other core flop and of the
        lanes' ``core_rst_n`` pins. In ``test_mode`` the pin replaces the
        synchronizer output ahead of that flop.
-     - Planned: ``test=reset_core``, ``signoff`` crossings (reset scheme)
-       and timing of the reset net, the four-state reset simulation
+     - ``test=reset_core`` (pass), the four-state reset simulation on RTL
+       and placed netlists (pass). Not yet run: ``signoff`` crossings
+       (reset scheme) and timing of the reset net

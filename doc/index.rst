@@ -7,3 +7,5 @@ Shiso-CKPT
    specification
    interface
    design_review
+   integration
+   protocol_model

@@ -853,39 +853,64 @@ lanes and the sequencer, in which a message that a state does not expect is
 an error. The other follows one bank's pipeline clock by clock with its
 flags, the S1 to S2 bypass, the port state, the rings and the table. They
 check data, replay order and deadlock at the smallest size at which requests
-collide. Their results, what they leave out and the choices they forced go
-into this section when they have run. No model has run at this revision.
+collide. Both ran at 22612c9 without an error (21,868,824 and 3,790,836
+states), and each reported all three of its wrong rules in
+``make model-selftest``. Their sizes, what they leave out, the choices they
+forced and the bench cases taken from their counterexamples are in the
+protocol model document (``doc/protocol_model.rst``). One finding changed the
+RTL: an operation ends, and ``BUSY`` falls, only after every lane's
+``rec_drained`` has fallen.
 
-The planned testbench runs are listed below. The design review table
-(``doc/design_review.rst``) refers to them.
+The testbench has nine runs, each a program in ``tests/cases/`` written by
+``model/gen_cases.py`` from the reference model. All nine pass on RTL, and
+the design review table (``doc/design_review.rst``) refers to them. The run
+records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - Run
      - Content
    * - ``test=workload``
-     - Clear, then 16 writes per clock with strobes at varied intervals,
-       then reverses spanning many steps with uneven counts across banks,
-       some steps short, ending with 128 records in every bank. Prints both
+     - Clear, then 800 clocks of 16 writes per clock in cycles of 1 to 12
+       clocks with uneven address spreads across banks, then the deepest
+       reverse whose records are all held, with traffic dropped while it
+       runs, and the restored state read back through old words. Prints both
        figures and gives the activity for power.
-   * - ``test=reverse_edges``
-     - A write and a lone strobe in each clock around a reverse start, and a
-       reverse that waits for its strobe.
-   * - ``test=history_limits``
-     - Reverses deeper than 256 cycles and past the ring occupancy, and
-       reverses straight after reset, clear and BIST.
-   * - ``test=clear_bist``
-     - Clear and BIST against traffic, with writes to flagged addresses
-       before the start, and starts that meet a running operation.
-   * - ``test=reset_core``, ``test=reset_hclk``, ``test=reset_tck``
-     - Each reset alone in mid-traffic and mid-transfer, and an access in
-       the first cycle after it ends.
-   * - ``test=registers``
-     - Register access, errors, W1C and WC behaviour and the interrupt.
+   * - ``test=arm``
+     - A write or a lone strobe in every clock from 3 before to 14 after a
+       reverse start, and reverses that wait for their strobe after
+       ``ARMED`` reads 1.
+   * - ``test=review``
+     - A reverse of 128 steps in which one bank has one record in each older
+       step and 128 in the newest while the others have one a step, and
+       reverses whose records straddle sequence numbers 256, 512 and 1024.
+       Prints ``FIGURE restore_rate``.
+   * - ``test=exhaust``
+     - One record followed by 260 cycle ends and reverses of 256 and 2 steps,
+       BIST through ``CONTROL`` against traffic, a reverse straight after
+       BIST, and a reverse cut short by ring occupancy.
+   * - ``test=clear``
+     - A clear against writes in the middle of a cycle, then the same
+       addresses again in one cycle and a reverse back to the cleared zero.
+   * - ``test=reset_core``
+     - ``core_rst_n`` alone in mid-traffic, inputs and registers during the
+       reset, the first write at the fifth edge, a reverse straight after
+       reset, a reset while an AHB-Lite access waits, and the reset in
+       ``test_mode``.
+   * - ``test=reset_host``
+     - ``hresetn`` alone during a core access and during traffic, with a
+       transfer in its first cycle read back, and ``trst_n`` alone during a
+       data register scan and during traffic.
+   * - ``test=ahb``
+     - Error responses, IDLE and BUSY transfers, starts while busy, sticky
+       bits, the interrupt for each enable, drop counters and back-to-back
+       core accesses.
    * - ``test=tap``
-     - IDCODE, BYPASS and a BIST run through the TAP.
+     - IDCODE and BYPASS, March BIST through the TAP, a core reset while a
+       TAP request waits, TAP requests behind a reverse and a clear, and
+       ``trst_n`` during a BIST run.
 
 ``FIGURE write_rate`` is the number of writes whose old word was checked,
 divided by the clocks of the sustained window from its first to its last
@@ -916,25 +941,29 @@ Figures
      - Measured
    * - Lane cells, top cells
      - 20,000, 13,000
-     - not yet
+     - 12,071 and 12,809 at placement (runs lane-place-2, top-place-6)
    * - Lane cell area
      - 2,800 um2
-     - not yet
+     - 1,846 um2 at placement (run lane-gate)
    * - Lane core, utilization
      - 196.02 x 78.3 um, 53%
-     - not yet
+     - 184.46 x 73.98 um, 53.2% (run lane-place-2)
    * - Block outline
      - about 205 x 400 um
-     - not yet
+     - 196.56 x 381.24 um (e92feba)
    * - BIST run
      - 2,560 operation clocks, under 2,600 in all
-     - not yet
+     - not yet measured
    * - ``bench_write_rate``
      - 16 (at least)
-     - not yet
+     - 16.00 on RTL (run bench-1)
    * - ``bench_restore_rate``
      - 16 (at least)
-     - not yet
+     - 16.00 on RTL (run bench-1)
    * - Static drop, top and lane
      - at most 1.8% and 0.6%
-     - not yet
+     - not yet measured
+
+The placed figures come from runs with ideal clocks and are estimates. The run
+names are those of ``runs/index.rst``. The block holds about 61,100 cells at
+placement, four lanes and the top, against the first estimate of 93,000.

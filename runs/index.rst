@@ -1,0 +1,290 @@
+Runs
+====
+
+Each row is a run that decided something or gave a figure that the README
+quotes. The commit is the one whose inputs the run used. Setup is timed at SS
+with 5% OCV and 30 ps of uncertainty. Every run so far stopped at placement, so
+clocks are ideal, parasitics are placement estimates and hold is not timed.
+Paths through the SRAM macros rest on their typical-only views, and the top's
+paths through the lanes rest on the lane views of the day, so every slack
+below is an estimate. A figure given as "not kept" was read from the run's
+report when it ran, and that report was later overwritten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 9 16 8 8 6 7 6 10 10
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (setup, SS)
+     - TNS
+     - Hold WNS (FF)
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - lane-place-1
+     - 6b8de95 (a)
+     - ``ckpt_lane``
+     - Placement
+     - -307.5 ps
+     - -2,214 ps
+     - not timed
+     - not kept
+     - not routed
+     - not kept
+     - :doc:`lane_scan_output_budget`
+   * - lane-place-2
+     - 6b8de95
+     - ``ckpt_lane``
+     - Placement, 12,071 cells, 53.2%
+     - +53.1 ps
+     - 0
+     - not timed
+     - not kept
+     - not routed
+     - not kept
+     - :doc:`lane_scan_output_budget`
+   * - lane-early
+     - 6b8de95 (a)
+     - ``ckpt_lane``
+     - ``signoff --early`` on lane-place-1: PARTIAL, 5 checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - lane-gate
+     - 062ca33
+     - ``ckpt_lane``
+     - Placement and gate: failed, then passed
+     - not read
+     - not read
+     - not timed
+     - not kept
+     - not routed
+     - 1,846 um2 (12,070 cells)
+     - :doc:`lane_gate_supplies`
+   * - bench-1
+     - ff5d896
+     - both
+     - RTL testbench: 9 of 9 runs pass, ``write_rate`` 16.00, ``restore_rate`` 16.00
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`testbench_mutants`
+   * - mutants-1
+     - ff5d896
+     - ``shiso_ckpt``
+     - Mutants: 22 of 30 and 13 of 20 caught (fails)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`testbench_mutants`
+   * - mutants-2
+     - 8d015da
+     - both
+     - Mutants: top 27 of 30 and 16 of 20, lane 24 of 30 (open) and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`testbench_mutants`
+   * - models-1
+     - 22612c9
+     - protocol
+     - Murphi bank and message models: no error, 6 of 6 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`protocol_models`
+   * - checks-1
+     - f7c12d6 (b)
+     - both
+     - Scan shift, reset X and BIST on placed netlists: pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`checks_placed_netlists`
+   * - top-place-1
+     - before e92feba (c)
+     - ``shiso_ckpt``
+     - Placement
+     - -75 to -190 ps
+     - not kept
+     - not timed
+     - 10%
+     - not routed
+     - not kept
+     - :doc:`top_place_wire_length`
+   * - top-place-2
+     - before e92feba (d)
+     - ``shiso_ckpt``
+     - Placement, 12,795 cells, 78.1%
+     - +1.1 ps
+     - 0
+     - not timed
+     - 30%
+     - not routed
+     - not kept
+     - :doc:`top_place_wire_length`
+   * - top-early
+     - before e92feba (d)
+     - ``shiso_ckpt``
+     - ``signoff --early`` on the database of top-place-2: PARTIAL, 5 checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-place-3
+     - e92feba (e)
+     - ``shiso_ckpt``
+     - Placement, 12,931 cells
+     - -9,140.4 ps
+     - -9,510.8 ps
+     - not timed
+     - 29.5%
+     - not routed
+     - not kept
+     - :doc:`top_place_reset_ports`
+   * - top-place-4
+     - e92feba
+     - ``shiso_ckpt``
+     - Placement
+     - -80.2 ps
+     - not kept
+     - not timed
+     - 30%
+     - not routed
+     - not kept
+     - :doc:`top_place_scan_ends`
+   * - top-place-5
+     - e92feba (f)
+     - ``shiso_ckpt``
+     - Placement, 12,810 cells
+     - -22.8 ps
+     - -22.8 ps
+     - not timed
+     - 29.8%
+     - not routed
+     - not kept
+     - :doc:`top_place_scan_ends`
+   * - top-place-6
+     - df5726a
+     - ``shiso_ckpt``
+     - Placement, 12,809 cells, 78.0%
+     - +0.9 ps
+     - 0
+     - not timed
+     - 29.8%
+     - not routed
+     - 1,681 um2
+     - :doc:`top_place_scan_ends`
+   * - lane back end
+     -
+     - ``ckpt_lane``
+     - Clock tree, routing, GDS and sign-off: running, record to follow
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top back end
+     -
+     - ``shiso_ckpt``
+     - Not yet run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+Notes on the commit column:
+
+(a) The flow of 6b8de95 with the earlier scan output budget of 570 ps
+outside shift, which that commit replaced.
+
+(b) The lane netlist came from the database of lane-gate. The top netlist
+came from a placement made with the top flow before it was committed in
+e92feba.
+
+(c) The top flow before the placement settings of e92feba: global placement
+ran to the stock 10% overflow with no channel blockages.
+
+(d) The placement settings of e92feba, timed with a private copy of
+``func.sdc`` that held a false path from ``trst_n`` and ``hresetn`` into
+``core_clk``. These figures are not those of the committed constraints.
+
+(e) The flow of e92feba with the top constraints of 6b8de95, in which the
+reset ports met ``core_clk`` only under the clock-to-clock bound of one core
+period.
+
+(f) e92feba with the change to ``flow/shiso_ckpt/scan.tcl`` that picks the
+top flops nearest each lane chain end, committed later in df5726a.
+
+The overflow column gives the global placement overflow at which the run
+stopped. The utilization of the top counts the lanes and the cycle-table
+macros with the standard cells over the core area. Cell counts exclude tap
+cells.
+
+Top runs 1 to 3 read lane views written from the placed lane. Top runs 4 to 6
+read lane views written from the routed lane of the lane back end, which is
+not committed yet. Those views carry the lane's propagated clock, while the
+top is still timed with ideal clocks.
+
+No run has reached routing, so the DRC column is empty, and none has given a
+sign-off verdict beyond the partial ``--early`` runs. ``signoff run --record``
+will write ``runs/signoff.csv`` from the first full run that passes.
+
+Layout pictures
+---------------
+
+.. image:: ckpt_lane_place.png
+   :width: 100%
+
+``ckpt_lane_place.png`` was drawn by lane-place-2 (``make lane-image``) and
+scaled to 800 pixels wide.
+
+.. image:: shiso_ckpt_place.png
+   :width: 40%
+
+``shiso_ckpt_place.png`` was drawn from the database of top-place-6 with the
+display settings of ``flow/shiso_ckpt/image.tcl`` at 450 pixels wide. The M9
+supply mesh is drawn over the lanes.
+
+.. toctree::
+   :hidden:
+
+   lane_scan_output_budget
+   lane_gate_supplies
+   testbench_mutants
+   protocol_models
+   checks_placed_netlists
+   top_place_wire_length
+   top_place_reset_ports
+   top_place_scan_ends
