@@ -3,7 +3,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := build/kit/lib
 export KIT KIT_LIB THREADS
 
-.PHONY: kit lane-synth lane-count lane-floorplan lane-place lane-image FORCE
+.PHONY: kit lane-synth lane-count lane-floorplan lane-place lane-cts lane-route lane-final lane-gds lane-image FORCE
 .DELETE_ON_ERROR:
 
 # unpacked liberty
@@ -60,12 +60,50 @@ build/$(1)/place.sha256: $$(PLACE_INPUTS_$(1)) FORCE
 build/$(1)/place.odb: build/$(1)/place.sha256
 	$$(call run_stage,$(1),place,env FLOW_LEVEL=$(1) FLOW_SDC="$$($(1)_SDC)" $$(OPENROAD) flow/common/place.tcl)
 
+LATE_STAGE_FILES_$(1) = flow/common/kit.tcl flow/common/corners.tcl flow/common/estimates.tcl flow/common/report.tcl flow/common/report_corners.tcl $$($(1)_LEVEL_FILES) $$(wildcard $$($(1)_LATE_FILES)) $$($(1)_SDC_FILES)
+CTS_INPUTS_$(1) = build/$(1)/place.odb flow/common/cts.tcl $$(LATE_STAGE_FILES_$(1))
+
+build/$(1)/cts.sha256: $$(CTS_INPUTS_$(1)) FORCE
+	$$(call hash_inputs,$$(CTS_INPUTS_$(1)),$$($(1)_SDC))
+
+build/$(1)/cts.odb: build/$(1)/cts.sha256
+	$$(call run_stage,$(1),cts,env FLOW_LEVEL=$(1) FLOW_SDC="$$($(1)_SDC)" $$(OPENROAD) flow/common/cts.tcl)
+
+ROUTE_INPUTS_$(1) = build/$(1)/cts.odb flow/common/route.tcl $$(LATE_STAGE_FILES_$(1))
+
+build/$(1)/route.sha256: $$(ROUTE_INPUTS_$(1)) FORCE
+	$$(call hash_inputs,$$(ROUTE_INPUTS_$(1)),$$($(1)_SDC))
+
+build/$(1)/route.odb: build/$(1)/route.sha256
+	$$(call run_stage,$(1),route,env FLOW_LEVEL=$(1) FLOW_SDC="$$($(1)_SDC)" $$(OPENROAD) flow/common/route.tcl)
+
+FINAL_INPUTS_$(1) = build/$(1)/route.odb flow/common/finish.tcl $$(LATE_STAGE_FILES_$(1))
+
+build/$(1)/final.sha256: $$(FINAL_INPUTS_$(1)) FORCE
+	$$(call hash_inputs,$$(FINAL_INPUTS_$(1)),$$($(1)_SDC))
+
+# the netlist and DEF come with the database
+build/$(1)/final.odb: build/$(1)/final.sha256
+	$$(call run_stage,$(1),final,env FLOW_LEVEL=$(1) FLOW_SDC="$$($(1)_SDC)" $$(OPENROAD) flow/common/finish.tcl)
+
+build/$(1)/gds.sha256: build/$(1)/final.odb flow/common/gds.py FORCE
+	$$(call hash_inputs,build/$(1)/final.odb flow/common/gds.py,)
+
+build/$(1)/final.gds: build/$(1)/gds.sha256
+	$$(call run_stage,$(1),gds,$$(PYTHON_EXE) flow/common/gds.py $(1))
+
 build/$(1)/image.sha256: build/$(1)/place.odb flow/common/image.tcl FORCE
 	$$(call hash_inputs,build/$(1)/place.odb flow/common/image.tcl,)
 
 # the layout picture, drawn by the GUI without a display
 build/$(1)/place.png: build/$(1)/image.sha256
 	$$(call run_stage,$(1),image,env FLOW_LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/common/image.tcl)
+
+build/$(1)/final_image.sha256: build/$(1)/final.odb flow/common/image.tcl FORCE
+	$$(call hash_inputs,build/$(1)/final.odb flow/common/image.tcl,)
+
+build/$(1)/final.png: build/$(1)/final_image.sha256
+	$$(call run_stage,$(1),final_image,env FLOW_LEVEL=$(1) FLOW_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/common/image.tcl)
 endef
 
 # lane partition
@@ -73,14 +111,19 @@ ckpt_lane_RTL = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv))
 ckpt_lane_SDC = constraints/ckpt_lane/func.sdc
 ckpt_lane_SDC_FILES = $(wildcard constraints/ckpt_lane/*.sdc)
 ckpt_lane_PARAMS =
-ckpt_lane_LEVEL_FILES = $(sort $(wildcard flow/ckpt_lane/*.tcl))
+ckpt_lane_LATE_FILES = flow/ckpt_lane/cts.tcl flow/ckpt_lane/route.tcl
+ckpt_lane_LEVEL_FILES = $(filter-out $(ckpt_lane_LATE_FILES),$(sort $(wildcard flow/ckpt_lane/*.tcl)))
 
 $(eval $(call level_rules,ckpt_lane))
 
 lane-synth: build/ckpt_lane/synth/ckpt_lane.v
 lane-floorplan: build/ckpt_lane/floorplan.odb
 lane-place: build/ckpt_lane/place.odb
-lane-image: build/ckpt_lane/place.png
+lane-cts: build/ckpt_lane/cts.odb
+lane-route: build/ckpt_lane/route.odb
+lane-final: build/ckpt_lane/final.odb
+lane-gds: build/ckpt_lane/final.gds
+lane-image: build/ckpt_lane/place.png build/ckpt_lane/final.png
 
 # Cell count with 64 words a state bank, for the choice of WORDS only.
 lane-count: kit

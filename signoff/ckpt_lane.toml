@@ -88,6 +88,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the reset bypass of test mode sits in the top, ahead of the register that drives the lane reset"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "every scan chain ends in a lockup latch (DLLx1) that holds its last bit through the low clock phase ahead of scan_out"
+
 # fed over the lane's own M6 supply pins, as the top's grid reaches them from M7
 [power]
 workload = "test=workload"

@@ -26,4 +26,6 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
 set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers {M4 M6} -ver_layers M5
+# Side pins stay on M4, because the M6 straps run out to the die edge and
+# pins between them broke spacing there.
+place_pins -hor_layers M4 -ver_layers M5

@@ -1,4 +1,8 @@
-read_db build/$::env(FLOW_LEVEL)/place.odb
+set stage place
+if {[info exists ::env(FLOW_STAGE)]} {
+  set stage $::env(FLOW_STAGE)
+}
+read_db build/$::env(FLOW_LEVEL)/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -10,4 +14,4 @@ foreach coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
 # cells, macros and signal pins, without the supply straps
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 1600 build/$::env(FLOW_LEVEL)/place.png
+save_image -area $area -width 1600 build/$::env(FLOW_LEVEL)/$stage.png
