@@ -250,7 +250,8 @@ class Program:
     # common sequences
 
     def start(self):
-        """Release the core reset, then run a clear so that old words are known."""
+        """Hold the core reset for some clocks, release it, then run a clear so that old words are known."""
+        self.idle(4)
         self.core_reset(1)
         self.model.release_core()
         self.idle(8)
