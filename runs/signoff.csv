@@ -1,0 +1,15 @@
+name,figure,value
+ckpt_lane,bench_restore_rate,16
+ckpt_lane,bench_write_rate,16
+ckpt_lane,cell_area_um2,1966.51
+ckpt_lane,core_area_um2,13646.6
+ckpt_lane,die_area_um2,13746.3
+ckpt_lane,excepted_endpoints,0
+ckpt_lane,exceptions,6
+ckpt_lane,hold_slack_ns,0.004703
+ckpt_lane,period_ns,0.94118
+ckpt_lane,power_mw,66.1162
+ckpt_lane,setup_slack_ns,0.044199
+ckpt_lane,synth_cells,11029
+ckpt_lane,timed_endpoints,25288
+ckpt_lane,wire_length_um,165259
