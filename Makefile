@@ -67,3 +67,41 @@ proofs-selftest:
 	@if (cd build/proofs/selftest && env KIT=$(KIT) yosys -c $(CURDIR)/scripts/proofs/scan_select.tcl > selftest.log 2>&1); then \
 	  echo "proofs-selftest: the proof passed with scan_en high"; exit 1; \
 	else echo "proofs-selftest: the proof fails with scan_en high, as it must"; fi
+
+# whole rebuild and sign-off: the lane to GDS and its run, then its views,
+# the top to GDS and its run, then the project's own checks on the final
+# netlists and databases
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-lane signoff-top signoff-checks handoff
+signoff: signoff-lane signoff-top signoff-checks
+
+signoff-lane: lane-gds
+	signoff run signoff/ckpt_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ckpt_lane
+
+signoff-top: signoff-lane lane-abstract top-gds
+	signoff run signoff/shiso_ckpt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/shiso_ckpt
+
+FINAL_NETLISTS = build/shiso_ckpt/final.v build/ckpt_lane/final.v
+
+signoff-checks: signoff-top
+	$(MAKE) flat-timing proofs
+	$(MAKE) check-scan_shift-lane check-scan_shift-top check-physical-lane check-physical-top \
+	  LANE_CHECK_DB=build/ckpt_lane/final.odb TOP_CHECK_DB=build/shiso_ckpt/final.odb
+	$(MAKE) check-reset_xcheck check-bist_netlist CHECK_NETLISTS="$(FINAL_NETLISTS)"
+
+# hand-off views of both levels for chip integration
+HANDOFF := build/handoff
+
+handoff: lane-gds lane-abstract top-gds
+	@mkdir -p $(HANDOFF)/ckpt_lane $(HANDOFF)/shiso_ckpt
+	cp build/ckpt_lane/final.gds build/ckpt_lane/final.v build/abstract/ckpt_lane.lef $(HANDOFF)/ckpt_lane/
+	cp build/abstract/ckpt_lane_SS.lib build/abstract/ckpt_lane_TT.lib build/abstract/ckpt_lane_FF.lib $(HANDOFF)/ckpt_lane/
+	cp build/abstract/ckpt_lane_SS.spef build/abstract/ckpt_lane_TT.spef build/abstract/ckpt_lane_FF.spef $(HANDOFF)/ckpt_lane/
+	cp constraints/ckpt_lane/*.sdc $(HANDOFF)/ckpt_lane/
+	$(call run_stage,handoff,views_SS,env VIEW_CORNER=SS VIEW_LEF=1 $(OPENROAD) flow/handoff/write_top_views.tcl)
+	$(call run_stage,handoff,views_TT,env VIEW_CORNER=TT VIEW_LEF=0 $(OPENROAD) flow/handoff/write_top_views.tcl)
+	$(call run_stage,handoff,views_FF,env VIEW_CORNER=FF VIEW_LEF=0 $(OPENROAD) flow/handoff/write_top_views.tcl)
+	cp build/shiso_ckpt/final.gds build/shiso_ckpt/final.v constraints/shiso_ckpt/*.sdc signoff/shiso_ckpt.power.toml $(HANDOFF)/shiso_ckpt/
+	@ls -l $(HANDOFF)/ckpt_lane $(HANDOFF)/shiso_ckpt
+-include tb/lane.mk

@@ -149,8 +149,9 @@ Each bank checks every record that it pops. With ``d`` the distance
 ``(seq_cycle - seq) mod 2^24``, the record must have its valid bit set,
 ``d`` must be less than ``S``, and ``d`` must be no smaller than the distance
 of the record popped before it in the same reverse (the first pop compares
-with 0). A record that fails stops its bank, is not written back, and raises
-``rec_error``. The reverse then ends with ``REPLAY_ERROR``, the state banks
+with 0). A record that fails is not written back or sent east, raises
+``rec_error`` and stops every bank of its lane; the other lanes finish their
+totals. The reverse then ends with ``REPLAY_ERROR``, the state banks
 are partly restored, both occupancies are emptied and the cycle counter
 drops by ``S``. The check needs no step boundaries inside the bank, which is
 what allows one total per bank. It sees a lost or stale record and a record
@@ -919,9 +920,15 @@ restored in a whole reverse are divided by the clocks from its first to its
 last restored word, both counted. The figure is 16 times the
 smallest of the 16 bank rates. The limits bind both to at least 16.
 
-No port can make a ring hold a bad record, so a replay error cannot be
-reached from the pins in a correct design. It is covered by the pipeline
-model, and the coverage of its branch in the RTL needs a written exclusion.
+No port of the block can make a ring hold a bad record, so a replay error
+cannot be reached from the block's pins in a correct design. The lane's own
+testbench (``tb/ckpt_lane_tb.sv``) drives the lane partition's ports
+directly: it pops more records than a window holds, narrows the window past
+the newest record and loads a cycle number that goes backwards, and checks
+``rec_error``, the stopped banks and that no failing record is written or
+sent east. The same bench reads BIST backgrounds other than the ones written,
+which sets the fail flags. It is an extra bench of the lane's sign-off
+configuration, so it counts for coverage and mutants but not at a release.
 
 The project's own scripts cover what ``signoff`` does not measure: scan shift
 through every chain on the final netlists, a four-state reset simulation in

@@ -77,6 +77,25 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# the lane's own bench drives the north ports directly, which reaches replay
+# errors and BIST miscompares that the top's pins cannot produce
+[[extra_bench]]
+top = "ckpt_lane_tb"
+files = [
+  "rtl/common/ckpt_icg.sv",
+  "rtl/common/ckpt_mem_meta.sv",
+  "rtl/common/ckpt_mem_state.sv",
+  "rtl/common/ckpt_mem_value.sv",
+  "rtl/common/ckpt_reset_sync.sv",
+  "rtl/common/ckpt_sync.sv",
+  "rtl/lane/ckpt_history_flags.sv",
+  "rtl/lane/ckpt_record_check.sv",
+  "rtl/lane/ckpt_bank.sv",
+  "rtl/lane/ckpt_lane.sv",
+  "tb/ckpt_lane_tb.sv",
+]
+plusargs = ["+test=forward", "+test=pop", "+test=bist", "+test=clear"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
