@@ -3,8 +3,8 @@ Runs
 
 Each row is a run that decided something or gave a figure that the README
 quotes. The commit is the one whose inputs the run used. Setup is timed at SS
-with 5% OCV and 30 ps of uncertainty. Every run so far stopped at placement, so
-clocks are ideal, parasitics are placement estimates and hold is not timed.
+with 5% OCV and 30 ps of uncertainty. Placement runs have ideal clocks and
+placement parasitics and do not time hold; routed runs are extracted.
 Paths through the SRAM macros rest on their typical-only views, and the top's
 paths through the lanes rest on the lane views of the day, so every slack
 below is an estimate. A figure given as "not kept" was read from the run's
@@ -201,17 +201,61 @@ report when it ran, and that report was later overwritten.
      - not routed
      - 1,681 um2
      - :doc:`top_place_scan_ends`
-   * - lane back end
-     -
+   * - lane-cts
+     - 50ac6ea
      - ``ckpt_lane``
-     - Clock tree, routing, GDS and sign-off: running, record to follow
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - Clock tree, 13,456 cells, 54.1%
+     - +49.5 ps
+     - 0
+     - +8.8 ps
+     - not routed
+     - not routed
+     - 1,945 um2
+     - :doc:`ckpt_lane_signoff`
+   * - lane-route
+     - 50ac6ea
+     - ``ckpt_lane``
+     - Routed, filled, GDS; 13,475 cells
+     - +49.6 ps (extracted)
+     - 0
+     - +4.7 ps
+     - 0 (global route)
+     - 0 router markers
+     - 1,966 um2
+     - :doc:`ckpt_lane_signoff`
+   * - lane-signoff-1
+     - first routed lane
+     - ``ckpt_lane``
+     - Sign-off: FAIL (ir 0.816%, one slew)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - :doc:`ckpt_lane_signoff`
+   * - lane-signoff-2
+     - 50ac6ea
+     - ``ckpt_lane``
+     - Sign-off: FAIL (gatesim), ``--record``
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 0
+     - 0
+     - 1,967 um2
+     - :doc:`ckpt_lane_signoff`
+   * - lane-signoff-3
+     - 1accd03
+     - ``ckpt_lane``
+     - Sign-off: SIGNOFF PASS
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 0
+     - 0
+     - 1,967 um2
+     - :doc:`ckpt_lane_signoff`
    * - top back end
      -
      - ``shiso_ckpt``
