@@ -88,3 +88,85 @@ check-floorplan-selftest:
 	  fi; \
 	  echo "$$case: $$expected"; \
 	done < tests/cases/check_floorplan/expected.txt
+
+# clock tree, balanced to the lanes' register arrival at each corner
+.PHONY: top-cts top-global-route top-route top-final top-gds top-final-image flat-timing flat-timing-selftest
+LANE_ARRIVALS = build/abstract/ckpt_lane_SS.arrival build/abstract/ckpt_lane_FF.arrival
+TOP_CTS_INPUTS = build/shiso_ckpt/place.odb flow/shiso_ckpt/cts.tcl $(TOP_STAGE_FILES) $(LANE_ARRIVALS)
+
+build/shiso_ckpt/cts.sha256: $(TOP_CTS_INPUTS) FORCE
+	$(call hash_inputs,$(TOP_CTS_INPUTS),$(TOP_SDC))
+
+build/shiso_ckpt/cts.odb: build/shiso_ckpt/cts.sha256
+	$(call run_stage,shiso_ckpt,cts,env TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/shiso_ckpt/cts.tcl)
+
+top-cts: build/shiso_ckpt/cts.odb
+
+TOP_LATE_FILES = flow/shiso_ckpt/settings.tcl flow/shiso_ckpt/load.tcl flow/shiso_ckpt/scan.tcl $(TOP_SDC) $(wildcard constraints/shiso_ckpt/*.sdc) $(LANE_VIEWS)
+TOP_GLOBAL_ROUTE_INPUTS = build/shiso_ckpt/cts.odb flow/shiso_ckpt/global_route.tcl $(TOP_LATE_FILES)
+
+build/shiso_ckpt/global_route.sha256: $(TOP_GLOBAL_ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(TOP_GLOBAL_ROUTE_INPUTS),$(TOP_SDC))
+
+build/shiso_ckpt/global_route.odb: build/shiso_ckpt/global_route.sha256
+	$(call run_stage,shiso_ckpt,global_route,env TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/shiso_ckpt/global_route.tcl)
+
+TOP_ROUTE_INPUTS = build/shiso_ckpt/global_route.odb flow/shiso_ckpt/route.tcl $(TOP_LATE_FILES)
+
+build/shiso_ckpt/route.sha256: $(TOP_ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(TOP_ROUTE_INPUTS),$(TOP_SDC))
+
+build/shiso_ckpt/route.odb: build/shiso_ckpt/route.sha256
+	$(call run_stage,shiso_ckpt,route,env TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/shiso_ckpt/route.tcl)
+
+top-global-route: build/shiso_ckpt/global_route.odb
+top-route: build/shiso_ckpt/route.odb
+
+TOP_FINAL_INPUTS = build/shiso_ckpt/route.odb flow/shiso_ckpt/finish.tcl $(TOP_LATE_FILES)
+
+build/shiso_ckpt/final.sha256: $(TOP_FINAL_INPUTS) FORCE
+	$(call hash_inputs,$(TOP_FINAL_INPUTS),$(TOP_SDC))
+
+# the netlist, DEF and SPEF come with the database
+build/shiso_ckpt/final.odb: build/shiso_ckpt/final.sha256
+	$(call run_stage,shiso_ckpt,final,env TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/shiso_ckpt/finish.tcl)
+
+top-final: build/shiso_ckpt/final.odb
+
+# the lane's routed stream is merged as the lane cell
+TOP_GDS_INPUTS = build/shiso_ckpt/final.odb flow/shiso_ckpt/gds.py build/ckpt_lane/final.gds build/abstract/ckpt_lane.lef
+
+build/shiso_ckpt/gds.sha256: $(TOP_GDS_INPUTS) FORCE
+	$(call hash_inputs,$(TOP_GDS_INPUTS),)
+
+build/shiso_ckpt/final.gds: build/shiso_ckpt/gds.sha256
+	$(call run_stage,shiso_ckpt,gds,$(PYTHON_EXE) flow/shiso_ckpt/gds.py)
+
+top-gds: build/shiso_ckpt/final.gds
+
+build/shiso_ckpt/final.png: build/shiso_ckpt/final.odb flow/shiso_ckpt/image.tcl
+	$(call run_stage,shiso_ckpt,final_image,env IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/shiso_ckpt/image.tcl)
+
+top-final-image: build/shiso_ckpt/final.png
+
+# Flat timing across both levels, each lane copy with the lane's routed netlist
+# and parasitics. Sign-off's own extraction is read where its runs exist.
+FLAT_LANE_RUN ?= build/signoff/lane_full
+FLAT_TOP_RUN ?= build/signoff/top_full
+FLAT_LANE_NETLIST = $(firstword $(wildcard $(FLAT_LANE_RUN)/layout/final.v) build/ckpt_lane/final.v)
+FLAT_TOP_NETLIST = $(firstword $(wildcard $(FLAT_TOP_RUN)/layout/final.v) build/shiso_ckpt/final.v)
+FLAT_LANE_SPEF = $(if $(wildcard $(FLAT_LANE_RUN)/parasitics/SS.spef),$(FLAT_LANE_RUN)/parasitics/CORNER.spef,build/ckpt_lane/final.spef)
+FLAT_TOP_SPEF = $(if $(wildcard $(FLAT_TOP_RUN)/parasitics/SS.spef),$(FLAT_TOP_RUN)/parasitics/CORNER.spef,build/shiso_ckpt/final.spef)
+FLAT_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) --top-spef $(FLAT_TOP_SPEF) --lane-spef $(FLAT_LANE_SPEF)
+
+flat-timing:
+	python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --out build/shiso_ckpt/flat_timing
+
+# the check must fail on a clock that no path can meet
+flat-timing-selftest:
+	@mkdir -p build/shiso_ckpt/flat_timing_selftest
+	@if python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --sdc tests/cases/flat_timing/late_clock.sdc --modes func --corners SS \
+	  --out build/shiso_ckpt/flat_timing_selftest > build/shiso_ckpt/flat_timing_selftest.log 2>&1; then \
+	  echo "flat-timing-selftest: the check passed a bad input"; exit 1; fi
+	@grep -q '^FAIL flat setup/func/SS' build/shiso_ckpt/flat_timing_selftest.log || { echo "flat-timing-selftest: failed for another reason"; tail -5 build/shiso_ckpt/flat_timing_selftest.log; exit 1; }
+	@echo "flat-timing-selftest: `grep -m1 '^FAIL flat setup' build/shiso_ckpt/flat_timing_selftest.log`"

@@ -67,6 +67,11 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${lane_cell}_$corner -cell_name $lane_cell $abstract_dir/${lane_cell}_$corner.lib
 
+# mean register arrival behind the clock pin, which the top's register tree is balanced to
+set file [open $abstract_dir/${lane_cell}_$corner.arrival w]
+puts $file [format "%.1f" [mean_clock_arrival core_clk]]
+close $file
+
 if {$::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$lane_cell.lef
 

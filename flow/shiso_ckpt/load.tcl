@@ -36,3 +36,31 @@ proc write_stage_reports {stage} {
   report_design_area >> $path
   puts [format "%s: setup at SS, WNS %.1f ps, TNS %.1f ps" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
 }
+
+# slow and fast corners in one session, for repair after the tree
+proc read_repair_corners {} {
+  define_corners SS FF
+  source $::platform_dir/liberty_suppressions.tcl
+  foreach corner {SS FF} {
+    foreach lib [concat [corner_libs $corner] [corner_macro_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_lane_arrival {corner} {
+  set file [open $::abstract_dir/${::lane_cell}_$corner.arrival]
+  set value [string trim [read $file]]
+  close $file
+  return $value
+}
+
+proc write_corner_summary {stage} {
+  set line [format "%s: setup at SS, WNS %.1f ps, TNS %.1f ps; hold at FF, WNS %.1f ps, TNS %.1f ps" $stage \
+    [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS] \
+    [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
+  set file [open $::build_dir/reports/$stage.rpt a]
+  puts $file $line
+  close $file
+  puts $line
+}

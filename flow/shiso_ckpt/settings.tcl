@@ -64,3 +64,16 @@ set place_overflow 0.3
 set max_wire_length 60
 set lockup_cell DLLx1_ASAP7_75t_L
 set lane_chains 8
+
+# clock tree, LVT as the flops
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set cluster_size 20
+set cluster_diameter 30
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set spine_buffer BUFx12_ASAP7_75t_L
+set lane_tap_buffer BUFx8_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set lane_pin_spread 20.0
+set hold_margin 10
+
