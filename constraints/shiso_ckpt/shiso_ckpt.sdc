@@ -40,7 +40,11 @@ set static_inputs [get_ports {scan_en test_mode}]
 set reset_input [get_ports core_rst_n]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $clock_inputs $west_inputs $ahb_inputs $tap_inputs $scan_inputs $static_inputs $reset_input]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $west_inputs $ahb_inputs $tap_inputs $scan_inputs $static_inputs $reset_input]
+# hand-off views are written without a driver on the clock ports, because write_timing_model would add its delay to every arc
+if {![info exists ::ckpt_timing_views] || !$::ckpt_timing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_inputs
+}
 set_load 5 [concat $west_inputs $east_outputs $ahb_inputs $ahb_outputs]
 set_load 10 [concat $clock_inputs $tap_inputs $tap_outputs $scan_inputs $scan_outputs $static_inputs $reset_input]
 
@@ -99,13 +103,15 @@ if {$ckpt_mode eq "shift"} {
 set_input_delay {*}$core -max $scan_input_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 
-# lane chain ends into the top's appended flops
-# Outside shift scan_en is held at 0, so these SI pins are never selected, and
-# the lockup latch at each lane chain end would leave them only half a cycle.
-# Setup is not timed there; hold stays, and shift times both at 10 ns.
+# lane chain ends into the top's appended flops, and top scan inputs into the lanes
+# Outside shift scan_en is held at 0, so the SI pins at the end of these paths
+# are never selected. The lockup latch at each lane chain end would leave only
+# half a cycle, and the lower lanes' scan inputs cross the whole block. Setup
+# is not timed there; hold stays, and shift times both at 10 ns.
 # make proofs shows that SI never reaches a scan flop's state with scan_en low.
 if {$ckpt_mode ne "shift"} {
   set_false_path -setup -through [get_pins {u_lane*/scan_out[*]}]
+  set_false_path -setup -through [get_pins {u_lane*/scan_in[*]}]
 }
 set_output_delay {*}$core -max $scan_output_budget $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
