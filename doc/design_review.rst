@@ -7,10 +7,16 @@ clocks, resets, power and the design's own hazards. Each row below is a fault
 shown by a failing case, with the change made to the plan and what covers
 it. Rows R10 to R13 were found in a second pass over the plan. The
 specification and the interface document (``doc/interface.rst``) describe
-the design as fixed. The testbench runs named here pass on RTL, and the
-Murphi models found no error (runs bench-1, mutants-2 and models-1 of
-``runs/index.rst``). A covering item marked not yet run has not run on any
-committed build.
+the design as fixed. The testbench runs named here (``test=...``) pass on RTL,
+and the Murphi models found no error (runs bench-1, mutants-2 and models-1
+of ``runs/index.rst``). The lane's sign-off run at 1accd03 (lane-signoff-3,
+SIGNOFF PASS) ran the same programs on the lane's synthesized and final
+netlists inside the block, from random starts, and judged the lane's
+crossings, timing in every mode at SS, TT and FF, and equivalence. The lane's
+own bench (``tb/ckpt_lane_tb.sv``, runs ``forward``, ``pop``, ``bist`` and
+``clear``) drives the lane's ports directly. The top has no ``signoff`` run
+and no flat timing run yet, so a covering item at the top marked not yet run
+has not run on any build.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +37,8 @@ committed build.
      - The lanes stop taking writes and strobes in one clock, and the
        sequencer waits for the drain and for the row of the last strobe
        before it reads the table. Where the port closes is set by R12.
-     - ``test=arm`` (pass), the Murphi bank model (no error)
+     - ``test=arm`` (pass, also in gate simulation of the lane's final
+       netlist), the Murphi bank model (no error)
    * - R2
      - After one TAP BIST start, request and acknowledge of a toggle
        handshake are both 1. ``trst_n`` alone clears the request, the core
@@ -45,7 +52,8 @@ committed build.
        with ERROR or a failed BIST status. The core acts only on a request
        seen low since its reset ended.
      - ``test=reset_core``, ``test=reset_host``, ``test=tap`` (pass).
-       Not yet run: ``signoff`` crossings
+       ``signoff`` crossings of the lane (pass, lane-signoff-3). Not yet
+       run: ``signoff`` crossings of the top, where the handshakes are
    * - R3
      - Bank 0 makes one record in cycle 0 and none in cycles 1 to 256, so
        row 0 holds cycle 256's zeros. A reverse of 257 steps reaches the
@@ -67,8 +75,10 @@ committed build.
        core reset to the pin.
      - The scan script's count (139 top flops off the chains), the scan
        shift simulation and the four-state reset simulation on placed
-       netlists (pass, run checks-1). Not yet run: both on the final
-       netlists
+       netlists (pass, run checks-1). Scan shift through the lane's eight
+       chains on its final netlist (pass, lane-route). Not yet run: scan
+       shift on the top's final netlist, the four-state reset simulation
+       on both final netlists
    * - R5
      - ``hresetn`` rises after ``hclk`` edge 0. A write sampled at edge 1
        meets an address-phase register still held by a local synchronizer,
@@ -95,7 +105,9 @@ committed build.
      - Medium
      - ``tck`` keeps 20 ns in ``shift``, because the TAP is on no chain.
        The locked limits say so.
-     - Not yet run: ``signoff`` timing in mode ``shift`` at every corner
+     - Lane timing in mode ``shift`` at SS, TT and FF (pass,
+       lane-signoff-3). The TAP is in the top. Not yet run: the top's
+       ``signoff`` timing in mode ``shift``
    * - R8
      - With 300-flop lane chains and 360 top flops, one top chain is 19%
        long, two give 2.4% and three 5.4%. About a fifth of top flop counts
@@ -105,7 +117,7 @@ committed build.
        remainder is appended to lane chains after their lockup latches.
      - The chain balance check on the placed top (325 to 327 flops, 0.46%,
        run top-place-6) and the scan shift simulation on placed netlists
-       (pass, run checks-1). Not yet run: both on the routed design
+       (pass, run checks-1). Not yet run: both on the routed top
    * - R9
      - Timed from the ``core_clk`` port, lane 3's east path (spine about
        160 ps, lane tree about 150 ps, clock-to-output and buffers) needs
@@ -115,8 +127,11 @@ committed build.
        insertion cancels. The difference between the lanes' and the top's
        registers remains. The top's registers are balanced to the lanes',
        and the lane budgets carry 50 ps for it (west 475 ps, east 570 ps).
-     - Not yet run: the flat timing script at the slow and fast corners,
-       ``signoff`` timing at both levels
+     - Lane port budgets of 475 ps and 570 ps met at every corner (pass,
+       lane-signoff-3). The top's clock tree puts its registers 14.5 ps
+       after the lanes' at SS and 14.6 ps before them at FF (top-cts).
+       Not yet run: the flat timing script and the top's ``signoff``
+       timing
    * - R10
      - Address 5 of bank 0 is written in cycle 7, setting its flag and an
        open count of 1. A clear or BIST run empties the rings and the
@@ -128,8 +143,8 @@ committed build.
      - Clear and BIST close the west port, drain the pipelines and clear
        every history flag and open record count before the port reopens.
        The three operations exclude one another.
-     - ``test=clear``, ``test=exhaust`` (pass), the Murphi bank model (no
-       error)
+     - ``test=clear``, ``test=exhaust`` (pass), the lane bench's ``clear``
+       (pass), the Murphi bank model (no error)
    * - R11
      - Bank 0 has counts (8, 0) and bank 1 (0, 8) in two steps. Per-step
        counts released in lockstep take 16 clocks for 8 records a bank, a
@@ -141,7 +156,9 @@ committed build.
        from the newest cycle is less than ``S`` and that the distance never
        decreases, else ``REPLAY_ERROR``.
      - ``test=review`` and ``test=workload`` (``FIGURE restore_rate``
-       16.00), the Murphi message model (no error)
+       16.00), the lane bench's ``pop`` (totals past the window, a window
+       without the newest record, a cycle number that goes backwards),
+       the Murphi message model (no error)
    * - R12
      - A reverse asked for while the open cycle holds a record is refused
        after the drain. The writes and strobes dropped from the request
@@ -163,6 +180,8 @@ committed build.
        output is the synchronous reset of every other core flop and of the
        lanes' ``core_rst_n`` pins. In ``test_mode`` the pin replaces the
        synchronizer output ahead of that flop.
-     - ``test=reset_core`` (pass), the four-state reset simulation on RTL
-       and placed netlists (pass). Not yet run: ``signoff`` crossings
-       (reset scheme) and timing of the reset net
+     - ``test=reset_core`` (pass, also in gate simulation of the lane's
+       netlists from random starts), the four-state reset simulation on
+       RTL and placed netlists (pass), the lane's crossings and timing of
+       its reset inputs (pass, lane-signoff-3). Not yet run: the top's
+       ``signoff`` crossings and timing of its reset net

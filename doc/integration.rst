@@ -92,8 +92,11 @@ Clocks and budgets
 The three clocks are asynchronous to one another. Each budget is the time
 that the chip may use outside the block. It counts from the mean clock
 arrival at the block's registers, so the chip times these ports against that
-arrival, which includes the block's own clock insertion. The insertion will
-be known once the top's clock tree is built. In
+arrival, which includes the block's own clock insertion. After the top's
+clock tree (run top-cts, before routing) the mean register arrival from the
+``core_clk`` pin is 524.3 ps in the lanes and 538.8 ps in the top at SS, and
+288.4 ps and 273.7 ps at FF. These figures will move with routing and are
+fixed only by the top's sign-off. In
 ``shift`` the scan ports have 4 ns each. Outside ``shift`` the scan inputs are
 held to 375 ps and the scan outputs to 100 ps. Skew inside each domain is
 held under 100 ps.
@@ -153,44 +156,64 @@ sustained-write workload, shared as 1.8% for the top and 0.6% for each lane at
 the workload's own power. The SRAM power behind these shares is an estimate
 (3.0, 2.0 and 1.2 mW per macro).
 
+Each lane draws 66.1 mW at the workload (lane sign-off, with the SRAM power
+above). Its static drop is 0.415% on VDD and 0.315% on VSS against its 0.6%,
+fed over its 42 M6 pin shapes of each supply. The top's drop has not been
+measured.
+
 Hand-off views
 --------------
+
+``make handoff`` rebuilds both levels to GDS and copies their views into
+``build/handoff/``. It has not been run yet, because the top has no routed
+database.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
 
    * - View
-     - Make target
+     - Source
      - Written to
-   * - Lane LEF and Liberty (SS, TT, FF)
+   * - Lane GDS and netlist
+     - ``make lane-gds``
+     - ``build/handoff/ckpt_lane/`` (``final.gds``, ``final.v``)
+   * - Lane LEF, Liberty and SPEF (SS, TT, FF)
      - ``make lane-abstract``
-     - ``build/abstract/ckpt_lane.lef``, ``build/abstract/ckpt_lane_SS.lib``
-       and the TT and FF views
-   * - Placed databases
-     - ``make lane-place top-place``
-     - ``build/ckpt_lane/place.odb``, ``build/shiso_ckpt/place.odb``
-   * - Synthesized netlists
-     - ``make lane-synth top-synth``
-     - ``build/ckpt_lane/synth/ckpt_lane.v``, ``build/shiso_ckpt/synth.v``
+     - ``build/handoff/ckpt_lane/`` (``ckpt_lane.lef``, ``ckpt_lane_SS.lib``,
+       ``ckpt_lane_SS.spef`` and the TT and FF views)
+   * - Top GDS and netlist
+     - ``make top-gds``
+     - ``build/handoff/shiso_ckpt/`` (``final.gds``, ``final.v``)
+   * - Top LEF, Liberty and SPEF (SS, TT, FF)
+     - ``flow/handoff/write_top_views.tcl``
+     - ``build/handoff/shiso_ckpt/`` (``shiso_ckpt.lef``,
+       ``shiso_ckpt_SS.lib``, ``shiso_ckpt_SS.spef`` and the TT and FF
+       views)
    * - SDC by mode
-     - (committed)
-     - ``constraints/shiso_ckpt/`` and ``constraints/ckpt_lane/``, one file
-       for each of ``func``, ``shift``, ``capture`` and ``bist``
+     - committed
+     - ``constraints/ckpt_lane/`` and ``constraints/shiso_ckpt/``, one file
+       for each of ``func``, ``shift``, ``capture`` and ``bist``, each
+       level's copied into its own folder
+   * - Supply feed points
+     - written by the top's grid stage
+     - ``signoff/shiso_ckpt.power.toml``, copied into
+       ``build/handoff/shiso_ckpt/``
 
-The lane views are written from the most advanced lane database there is,
-the routed one once it exists, one corner a session. The routed databases,
-final netlists, SPEF and GDS of both levels come from the back-end stages
-(``final.odb``, ``final.v``, ``final.spef`` and ``final.gds`` under
-``build/ckpt_lane/`` and ``build/shiso_ckpt/``), which are not yet part of
-the committed flow. No make target writes the top's own LEF or Liberty yet.
+The top's SPEF holds only the top's own nets, and each lane's parasitics
+come with the lane's views.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-No level has passed ``signoff``. Both levels have been placed, and the
-figures so far come from placement with ideal clocks and from RTL and
-placed-netlist simulation (see ``runs/index.rst``). Hold, skew, IR drop, DRC,
-LVS, crossings, equivalence, gate-level simulation and flat timing across the
-levels have not been measured on a committed build. Timing through the SRAM
-macros rests on typical-only views and is an estimate.
+The lane partition is signed off. ``signoff run signoff/ckpt_lane.toml``
+passed at 1accd03 with setup +44.2 ps at SS, hold +4.7 ps at FF, no DRC
+marker in the judged rules, LVS, gate simulation of 18 runs from random
+starts, and scan shift through its eight chains on the final netlist. The
+lane's mutant score counts its own bench, which a release run does not.
+
+The top level is not signed off. It has a clock tree and a global route
+(setup -14.1 ps and hold +10.0 ps on global-route parasitics) and no clean
+detailed route, so it has no GDS, no ``signoff`` run and no flat timing run
+across the levels. Timing through the SRAM macros rests on typical-only
+views and is an estimate. RTL freeze has not been declared.

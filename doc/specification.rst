@@ -705,9 +705,11 @@ for the select and the S3 setup.
 Floorplan
 ---------
 
-The sizes below are first estimates. They are fixed at RTL freeze from the
-synthesized cell area at 53% utilization, counted as standard cells plus
-macros over the core area.
+The sizes below are first estimates. They are to be fixed at RTL freeze from
+the synthesized cell area at 53% utilization, counted as standard cells plus
+macros over the core area. RTL freeze has not been declared, because the top
+level is not yet routed and its runs may still call for RTL changes. The
+lane as built is given under Figures.
 
 Lane
 ~~~~
@@ -804,7 +806,9 @@ SRAM power for this analysis is fixed at 3.0 mW per state bank, 2.0 mW per
 256x64 macro and 1.2 mW per meta ring. That is 4 x (3.0 + 2.0 + 1.2) =
 24.8 mW per lane, 4.0 mW in the top and 103.2 mW for the block, about
 147 mA at 0.7 V. The logic's power comes from the workload run on the final
-netlist and has not been measured yet.
+netlist. A lane draws 66.1 mW with these SRAM figures, and its static drop
+is 0.415% on VDD and 0.315% on VSS (lane sign-off). The top's power and drop
+have not been measured yet.
 
 Test
 ----
@@ -941,36 +945,57 @@ Figures
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 30 36
 
    * - Figure
      - First estimate or target
      - Measured
    * - Lane cells, top cells
      - 20,000, 13,000
-     - 12,071 and 12,809 at placement (runs lane-place-2, top-place-6)
+     - 13,475 routed (run lane-route), 15,147 after global route (run
+       top-global-route)
    * - Lane cell area
      - 2,800 um2
-     - 1,846 um2 at placement (run lane-gate)
+     - 1,966.5 um2 routed (run lane-signoff-3)
    * - Lane core, utilization
      - 196.02 x 78.3 um, 53%
-     - 184.46 x 73.98 um, 53.2% (run lane-place-2)
+     - 184.46 x 73.98 um, 53.2% at placement (run lane-place-2)
    * - Block outline
      - about 205 x 400 um
      - 196.56 x 381.24 um (e92feba)
+   * - Lane setup at SS, hold at FF
+     - at least 0
+     - +44.2 ps, +4.7 ps, extracted (run lane-signoff-3)
+   * - Lane ``core_clk`` skew, SS and FF
+     - at most 100 ps
+     - 28.0 ps and 21.6 ps over 2,597 registers (run lane-route)
+   * - Lane clock pins, spread at SS and FF
+     - within 20 ps
+     - 3.8 ps and 16.3 ps (run top-cts)
+   * - Top registers against lane registers
+     - within 50 ps
+     - +14.5 ps at SS, -14.6 ps at FF (run top-cts)
    * - BIST run
      - 2,560 operation clocks, under 2,600 in all
      - not yet measured
    * - ``bench_write_rate``
      - 16 (at least)
-     - 16.00 on RTL (run bench-1)
+     - 16.00 on RTL (run bench-1) and in the lane's sign-off
    * - ``bench_restore_rate``
      - 16 (at least)
-     - 16.00 on RTL (run bench-1)
+     - 16.00 on RTL (run bench-1) and in the lane's sign-off
+   * - Lane power at the workload
+     -
+     - 66.1 mW (run lane-signoff-3)
    * - Static drop, top and lane
      - at most 1.8% and 0.6%
-     - not yet measured
+     - top not yet measured, lane 0.415% (VDD) and 0.315% (VSS) (run
+       lane-signoff-3)
 
-The placed figures come from runs with ideal clocks and are estimates. The run
-names are those of ``runs/index.rst``. The block holds about 61,100 cells at
-placement, four lanes and the top, against the first estimate of 93,000.
+The run names are those of ``runs/index.rst``. The lane figures come from its
+routed and extracted database, and the top's from its clock tree and global
+route stages, because the top is not yet routed. Paths through the SRAM
+macros rest on typical-only views, so every slack is an estimate. The block
+holds about 69,000 cells, four routed lanes of 13,475 and the top's 15,147,
+against the first estimate of 93,000, with ``WORDS`` at 128, the largest
+accepted value.

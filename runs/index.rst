@@ -256,17 +256,39 @@ report when it ran, and that report was later overwritten.
      - 0
      - 1,967 um2
      - :doc:`ckpt_lane_signoff`
-   * - top back end
-     -
+   * - top-cts
+     - 6ae6802 (g)
      - ``shiso_ckpt``
-     - Not yet run
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - Clock tree, 13,969 cells
+     - +1.8 ps
+     - 0
+     - +10.2 ps
+     - not routed
+     - not routed
+     - 1,824 um2
+     - :doc:`top_back_end`
+   * - top-global-route
+     - 6ae6802 (g)
+     - ``shiso_ckpt``
+     - Global route, 15,147 cells, 215,932 um
+     - -14.1 ps (global route)
+     - -20.6 ps
+     - +10.0 ps
+     - 0
+     - not routed
+     - 1,979 um2
+     - :doc:`top_back_end`
+   * - top-route-1
+     - 6ae6802 (g)
+     - ``shiso_ckpt``
+     - Detailed route: failed, one M6 short left after 64 iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 (3,633 at the first iteration)
+     - 1,979 um2
+     - :doc:`top_back_end`
 
 Notes on the commit column:
 
@@ -291,19 +313,26 @@ period.
 (f) e92feba with the change to ``flow/shiso_ckpt/scan.tcl`` that picks the
 top flops nearest each lane chain end, committed later in df5726a.
 
+(g) The top's clock tree, global route and route stages as committed in
+6ae6802, run before that commit added the M6 blockages along the lanes' side
+edges and the second routing of the nets left with markers.
+
 The overflow column gives the global placement overflow at which the run
 stopped. The utilization of the top counts the lanes and the cycle-table
 macros with the standard cells over the core area. Cell counts exclude tap
 cells.
 
 Top runs 1 to 3 read lane views written from the placed lane. Top runs 4 to 6
-read lane views written from the routed lane of the lane back end, which is
-not committed yet. Those views carry the lane's propagated clock, while the
-top is still timed with ideal clocks.
+read lane views written from the routed lane before its flow was committed
+in 50ac6ea, and the top's back-end runs read views of lane-route. The lane
+views carry the lane's propagated clock. The top's placement runs are timed
+with ideal clocks, and its back-end runs with its own clock tree.
 
-No run has reached routing, so the DRC column is empty, and none has given a
-sign-off verdict beyond the partial ``--early`` runs. ``signoff run --record``
-will write ``runs/signoff.csv`` from the first full run that passes.
+The lane is routed and signed off (lane-signoff-3), and ``runs/signoff.csv``
+holds its figures. The top has reached global route and one detailed route
+that left a marker. It has no routed database, GDS, ``signoff`` run or flat
+timing run yet, so every top figure comes from the clock tree and global
+route stages. The DRC column gives router markers, not the ``signoff`` deck.
 
 Layout pictures
 ---------------
@@ -332,3 +361,5 @@ supply mesh is drawn over the lanes.
    top_place_wire_length
    top_place_reset_ports
    top_place_scan_ends
+   ckpt_lane_signoff
+   top_back_end
