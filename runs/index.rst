@@ -25,6 +25,17 @@ report when it ran, and that report was later overwritten.
      - DRC
      - Cell area
      - Record
+   * - synth-1
+     - 6b8de95
+     - ``ckpt_lane``
+     - Synthesis, 11,013 cells at 128 words, 9,953 at 64
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not kept
+     - :doc:`lane_words`
    * - lane-place-1
      - 6b8de95 (a)
      - ``ckpt_lane``
@@ -353,6 +364,7 @@ supply mesh is drawn over the lanes.
 .. toctree::
    :hidden:
 
+   lane_words
    lane_scan_output_budget
    lane_gate_supplies
    testbench_mutants
