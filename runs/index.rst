@@ -300,6 +300,28 @@ report when it ran, and that report was later overwritten.
      - 1 (3,633 at the first iteration)
      - 1,979 um2
      - :doc:`top_back_end`
+   * - top-route-2
+     - 6ae6802 (g)
+     - ``shiso_ckpt``
+     - Routed, 0 markers
+     - +2.8 ps (global route)
+     - 0
+     - +10.0 ps (global route)
+     - 0
+     - 0
+     - not kept
+     - :doc:`top_back_end`
+   * - top-final
+     - 6ae6802 (g)
+     - ``shiso_ckpt``
+     - Filled and extracted
+     - +1.2 ps
+     - 0
+     - -10.2 ps (one path)
+     - 0
+     - 0
+     - not kept
+     - :doc:`top_back_end`
 
 Notes on the commit column:
 

@@ -121,7 +121,34 @@ and has no result here.
      - not routed
      - 3,633 first, 1 after 64 iterations
 
-Not yet run at the top: a routed database, extraction, GDS, the ``signoff``
-run, the flat timing script, and scan shift and BIST on its final netlist.
-The hold figures come from global-route parasitics. The lane's +4.7 ps of
-hold is what the flat timing run must confirm across the boundary.
+Second route (top-route-2)
+--------------------------
+
+With the M6 blockages along the lanes' side edges (6ae6802), ``make
+top-route`` rebuilt the tree and global route (setup +2.8 ps at SS and hold
++10.0 ps at FF after repair, overflow 0) and detailed routing ended clean
+after 1,475 s:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 DRC markers after detailed route
+
+``flow/shiso_ckpt/finish.tcl`` then filled and extracted the routed top
+(top-final), run by hand on that ``route.odb`` because the next ``make``
+had begun to rebuild every stage after a9dd68a changed the constraints that
+the stages hash:
+
+.. code-block:: text
+
+   final: setup at SS, WNS 1.2 ps, TNS 0.0 ps; hold at FF, WNS -10.2 ps, TNS -10.2 ps
+
+The one hold miss runs from ``scan_in[34]`` (minimum input delay 0 from the
+mean clock arrival) to the SI pin of ``u_registers.strobe_dropped``, whose
+clock arrives 37 ps after the port's reference; it needs a hold buffer. The
+electrical report lists 22 pins over the 320 ps slew limit by up to 34 ps.
+Both are for an ECO stage on the routed database, which does not exist yet.
+
+Not yet run at the top: the ``signoff`` run, the flat timing script, and
+scan shift and BIST on its final netlist. The lane's +4.7 ps of hold is what
+the flat timing run must confirm across the boundary.

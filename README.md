@@ -6,7 +6,7 @@ Shiso-CKPT is the reversible-state checkpoint block of the emulator chip. It kee
 
 The picture is the placed top level of run top-place-6 (df5726a) under its M9 supply mesh.
 
-**The lane partition `ckpt_lane` is signed off (SIGNOFF PASS at 1accd03). The top level `shiso_ckpt` is not signed off.** The top has a clock tree and a global route but no clean detailed route, so it has no GDS, no `signoff` run and no flat timing run, and its figures below come from the clock tree and global route stages.
+**The lane partition `ckpt_lane` is signed off (SIGNOFF PASS at 1accd03). The top level `shiso_ckpt` is not signed off.** The top is routed with no router marker and extracted (top-final: setup +1.2 ps at SS, hold -10.2 ps at FF on one scan input path, 22 pins over the slew limit), but it has no `signoff` run and no flat timing run yet.
 
 ## Targets and results
 
@@ -14,9 +14,9 @@ Runs are listed in [runs/index.rst](runs/index.rst). Timing through the SRAM mac
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0625 GHz, WNS at least 0 | lane +44.2 ps (extracted, every mode and corner passes); top +1.8 ps after the clock tree, -14.1 ps (TNS -20.6 ps) after global route | 1accd03 lane-signoff-3; 6ae6802 top-cts, top-global-route |
-| Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | lane +4.7 ps at FF; top +10.2 ps after the clock tree, +10.0 ps after global route | 1accd03 lane-signoff-3; 6ae6802 top-cts, top-global-route |
-| Port budgets | west 375 ps, east 470 ps, AHB-Lite 1.25 ns, TAP 10 ns, scan 4 ns | lane met; top misses on three north scan inputs into lanes 2 and 3 outside `shift`, after global route | lane-signoff-3; top-global-route |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0625 GHz, WNS at least 0 | lane +44.2 ps (extracted, every mode and corner passes); top +1.2 ps extracted in `func` at SS, other modes not yet timed | 1accd03 lane-signoff-3; 6ae6802 top-final |
+| Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | lane +4.7 ps at FF; top -10.2 ps at FF extracted (one scan input path), open | 1accd03 lane-signoff-3; 6ae6802 top-final |
+| Port budgets | west 375 ps, east 470 ps, AHB-Lite 1.25 ns, TAP 10 ns, scan 4 ns | lane met; top meets setup in `func` at SS once routed (+1.2 ps), with one hold miss on `scan_in[34]`; not yet judged by `signoff` | lane-signoff-3; top-final |
 | Skew within a domain | at most 100 ps | lane `core_clk` 28.0 ps at SS, 21.6 ps at FF over 2,597 registers; top lane pins within 3.8 ps at SS and 16.3 ps at FF, top registers +14.5 ps (SS) and -14.6 ps (FF) from the lanes' | lane-route; top-cts |
 | Lane utilization | 53% | 53.2% at placement | 6b8de95 lane-place-2 |
 | Top channels | at most 12 um | 6.05 um beside the lanes, 7.80 to 7.85 um between them | df5726a top-place-6 |
@@ -39,9 +39,9 @@ Signed off: the lane. The lane's run (`signoff run signoff/ckpt_lane.toml -j 4`)
 
 Open:
 
-- The top's detailed route. The first one left one M6 short against lane 0's edge after 64 iterations, and a route with M6 blockages along the lanes' side edges is in progress ([runs/top_back_end.rst](runs/top_back_end.rst)).
-- After it, at the top: extraction, GDS, the `signoff` run, the flat timing script, and scan shift, four-state reset and BIST simulation on the final netlists.
-- Top setup after global route: -14.1 ps on the north scan inputs into lanes 2 and 3 outside `shift`, where `scan_en` is held low and those SI pins are never selected. Since a9dd68a setup through the lanes' scan inputs is not timed outside `shift` (the proof of `make proofs`); the route in progress is the first run with it.
+- The top's ECO stage: one hold miss of -10.2 ps at FF (`scan_in[34]` into a top SI pin) and 22 pins up to 34 ps over the 320 ps slew limit on the routed top ([runs/top_back_end.rst](runs/top_back_end.rst)). The routed top was finished by hand from the route of 6ae6802, because the next `make` rebuilds every stage after a9dd68a's constraint change.
+- At the top: the `signoff` run, the flat timing script, and scan shift, four-state reset and BIST simulation on the final netlists.
+- Top setup after the first global route: -14.1 ps on the north scan inputs into lanes 2 and 3 outside `shift`, where `scan_en` is held low and those SI pins are never selected. Since a9dd68a setup through the lanes' scan inputs is not timed outside `shift` (the proof of `make proofs`); no routed top has been built with it yet.
 - The lane's mutant score counts its own extra bench (`tb/ckpt_lane_tb.sv`), which a release does not. The block's bench alone catches 24 of 30 lane mutants against a bar of 85%, so a `--release` run would fail the lane's `mutants:all`. `signoff/pending` does not list it.
 - The lane's hold slack of +4.7 ps at FF is small. The flat timing run across both levels decides whether it needs more margin.
 - `make signoff` has not been run as a whole, and `make handoff` has not been run.
