@@ -186,7 +186,9 @@ BIST controller). Afterwards every history flag and open record count is
 cleared and both occupancies are emptied, because the run has overwritten
 every ring and table row. The state banks hold unspecified data. The top
 collects the 50 fail flags, sets ``BIST_DONE`` (and ``BIST_FAIL`` when any
-flag is set) and reopens the port.
+flag is set) and reopens the port. A core reset abandons a run and clears its
+fail flags. Each macro then keeps the backgrounds that the run has written so
+far, in the element's address order.
 
 Only one of reverse, clear and BIST runs at a time. A start that meets a
 running operation is refused, as the interface states.
@@ -902,8 +904,9 @@ records are in ``runs/``.
    * - ``test=reset_core``
      - ``core_rst_n`` alone in mid-traffic, inputs and registers during the
        reset, the first write at the fifth edge, a reverse straight after
-       reset, a reset while an AHB-Lite access waits, and the reset in
-       ``test_mode``.
+       reset, a reset while an AHB-Lite access waits, the reset in
+       ``test_mode``, and core resets during March elements M1 and M3 with
+       the state banks read back through old words.
    * - ``test=reset_host``
      - ``hresetn`` alone during a core access and during traffic, with a
        transfer in its first cycle read back, and ``trst_n`` alone during a

@@ -45,6 +45,8 @@ OP_WAIT_HCLK = 0x17
 OP_CHECK_IRQ = 0x18
 OP_FAIL = 0x19
 OP_TEST_MODE = 0x1A
+OP_RESET_AFTER_CLOSE = 0x1B
+OP_SOLID_START = 0x1C
 OP_BEGIN = 0xA5
 
 KIND_ACCEPT = 0
@@ -58,6 +60,11 @@ IR_IDCODE = 0b0001
 IR_BIST_CTRL = 0b1000
 IR_BIST_STATUS = 0b1001
 IR_BYPASS = 0b1111
+
+# clocks from the first write dropped after a bist start to the core reset: the
+# reset lands near address 64 of element m1 (256 clocks of m0 before it) or of
+# element m3 (1,280 clocks of m0 to m2 before it and 192 addresses of m3)
+BIST_RESET_DELAYS = (400, 402, 1674, 1676)
 
 
 def field(value, low, width):
@@ -95,19 +102,21 @@ class Program:
             tagged[slot] = (writes[slot], self.tag)
         return tagged
 
-    def emit_clock(self, strobe, tagged, kinds):
+    def emit_clock(self, strobe, tagged, kinds, solid=False):
         value = OP_CLOCK | field(int(strobe), 8, 1)
         for slot, (address, _) in tagged.items():
             kind, old = kinds[slot]
             unknown = old == m.UNKNOWN
             value |= field(1, 9 + slot, 1)
             value |= field(address, 25 + 7 * slot, 7)
-            expectation = kind | (int(unknown) << 2) | ((0 if unknown else old) << 3)
+            expectation = kind | (int(unknown) << 2) | ((0 if unknown else old) << 3) | (int(solid) << 23)
             value |= field(expectation, 137 + 24 * slot, 24)
         self.emit(value)
 
-    def clock(self, writes=None, strobe=False, maybe=False):
-        """One clock through the model. Returns the tagged writes."""
+    def clock(self, writes=None, strobe=False, maybe=False, solid=False):
+        """One clock through the model. Returns the tagged writes. With solid, each
+        old word must be a march background that changes at most once along the
+        addresses of a readback."""
         tagged = self.tag_writes(writes or {})
         results = self.model.clock(strobe, tagged)
         kinds = {}
@@ -116,7 +125,7 @@ class Program:
                 kinds[slot] = (KIND_MAYBE if maybe else KIND_ACCEPT, result[2])
             else:
                 kinds[slot] = (KIND_DROP, 0)
-        self.emit_clock(strobe, tagged, kinds)
+        self.emit_clock(strobe, tagged, kinds, solid)
         return tagged
 
     def idle(self, clocks):
@@ -460,6 +469,30 @@ def build_reset_core():
     program.test_mode(0)
     program.idle(4)
     program.check_registers()
+
+    # core_rst_n alone in march element m1 (ascending) and m3 (descending),
+    # each of which leaves ones on one side of some address and zeros on the
+    # other; two resets one address apart in each, so that one of them falls
+    # after an odd number of addresses
+    for delay in BIST_RESET_DELAYS:
+        program.mark()
+        program.emit(OP_WINDOW)
+        program.write(m.CONTROL, m.START_BIST, apply=False, background=True)
+        program.emit(OP_RESET_AFTER_CLOSE | field(0, 8, 4) | field(5, 12, 7) | field(delay, 20, 20))
+        program.ahb_wait()
+        program.model.reset_core()
+        for bank in program.model.banks:
+            bank.words = [m.UNKNOWN] * m.WORDS
+        program.idle(8)
+        program.read(m.STATUS)
+        program.core_reset(1)
+        program.model.release_core()
+        program.idle(16)
+        program.check_registers()
+        program.emit(OP_SOLID_START)
+        for address in range(m.WORDS):
+            program.clock({slot: address for slot in range(m.BANKS)}, solid=True)
+        program.idle(8)
     program.finish()
     return program
 

@@ -40,6 +40,8 @@ module shiso_ckpt_tb;
   localparam logic [7:0] OP_CHECK_IRQ = 8'h18;
   localparam logic [7:0] OP_FAIL = 8'h19;
   localparam logic [7:0] OP_TEST_MODE = 8'h1A;
+  localparam logic [7:0] OP_RESET_AFTER_CLOSE = 8'h1B;
+  localparam logic [7:0] OP_SOLID_START = 8'h1C;
   localparam logic [7:0] OP_BEGIN = 8'hA5;
   localparam logic [31:0] BEGIN_SIGNATURE = 32'h5C4B7E57;
 
@@ -140,6 +142,12 @@ module shiso_ckpt_tb;
   logic fwd_unknown [8][SLOTS];
   logic [19:0] fwd_tag [8][SLOTS];
   logic fwd_measured [8][SLOTS];
+  logic fwd_solid [8][SLOTS];
+
+  // backgrounds seen along a readback of march words
+  logic solid_seen [SLOTS];
+  logic solid_value [SLOTS];
+  int solid_changes [SLOTS];
 
   // restored words, expected and observed
   logic [6:0] expect_addr [SLOTS][QUEUE_DEPTH];
@@ -229,6 +237,25 @@ module shiso_ckpt_tb;
   end
 
   // east checks, one clock at a time
+
+  // a march element leaves solid words, and along ascending addresses the
+  // background of a bank changes at most once
+  function automatic void check_solid(input int slot, input logic [6:0] address, input logic [63:0] data);
+    if (data !== 64'h0 && data !== {64{1'b1}}) begin
+      fail($sformatf("slot %0d old word at address %0d: data %h, expected a solid background", slot, address, data));
+      return;
+    end
+    if (solid_seen[slot] && data[0] !== solid_value[slot]) begin
+      solid_changes[slot]++;
+      if (slot == 0) $display("slot 0 background %b from address %0d", data[0], address);
+      if (solid_changes[slot] > 1) begin
+        fail($sformatf("slot %0d background changes again at address %0d", slot, address));
+      end
+    end
+    solid_seen[slot] = 1'b1;
+    solid_value[slot] = data[0];
+  endfunction
+
   function automatic void match_restores(input int slot);
     int e;
     int s;
@@ -289,6 +316,8 @@ module shiso_ckpt_tb;
               fail($sformatf("slot %0d old word address %0d, expected %0d", slot, address, fwd_addr[index][slot]));
             end else if (!fwd_unknown[index][slot] && data !== write_data(64'(fwd_tag[index][slot]))) begin
               fail($sformatf("slot %0d old word at address %0d: data %h, expected %h", slot, address, data, write_data(64'(fwd_tag[index][slot]))));
+            end else if (fwd_solid[index][slot]) begin
+              check_solid(slot, address, data);
             end else if (fwd_measured[index][slot]) begin
               rate_count++;
               if (rate_first < 0) rate_first = clock_index;
@@ -337,6 +366,7 @@ module shiso_ckpt_tb;
         fwd_tag[due][slot] = staged_expectation[slot*24 + 3 +: 20];
         fwd_addr[due][slot] = staged_addresses[slot*7 +: 7];
         fwd_measured[due][slot] = rate_measuring;
+        fwd_solid[due][slot] = staged_expectation[slot*24 + 23];
       end else begin
         west_data[slot*64 +: 64] = 64'h0;
         fwd_set[due][slot] = 1'b0;
@@ -731,6 +761,8 @@ module shiso_ckpt_tb;
       seen_head[slot] = 0;
       seen_tail[slot] = 0;
       restore_count[slot] = 0;
+      solid_seen[slot] = 1'b0;
+      solid_changes[slot] = 0;
     end
     for (int i = 0; i < PROGRAM_WORDS; i++) program_memory[i] = '0;
 
@@ -883,6 +915,38 @@ module shiso_ckpt_tb;
         end
         OP_FAIL: fail($sformatf("program reached failure point %0d", op[39:8]));
         OP_TEST_MODE: test_mode = op[8];
+        OP_RESET_AFTER_CLOSE: begin
+          int slot;
+          int saved_tag;
+          logic [111:0] addresses;
+          logic [383:0] expectation;
+          slot = int'(op[11:8]);
+          addresses = '0;
+          addresses[slot*7 +: 7] = op[18:12];
+          expectation = '0;
+          expectation[slot*24 +: 3] = {1'b1, KIND_MAYBE};
+          // the program cannot know how many writes the wait takes, so they use no tags
+          saved_tag = tag_counter;
+          tries = 0;
+          while (!window_missed) begin
+            tick(1'b0, 16'(1) << slot, addresses, expectation);
+            tries++;
+            if (tries > 4000) begin
+              fail("west port never closed");
+              break;
+            end
+          end
+          tag_counter = saved_tag;
+          while (clock_index < window_missed_clock + int'(op[39:20])) idle_tick();
+          pending_reset_valid = 1'b1;
+          pending_reset_level = 1'b0;
+        end
+        OP_SOLID_START: begin
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            solid_seen[slot] = 1'b0;
+            solid_changes[slot] = 0;
+          end
+        end
         default: begin
           fail($sformatf("bad opcode %h", op[7:0]));
           finish_run();
