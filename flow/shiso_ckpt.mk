@@ -90,7 +90,7 @@ check-floorplan-selftest:
 	done < tests/cases/check_floorplan/expected.txt
 
 # clock tree, balanced to the lanes' register arrival at each corner
-.PHONY: top-cts top-global-route top-route top-final top-gds top-final-image flat-timing flat-timing-selftest
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-final-image flat-timing flat-timing-selftest
 LANE_ARRIVALS = build/abstract/ckpt_lane_SS.arrival build/abstract/ckpt_lane_FF.arrival
 TOP_CTS_INPUTS = build/shiso_ckpt/place.odb flow/shiso_ckpt/cts.tcl $(TOP_STAGE_FILES) $(LANE_ARRIVALS)
 
@@ -111,7 +111,7 @@ build/shiso_ckpt/global_route.sha256: $(TOP_GLOBAL_ROUTE_INPUTS) FORCE
 build/shiso_ckpt/global_route.odb: build/shiso_ckpt/global_route.sha256
 	$(call run_stage,shiso_ckpt,global_route,env TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/shiso_ckpt/global_route.tcl)
 
-TOP_ROUTE_INPUTS = build/shiso_ckpt/global_route.odb flow/shiso_ckpt/route.tcl $(TOP_LATE_FILES)
+TOP_ROUTE_INPUTS = build/shiso_ckpt/global_route.odb flow/shiso_ckpt/route.tcl flow/shiso_ckpt/drt.tcl $(TOP_LATE_FILES)
 
 build/shiso_ckpt/route.sha256: $(TOP_ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(TOP_ROUTE_INPUTS),$(TOP_SDC))
@@ -122,7 +122,18 @@ build/shiso_ckpt/route.odb: build/shiso_ckpt/route.sha256
 top-global-route: build/shiso_ckpt/global_route.odb
 top-route: build/shiso_ckpt/route.odb
 
-TOP_FINAL_INPUTS = build/shiso_ckpt/route.odb flow/shiso_ckpt/finish.tcl $(TOP_LATE_FILES)
+# repair on extracted parasitics, and the touched nets routed again
+TOP_ECO_INPUTS = build/shiso_ckpt/route.odb flow/shiso_ckpt/eco.tcl flow/shiso_ckpt/drt.tcl $(TOP_LATE_FILES)
+
+build/shiso_ckpt/eco.sha256: $(TOP_ECO_INPUTS) FORCE
+	$(call hash_inputs,$(TOP_ECO_INPUTS),$(TOP_SDC))
+
+build/shiso_ckpt/eco.odb: build/shiso_ckpt/eco.sha256
+	$(call run_stage,shiso_ckpt,eco,env TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/shiso_ckpt/eco.tcl)
+
+top-eco: build/shiso_ckpt/eco.odb
+
+TOP_FINAL_INPUTS = build/shiso_ckpt/eco.odb flow/shiso_ckpt/finish.tcl $(TOP_LATE_FILES)
 
 build/shiso_ckpt/final.sha256: $(TOP_FINAL_INPUTS) FORCE
 	$(call hash_inputs,$(TOP_FINAL_INPUTS),$(TOP_SDC))
@@ -151,8 +162,8 @@ top-final-image: build/shiso_ckpt/final.png
 
 # Flat timing across both levels, each lane copy with the lane's routed netlist
 # and parasitics. Sign-off's own extraction is read where its runs exist.
-FLAT_LANE_RUN ?= build/signoff/lane_full
-FLAT_TOP_RUN ?= build/signoff/top_full
+FLAT_LANE_RUN ?= build/signoff/ckpt_lane
+FLAT_TOP_RUN ?= build/signoff/shiso_ckpt
 FLAT_LANE_NETLIST = $(firstword $(wildcard $(FLAT_LANE_RUN)/layout/final.v) build/ckpt_lane/final.v)
 FLAT_TOP_NETLIST = $(firstword $(wildcard $(FLAT_TOP_RUN)/layout/final.v) build/shiso_ckpt/final.v)
 FLAT_LANE_SPEF = $(if $(wildcard $(FLAT_LANE_RUN)/parasitics/SS.spef),$(FLAT_LANE_RUN)/parasitics/CORNER.spef,build/ckpt_lane/final.spef)

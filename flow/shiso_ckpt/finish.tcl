@@ -1,6 +1,6 @@
 source flow/shiso_ckpt/load.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 read_repair_corners
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

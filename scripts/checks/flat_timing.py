@@ -9,6 +9,9 @@ import subprocess
 import sys
 
 RESULT = re.compile(r"^FLAT RESULT (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$")
+SKEW = re.compile(r"^FLAT SKEW (\S+) (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$")
+SKEW_MAX_PS = 100.0
+SKEW_CLOCK = "core_clk"
 UNANNOTATED = re.compile(r"^Found (\d+) (partially )?unannotated drivers")
 
 
@@ -36,19 +39,22 @@ def run_session(mode, corner, arguments):
                 env=environment, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout,
             ).returncode
         except subprocess.TimeoutExpired:
-            return mode, corner, None, f"timed out after {arguments.timeout} s"
+            return mode, corner, None, f"timed out after {arguments.timeout} s", []
     with open(log_path) as log:
         text = log.read()
     found = [RESULT.match(line) for line in text.splitlines()]
     found = [match for match in found if match]
     if status != 0 or len(found) != 1:
         errors = [line for line in text.splitlines() if "ERROR" in line or line.startswith("Error")]
-        return mode, corner, None, f"session failed (status {status}): {'; '.join(errors[:3]) or 'no result line'}"
+        return mode, corner, None, f"session failed (status {status}): {'; '.join(errors[:3]) or 'no result line'}", []
     match = found[0]
     if (match.group(1), match.group(2)) != (mode, corner):
-        return mode, corner, None, "result line names another mode or corner"
+        return mode, corner, None, "result line names another mode or corner", []
     values = [float(value) for value in match.groups()[2:]]
-    return mode, corner, values, ""
+    skews = [SKEW.match(line) for line in text.splitlines()]
+    skews = [(m.group(3), int(m.group(4)), float(m.group(5)), float(m.group(6)), m.group(7), m.group(8))
+             for m in skews if m and (m.group(1), m.group(2)) == (mode, corner)]
+    return mode, corner, values, "", skews
 
 
 def annotation_misses(path):
@@ -89,7 +95,7 @@ def main():
     passed = 0
     failed = 0
     print(f"{'mode':8} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  (ps)")
-    for mode, corner, values, problem in results:
+    for mode, corner, values, problem, skews in results:
         if values is None:
             print(f"FAIL flat {mode} {corner}: {problem}")
             failed += 2
@@ -101,6 +107,20 @@ def main():
                 print(f"FAIL flat {check}/{mode}/{corner}: WNS {wns:.1f} ps")
                 failed += 1
             else:
+                passed += 1
+        # skew across both levels, within each clock; the core clock must be there
+        if SKEW_CLOCK not in [skew[0] for skew in skews]:
+            print(f"FAIL flat skew/{mode}/{corner}: no arrival figures for {SKEW_CLOCK}")
+            failed += 1
+        for clock, count, earliest, latest, early_pin, late_pin in skews:
+            spread = latest - earliest
+            line = (f"{clock} skew {spread:.1f} ps over {count} registers and latches, "
+                    f"{earliest:.1f} ps at {early_pin} to {latest:.1f} ps at {late_pin}")
+            if spread > SKEW_MAX_PS:
+                print(f"FAIL flat skew/{clock}/{mode}/{corner}: {line}, limit {SKEW_MAX_PS:.0f} ps")
+                failed += 1
+            else:
+                print(f"  {line}")
                 passed += 1
         misses = annotation_misses(os.path.join(arguments.out, f"{mode}_{corner}_annotation.rpt"))
         if misses is None:

@@ -54,6 +54,39 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/${tag}_hold.rpt
 check_setup -verbose -unconstrained_endpoints > $report_dir/${tag}_constraints.rpt
 
+# clock arrival at every register and latch of both levels, memories aside,
+# for the skew within each clock domain across the hierarchy
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  if {[llength [get_property $clock sources]] == 0} {
+    continue
+  }
+  set count 0
+  set earliest ""
+  set latest ""
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    if {[regexp {^fake} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
+      puts "FLAT ERROR no arrival at [get_full_name $pin]"
+      exit 1
+    }
+    incr count
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival [get_full_name $pin]]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name $pin]]
+    }
+  }
+  if {$count > 0} {
+    puts [format "FLAT SKEW %s %s %s %d %.2f %.2f %s %s" $mode $corner $clock_name $count \
+      [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
+  }
+}
+
 puts [format "FLAT RESULT %s %s %.2f %.2f %.2f %.2f" $mode $corner \
   [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min]]

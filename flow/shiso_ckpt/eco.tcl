@@ -1,0 +1,102 @@
+source flow/shiso_ckpt/load.tcl
+source flow/shiso_ckpt/drt.tcl
+
+read_db $build_dir/route.odb
+read_repair_corners
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+# scan_en and test_mode stay free, as in the earlier repairs, so that shift
+# and capture paths are repaired with the functional ones
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_parasitic_rc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* HB*}
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# the global router's settings of the route stage
+set_routing_layers -signal M2-M8 -clock $clock_layers
+foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.1 M8 1.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc extract_for_repair {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  read_spef -corner SS $::build_dir/$name.spef
+  read_spef -corner FF $::build_dir/$name.spef
+}
+
+proc electrical_violators {path} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $path
+  set file [open $path]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+extract_for_repair eco_routed
+write_corner_summary eco_before
+puts "eco_before: [electrical_violators $build_dir/reports/eco_before_electrical.rpt] electrical violations"
+report_checks -path_delay min -corner FF -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/reports/eco_before_hold.rpt
+
+# cells as routed
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# The long-wire rule of the earlier stages stays off: nets across a lane
+# can't be repeated over it, and the rule would add its buffers again.
+repair_design -max_wire_length 1000 -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
+
+# Only new and resized cells move in legalization: the others are locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+    incr changed
+  }
+}
+puts "eco: $changed cells new, resized or moved"
+
+# Incremental global routing from the stored guides stops with GRT-0703 on
+# this database, so every signal net is routed again on the repaired placement.
+set routed_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend routed_nets $net
+  }
+}
+destroy_wires $routed_nets
+pin_access
+global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+global_connect
+set_routing_layers -signal $signal_layers -clock $clock_layers
+route_clean eco
+
+write_db $build_dir/eco.odb
