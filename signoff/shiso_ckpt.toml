@@ -66,6 +66,29 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "burst, protection and lock are accepted and ignored by the register port"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, and IDLE and BUSY alike, so HTRANS[1] alone tells a transfer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain changes clock domain"
+
+# synthesis names bank 1's entries of these sequencer arrays as upper bits of bank 0's
+[[retimed]]
+registers = ["u_sequencer.row_count", "u_sequencer.running_total", "u_sequencer.checked_total", "u_sequencer.bank_pass", "seq_pop_total"]
+reason = "yosys splits the sequencer's per-bank arrays under other bit names, so these registers are matched by the random runs"
+
+# a top chain that ends on an AHB-Lite register drives its scan output straight from it
+[[crossing]]
+scheme = "other"
+from = ["host_index"]
+to = ["scan_out"]
+modes = ["func", "capture", "bist"]
+reason = "outside shift the scan outputs carry no data and the tester ignores them"
+
 # core reset
 [[crossing]]
 scheme = "reset"

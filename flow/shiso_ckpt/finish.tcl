@@ -16,6 +16,16 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# Brackets in the names of cells and nets that the flow made, such as the
+# port buffers, are escaped by extraction but not by the netlist writer, so
+# the parasitics would not fit the netlist. Those names lose them.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match {port_*\[*} $name]} {
+    $object rename [string map {[ _ ] {}} $name]
+  }
+}
+
 # The database goes out before extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
