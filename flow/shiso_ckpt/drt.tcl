@@ -25,11 +25,15 @@ proc destroy_wires {nets} {
   }
 }
 
+# The global router may leave a few guides on M8, which carries the supply
+# mesh, so the detailed router gets the signal layers as its bounds.
 proc route_clean {stage} {
   set block [ord::get_db_block]
   set drc_report $::build_dir/reports/${stage}_drc.rpt
   file delete $drc_report
-  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
+  lassign [split $::signal_layers -] bottom top
+  set layers [list -bottom_routing_layer $bottom -top_routing_layer $top]
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1 {*}$layers
   set markers [drc_markers $drc_report]
   puts "$stage: [llength $markers] DRC markers after detailed route"
   for {set round 0} {$round < 2 && [llength $markers] > 0} {incr round} {
@@ -44,7 +48,7 @@ proc route_clean {stage} {
     }
     destroy_wires $nets
     puts "$stage: [llength $nets] nets routed again"
-    detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
+    detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1 {*}$layers
     set markers [drc_markers $drc_report]
     puts "$stage: [llength $markers] DRC markers after routing again"
   }

@@ -55,8 +55,30 @@ foreach inst [$block getInsts] {
 # The long-wire rule of the earlier stages stays off: nets across a lane
 # can't be repeated over it, and the rule would add its buffers again.
 repair_design -max_wire_length 1000 -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+# Flat timing read the lanes' north inputs 8 ps worse than the lane views,
+# and the routed top's setup 1 ps short, so setup keeps 15 ps.
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 10
+
+# In capture the tester's reset is timed into the reset synchronizer's RESETN
+# pins with a 0 ps minimum, which the functional constraints here do not see
+# (removal -22.7 ps at FF). One delay cell ahead of both pins gave +10.9 ps at
+# FF and +47.7 ps at SS, with recovery still 325 ps inside its bound.
+set reset_pins {}
+foreach iterm [[[$block findBTerm core_rst_n] getNet] getITerms] {
+  foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+    set inst [$load getInst]
+    if {[string match u_core_reset_sync.* [$inst getName]] && [[$load getMTerm] getName] eq "RESETN"} {
+      lappend reset_pins [get_pins "[$inst getName]/RESETN"]
+    }
+  }
+}
+if {[llength $reset_pins] != 2} {
+  error "eco: [llength $reset_pins] reset synchronizer pins found behind core_rst_n, 2 expected"
+}
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_L]
+insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $reset_pins -buffer_name reset_sync_delay -net_name reset_sync_delayed
+set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_L]
 
 # Only new and resized cells move in legalization: the others are locked.
 set locked {}

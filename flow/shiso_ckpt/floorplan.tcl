@@ -150,9 +150,11 @@ foreach bterm [$block getBTerms] {
   if {$buffered || ($loads == 0 && ![string match scan_in* [$bterm getName]])} {
     continue
   }
+  # bus brackets stay out of the new names, since extraction escapes them and the netlist does not
   set name [$bterm getName]
-  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
-  set inner [odb::dbNet_create $block port_net_$name]
+  set tag [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$tag]
+  set inner [odb::dbNet_create $block port_net_$tag]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect
