@@ -129,12 +129,8 @@ if {$ckpt_mode eq "capture"} {
 
 # register handshake
 # four-phase, through two-flop synchronizers, with the data held until the acknowledge, so a bound of one core period and no hold check
-# In shift the tester pulses core_clk and hclk together, and a top chain may
-# end on an hclk register, so setup between them is timed as one 10 ns clock.
-if {$ckpt_mode ne "shift"} {
-  set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk] 941.18
-  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk] 941.18
-}
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk] 941.18
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk] 941.18
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 

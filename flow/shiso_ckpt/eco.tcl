@@ -1,18 +1,8 @@
 source flow/shiso_ckpt/load.tcl
 source flow/shiso_ckpt/drt.tcl
 
-read_db $build_dir/route.odb
-read_repair_corners
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-# scan_en and test_mode stay free, as in the earlier repairs, so that shift
-# and capture paths are repaired with the functional ones
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_parasitic_rc
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* HB*}
+read_repair_session route.odb
 set block [ord::get_db_block]
-file mkdir $build_dir/reports
 
 # the global router's settings of the route stage
 set_routing_layers -signal M2-M8 -clock $clock_layers

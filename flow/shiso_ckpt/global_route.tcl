@@ -1,16 +1,8 @@
 source flow/shiso_ckpt/load.tcl
 set_thread_count $::env(THREADS)
 
-read_db $build_dir/cts.odb
-read_repair_corners
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_parasitic_rc
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* HB*}
+read_repair_session cts.odb
 set block [ord::get_db_block]
-file mkdir $build_dir/reports
 
 # Signals stop at M7, because M8 and M9 carry the supply mesh. The global
 # router blocks a layer over a macro when the layers on both sides of it are

@@ -48,6 +48,21 @@ proc read_repair_corners {} {
   }
 }
 
+# a routed or global-routed database with both corners for repair; scan_en
+# and test_mode stay free, so that shift and capture paths are repaired with
+# the functional ones
+proc read_repair_session {database} {
+  read_db $::build_dir/$database
+  read_repair_corners
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set_parasitic_rc
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* HB*}
+  file mkdir $::build_dir/reports
+}
+
 proc read_lane_arrival {corner} {
   set file [open $::abstract_dir/${::lane_cell}_$corner.arrival]
   set value [string trim [read $file]]
