@@ -9,14 +9,16 @@ it. Rows R10 to R13 were found in a second pass over the plan. The
 specification and the interface document (``doc/interface.rst``) describe
 the design as fixed. The testbench runs named here (``test=...``) pass on RTL,
 and the Murphi models found no error (runs bench-1, mutants-2 and models-1
-of ``runs/index.rst``). The lane's sign-off run at 1accd03 (lane-signoff-3,
-SIGNOFF PASS) ran the same programs on the lane's synthesized and final
-netlists inside the block, from random starts, and judged the lane's
-crossings, timing in every mode at SS, TT and FF, and equivalence. The lane's
-own bench (``tb/ckpt_lane_tb.sv``, runs ``forward``, ``pop``, ``bist`` and
-``clear``) drives the lane's ports directly. The top has no ``signoff`` run
-and no flat timing run yet, so a covering item at the top marked not yet run
-has not run on any build.
+of ``runs/index.rst``). The lane's sign-off runs (lane-signoff-3 at 1accd03
+and lane-signoff-4, SIGNOFF PASS) ran the same programs on the lane's
+synthesized and final netlists inside the block, from random starts, and
+judged the lane's crossings, timing in every mode at SS, TT and FF, and
+equivalence. The lane's own bench (``tb/ckpt_lane_tb.sv``, runs ``forward``,
+``pop``, ``bist`` and ``clear``) drives the lane's ports directly. The top's
+sign-off run top-signoff-2 (28ab2bf, SIGNOFF FAIL on IR drop, with timing,
+routing and well misses listed as open) and the flat timing run flat-2
+judged the routed top; the top's items below name what they passed and what
+they missed.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +54,8 @@ has not run on any build.
        with ERROR or a failed BIST status. The core acts only on a request
        seen low since its reset ended.
      - ``test=reset_core``, ``test=reset_host``, ``test=tap`` (pass).
-       ``signoff`` crossings of the lane (pass, lane-signoff-3). Not yet
-       run: ``signoff`` crossings of the top, where the handshakes are
+       ``signoff`` crossings of the lane (pass, lane-signoff-3) and of the
+       top, where the handshakes are (pass, top-signoff-2)
    * - R3
      - Bank 0 makes one record in cycle 0 and none in cycles 1 to 256, so
        row 0 holds cycle 256's zeros. A reverse of 257 steps reaches the
@@ -76,9 +78,8 @@ has not run on any build.
      - The scan script's count (139 top flops off the chains), the scan
        shift simulation and the four-state reset simulation on placed
        netlists (pass, run checks-1). Scan shift through the lane's eight
-       chains on its final netlist (pass, lane-route). Not yet run: scan
-       shift on the top's final netlist, the four-state reset simulation
-       on both final netlists
+       chains and the top's 36 chains, and the four-state reset simulation,
+       on both final netlists (pass, checks-2)
    * - R5
      - ``hresetn`` rises after ``hclk`` edge 0. A write sampled at edge 1
        meets an address-phase register still held by a local synchronizer,
@@ -106,8 +107,10 @@ has not run on any build.
      - ``tck`` keeps 20 ns in ``shift``, because the TAP is on no chain.
        The locked limits say so.
      - Lane timing in mode ``shift`` at SS, TT and FF (pass,
-       lane-signoff-3). The TAP is in the top. Not yet run: the top's
-       ``signoff`` timing in mode ``shift``
+       lane-signoff-3). The top's ``signoff`` timing in ``shift``
+       (top-signoff-2): TDI and TDO pass; ``scan_out[35]`` misses by 3.2 ns
+       under a clock-to-clock bound, because chain 35 ends on an ``hclk``
+       register. Open
    * - R8
      - With 300-flop lane chains and 360 top flops, one top chain is 19%
        long, two give 2.4% and three 5.4%. About a fifth of top flop counts
@@ -115,9 +118,9 @@ has not run on any build.
      - Medium
      - The top's flops fill whole chains of the lane chain length, and the
        remainder is appended to lane chains after their lockup latches.
-     - The chain balance check on the placed top (325 to 327 flops, 0.46%,
-       run top-place-6) and the scan shift simulation on placed netlists
-       (pass, run checks-1). Not yet run: both on the routed top
+     - The chain balance check and the scan shift simulation on the
+       placed top (325 to 327 flops, 0.46%, runs top-place-6 and checks-1)
+       and on the routed top (325 to 327 flops, pass, checks-2)
    * - R9
      - Timed from the ``core_clk`` port, lane 3's east path (spine about
        160 ps, lane tree about 150 ps, clock-to-output and buffers) needs
@@ -128,10 +131,11 @@ has not run on any build.
        registers remains. The top's registers are balanced to the lanes',
        and the lane budgets carry 50 ps for it (west 475 ps, east 570 ps).
      - Lane port budgets of 475 ps and 570 ps met at every corner (pass,
-       lane-signoff-3). The top's clock tree puts its registers 14.5 ps
-       after the lanes' at SS and 14.6 ps before them at FF (top-cts).
-       Not yet run: the flat timing script and the top's ``signoff``
-       timing
+       lane-signoff-3). The top's clock tree puts its registers 14.9 ps
+       after the lanes' at SS and 14.3 ps before them at FF (top-build-1).
+       Flat timing (flat-2) misses by 9.0 ps at SS on ``bist_mode`` into
+       lane 3 and by 1.8 ps of hold at FF on ``west_data`` into lane 0; the
+       top alone misses the first by 1.0 ps (top-signoff-2). Both open
    * - R10
      - Address 5 of bank 0 is written in cycle 7, setting its flag and an
        open count of 1. A clear or BIST run empties the rings and the
@@ -183,5 +187,6 @@ has not run on any build.
      - ``test=reset_core`` (pass, also in gate simulation of the lane's
        netlists from random starts), the four-state reset simulation on
        RTL and placed netlists (pass), the lane's crossings and timing of
-       its reset inputs (pass, lane-signoff-3). Not yet run: the top's
-       ``signoff`` crossings and timing of its reset net
+       its reset inputs (pass, lane-signoff-3), the top's crossings (pass,
+       top-signoff-2). The top's reset net misses removal in ``capture`` by
+       up to 22.7 ps at the synchronizer (top-signoff-2), open

@@ -955,8 +955,7 @@ Figures
      - Measured
    * - Lane cells, top cells
      - 20,000, 13,000
-     - 13,475 routed (run lane-route), 15,147 after global route (run
-       top-global-route)
+     - 13,475 and 15,014 routed (runs lane-build-1 and top-build-1)
    * - Lane cell area
      - 2,800 um2
      - 1,966.5 um2 routed (run lane-signoff-3)
@@ -968,16 +967,20 @@ Figures
      - 196.56 x 381.24 um (e92feba)
    * - Lane setup at SS, hold at FF
      - at least 0
-     - +44.2 ps, +4.7 ps, extracted (run lane-signoff-3)
+     - +44.2 ps, +4.7 ps, extracted (run lane-signoff-5)
+   * - Top setup at SS, hold and removal at FF
+     - at least 0
+     - -1.0 ps, -22.7 ps (removal in ``capture``), extracted (run
+       top-signoff-2)
    * - Lane ``core_clk`` skew, SS and FF
      - at most 100 ps
      - 28.0 ps and 21.6 ps over 2,597 registers (run lane-route)
    * - Lane clock pins, spread at SS and FF
      - within 20 ps
-     - 3.8 ps and 16.3 ps (run top-cts)
+     - 3.8 ps and 16.3 ps (run top-build-1)
    * - Top registers against lane registers
      - within 50 ps
-     - +14.5 ps at SS, -14.6 ps at FF (run top-cts)
+     - +14.9 ps at SS, -14.3 ps at FF (run top-build-1)
    * - BIST run
      - 2,560 operation clocks, under 2,600 in all
      - not yet measured
@@ -987,18 +990,26 @@ Figures
    * - ``bench_restore_rate``
      - 16 (at least)
      - 16.00 on RTL (run bench-1) and in the lane's sign-off
-   * - Lane power at the workload
+   * - Lane power, block power at the workload
      -
-     - 66.1 mW (run lane-signoff-3)
+     - 66.1 mW, 278.1 mW (runs lane-signoff-5 and top-signoff-2)
    * - Static drop, top and lane
      - at most 1.8% and 0.6%
-     - top not yet measured, lane 0.415% (VDD) and 0.315% (VSS) (run
-       lane-signoff-3)
+     - top 5.0% (VDD) and 5.2% (VSS), lane 0.415% and 0.315% (runs
+       top-signoff-2 and lane-signoff-5)
 
-The run names are those of ``runs/index.rst``. The lane figures come from its
-routed and extracted database, and the top's from its clock tree and global
-route stages, because the top is not yet routed. Paths through the SRAM
-macros rest on typical-only views, so every slack is an estimate. The block
-holds about 69,000 cells, four routed lanes of 13,475 and the top's 15,147,
-against the first estimate of 93,000, with ``WORDS`` at 128, the largest
-accepted value.
+The run names are those of ``runs/index.rst``. Every figure comes from a
+routed and extracted database, except the clock tree figures. Paths through
+the SRAM macros rest on typical-only views, so every slack is an estimate.
+The block holds about 69,000 cells, four routed lanes of 13,475 and the
+top's 15,014, against the first estimate of 93,000, with ``WORDS`` at 128,
+the largest accepted value.
+
+RTL freeze
+----------
+
+The RTL is frozen at aaaf340. The top's first runs to GDS and through
+``signoff`` (top-build-1 to top-signoff-2) called for changes of the flow,
+the constraints and the sign-off configuration, and for none of the RTL. A
+later RTL change needs a reason from a report, a review or a failing test,
+and CI runs the bench, coverage and mutants on every change.

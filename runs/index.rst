@@ -322,6 +322,116 @@ report when it ran, and that report was later overwritten.
      - 0
      - not kept
      - :doc:`top_back_end`
+   * - lane-build-1
+     - 44d043c
+     - ``ckpt_lane``
+     - ``make signoff-lane``, synthesis to GDS, 13,475 cells
+     - +42.1 ps (route stage)
+     - 0
+     - +8.1 ps (route stage)
+     - 0
+     - 0
+     - 1,966 um2
+     - :doc:`top_signoff`
+   * - lane-signoff-4
+     - 44d043c (h)
+     - ``ckpt_lane``
+     - Sign-off: SIGNOFF PASS
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 0
+     - 0
+     - 1,967 um2
+     - :doc:`top_signoff`
+   * - top-build-1
+     - 30b4062
+     - ``shiso_ckpt``
+     - ``make top-gds``, synthesis to GDS with the ECO stage
+     - -1.0 ps
+     - -1.0 ps
+     - +0.1 ps
+     - 0
+     - 0
+     - 1,971 um2
+     - :doc:`top_signoff`
+   * - top-signoff-1
+     - 30b4062
+     - ``shiso_ckpt``
+     - Sign-off: SIGNOFF FAIL, 10 checks
+     - -3.196 ns (shift output)
+     -
+     - -22.7 ps (removal)
+     -
+     - pass
+     -
+     - :doc:`top_signoff`
+   * - top-config-1
+     - (i)
+     - ``shiso_ckpt``
+     - ``signoff --only structure,crossings,rtl,slack,...`` on top-build-1
+     - -1.0 ps
+     -
+     - -22.7 ps (removal)
+     -
+     -
+     -
+     - :doc:`top_signoff`
+   * - top-build-2
+     - 28ab2bf
+     - ``shiso_ckpt``
+     - Finish and GDS again, port buffers renamed
+     - -1.0 ps
+     - -1.0 ps
+     - +0.1 ps
+     - 0
+     - 0
+     - 1,977 um2
+     - :doc:`top_signoff`
+   * - top-signoff-2
+     - 28ab2bf
+     - ``shiso_ckpt``
+     - Sign-off: SIGNOFF FAIL (IR drop), open: slack, routing, LVS wells; ``--record``
+     - -3.196 ns (shift output)
+     -
+     - -22.7 ps (removal)
+     -
+     - pass
+     - 1,977 um2
+     - :doc:`top_signoff`
+   * - checks-2
+     - 30b4062
+     - both
+     - Own checks on the final netlists of lane-build-1 and top-build-1
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top_signoff`
+   * - flat-2
+     - b817e01
+     - both
+     - Flat timing, netlists and SPEF of lane-signoff-5 and top-signoff-2
+     - -9.0 ps; -3.196 ns (shift output)
+     -
+     - -1.8 ps; -28.6 ps (removal)
+     -
+     -
+     -
+     - :doc:`top_signoff`
+   * - lane-signoff-5
+     - b817e01
+     - ``ckpt_lane``
+     - Sign-off of lane-build-1: SIGNOFF PASS, 28 checks
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 0
+     - 0
+     - 1,967 um2
+     - :doc:`top_signoff`
 
 Notes on the commit column:
 
@@ -350,6 +460,12 @@ top flops nearest each lane chain end, committed later in df5726a.
 6ae6802, run before that commit added the M6 blockages along the lanes' side
 edges and the second routing of the nets left with markers.
 
+(h) The lane's layout of 44d043c. The block bench changed while the run
+read it (ad74769), so lane-signoff-5 repeats the run on the committed bench.
+
+(i) The layout of top-build-1 with the sign-off configuration of 28ab2bf
+and the constraints of b817e01.
+
 The overflow column gives the global placement overflow at which the run
 stopped. The utilization of the top counts the lanes and the cycle-table
 macros with the standard cells over the core area. Cell counts exclude tap
@@ -361,14 +477,30 @@ in 50ac6ea, and the top's back-end runs read views of lane-route. The lane
 views carry the lane's propagated clock. The top's placement runs are timed
 with ideal clocks, and its back-end runs with its own clock tree.
 
-The lane is routed and signed off (lane-signoff-3), and ``runs/signoff.csv``
-holds its figures. The top has reached global route and one detailed route
-that left a marker. It has no routed database, GDS, ``signoff`` run or flat
-timing run yet, so every top figure comes from the clock tree and global
-route stages. The DRC column gives router markers, not the ``signoff`` deck.
+Both levels were rebuilt from a clean build folder in the session of
+lane-build-1 and top-build-1. The lane is signed off (lane-signoff-5). The
+top is routed, filled and streamed, and its full ``signoff`` run
+(top-signoff-2) fails on IR drop with its other misses listed as open. In
+the top's ``signoff`` rows the setup column gives the run's worst setup
+item, the shift output to ``scan_out[35]``, and the hold column its worst
+removal. The DRC column gives router markers for build runs and the
+``signoff`` deck's verdict for sign-off runs.
 
 Layout pictures
 ---------------
+
+.. image:: shiso_ckpt_final.png
+   :width: 40%
+
+``shiso_ckpt_final.png`` was drawn from ``final.odb`` of top-build-1 by
+``make top-final-image`` at 900 pixels wide, signal wires without the supply
+mesh.
+
+.. image:: ckpt_lane_final.png
+   :width: 100%
+
+``ckpt_lane_final.png`` was drawn from ``final.odb`` of lane-build-1 by
+``make lane-image`` at 1,600 pixels wide.
 
 .. image:: ckpt_lane_place.png
    :width: 100%
@@ -397,3 +529,4 @@ supply mesh is drawn over the lanes.
    top_place_scan_ends
    ckpt_lane_signoff
    top_back_end
+   top_signoff
