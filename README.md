@@ -6,7 +6,7 @@ Shiso-CKPT is the reversible-state checkpoint block of the emulator chip. It kee
 
 The picture is the routed top level of top-build-1 (30b4062), signal wires only. [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) shows the routed lane.
 
-**The lane partition `ckpt_lane` is signed off (SIGNOFF PASS, lane-signoff-5). The top level `shiso_ckpt` is not signed off.** It was built to GDS and run through `signoff` in full (top-signoff-2, 28ab2bf): SIGNOFF FAIL on static IR drop (5.0% on VDD and 5.2% on VSS against 1.8%), with setup (-1.0 ps), capture removal (-22.7 ps), one shift output, 12 nets on M8 and unconnected n-wells listed as open in `signoff/pending`. RTL freeze is declared at aaaf340.
+**The lane partition `ckpt_lane` is signed off (SIGNOFF PASS, lane-signoff-5 at b817e01). The top level `shiso_ckpt` is not signed off.** It was built to GDS and run through `signoff` in full (top-signoff-2, 28ab2bf): SIGNOFF FAIL on static IR drop (5.0% on VDD and 5.2% on VSS against 1.8%), with setup (-1.0 ps), capture removal (-22.7 ps), one shift output, 12 nets on M8 and unconnected n-wells listed as open in `signoff/pending`. RTL freeze is declared at aaaf340.
 
 ## Targets and results
 
