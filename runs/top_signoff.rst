@@ -143,8 +143,15 @@ Causes and fixes
   it, and the detailed router followed them for 12 nets in the north strip.
   The detailed router is now bounded to M2 to M7.
 * Port buffer names: the floorplan now names them without brackets.
-* N-wells: the 1,884 wells that reach no tap lie in the merged GDS at
-  x = 98.28 um among others; the cause is not yet found.
+* N-wells: the five wells that the run names lie inside lane 2
+  (x 92.23 um and y 68 to 73 um in lane coordinates), on the centre line
+  of the lane's full-width n-wells, and 1,884 is 4 x 471. The lane's GDS
+  holds 537 merged n-well shapes (counted with KLayout). These are the
+  lanes' own wells, whose taps are cells inside ``ckpt_lane``, which the
+  top run traces to its pins only, and the lane's own run passes its wells.
+  The row in ``signoff/pending`` therefore has a ``tool:`` reason. Not
+  checked: the full list of 1,884, which the report does not give, so a
+  well of the top's own rows among them is not ruled out.
 * IR drop, 5.0% and 5.2% against 1.8%: the worst drop is in the north
   strip over the cycle table (35 mV on VDD) and at the lanes' centres
   (26 mV on VDD, 36 mV on VSS). With four lanes at 66.1 mW each on
