@@ -164,6 +164,11 @@ router layers, port buffer names) were committed after these runs and have
 not run yet. Since the floorplan script is among the stages' inputs, the
 next ``make`` rebuilds the top from its floorplan.
 
+With ``signoff/pending`` of f848436, ``signoff run signoff/shiso_ckpt.toml
+--only slack,routing,lvs,ir`` on the same layout (top-pending-1) read every
+one of the four checks as OPEN, so each miss above is matched by its row.
+The full run has not been repeated with that file.
+
 Flat timing (flat-2)
 --------------------
 

@@ -39,7 +39,7 @@ Signed off: the lane (`signoff run signoff/ckpt_lane.toml -j 8`, 28 checks, amon
 
 The top's full run (top-signoff-2) passed structure, crossings, equivalence, RTL, bench, gate simulation (18 of 18), coverage, mutants, power, parasitics, electrical, clocks, constraints, placement, grid, macros and levels. Open, with figures in `signoff/pending` and causes in [runs/top_signoff.rst](runs/top_signoff.rst):
 
-- Static IR drop at the top, 5.0% (VDD) and 5.2% (VSS) against 1.8%, which failed top-signoff-2 and has been listed in `signoff/pending` since. The block draws about 3.5 W/mm2 and the supply mesh needs wider or denser M8 and M9 straps; not yet changed.
+- Static IR drop at the top, 5.0% (VDD) and 5.2% (VSS) against 1.8%, which failed top-signoff-2 and has been listed in `signoff/pending` since. With that file, slack, routing, LVS and IR on the same layout read OPEN (top-pending-1, `--only`), and the full run has not been repeated. The block draws about 3.5 W/mm2 and the supply mesh needs wider or denser M8 and M9 straps; not yet changed.
 - Setup -1.0 ps in `func`, `capture` and `bist`, and removal -18.2 to -22.7 ps in `capture` on `core_rst_n` into the reset synchronizer. The ECO stage now keeps 15 ps of setup and puts a delay cell on the reset synchronizer's RESETN net. It has not run yet.
 - `scan_out[35]` in `shift`, -3.2 ns: chain 35 ends on the `hclk` register `host_index[4]`, and the handshake's bound between `hclk` and `core_clk` caps the path. Lifting the bound in shift was tried and failed the port hold check (top-config-1). The top chains must end on `core_clk` registers, which needs a change of the scan stitching, not yet made.
 - 12 nets on M8 in the north strip. The detailed router is now bounded to M7. It has not run yet.
