@@ -79,12 +79,17 @@ signoff: signoff-lane signoff-top signoff-checks
 signoff-lane: lane-gds
 	signoff run signoff/ckpt_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ckpt_lane
 
-signoff-top: signoff-lane lane-abstract top-gds
+# The lane's views come from its final database here, named outright: the
+# default source is the lane's latest database at the time make starts, which
+# in an empty build folder is its floorplan. With make -j2 the lane's sign-off
+# runs beside the top's flow.
+signoff-top: lane-gds top-synth
+	$(MAKE) lane-abstract top-gds LANE_VIEW_SOURCE=build/ckpt_lane/final.odb
 	signoff run signoff/shiso_ckpt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/shiso_ckpt
 
 FINAL_NETLISTS = build/shiso_ckpt/final.v build/ckpt_lane/final.v
 
-signoff-checks: signoff-top
+signoff-checks: signoff-lane signoff-top
 	$(MAKE) flat-timing proofs
 	$(MAKE) check-scan_shift-lane check-scan_shift-top check-physical-lane check-physical-top \
 	  LANE_CHECK_DB=build/ckpt_lane/final.odb TOP_CHECK_DB=build/shiso_ckpt/final.odb

@@ -21,7 +21,9 @@ $(KIT_LIB)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
 # checkout is laid anew each session and its file dates say nothing.
 define hash_inputs
 @mkdir -p $(@D)
-@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+@sha256sum $(sort $(1)) > $@.files
+@{ cat $@.files; echo '$(2)'; } | sha256sum > $@.new
+@rm $@.files
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 

@@ -8,8 +8,8 @@ ABSTRACT_INPUTS = $(LANE_VIEW_SOURCE) $(LANE_VIEW_SDC) $(ABSTRACT_SCRIPTS)
 LANE_VIEWS = build/abstract/ckpt_lane.lef build/abstract/ckpt_lane_SS.lib build/abstract/ckpt_lane_TT.lib build/abstract/ckpt_lane_FF.lib build/abstract/ckpt_lane.chains
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# the lane's own files are hashed but left to the lane's rules to build
-build/abstract/views.sha256: $(ABSTRACT_SCRIPTS) FORCE
+# the lane's source database is built by the lane's rules
+build/abstract/views.sha256: $(ABSTRACT_SCRIPTS) $(LANE_VIEW_SOURCE) FORCE
 	$(call hash_inputs,$(ABSTRACT_INPUTS),$(LANE_VIEW_SOURCE) $(LANE_VIEW_SDC))
 
 # one session a corner, so that each view keeps its own clock-to-output
@@ -17,6 +17,9 @@ build/abstract/ckpt_lane.lef: build/abstract/views.sha256
 	$(call run_stage,abstract,views_SS,env VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=SS VIEW_LEF=1 $(TOP_OPENROAD) flow/abstract/write_views.tcl)
 	$(call run_stage,abstract,views_TT,env VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=TT VIEW_LEF=0 $(TOP_OPENROAD) flow/abstract/write_views.tcl)
 	$(call run_stage,abstract,views_FF,env VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=FF VIEW_LEF=0 $(TOP_OPENROAD) flow/abstract/write_views.tcl)
+
+# the other views are written with the LEF
+$(filter-out build/abstract/ckpt_lane.lef,$(LANE_VIEWS)): build/abstract/ckpt_lane.lef ;
 
 lane-abstract: build/abstract/ckpt_lane.lef
 
