@@ -125,6 +125,14 @@ cells (top-wells-4, as top-wells-3 did for top-build-2) passed all seven
 items, wells included, so the 1,884 n-wells are the lanes' own on this layout
 too.
 
+After signoff moved to version 1.6d, ``--only lvs`` ran again on the same
+layout (top-wells-5, ``signoff run signoff/shiso_ckpt.toml --only lvs -j 2
+--out build/signoff/top_wells_5``). The result is unchanged::
+
+    OPEN  lvs          6 of 7 items passed, 361 s
+            fail wells: 1884 n-wells reach no tap (fill every row): 98.28,160.656 um, ...
+            note: traced to their pins, and not checked inside: ckpt_lane
+
 Flat timing (flat-4)
 --------------------
 
