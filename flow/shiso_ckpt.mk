@@ -18,8 +18,9 @@ build/abstract/ckpt_lane.lef: build/abstract/views.sha256
 	$(call run_stage,abstract,views_TT,env VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=TT VIEW_LEF=0 $(TOP_OPENROAD) flow/abstract/write_views.tcl)
 	$(call run_stage,abstract,views_FF,env VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=FF VIEW_LEF=0 $(TOP_OPENROAD) flow/abstract/write_views.tcl)
 
-# the other views are written with the LEF
-$(filter-out build/abstract/ckpt_lane.lef,$(LANE_VIEWS)): build/abstract/ckpt_lane.lef ;
+# the other views and the arrivals are written with the LEF
+LANE_ARRIVALS = build/abstract/ckpt_lane_SS.arrival build/abstract/ckpt_lane_FF.arrival
+$(filter-out build/abstract/ckpt_lane.lef,$(LANE_VIEWS)) $(LANE_ARRIVALS): build/abstract/ckpt_lane.lef ;
 
 lane-abstract: build/abstract/ckpt_lane.lef
 
@@ -94,7 +95,6 @@ check-floorplan-selftest:
 
 # clock tree, balanced to the lanes' register arrival at each corner
 .PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-final-image flat-timing flat-timing-selftest
-LANE_ARRIVALS = build/abstract/ckpt_lane_SS.arrival build/abstract/ckpt_lane_FF.arrival
 TOP_CTS_INPUTS = build/shiso_ckpt/place.odb flow/shiso_ckpt/cts.tcl $(TOP_STAGE_FILES) $(LANE_ARRIVALS)
 
 build/shiso_ckpt/cts.sha256: $(TOP_CTS_INPUTS) FORCE
