@@ -70,7 +70,9 @@
       "tests/cases/review.hex",
       "tests/cases/clear.hex",
       "tests/cases/ahb.hex",
-      "tests/cases/tap.hex"
+      "tests/cases/tap.hex",
+      "tests/cases/bist_fault.hex",
+      "tests/cases/record_fault.hex"
     ],
     "seconds": 30,
     "plusargs": [
@@ -82,7 +84,9 @@
       "+test=review",
       "+test=clear",
       "+test=ahb",
-      "+test=tap"
+      "+test=tap",
+      "+test=bist_fault +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_value,u_lane2.*g_bank[3].u_bank.u_state,u_cycle_table.*g_macro[0].u_row +macro_fault_bit=9",
+      "+test=record_fault +macro_fault=u_lane0.*g_bank[1].u_bank.u_meta +macro_fault_bit=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -957,8 +957,8 @@ protocol model document (``doc/protocol_model.rst``). One finding changed the
 RTL: an operation ends, and ``BUSY`` falls, only after every lane's
 ``rec_drained`` has fallen.
 
-The testbench has nine runs, each a program in ``tests/cases/`` written by
-``model/gen_cases.py`` from the reference model. All nine pass on RTL, and
+The testbench has eleven runs, each a program in ``tests/cases/`` written by
+``model/gen_cases.py`` from the reference model. All eleven pass on RTL, and
 the design review table (``doc/design_review.rst``) refers to them. The run
 records are in ``runs/``.
 
@@ -1008,6 +1008,19 @@ records are in ``runs/``.
      - IDCODE and BYPASS, March BIST through the TAP, a core reset while a
        TAP request waits, TAP requests behind a reverse and a clear, and
        ``trst_n`` during a BIST run.
+   * - ``test=bist_fault``
+     - Read bit 9 stuck at 0 in five macros (the meta rings of lane 0 banks 0
+       and 2, the value ring of lane 2 bank 1, the state bank of lane 2
+       bank 3 and the first cycle-table macro). March BIST through the TAP
+       must set exactly their five flags. A second run through ``CONTROL``
+       must read every flag clear after its start and the same five at its
+       end, and a core reset must clear them.
+   * - ``test=record_fault``
+     - Read bit 9 stuck at 0 in the meta ring of lane 0 bank 1, so that a
+       record of cycle 13 reads as cycle 9, just outside a reverse of four
+       steps. The reverse must end with ``REPLAY_ERROR``, lane 0 restoring
+       nothing and the other lanes every record, and the next reverse must
+       restore normally.
 
 ``FIGURE write_rate`` is the number of writes whose old word was checked,
 divided by the clocks of the sustained window from its first to its last
@@ -1016,8 +1029,11 @@ restored in a whole reverse are divided by the clocks from its first to its
 last restored word, both counted. The figure is 16 times the
 smallest of the 16 bank rates. The limits bind both to at least 16.
 
-No port of the block can make a ring hold a bad record, so a replay error
-cannot be reached from the block's pins in a correct design. The lane's own
+No port of the block can make a ring hold a bad record or a macro
+miscompare in BIST. The two fault runs reach both through the macro models,
+which give one read bit a stuck value when the run's ``+macro_fault``
+plusargs name the macro (``rtl/models/macro_fault.sv``), and the reference
+model predicts the fail flags and the replay error. The lane's own
 testbench (``tb/ckpt_lane_tb.sv``) drives the lane partition's ports
 directly: it pops more records than a window holds, narrows the window past
 the newest record and loads a cycle number that goes backwards, and checks
@@ -1025,6 +1041,10 @@ the newest record and loads a cycle number that goes backwards, and checks
 sent east. The same bench reads BIST backgrounds other than the ones written,
 which sets the fail flags. It is an extra bench of the lane's sign-off
 configuration, so it counts for coverage and mutants but not at a release.
+Its ``test=workload`` repeats the traffic that lane 0 sees in the block's
+workload (writes, macro accesses and data toggles per clock within 3% per
+lane, one reverse of about 90 steps), and ``test=stress`` writes in every
+bank in every clock.
 
 The project's own scripts cover what ``signoff`` does not measure: scan shift
 through every chain on the final netlists, a four-state reset simulation in

@@ -257,3 +257,198 @@ more lane current would leave the top's grid at about 1.73% against 1.8% in
 the own estimate. The release bar for the lane's mutants therefore stays
 unmet (25 of 30 by the design's bench alone), and the swap waits for a lane
 workload that matches the block's per-lane traffic.
+
+Macro-fault runs of the block bench
+-----------------------------------
+
+Runs under ``build/macro_fault/``, each ``signoff`` run at ``-j 2`` on the
+working tree of 4b8d3cd with this change; the "before" runs used a copy of
+4b8d3cd (``build/macro_fault/base``).
+
+Cause. A release counts the design bench alone, and the block bench caught
+25 of the lane's 30 mutants (``before_block``). Four of the five survivors
+change only what a failing macro or a bad ring record shows: the meta ring's
+fail flag held in reset (3), the record check's floor bit 0 (17), the
+``record_fail`` gate of bank 1 (19) and the lane's ``bist_clear`` register
+(27). A fault-free macro model never miscompares and never hands back a bad
+record, and the bench may not reach inside ``dut``.
+
+Change. The macro models take an optional stuck read bit from
+``rtl/models/macro_fault.sv``, which each model instantiates:
+``+macro_fault=PATTERN[,PATTERN...]`` selects every instance whose path, as
+``%m`` prints it, holds the parts of a pattern between ``*`` in their order;
+``+macro_fault_bit=N`` reads as ``+macro_fault_value=V`` (default 0), in every
+read or, with ``+macro_fault_addr=A``, at one address. Each instance that
+takes the fault prints ``MACRO FAULT path: ...``. Without ``+macro_fault``
+nothing changes: the read line is as before (``bist_netlist.py`` still finds
+it) and the fault is a later assignment to one bit of the read register.
+``%m`` names a meta ring ``shiso_ckpt_tb.dut.u_lane0.g_bank[1].u_bank.u_meta.u_macro``
+in RTL and in the mutant runs, ``...u_lane0.u_g_bank[1]...`` in the lane's
+gate simulation (signoff flattens the netlist and adds ``u_``) and
+``...u_u_lane0.g_bank[1]...`` in the top's. A plain substring found no macro
+in the first gate run (``lane_gatesim``: both fault runs failed on every
+start), so the runs use ``u_lane0.*g_bank[1].u_bank.u_meta``. The
+``[[macro]]`` models of both configurations list ``macro_fault.sv`` beside
+each model.
+
+``model/ckpt_model.py`` takes the faults of a run (``MacroFaults``: flags,
+bit, value, address). March C- reads both backgrounds at every address, so
+each faulty macro sets its flag. A reverse reads each record's meta word as
+the faulty ring gives it and applies the specification's check (valid bit,
+distance below ``S``, not below the previous record's). A failing record
+stops its lane and the reverse ends with ``REPLAY_ERROR``, both occupancies
+empty and the cycle counter down by ``S``. The model refuses what it cannot
+predict: old words from a faulty state bank, pops from a faulty value ring,
+rows from a faulty table, and records that the other banks of a stopped lane
+pop from the clock of the failing one on, which the specification does not
+time. Ring addresses are tracked for faults at one address.
+
+``model/gen_cases.py`` writes two programs (the nine others are byte-identical):
+
+* ``bist_fault``: bit 9 stuck at 0 in the meta rings of lane 0 banks 0 and 2,
+  the value ring of lane 2 bank 1, the state bank of lane 2 bank 3 and table
+  macro 0. March BIST through the TAP must give busy 0, done, fail and exactly
+  those five flags in ``BIST_STATUS``, ``STATUS`` and ``BIST_FAIL0`` to ``2``.
+  A second run through ``CONTROL`` is read 300 clocks after its start, past
+  its ``bist_clear`` and before element M2 reads its first background of ones
+  (768 operations in): every flag must read 0, and the five flags must return
+  at its end. The TAP keeps its own result, a core reset clears the flags,
+  and traffic after a clear checks old words away from the faulty state bank.
+* ``record_fault``: bit 9 (sequence bit 2) stuck at 0 in the meta ring of lane
+  0 bank 1, the only bank of lane 0 with records. A reverse of 4 steps from
+  cycle 13 reads that bank's newest record as cycle 9, at distance 4 with an
+  odd floor of 9, so it must fail: ``REPLAY_ERROR``, nothing restored in lane
+  0, every record restored in lanes 1 to 3, all occupancies 0 and ``CYCLE``
+  10. All 128 words of every bank are then read through old words, and a
+  reverse of 2 steps whose records read true restores normally.
+
+The hex header names each run's plusargs, bit 40 of the first word marks a
+fault program (the bench stops with ``BENCH FAIL ... needs the +macro_fault
+plusargs`` without them), and ``gen_cases.py`` fails when ``design.json`` or
+``designs/ckpt_lane.json`` lacks the run. Both files now list 11 runs, and
+``make sim`` passes each run's plusargs. The 11 runs took 1.76 s in all
+(1.52 s for the nine before). ``test=workload`` and its program are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (bar)
+     - Before
+     - After
+     - Runs
+   * - Lane, block bench alone, all (26 of 30)
+     - 25 of 30
+     - 29 of 30
+     - ``before_block``, ``after_block2``
+   * - Lane, block bench alone, control (14 of 20)
+     - 18 of 20
+     - 18 of 20
+     - same
+   * - Lane with the lane bench, all and control
+     - 29, 19
+     - 29, 19
+     - ``before_lane_function``, ``lane_function2``
+   * - Lane lines and branches, block bench alone
+     - 96.0%, 96.2%
+     - 100%, 100%
+     - same
+   * - Top, all (26 of 30) and control (14 of 20)
+     - 27, 17
+     - 29, 17
+     - ``before_top_function``, ``top_function2``
+   * - Top lines and branches
+     - 96.08%, 95.90%
+     - 97.85%, 97.59%
+     - same
+   * - Lane gate simulation, synthesized and final
+     - 18 of 18 (``build/signoff/ckpt_lane``)
+     - 22 of 22
+     - ``lane_gatesim2``
+   * - Top gate simulation
+     - 18 of 18 (``build/signoff/shiso_ckpt``)
+     - 22 of 22
+     - ``top_gatesim``
+
+The lane runs caught 3 and 27 with ``test=bist_fault,...``: with the flag
+held in reset the TAP read ``0008001080000806`` for ``0008001080000826`` and
+``BIST_FAIL0`` ``0x100`` for ``0x104``; with ``bist_clear`` stuck
+``BIST_FAIL0`` read ``0x104`` in the second run where 0 was due. They caught
+17 and 19 with ``test=record_fault,...`` (``slot 1: 1 restored words not
+expected``). In the top's draw ``bist_fault`` also caught 18 and 29, the
+compare of lane 2 bank 3's state bank and of lane 0 bank 2's meta ring. A
+copy of the meta ring model whose fault is placed but reads the true bit
+failed both runs (``build/macro_fault/bad_model``): the TAP read
+``0008001080000006`` for ``0008001080000826``, and ``record_fault`` reported
+``slot 1: 2 restored words not expected`` and no ``REPLAY_ERROR``.
+``scripts/checks/bist_netlist.py`` on RTL still passes, with and without its
+own fault, and its self-test input still fails; ``reset_xcheck`` on RTL
+passes.
+
+The runs above had the fault code written out in each of the four models.
+It was then moved into ``macro_fault.sv`` and judged again under
+``build/macro_fault2/``: ``--only design,bench`` at both levels (the fault
+runs print their five and one ``MACRO FAULT`` lines), the lane's block-only
+configuration (``lane_block``: 29 of 30 and 18 of 20, lines and branches
+100%), the lane's configuration (``lane_full``: 29 of 30, 19 of 20, gate
+simulation 22 of 22), the top's (``top_full``) and the own BIST and reset
+checks on RTL (``checks``).
+
+Left: survivor 16, the meta ring's chip enable held high in BIST, whose extra
+reads are never used, and in the control draw a pop after a replay error (92)
+and a state bank whose BIST reads also write (96). Power and drop were not
+run again, because the workload is unchanged. The lane-bench figures include
+the lane bench's new workload of the next section.
+
+The lane bench's workload
+-------------------------
+
+The lane bench's ``test=workload`` was a stress run, four writes in every
+clock for 800 clocks, which gave the lane 79.93 mW against 66.12 mW from the
+block's workload. It is now ``test=stress``, unchanged, and a new
+``test=workload`` repeats the traffic of lane 0 in the block's workload, as
+``model/gen_cases.py`` builds it: a clear, 800 clocks of writes in cycles of
+1, 1, 2, 3, 4, 6, 8 or 12 clocks, each bank writing within a spread of 1, 2,
+4, 16 or 128 words and repeating its previous address one time in four, the
+closing strobe and the dropped writes after it, the deepest reverse that
+every ring of the block still holds, and eight clocks of read-back writes.
+The idle clocks between the steps follow the block's timeline. The seed is
+the one of 256 whose macro accesses per clock came nearest to lane 0's, bank
+by bank; power was not run during that choice. Counts at lane 0's ports and
+macro pins, mean of the four banks (runs under ``build/lane_workload/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Per clock
+     - Block, lane 0
+     - Lane bench workload
+     - Lane bench stress
+   * - Writes accepted
+     - 0.2927
+     - 0.2914
+     - 0.673
+   * - State bank clock enables
+     - 0.4207
+     - 0.4206
+     - 0.915
+   * - Ring writes (records)
+     - 0.1605
+     - 0.1563
+     - 0.561
+   * - Ring reads (pops)
+     - 0.0806
+     - 0.0820
+     - 0.147
+   * - West data bit toggles
+     - 9.45
+     - 9.38
+     - 21.7
+
+With the lane bench as the design bench of a copy of the lane's
+configuration, power on this workload was 66.10 mW against 66.12 mW (macro
+58.907 against 58.908 mW, switching 2.449 against 2.455 mW), drop 0.415% and
+0.315% as in the lane's sign-off, mutants 29 of 30 and 19 of 20, and gate
+simulation passed all six runs on both netlists. The lane's design bench
+stays the block's, which now meets the release bar with its fault runs.

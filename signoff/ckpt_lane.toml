@@ -67,15 +67,15 @@ load_ff = 10.0
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
+model = ["rtl/models/fakeregfile_128x64.sv", "rtl/models/macro_fault.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
+model = ["rtl/models/fakeram_256x64.sv", "rtl/models/macro_fault.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/models/fakeram7_256x32.sv"]
+model = ["rtl/models/fakeram7_256x32.sv", "rtl/models/macro_fault.sv"]
 
 # the lane's own bench drives the north ports directly, which reaches replay
 # errors and BIST miscompares that the top's pins cannot produce
@@ -94,7 +94,7 @@ files = [
   "rtl/lane/ckpt_lane.sv",
   "tb/ckpt_lane_tb.sv",
 ]
-plusargs = ["+test=forward", "+test=pop", "+test=bist", "+test=clear", "+test=workload"]
+plusargs = ["+test=forward", "+test=pop", "+test=bist", "+test=clear", "+test=workload", "+test=stress"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -45,15 +45,15 @@ lib = { slow = "build/abstract/ckpt_lane_SS.lib", typical = "build/abstract/ckpt
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
+model = ["rtl/models/fakeregfile_128x64.sv", "rtl/models/macro_fault.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
+model = ["rtl/models/fakeram_256x64.sv", "rtl/models/macro_fault.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/models/fakeram7_256x32.sv"]
+model = ["rtl/models/fakeram7_256x32.sv", "rtl/models/macro_fault.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

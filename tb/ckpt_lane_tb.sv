@@ -530,8 +530,9 @@ module ckpt_lane_tb;
     port_change_at = at;
   endtask
 
-  // reset, held for hold clocks with traffic that must be ignored
-  task automatic reset_lane(input int hold);
+  // reset, held for hold clocks with traffic that must be ignored, or with
+  // the west port idle when quiet is set
+  task automatic reset_lane(input int hold, input logic quiet = 1'b0);
     int release_edge;
 
     tick();
@@ -545,10 +546,12 @@ module ckpt_lane_tb;
       expect_level(which, (which == LEVEL_DRAINED) ? DONT_CARE : 0, edge_index + 3);
     end
     for (int clock = 1; clock <= hold; clock++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        stage(bank, random_below(WORDS), random64());
+      if (!quiet) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          stage(bank, random_below(WORDS), random64());
+        end
+        stage_strobe = (clock % 2 == 0);
       end
-      stage_strobe = (clock % 2 == 0);
       tick();
     end
     core_rst_n <= 1'b1;
@@ -1072,9 +1075,10 @@ module ckpt_lane_tb;
     write_all(1'b1);
   endtask
 
-  // four writes per clock in cycles of 1 to 12 clocks, then the deepest
-  // reverse whose records the rings still hold; this run gives the activity for power
-  task automatic run_workload();
+  // stress: four writes per clock for 800 clocks in cycles of 1 to 12 clocks,
+  // then the deepest reverse whose records the rings still hold, and every
+  // word read back through old words
+  task automatic run_stress();
     int spread [BANKS];
     int cycle_left;
     int totals [BANKS];
@@ -1139,6 +1143,212 @@ module ckpt_lane_tb;
 
     // restored words read back as old words
     write_all(1'b1);
+  endtask
+
+  task automatic idle_until(input int target);
+    while (edge_index < target) begin
+      tick();
+    end
+  endtask
+
+  // the block drives an idle slot's address and data to zero
+  task automatic quiet_west();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stage_addr[bank] = '0;
+      stage_data[bank] = '0;
+    end
+  endtask
+
+  // lane 0's traffic in the block's workload, with the idle clocks that the
+  // block's register accesses and sequencer leave; this run gives the
+  // activity for power. The block's reverse is as deep as its fullest ring of
+  // sixteen allows, so the other twelve banks' addresses are drawn too and
+  // only their records' cycle numbers are kept.
+  localparam int BLOCK_BANKS = 16;
+
+  task automatic run_workload();
+    int cycle_lengths [8];
+    int spreads [5];
+    int spread [BLOCK_BANKS];
+    int base [BLOCK_BANKS];
+    int previous [BLOCK_BANKS];
+    int address;
+    logic other_history [BLOCK_BANKS][WORDS];
+    logic [23:0] other_ring [BLOCK_BANKS][$];
+    int readback [BANKS][8];
+    int cycle_left;
+    int totals [BANKS];
+    int steps;
+    int mark;
+    int close_edge;
+    logic [23:0] newest;
+    logic held;
+    logic failed;
+
+    // of 256 seeds, the one whose macro accesses per clock come nearest to
+    // those of lane 0 in the block's run, bank by bank
+    random_state = 32'h5EED_00C1;
+    cycle_lengths = '{1, 1, 2, 3, 4, 6, 8, 12};
+    spreads = '{1, 2, 4, 16, 128};
+
+    // reset without traffic, the port closed for a clear, reopened
+    reset_lane(7, 1'b1);
+    quiet_west();
+    mark = edge_index;
+    idle_until(mark + 47);
+    clear_lane();
+    mark = edge_index;
+    idle_until(mark + 75);
+
+    // sustained writes, new spreads and bases for every cycle; banks 0 to 3
+    // are this lane's, the others are drawn for their records alone
+    cycle_left = 0;
+    for (int bank = 0; bank < BLOCK_BANKS; bank++) begin
+      previous[bank] = -1;
+      for (int word = 0; word < WORDS; word++) begin
+        other_history[bank][word] = 1'b0;
+      end
+    end
+    for (int clock = 0; clock < 800; clock++) begin
+      if (cycle_left == 0) begin
+        cycle_left = cycle_lengths[random_below(8)];
+        for (int bank = 0; bank < BLOCK_BANKS; bank++) begin
+          spread[bank] = spreads[random_below(5)];
+          base[bank] = random_below(WORDS);
+        end
+      end
+      for (int bank = 0; bank < BLOCK_BANKS; bank++) begin
+        if (previous[bank] < 0 || random_below(4) != 0) begin
+          previous[bank] = (base[bank] + random_below(spread[bank])) % WORDS;
+        end
+        if (bank < BANKS) begin
+          stage(bank, previous[bank], random64());
+        end else if (!other_history[bank][previous[bank]]) begin
+          other_history[bank][previous[bank]] = 1'b1;
+          other_ring[bank].push_back(cycle_number);
+          if (other_ring[bank].size() > RING_DEPTH) begin
+            void'(other_ring[bank].pop_front());
+          end
+        end
+      end
+      cycle_left = cycle_left - 1;
+      if (cycle_left == 0 || clock == 799) begin
+        stage_strobe = 1'b1;
+        cycle_left = 0;
+        for (int bank = 0; bank < BLOCK_BANKS; bank++) begin
+          for (int word = 0; word < WORDS; word++) begin
+            other_history[bank][word] = 1'b0;
+          end
+        end
+      end
+      tick();
+    end
+    quiet_west();
+
+    // arm, then the closing strobe with a write in every bank; the three
+    // clocks of writes, the lone strobe and the last writes after it are dropped
+    mark = edge_index;
+    idle_until(mark + 34);
+    tick();
+    seq_arm <= 1'b1;
+    schedule_port(PORT_ARMED, edge_index + NORTH_ACTS);
+    idle_until(mark + 68);
+    for (int bank = 0; bank < BLOCK_BANKS; bank++) begin
+      address = random_below(WORDS);
+      if (bank < BANKS) begin
+        stage(bank, address, random64());
+      end else begin
+        other_ring[bank].push_back(cycle_number);
+        if (other_ring[bank].size() > RING_DEPTH) begin
+          void'(other_ring[bank].pop_front());
+        end
+      end
+    end
+    stage_strobe = 1'b1;
+    tick();
+    close_edge = edge_index;
+    if (port_state != PORT_CLOSED) begin
+      fail("bench: the closing strobe met a port that was not armed");
+    end
+    for (int clock = 0; clock < 3; clock++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        stage(bank, random_below(WORDS), random64());
+      end
+      tick();
+    end
+    stage_strobe = 1'b1;
+    tick();
+    stage(0, random_below(WORDS), random64());
+    stage(3, random_below(WORDS), random64());
+    stage_strobe = 1'b1;
+    tick();
+    quiet_west();
+    wait_drained();
+
+    // the deepest reverse whose records every ring of the block still holds
+    newest = cycle_number - 24'd1;
+    steps = 0;
+    held = 1'b1;
+    while (held && steps < 256 && steps < int'(cycle_number)) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (ring[bank].size() >= RING_DEPTH && newest - ring[bank][0].seq <= 24'(steps)) begin
+          held = 1'b0;
+        end
+      end
+      for (int bank = BANKS; bank < BLOCK_BANKS; bank++) begin
+        if (other_ring[bank].size() >= RING_DEPTH && newest - other_ring[bank][0] <= 24'(steps)) begin
+          held = 1'b0;
+        end
+      end
+      if (held) begin
+        steps = steps + 1;
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      totals[bank] = 0;
+      for (int index = 0; index < ring[bank].size(); index++) begin
+        if (newest - ring[bank][index].seq < 24'(steps)) begin
+          totals[bank] = totals[bank] + 1;
+        end
+      end
+      if (totals[bank] < 64) begin
+        fail($sformatf("bench: the reverse of %0d steps pops only %0d records in bank %0d", steps, totals[bank], bank));
+      end
+      // eight of the addresses that the reverse restores, read back after it
+      for (int word = 0; word < 8; word++) begin
+        readback[bank][word] = (totals[bank] == 0) ? random_below(WORDS)
+            : int'(ring[bank][ring[bank].size() - 1 - (word * totals[bank]) / 8].addr);
+      end
+    end
+    $display("reverse of %0d steps, records %0d %0d %0d %0d", steps, totals[0], totals[1], totals[2], totals[3]);
+
+    // the block's sequencer reads a table row for each step once the lanes
+    // have drained, and starts the pop 18 clocks plus the steps after the
+    // closing strobe
+    idle_until(close_edge + 17 + steps);
+    pop(totals, newest, steps, failed);
+    if (failed) begin
+      fail("bench: the workload's reverse met a record outside its window");
+    end
+    mark = edge_index;
+    idle_until(mark + 21);
+    load_cycle(newest - 24'(steps) + 24'd1);
+    reopen();
+
+    // restored words read back as old words, then a strobe
+    mark = edge_index;
+    idle_until(mark + 665);
+    for (int word = 0; word < 8; word++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        stage(bank, readback[bank][word], random64());
+      end
+      tick();
+    end
+    quiet_west();
+    stage_strobe = 1'b1;
+    tick();
+    mark = edge_index;
+    idle_until(mark + 547);
   endtask
 
   task automatic bist_operation(input logic write, input logic read, input int addr, input logic data);
@@ -1438,6 +1648,7 @@ module ckpt_lane_tb;
     end
     case (test_name)
       "workload": run_workload();
+      "stress":   run_stress();
       "forward":  run_forward();
       "pop":      run_pop();
       "bist":     run_bist();

@@ -4,7 +4,7 @@ LANE_TB_BUILD := build/lanetb
 LANE_TB_THREADS ?= 4
 LANE_TB_SOURCES := $(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv \
   $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) tb/ckpt_lane_tb.sv
-LANE_TB_TESTS := workload forward pop bist clear
+LANE_TB_TESTS := workload stress forward pop bist clear
 LANE_TB_PERIOD := 0.94118
 
 .PHONY: sim-lane $(addprefix sim-lane-,$(LANE_TB_TESTS))

@@ -775,6 +775,11 @@ module shiso_ckpt_tb;
       $display("BENCH FAIL tests/cases/%s.hex is missing or not a bench program", test_name);
       $finish;
       program_counter = PROGRAM_WORDS;
+    end else if (program_memory[0][40] && !$test$plusargs("macro_fault=")) begin
+      // the program expects the stuck read bits that +macro_fault places in the macro models
+      $display("BENCH FAIL tests/cases/%s.hex needs the +macro_fault plusargs named in its header", test_name);
+      $finish;
+      program_counter = PROGRAM_WORDS;
     end else begin
       $display("run %s, core_clk period %0.5f ns", test_name, core_period);
       program_counter = 1;

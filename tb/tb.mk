@@ -7,6 +7,8 @@ TB_SOURCES := $(shell python3 -c "import glob, json; \
   extra = sorted(glob.glob('rtl/models/*.sv')) + ['tb/cells/ICGx1_ASAP7_75t_R.sv']; \
   print(' '.join(dict.fromkeys(extra + files + ['tb/shiso_ckpt_tb.sv'])))")
 TB_TESTS := $(shell python3 -c "import json; print(' '.join(p.split()[0].split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+# the plusargs of a run after its +test, such as the stuck read bits of a fault run, quoted for the shell
+TB_ARGS = $(shell python3 -c "import json, shlex; print(' '.join(shlex.quote(w) for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0] == '+test=$(1)' for w in p.split()[1:]))")
 TB_PERIOD := 0.94118
 
 .PHONY: sim cases tb-build $(addprefix sim-,$(TB_TESTS))
@@ -25,7 +27,7 @@ tb-build: $(TB_BUILD)/obj/Vshiso_ckpt_tb
 $(addprefix sim-,$(TB_TESTS)): sim-%: $(TB_BUILD)/obj/Vshiso_ckpt_tb
 	@mkdir -p $(TB_BUILD)/runs
 	@start=$$(date +%s.%N); \
-	$(TB_BUILD)/obj/Vshiso_ckpt_tb +test=$* +period_ns=$(TB_PERIOD) > $(TB_BUILD)/runs/$*.log 2>&1; \
+	$(TB_BUILD)/obj/Vshiso_ckpt_tb +test=$* $(call TB_ARGS,$*) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/runs/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $(TB_BUILD)/runs/$*.log | tail -1); \
 	printf '%-12s %6.2f s  %s\n' $* $$(echo "$$end - $$start" | bc) "$$last"; \

@@ -9,6 +9,19 @@ module fakeram7_256x32 (
 
   logic [31:0] memory [0:255];
 
+  // stuck read bit of the bench's fault runs
+  logic fault_active;
+  int   fault_bit;
+  logic fault_value;
+  int   fault_address;
+
+  macro_fault #(.WIDTH(32)) u_fault (
+    .active   (fault_active),
+    .bit_index(fault_bit),
+    .value    (fault_value),
+    .address  (fault_address)
+  );
+
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
@@ -18,6 +31,9 @@ module fakeram7_256x32 (
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
+      if (fault_active && (fault_address < 0 || fault_address == int'(addr_in))) begin
+        rd_out[fault_bit] <= fault_value;
+      end
     end
   end
 

@@ -12,6 +12,19 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [0:127];
 
+  // stuck read bit of the bench's fault runs
+  logic fault_active;
+  int   fault_bit;
+  logic fault_value;
+  int   fault_address;
+
+  macro_fault #(.WIDTH(64)) u_fault (
+    .active   (fault_active),
+    .bit_index(fault_bit),
+    .value    (fault_value),
+    .address  (fault_address)
+  );
+
   // read before write when both ports use one address in one edge
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -22,6 +35,9 @@ module fakeregfile_128x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      if (fault_active && (fault_address < 0 || fault_address == int'(raddr_in))) begin
+        rdata_out[fault_bit] <= fault_value;
+      end
     end
   end
 

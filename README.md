@@ -69,8 +69,8 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test: runs `make ci` (function checks at both levels, both levels through placement with their gates and floorplan check, and the `--early` sign-off runs) |
-| `make sim` | the nine testbench programs on RTL with Verilator |
-| `make sim-lane` | the lane's own bench (`forward`, `pop`, `bist`, `clear`, `workload`) on the lane partition |
+| `make sim` | the eleven testbench programs on RTL with Verilator, two of them with stuck read bits in chosen macros |
+| `make sim-lane` | the lane's own bench (`workload`, `stress`, `forward`, `pop`, `bist`, `clear`) on the lane partition |
 | `make model` | the two Murphi models of the replay protocol (not in CI) |
 | `make proofs` | the induction proof behind the top's false path from the lane chain ends |
 | `make lane-place top-place` | the lane and the top through placement |
