@@ -73,7 +73,7 @@ proofs-selftest:
 # netlists and databases
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-checks handoff
+.PHONY: signoff signoff-lane signoff-top signoff-checks top-flow handoff
 signoff: signoff-lane signoff-top signoff-checks
 
 signoff-lane: lane-gds
@@ -82,9 +82,11 @@ signoff-lane: lane-gds
 # The lane's views come from its final database here, named outright: the
 # default source is the lane's latest database at the time make starts, which
 # in an empty build folder is its floorplan. With make -j2 the lane's sign-off
-# runs beside the top's flow.
-signoff-top: lane-gds top-synth
+# runs beside the top's flow, and the top's run, which reads the lane's, after both.
+top-flow: lane-gds top-synth
 	$(MAKE) lane-abstract top-gds LANE_VIEW_SOURCE=build/ckpt_lane/final.odb
+
+signoff-top: signoff-lane top-flow
 	signoff run signoff/shiso_ckpt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/shiso_ckpt
 
 FINAL_NETLISTS = build/shiso_ckpt/final.v build/ckpt_lane/final.v
