@@ -18,7 +18,8 @@ equivalence. The lane's own bench (``tb/ckpt_lane_tb.sv``, runs ``forward``,
 sign-off run top-signoff-3 (ccddd81, SIGNOFF OPEN with 29 checks passed and
 the lanes' n-wells open under a ``tool:`` row) and the flat timing run flat-4
 judged the routed top; the top's items below name what they passed and what
-they missed.
+they missed. The clean rebuild release-1 repeated every one of those figures
+(lane-signoff-7, top-signoff-4, flat-5, checks-4).
 
 .. list-table::
    :header-rows: 1

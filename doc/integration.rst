@@ -14,10 +14,11 @@ This document gives what the chip needs to place the copies and close the
 chip around them. The behaviour at the ports and registers is specified in
 the interface document, and the sizes and budgets are derived in the
 specification. Each measured figure names the run that produced it (see
-``runs/index.rst``). The lane is signed off. The top passes every check of
-its sign-off run but one, the lanes' own n-wells, which the run counts
-without their taps (SIGNOFF OPEN), and the open items are listed at the
-end.
+``runs/index.rst``). The figures are those of the clean rebuild
+release-1, which repeated top-build-5 and its runs exactly. The lane is
+signed off. The top passes every check of its sign-off run but one, the
+lanes' own n-wells, which the run counts without their taps (SIGNOFF OPEN,
+and a failed release run), and the open items are listed at the end.
 
 Outline and placement
 ---------------------
@@ -514,7 +515,8 @@ with, and it also lists the lane's M1 and M2 rails.
 Open items
 ----------
 
-These are open at the build that the hand-off views come from (top-build-5).
+These are open at the build that the hand-off views come from (top-build-6
+of release-1, equal to top-build-5).
 Each stands in ``signoff/pending`` or in the run records, where its cause is
 given.
 
@@ -527,12 +529,13 @@ given.
      - Run, status
    * - N-wells without a tap in the merged GDS
      - 1,884, all inside the lanes
-     - top-signoff-3, listed as the tool's, so the top reads SIGNOFF OPEN;
-       the top's own rows pass with the lane cells removed (top-wells-4),
-       and the lane's own run passes wells
+     - top-signoff-3 and top-signoff-4, listed as the tool's, so the top
+       reads SIGNOFF OPEN and its release run (top-release-1) fails; the
+       top's own rows pass with the lane cells removed (top-wells-4), and
+       the lane's own run passes wells
    * - Lane views against flat timing
      - up to 8 ps optimistic on setup at SS, 27 ps on hold at the west pins
-     - flat-3 and flat-4; flat timing passes on the ECO's margins, and the
+     - flat-3, flat-4 and flat-5; flat timing passes on the ECO's margins, and the
        chip should keep such margins when it times the lanes by their views
    * - Timing through the SRAM macros
      - typical-only views, derated by 10%

@@ -586,6 +586,138 @@ report when it ran, and that report was later overwritten.
      -
      -
      - :doc:`handoff`
+   * - top-wells-5
+     - 3d4dadf
+     - ``shiso_ckpt``
+     - ``--only lvs`` on top-build-5 with signoff 1.6d: the same 1,884 n-wells
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top_build_5`
+   * - release-1
+     - f1f0ca2
+     - both
+     - ``make -j2 signoff THREADS=12`` from an empty build folder: exit 0 in 3 h 6 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1`
+   * - lane-build-2
+     - f1f0ca2
+     - ``ckpt_lane``
+     - Synthesis to GDS in release-1, equal to lane-build-1
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     -
+     - 0
+     - 1,967 um2
+     - :doc:`release_1`
+   * - lane-signoff-7
+     - f1f0ca2
+     - ``ckpt_lane``
+     - Sign-off in release-1: SIGNOFF PASS, 29 checks
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     -
+     - 0
+     - 1,967 um2
+     - :doc:`release_1`
+   * - top-build-6
+     - f1f0ca2
+     - ``shiso_ckpt``
+     - Synthesis to GDS in release-1, equal to top-build-5
+     - +19.1 ps
+     - 0
+     - +16.7 ps
+     - 0
+     - 0
+     - 2,015 um2
+     - :doc:`release_1`
+   * - top-signoff-4
+     - f1f0ca2
+     - ``shiso_ckpt``
+     - Sign-off in release-1: SIGNOFF OPEN, 30 passed, open: LVS wells (``tool:``)
+     - +19.1 ps
+     - 0
+     - +9.6 ps (capture, FF)
+     -
+     - 0
+     - 2,015 um2
+     - :doc:`release_1`
+   * - flat-5
+     - f1f0ca2
+     - both
+     - Flat timing in release-1: 56 of 56 pass
+     - +19.1 ps
+     - 0
+     - +4.7 ps
+     -
+     -
+     -
+     - :doc:`release_1`
+   * - checks-4
+     - f1f0ca2
+     - both
+     - Own checks in release-1 on the final netlists: pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1`
+   * - lane-release-1
+     - c12deab (o)
+     - ``ckpt_lane``
+     - ``--release`` on release-1's lane: SIGNOFF PASS, 29 checks
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     -
+     - 0
+     - 1,967 um2
+     - :doc:`release_1`
+   * - top-release-1
+     - 3e73e00 (o)
+     - ``shiso_ckpt``
+     - ``--release`` on release-1's top: SIGNOFF FAIL, 30 passed, failed: LVS wells
+     - +19.1 ps
+     - 0
+     - +9.6 ps (capture, FF)
+     -
+     - 0
+     - 2,015 um2
+     - :doc:`release_1`
+   * - handoff-4
+     - f1f0ca2
+     - both
+     - Hand-off views of release-1 (29 files), read back: 15 of 15
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1`
+   * - checks-5
+     - 3e73e00 (o)
+     - both
+     - Own checks on release-1's final netlists with the macro models of that commit: pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1`
 
 Notes on the commit column:
 
@@ -635,6 +767,10 @@ folder; the stripping script was committed in fa33a4b.
 (n) Floorplan to global route from the stages of 67b3f0d at 8 threads, the
 route stage of 002bf19 and the ECO of 3b3e8d5 at 14 threads.
 
+(o) The bench, macro models and design files of that commit, on the
+databases that release-1 built at f1f0ca2. None of the files that changed in
+between is an input of a flow stage.
+
 The overflow column gives the global placement overflow at which the run
 stopped. The utilization of the top counts the lanes and the cycle-table
 macros with the standard cells over the core area. Cell counts exclude tap
@@ -646,13 +782,13 @@ in 50ac6ea, and the top's back-end runs read views of lane-route. The lane
 views carry the lane's propagated clock. The top's placement runs are timed
 with ideal clocks, and its back-end runs with its own clock tree.
 
-Both levels were rebuilt from a clean build folder in the session of
-lane-build-1 and top-build-1. The lane is signed off (lane-signoff-5). The
-top is routed, filled and streamed, and its full ``signoff`` run
-(top-signoff-2) fails on IR drop with its other misses listed as open. In
-the top's ``signoff`` rows the setup column gives the run's worst setup
-item, the shift output to ``scan_out[35]``, and the hold column its worst
-removal. The DRC column gives router markers for build runs and the
+Both levels were rebuilt from an empty build folder by one ``make signoff``
+in release-1. The lane is signed off (lane-signoff-7, lane-release-1). The
+top passes every check but the lanes' n-wells, which its run counts without
+the lanes' taps (top-signoff-4, top-release-1). In
+the top's ``signoff`` rows up to top-signoff-2 the setup column gives the
+run's worst setup item, the shift output to ``scan_out[35]``, and the hold
+column its worst removal. The DRC column gives router markers for build runs and the
 ``signoff`` deck's verdict for sign-off runs.
 
 Layout pictures
@@ -661,9 +797,9 @@ Layout pictures
 .. image:: shiso_ckpt_final.png
    :width: 40%
 
-``shiso_ckpt_final.png`` was drawn from ``final.odb`` of top-build-1 by
-``make top-final-image`` at 900 pixels wide, signal wires without the supply
-mesh.
+``shiso_ckpt_final.png`` was drawn from ``final.odb`` of top-build-6
+(release-1) by ``make top-final-image`` at 900 pixels wide, signal wires
+without the supply mesh.
 
 .. image:: ckpt_lane_final.png
    :width: 100%
@@ -704,3 +840,4 @@ supply mesh is drawn over the lanes.
    flat_timing_view_error
    top_shift_clocking
    top_build_5
+   release_1
