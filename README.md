@@ -85,7 +85,7 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/` |
 | `make checks-selftest`, `make model-selftest`, `make gate-selftest`, `make proofs-selftest`, `make flat-timing-selftest`, `make ir-selftest`, `make handoff-readback-selftest` | each own check run on a bad input, which it must fail |
 
-CI (`bash .ci/run`) ran end to end in a fresh clone of f875fe1 in 12 min 17 s with an empty HOME and passed; the commits after it change records and documents only. In a fresh clone the lock check reports not applicable, because the folder of locked limits is not beside the checkout. `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on the final netlists passes (flat-4), and `make flat-timing-selftest` fails its two bad inputs as it must (flat-3's session). Outputs go to `build/`, which each checkout makes for itself.
+CI (`bash .ci/run`) ran end to end in a fresh clone of 3e73e00 in 13 min 37 s with an empty HOME and passed; the commits after it change records and documents only. In a fresh clone the lock check reports not applicable, because the folder of locked limits is not beside the checkout. `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on the final netlists passes (flat-4), and `make flat-timing-selftest` fails its two bad inputs as it must (flat-3's session). Outputs go to `build/`, which each checkout makes for itself.
 
 ## Repository
 
