@@ -142,3 +142,83 @@ the longer DRC. In trial 3 the levels part as follows (lane 2):
 
 Not covered here: the routed top with the new grid, which is in the top's
 sign-off record, and current density, which the kit does not limit.
+
+Strap ends cut where the grid is built
+--------------------------------------
+
+The cut at the lane pins moved from the route stage into
+``flow/shiso_ckpt/pdn.tcl``, right after ``pdngen``, so that the floorplan
+stage writes the finished grid and the route stage no longer edits supply
+wires. The rule is the same: an M5 strap end within 0.3 um of a lane pin on
+M5 stops 1 um from the lane edge, and the strap's vias to M5 on the part cut
+away are removed. A floorplan stage run with the new script printed::
+
+    pdn: 9 M5 strap ends cut back at lane pins, 9 vias to them removed
+
+The nine ends are VDD straps at lane 1's top edge (y 244.104 um). Each now
+starts at y 245.104 um instead of 244.293 um and has lost its M5-M6 via. No
+other via lay on the parts cut away.
+
+The comparison used copies of top-build-5's databases. For the shapes, every
+special wire, via and pin of VDD and VSS was listed and the sorted lists were
+compared. For the drop, the grid was stripped and built again, once with the
+scripts of 002bf19 (grid script, then the route stage's cut) and once with
+the new grid script, on the same placed and routed cells. The sign-off
+command does not judge a placed database, since its power check needs
+extracted parasitics::
+
+    ERROR ir           0 of 1 items passed, 71 s
+            error run: extraction found no routed net
+
+Its drop was therefore taken on the final database of top-build-5, whose grid
+came from the floorplan stage and the route stage's cut, against a copy with
+the grid built again by the new script. Both estimates used the instance
+power of top-signoff-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before (002bf19)
+     - After
+   * - Special shapes of VDD and VSS
+     - 96,194
+     - 96,194, the same list
+   * - M5 straps, VDD and VSS
+     - 177, 177
+     - 177, 177
+   * - M5-M6 vias, VDD and VSS
+     - 693, 667
+     - 693, 667
+   * - Own estimate, placed top, VDD
+     - 9.96 mV (1.422%)
+     - 9.96 mV (1.422%)
+   * - Own estimate, placed top, VSS
+     - 10.05 mV (1.435%)
+     - 10.05 mV (1.435%)
+   * - ``signoff --only ir``, final top, VDD
+     - 10.3 mV (1.4729%)
+     - 10.3 mV (1.4729%)
+   * - ``signoff --only ir``, final top, VSS
+     - 10.2 mV (1.4639%)
+     - 10.2 mV (1.4639%)
+
+The voltage files of both nets were equal byte for byte between before and
+after, for the estimate and for the command. The lists of shapes also agreed
+with the routed database of top-build-5, with the grid built again on its
+final database, and with the floorplan stage run from the new script. The
+whole floorplan DEF of that run equals top-build-5's floorplan with the old
+cut applied.
+
+On the final database the own estimate read 9.96 mV on VDD and 10.05 mV on
+VSS, 0.35 mV and 0.2 mV below the command's figures. The estimate matched
+the command to the digit on top-signoff-2, and the cause of this gap was not
+looked into.
+
+The route stage ran on a copy of top-build-5's global route database with
+the detailed router replaced by a stub, so it was read and set up but routed
+nothing. A rebuild from the floorplan was not run. The stages after the
+floorplan now see the shorter straps, where before only the detailed router
+did, so their results and the router's markers near the nine ends are not
+checked.

@@ -55,6 +55,99 @@ add_pdn_connect -grid tables -layers {M4 M5}
 
 pdngen
 
+# The M5 straps end at the lanes' top and bottom edges. An end within 0.3 um
+# of a lane pin on M5 leaves the pin's wire no room, so it is cut back to
+# 1 um from the edge, and its vias to M5 are removed with it.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_clearance [ord::microns_to_dbu 0.3]
+set strap_setback [ord::microns_to_dbu 1.0]
+set lane_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_cell} {
+    continue
+  }
+  set lane [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set on_m5 0
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m5} {
+          set on_m5 1
+        }
+      }
+    }
+    if {!$on_m5} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMax] == [$lane yMax]} {
+      lappend lane_pins [list [$box xMin] [$box xMax] [$lane yMax] 1]
+    } elseif {[$box yMin] == [$lane yMin]} {
+      lappend lane_pins [list [$box xMin] [$box xMax] [$lane yMin] -1]
+    }
+  }
+}
+
+set trimmed 0
+set cuts {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} {
+        continue
+      }
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      foreach pin $lane_pins {
+        lassign $pin pin_x0 pin_x1 edge side
+        if {$pin_x1 + $pin_clearance < $x0 || $pin_x0 - $pin_clearance > $x1} {
+          continue
+        }
+        if {$side > 0 && $y0 >= $edge && $y0 < $edge + $strap_setback} {
+          set y0 [expr {$edge + $strap_setback}]
+        } elseif {$side < 0 && $y1 <= $edge && $y1 > $edge - $strap_setback} {
+          set y1 [expr {$edge - $strap_setback}]
+        }
+      }
+      if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
+        lappend cuts [list $swire $x0 $x1 [$box yMin] $y0] [list $swire $x0 $x1 $y1 [$box yMax]]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $y1 STRIPE
+        incr trimmed
+      }
+    }
+  }
+}
+
+# vias to M5 on the parts cut away
+set vias 0
+foreach cut $cuts {
+  lassign $cut swire x0 x1 y0 y1
+  if {$y1 <= $y0} {
+    continue
+  }
+  foreach box [$swire getWires] {
+    if {![$box isVia] || [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$box getTechVia]
+    }
+    if {[$via getBottomLayer] eq $m5 || [$via getTopLayer] eq $m5} {
+      odb::dbSBox_destroy $box
+      incr vias
+    }
+  }
+}
+puts "pdn: $trimmed M5 strap ends cut back at lane pins, $vias vias to them removed"
+
 # an M7 strap of each net must stand next to the lanes' centre line
 foreach net_name {VDD VSS} {
   set near 0
