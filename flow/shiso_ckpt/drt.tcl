@@ -1,13 +1,5 @@
-# Detailed routing until no DRC marker is left. A few markers can stay where
-# the router keeps its first choice, such as a wire end against a lane's edge.
-# Those nets lose their wires and are routed again, twice at most. A database
-# with markers left is written for inspection and the stage fails.
-
 proc drc_markers {report} {
   set markers {}
-  if {![file exists $report]} {
-    return $markers
-  }
   set file [open $report]
   set text [read $file]
   close $file
@@ -23,6 +15,43 @@ proc destroy_wires {nets} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# Detailed routing until no DRC marker is left. A few markers can stay where
+# the router keeps its first choice, such as a wire end against a lane's edge.
+# Those nets lose their wires and are routed again, twice at most. A database
+# with markers left is written for inspection and the stage fails.
+proc route_until_clean {stage} {
+  set block [ord::get_db_block]
+  set drc_report $::build_dir/reports/${stage}_drc.rpt
+  set markers {}
+  for {set round 0} {$round < 3} {incr round} {
+    if {$round > 0} {
+      set nets {}
+      foreach sources $markers {
+        foreach {kind name} [regexp -all -inline {net:(\S+)} $sources] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+          }
+        }
+      }
+      destroy_wires $nets
+      puts "$stage: [llength $nets] nets at markers routed again"
+    }
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
+    if {![file exists $drc_report]} {
+      error "$stage: the router wrote no marker report $drc_report"
+    }
+    set markers [drc_markers $drc_report]
+    puts "$stage: [llength $markers] DRC markers after detailed route"
+    if {[llength $markers] == 0} {
+      return
+    }
+  }
+  write_db $::build_dir/${stage}_unclean.odb
+  error "$stage: [llength $markers] DRC markers remain, see $drc_report"
 }
 
 # The global router gets M8 at no capacity, and the detailed router follows
@@ -44,29 +73,5 @@ proc route_clean {stage} {
     error "$stage: [llength $above] nets have guides above $top: [lrange $above 0 9]"
   }
 
-  set drc_report $::build_dir/reports/${stage}_drc.rpt
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
-  set markers [drc_markers $drc_report]
-  puts "$stage: [llength $markers] DRC markers after detailed route"
-  for {set round 0} {$round < 2 && [llength $markers] > 0} {incr round} {
-    set nets {}
-    foreach sources $markers {
-      foreach {kind name} [regexp -all -inline {net:(\S+)} $sources] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-          lappend nets $net
-        }
-      }
-    }
-    destroy_wires $nets
-    puts "$stage: [llength $nets] nets routed again"
-    detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
-    set markers [drc_markers $drc_report]
-    puts "$stage: [llength $markers] DRC markers after routing again"
-  }
-  if {[llength $markers] > 0} {
-    write_db $::build_dir/${stage}_unclean.odb
-    error "$stage: [llength $markers] DRC markers remain, see $drc_report"
-  }
+  route_until_clean $stage
 }

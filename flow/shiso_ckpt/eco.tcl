@@ -39,43 +39,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Nets without wires are routed, and the router keeps the other nets' wires
-# in its first three passes. Later passes can move a neighbour's wires at a
-# marker. Nets at a marker that stays lose their wires and are routed again,
-# twice at most. A database with markers left is written for inspection.
-proc route_changed_nets {stage} {
-  set block [ord::get_db_block]
-  set drc_report $::build_dir/reports/${stage}_drc.rpt
-  set markers {}
-  for {set round 0} {$round < 3} {incr round} {
-    if {$round > 0} {
-      set nets {}
-      foreach sources $markers {
-        foreach {kind name} [regexp -all -inline {net:(\S+)} $sources] {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-            lappend nets $net
-          }
-        }
-      }
-      destroy_wires $nets
-      puts "$stage: [llength $nets] nets at markers routed again"
-    }
-    file delete $drc_report
-    detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
-    if {![file exists $drc_report]} {
-      error "$stage: the router wrote no marker report $drc_report"
-    }
-    set markers [drc_markers $drc_report]
-    puts "$stage: [llength $markers] DRC markers after detailed route"
-    if {[llength $markers] == 0} {
-      return
-    }
-  }
-  write_db $::build_dir/${stage}_unclean.odb
-  error "$stage: [llength $markers] DRC markers remain, see $drc_report"
-}
-
 proc step_time {step start} {
   puts [format "eco: %s took %.1f min" $step [expr {([clock seconds] - $start) / 60.0}]]
 }
@@ -167,11 +130,11 @@ puts "eco: $removed cells without loads removed"
 # The long-wire rule of the earlier stages stays off: nets across a lane
 # can't be repeated over it, and the rule would add its buffers again.
 repair_design -max_wire_length 1000 -slew_margin 15 -cap_margin 10
-# Flat timing read the lane views up to 7.9 ps optimistic on setup at SS and
-# 16.6 ps on hold at FF near critical lane pins (flat-3), so setup keeps 15 ps
-# and hold 17 ps.
+# The lane views read hold up to 5.5 ps above flat timing at the lane pins
+# (flat-6), so hold keeps 6 ps. Setup keeps the 15 ps that it was given
+# against the earlier views.
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 17
+repair_timing -hold -hold_margin 6
 write_corner_summary eco_repaired
 
 # In capture the tester's reset is timed into the reset synchronizer's RESETN
@@ -245,7 +208,10 @@ step_time "incremental global route" $start
 
 set start [clock seconds]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-route_changed_nets eco
+# Nets without wires are routed, and the router keeps the other nets' wires
+# in its first three passes. Later passes can move a neighbour's wires at a
+# marker.
+route_until_clean eco
 step_time "detailed route" $start
 
 set unrouted 0
