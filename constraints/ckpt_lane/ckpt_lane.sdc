@@ -33,9 +33,11 @@ set scan_outputs [get_ports {scan_out[*]}]
 
 # drivers and loads
 set static_inputs [get_ports {scan_en test_mode}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $west_inputs $north_inputs $scan_inputs $static_inputs]
-# timing views are written without a driver on the clock port, because write_timing_model would add its delay to every arc
+# Timing views are written without drivers, because write_timing_model
+# would add a driver's delay to every arc. Their checks are tables over the
+# input slew instead.
 if {![info exists ::ckpt_timing_views] || !$::ckpt_timing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $west_inputs $north_inputs $scan_inputs $static_inputs]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 5 [concat $west_inputs $east_outputs]

@@ -26,6 +26,13 @@ set memories [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
+# the lanes' timing views carry the lanes' own variation
+set lane_views [get_lib_cells -quiet */ckpt_lane]
+if {[llength $lane_views] > 0} {
+  set_timing_derate -early -cell_delay 1.0 $lane_views
+  set_timing_derate -late -cell_delay 1.0 $lane_views
+}
+
 # port groups
 set clock_inputs [get_ports {core_clk hclk tck}]
 set west_inputs [get_ports {west_valid[*] west_addr[*] west_data[*] west_cycle_end}]
@@ -40,9 +47,11 @@ set static_inputs [get_ports {scan_en test_mode}]
 set reset_input [get_ports core_rst_n]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $west_inputs $ahb_inputs $tap_inputs $scan_inputs $static_inputs $reset_input]
-# hand-off views are written without a driver on the clock ports, because write_timing_model would add its delay to every arc
+# Hand-off views are written without drivers, because write_timing_model
+# would add a driver's delay to every arc. Their checks are tables over the
+# input slew instead.
 if {![info exists ::ckpt_timing_views] || !$::ckpt_timing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $west_inputs $ahb_inputs $tap_inputs $scan_inputs $static_inputs $reset_input]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_inputs
 }
 set_load 5 [concat $west_inputs $east_outputs $ahb_inputs $ahb_outputs]

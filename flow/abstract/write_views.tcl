@@ -65,12 +65,26 @@ if {$tree} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${lane_cell}_$corner -cell_name $lane_cell $abstract_dir/${lane_cell}_$corner.lib
+# The clock port has no driving cell here, so it gets the slew that the top's
+# tap buffers give at the lane pins. Without it the lane's registers were
+# timed about 7 ps early at SS.
+set_input_transition [dict get {SS 30 TT 22 FF 17} $corner] [get_ports core_clk]
+source flow/abstract/view_arcs.tcl
+set_input_transition 0 [data_inputs]
+
+# write_timing_model must come before any timing query of the session: after
+# one it wrote setup and hold arcs 45 ps off
+set view $abstract_dir/${lane_cell}_$corner.lib
+write_timing_model -library_name ${lane_cell}_$corner -cell_name $lane_cell $view
 
 # mean register arrival behind the clock pin, which the top's register tree is balanced to
 set file [open $abstract_dir/${lane_cell}_$corner.arrival w]
 puts $file [format "%.1f" [mean_clock_arrival core_clk]]
 close $file
+
+# checks by input slew, and the lane's own derates
+set_load 0 [all_outputs]
+puts "views: [apply_view_arc_changes $view [view_arc_changes]] arcs redone"
 
 if {$::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$lane_cell.lef

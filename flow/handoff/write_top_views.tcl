@@ -12,7 +12,7 @@ foreach lib [corner_libs $corner] {
 read_liberty $lib_dir/$table_cell.lib
 read_liberty $::env(HANDOFF_DIR)/$lane_cell/${lane_cell}_$corner.lib
 
-# the clock ports get no driving cell, as in the lane's views
+# no driving cells, as in the lane's views
 set ::ckpt_timing_views 1
 read_sdc constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
@@ -57,5 +57,17 @@ if {$::env(VIEW_LEF)} {
 }
 read_spef $out/${design}_$corner.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+# The chip's clock buffers are taken to give the clock ports the slew that
+# the top's tap buffers give the lanes.
+set_input_transition [dict get {SS 30 TT 22 FF 17} $corner] [get_ports {core_clk hclk tck}]
+source flow/abstract/view_arcs.tcl
+set_input_transition 0 [data_inputs]
+
+# write_timing_model must come before any timing query of the session
+set view $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+# checks by input slew, and the top's own derates
+set_load 0 [all_outputs]
+puts "views: [apply_view_arc_changes $view [view_arc_changes]] arcs redone"
 puts "views: $design $corner"
