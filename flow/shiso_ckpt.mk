@@ -176,8 +176,10 @@ FLAT_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST
 FLAT_OUT ?= build/shiso_ckpt/flat_timing
 FLAT_SELFTEST_OUT ?= build/shiso_ckpt/flat_timing_selftest
 
+FLAT_JOBS ?= 8
+
 flat-timing:
-	python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --out $(FLAT_OUT)
+	python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
 
 # the check must fail on a clock that no path can meet and on a net without parasitics
 FLAT_SELFTEST = python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --lane-view '' --modes func --corners SS
@@ -195,3 +197,10 @@ flat-timing-selftest:
 	  echo "flat-timing-selftest: the check passed a net without parasitics"; exit 1; fi
 	@grep -q '^FAIL flat annotation/func/SS: 1 driven net without parasitics' $(FLAT_SELFTEST_OUT)/missing_net.log || { echo "flat-timing-selftest: missing net failed for another reason"; tail -5 $(FLAT_SELFTEST_OUT)/missing_net.log; exit 1; }
 	@echo "flat-timing-selftest: `grep -m1 'driven net without parasitics' $(FLAT_SELFTEST_OUT)/missing_net.log`"
+	@mkdir -p $(FLAT_SELFTEST_OUT)/late_view
+	@python3 tests/cases/flat_timing/late_view.py build/abstract/ckpt_lane_SS.lib $(FLAT_SELFTEST_OUT)/late_view/ckpt_lane_SS.lib 20
+	@if python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --lane-view $(FLAT_SELFTEST_OUT)/late_view/ckpt_lane_CORNER.lib \
+	  --modes func --corners SS --out $(FLAT_SELFTEST_OUT)/late_view > $(FLAT_SELFTEST_OUT)/late_view.log 2>&1; then \
+	  echo "flat-timing-selftest: the check passed a lane view clocked 20 ps late"; exit 1; fi
+	@grep -qE '^FAIL flat view error/func/SS: east outputs hold \+2[0-9]\.[0-9] ps' $(FLAT_SELFTEST_OUT)/late_view.log || { echo "flat-timing-selftest: the late view failed for another reason"; grep '^FAIL' $(FLAT_SELFTEST_OUT)/late_view.log | head -5; exit 1; }
+	@echo "flat-timing-selftest: `grep -m1 '^FAIL flat view error/func/SS: east outputs hold' $(FLAT_SELFTEST_OUT)/late_view.log`"

@@ -17,6 +17,10 @@ DRIVER = re.compile(r"^FLAT UNANNOTATED (\S+) (\S+) (pin|port|unknown) (-?\d+) (
 BOUNDARY = re.compile(r"^FLAT BOUNDARY (\S+) (\S+) (\d+)$")
 SKEW_MAX_PS = 100.0
 SKEW_CLOCK = "core_clk"
+# the view may read at most this much slack above flat anywhere in a pin group,
+# and at most this much below it at the group's worst pin
+VIEW_OPTIMISM_PS = 2.0
+VIEW_PESSIMISM_PS = 10.0
 UNANNOTATED = re.compile(r"^Found (\d+) (partially )?unannotated drivers")
 
 # lane pins by the port group of the lane's constraints
@@ -266,6 +270,7 @@ def main():
               "at the pin of the worst flat slack and the largest over the group):")
         print(f"  {'group':14} {'pins':>5} {'setup flat':>10} {'view':>7} {'error':>6} {'largest':>7}"
               f"  {'hold flat':>9} {'view':>7} {'error':>6} {'largest':>7}")
+        misses = []
         for group, row in sorted(view_error(flat, lane_view).items()):
             fields = [mode, corner, group, str(row["pins"])]
             line = f"  {group:14} {row['pins']:5d}"
@@ -278,8 +283,17 @@ def main():
                 fields += [figure(flat_slack), figure(view_slack), worst_pin, figure(error), error_pin]
                 if error is not None and error > largest.get((check, corner), (-math.inf,))[0]:
                     largest[(check, corner)] = (error, error_pin, mode)
+                if error is not None and error > VIEW_OPTIMISM_PS:
+                    misses.append(f"{group} {check} {error:+.1f} ps at {error_pin}, limit +{VIEW_OPTIMISM_PS:.0f}")
+                if difference is not None and difference < -VIEW_PESSIMISM_PS:
+                    misses.append(f"{group} {check} {difference:+.1f} ps at the worst pin {worst_pin}, "
+                                  f"limit -{VIEW_PESSIMISM_PS:.0f}")
             print(line)
             table.write("\t".join(fields) + "\n")
+        for miss in misses:
+            print(f"FAIL flat view error/{mode}/{corner}: {miss}")
+        failed += len(misses)
+        passed += not misses
     table.close()
     for (check, corner), (error, pin, mode) in sorted(largest.items()):
         print(f"  largest view error, {check} at {corner}: {error:+.1f} ps at {pin} in {mode}")

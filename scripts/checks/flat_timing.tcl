@@ -113,19 +113,25 @@ foreach line $annotation {
   puts "FLAT UNANNOTATED $mode $corner $kind $loads $name"
 }
 
-# Worst setup and hold slack through every lane pin. The view session reads
-# it at the lane's own pin. Flat, a lane pin is hierarchical and has no
-# timing of its own, so it is read on the leaf pins that the pin feeds:
-# inside the lane for an input, in the top for an output.
-proc worst_slack {objects side} {
+# Worst setup and hold slack through every lane pin, on the worst path
+# through it. Flat, a lane pin is hierarchical and has no timing of its own.
+# The slack properties of the leaf pins behind it read up to 43 ps of hold
+# above that path, and so did those of the top's pins behind a lane view's
+# output. A view's input is the end of its check and is read at the pin.
+proc path_slack {pin side} {
   set worst inf
-  foreach object $objects {
-    set slack [get_property $object slack_$side]
+  foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+    set slack [get_property $end slack]
     if {[string is double -strict $slack] && ($worst eq "inf" || $slack < $worst)} {
       set worst $slack
     }
   }
   return $worst
+}
+
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  return [expr {[string is double -strict $slack] ? $slack : "inf"}]
 }
 
 set file [open $report_dir/${tag}_boundary.tsv w]
@@ -137,30 +143,15 @@ foreach lane $lanes {
       continue
     }
     set direction [get_property $pin direction]
-    if {$view} {
-      set ends [list $pin]
-    } elseif {$direction eq "input"} {
-      set inside [get_nets -quiet $name]
-      if {$inside eq ""} {
-        puts "FLAT ERROR no net inside $name"
-        exit 1
-      }
-      set ends [get_pins -quiet -of_objects $inside -filter "direction == input"]
-    } else {
-      set ends {}
-      foreach net [get_nets -quiet -of_objects $pin] {
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-          if {![get_property $load is_hierarchical]} {
-            lappend ends $load
-          }
-        }
-        foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
-          lappend ends $port
-        }
+    set slacks {}
+    foreach side {max min} {
+      if {$view && $direction eq "input"} {
+        lappend slacks [pin_slack $pin $side]
+      } else {
+        lappend slacks [path_slack $pin $side]
       }
     }
-    puts $file [join [list $lane [string range $name [string length $lane/] end] $direction \
-      [worst_slack $ends max] [worst_slack $ends min]] \t]
+    puts $file [join [list $lane [string range $name [string length $lane/] end] $direction {*}$slacks] \t]
     incr boundary_pins
   }
 }
