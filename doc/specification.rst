@@ -957,8 +957,8 @@ protocol model document (``doc/protocol_model.rst``). One finding changed the
 RTL: an operation ends, and ``BUSY`` falls, only after every lane's
 ``rec_drained`` has fallen.
 
-The testbench has eleven runs, each a program in ``tests/cases/`` written by
-``model/gen_cases.py`` from the reference model. All eleven pass on RTL, and
+The testbench has twelve runs, each a program in ``tests/cases/`` written by
+``model/gen_cases.py`` from the reference model. All twelve pass on RTL, and
 the design review table (``doc/design_review.rst``) refers to them. The run
 records are in ``runs/``.
 
@@ -1021,6 +1021,14 @@ records are in ``runs/``.
        steps. The reverse must end with ``REPLAY_ERROR``, lane 0 restoring
        nothing and the other lanes every record, and the next reverse must
        restore normally.
+   * - ``test=record_newer``
+     - Read bit 8 (sequence bit 1) stuck at 1 in every meta ring. Three
+       reverses, each after a core reset, must end with ``REPLAY_ERROR``: a
+       record that reads newer than the one popped before it, once below
+       sequence number 256 and once across it, and a newest record that
+       reads newer than the newest cycle in a reverse of 256 steps. Each
+       bank must restore only the records popped before the failing one. A
+       reverse whose records all have bit 1 set must restore normally.
 
 ``FIGURE write_rate`` is the number of writes whose old word was checked,
 divided by the clocks of the sustained window from its first to its last
@@ -1030,7 +1038,7 @@ last restored word, both counted. The figure is 16 times the
 smallest of the 16 bank rates. The limits bind both to at least 16.
 
 No port of the block can make a ring hold a bad record or a macro
-miscompare in BIST. The two fault runs reach both through the macro models,
+miscompare in BIST. The three fault runs reach both through the macro models,
 which give one read bit a stuck value when the run's ``+macro_fault``
 plusargs name the macro (``rtl/models/macro_fault.sv``), and the reference
 model predicts the fail flags and the replay error. The lane's own

@@ -79,6 +79,10 @@ BIST_FAULTS = m.MacroFaults((2, 8, 28, 33, 48), bit=9, value=0)
 # record_fault: the meta ring of lane 0 bank 1 (flag 5), bit 9, which is bit 2
 # of a record's sequence number, stuck at 0 in every read.
 RECORD_FAULTS = m.MacroFaults((5,), bit=9, value=0)
+# record_newer: every meta ring (flags 2, 5 and so on to 47), bit 8, which is
+# bit 1 of a record's sequence number, stuck at 1 in every read, so that the
+# record check of every bank meets it.
+NEWER_FAULTS = m.MacroFaults(range(m.META, m.LANES * m.MACROS_PER_LANE, 3), bit=8, value=1)
 
 # clocks from a bist start through CONTROL to the read of the fail flags in
 # that run: after its bist_clear, which follows the drain, and before element
@@ -1160,6 +1164,89 @@ def build_record_fault():
     return program
 
 
+def build_record_newer():
+    program = Program("record_newer", 12, NEWER_FAULTS)
+    program.start()
+    banks = range(m.BANKS)
+
+    def failing_reverse(cycles, record_cycles, steps, reads, restored):
+        """From a core reset, cycles 0 to cycles - 1 with one record in every
+        bank in each of record_cycles, and a closing cycle without one. One
+        record of each bank must read as reads, all others true, and each bank
+        must stop after restoring restored records."""
+        for cycle in range(cycles):
+            program.clock(random_writes(program, banks) if cycle in record_cycles else None, strobe=True)
+        program.idle(8)
+        program.check_registers()
+        for slot in banks:
+            sequences = [sequence for _, _, sequence, _ in program.model.banks[slot].ring]
+            read = [NEWER_FAULTS.read(slot * 3 + m.META, None, sequence << m.META_SEQUENCE_LOW) >> m.META_SEQUENCE_LOW
+                    for sequence in sequences]
+            assert [value for value, sequence in zip(read, sequences) if value != sequence] == [reads]
+        program.write(m.STEPS, steps)
+        program.write(m.CONTROL, m.START_REVERSE)
+        program.poll(m.STATUS, m.ARMED, m.ARMED)
+        program.clock(strobe=True)
+        assert program.model.replay_failed and program.model.steps_done == steps
+        assert all(len(program.model.restored[slot]) == restored for slot in banks)
+        program.expect_restores()
+        program.wait_idle()
+        assert program.model.status & m.REPLAY_ERROR
+        program.restore_end()
+        program.check_registers()
+        program.acknowledge()
+
+        # what the stopped lanes restored, seen through old words
+        for address in range(m.WORDS):
+            program.clock({slot: address for slot in banks}, strobe=address == m.WORDS - 1)
+        program.idle(8)
+        program.check_registers()
+
+    # each case starts its cycles from 0
+    def core_reset():
+        program.core_reset(0)
+        program.model.reset_core()
+        program.idle(16)
+        program.core_reset(1)
+        program.model.release_core()
+        program.idle(16)
+
+    # records of cycles 2, 3, 5, 6 and 7 in a reverse of 9 steps from cycle 8:
+    # cycle 5 (101) reads as 7 (111), newer than cycle 6 popped before it, and
+    # the others have bit 1 set
+    program.mark()
+    failing_reverse(8, (2, 3, 5, 6, 7), 9, 7, 2)
+
+    # the same across sequence number 256 from cycle 103 (hex): FD reads as FF,
+    # newer than FE, while both lie below 100 and take the borrow of the low byte
+    program.mark()
+    core_reset()
+    failing_reverse(0x103, (0xFA, 0xFB, 0xFD, 0xFE, 0x102), 12, 0xFF, 2)
+
+    # cycle 105 (hex) reads as 107, newer than the newest cycle, 106, as the
+    # first record popped. In a reverse of 256 steps its low byte lies within
+    # the window, so only the upper sequence bits show it.
+    program.mark()
+    core_reset()
+    failing_reverse(0x106, (0x102, 0x103, 0x105), 256, 0x107, 0)
+
+    # records of cycles 2 (10) and 3 (11) read true, and a reverse of 2 steps
+    # restores normally
+    program.mark()
+    core_reset()
+    program.clock(strobe=True)
+    program.clock(strobe=True)
+    program.clock(random_writes(program, banks), strobe=True)
+    program.idle(8)
+    program.reverse(2, random_writes(program, banks))
+    assert program.model.steps_done == 2 and not program.model.status & m.REPLAY_ERROR
+    program.clock({slot: 7 * slot for slot in banks}, strobe=True)
+    program.idle(8)
+    program.check_registers()
+    program.finish()
+    return program
+
+
 def check_fault_runs(programs):
     """The fault programs need their plusargs in every design file's runs."""
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -1182,7 +1269,8 @@ def main():
     total = 0
     faulted = []
     for build in (build_workload, build_reset_core, build_reset_host, build_arm, build_exhaust,
-                  build_review, build_clear, build_ahb, build_tap, build_bist_fault, build_record_fault):
+                  build_review, build_clear, build_ahb, build_tap, build_bist_fault, build_record_fault,
+                  build_record_newer):
         program = build()
         path = program.save(arguments.out)
         size = os.path.getsize(path)

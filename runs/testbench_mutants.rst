@@ -452,3 +452,164 @@ configuration, power on this workload was 66.10 mW against 66.12 mW (macro
 0.315% as in the lane's sign-off, mutants 29 of 30 and 19 of 20, and gate
 simulation passed all six runs on both netlists. The lane's design bench
 stays the block's, which now meets the release bar with its fault runs.
+
+Records that read newer
+-----------------------
+
+Runs under ``build/bench_h1/``, each ``signoff`` run at ``-j 2`` on the
+working tree of 65592e1 with this change. The "before" runs used a copy of
+that tree with the bench files of 65592e1 (``before_tree``).
+
+Cause. The top's release run (top-release-1) caught 17 of 20 control
+mutants. Two of the three survivors disable the last term of the record
+check, that a record's distance is no smaller than that of the record popped
+before it. ``not_after_previous`` compares the record's low sequence byte
+with the previous record's, and ``not_newer`` is the whole term, which picks
+between that compare and a constant by the borrows of both records. Stuck at
+1, either passes a record that reads newer than the one before it whenever
+both records take the same borrow. No run had such a record. A record that
+reads newer than the newest cycle fails the distance check instead
+(``high_match`` and ``in_window``), so it cannot catch either mutant. The
+draw places each mutant in one instance, and a ``--only mutants`` run of the
+copy repeated all three::
+
+    signoff run signoff/shiso_ckpt.toml --only mutants -j 2 --out build/bench_h1/signoff_mutants_top_before
+    note: survivor 93 (control): rtl/lane/ckpt_record_check.sv:37: u_lane1.g_bank[3].u_bank.u_record_check.not_after_previous stuck at 1
+    note: survivor 95 (control): rtl/lane/ckpt_bank.sv:183: u_lane2.replay_error stuck at 0 in '~replay_error', in the logic of u_lane2.g_bank[2].u_bank.pop_read
+    note: survivor 103 (control): rtl/lane/ckpt_record_check.sv:40: u_lane2.g_bank[1].u_bank.u_record_check.not_newer stuck at 1 in 'record_valid & high_match & in_window & not_newer', ...
+
+Change. The new run ``test=record_newer`` gives bit 8 of every meta ring,
+which is bit 1 of a record's sequence number, a stuck 1
+(``+macro_fault_bit=8 +macro_fault_value=1``). Every ring takes the fault
+because a draw can place the mutant in any bank. Each case starts from a
+core reset, which sets the cycle counter to 0, and every bank writes one word
+in each listed cycle and none in the others. One record of each bank has bit
+1 clear and reads 2 higher, and the others read true. A fault at one ring
+address was tried first and caught the same mutants, but the record it hits
+depends on where the ring pointer stands after reset, which the
+specification does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 18 30 20
+
+   * - Case
+     - Records (cycles)
+     - Reverse
+     - Record that reads false
+     - Each bank restores
+   * - 1
+     - 2, 3, 5, 6, 7
+     - 9 steps, newest 8
+     - 5 reads as 7, newer than 6 before it
+     - 2 records, then ``REPLAY_ERROR``
+   * - 2
+     - FA, FB, FD, FE, 102 (hex)
+     - 12 steps, newest 103
+     - FD reads as FF, newer than FE, both with the borrow
+     - 2 records, then ``REPLAY_ERROR``
+   * - 3
+     - 102, 103, 105 (hex)
+     - 256 steps, newest 106
+     - 105 reads as 107, newer than the newest cycle
+     - nothing, ``REPLAY_ERROR``
+   * - 4
+     - 2, 3
+     - 2 steps, newest 3
+     - none
+     - every record
+
+After each failing case every word is read back through old words. All four
+lanes stop in cases 1 to 3, and ``test=record_fault`` keeps the case in which
+the other lanes finish. In case 3 the low byte of 107 lies within a window of
+256 steps, so only the upper sequence bits show the record. ``gen_cases.py``
+asserts the value that each record reads and the records restored. The eleven other programs were written again byte for
+byte, and the run takes 0.13 s.
+
+The block bench was built in ``build/bench_h1/mutants/`` with a copy of one
+RTL file in each build, and every run of ``design.json`` was run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Copy
+     - Failed
+     - First error
+   * - ``not_after_previous`` stuck at 1, every bank
+     - ``record_newer``
+     - ``slot 0: 3 restored words not expected`` (case 1)
+   * - ``not_newer`` stuck at 1, every bank
+     - ``record_newer``
+     - the same
+   * - ``not_after_previous`` stuck at 1, lane 1 bank 3 alone
+     - ``record_newer``
+     - ``slot 7: 1 restored words not expected``, in case 1 and in case 2
+   * - ``not_newer`` stuck at 1, lane 2 bank 1 alone
+     - ``record_newer``
+     - ``slot 9: 1 restored words not expected``, in case 1 and in case 2
+   * - ``high_match`` stuck at 1
+     - ``record_newer``
+     - ``slot 0: 1 restored words not expected`` (case 3)
+   * - ``replay_error`` stuck at 0 in ``pop_read``
+     - none
+     -
+
+On the unchanged RTL the run failed with the fault on bit 9 in place of 8,
+and with one of the 16 patterns naming no macro (``slot 0: 1 restored words
+not expected`` in both). ``make sim`` passed all twelve runs. The same ``--only mutants`` command on the working tree
+(``signoff_mutants``), and on ``signoff/ckpt_lane.toml`` before and after
+(``signoff_mutants_lane_before``, ``signoff_mutants_lane``), gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Mutants (bar)
+     - Before
+     - After
+   * - Top, all (26 of 30)
+     - 29 of 30
+     - 29 of 30
+   * - Top, control (14 of 20)
+     - 17 of 20
+     - 19 of 20
+   * - Lane with the lane bench, all and control
+     - 29, 19
+     - 29, 19
+   * - Lane, block bench alone (release), all and control
+     - 96.7%, 90.0%
+     - 96.7%, 90.0%
+   * - Run time, top and lane
+     - 509 s, 166 s
+     - 529 s, 181 s
+
+The top caught 93 and 103 with ``record_newer``. The lane's draw gave the
+same verdict for every mutant as before, because its record check mutants
+were already caught.
+
+Survivor left. ``replay_error`` stuck at 0 in ``pop_read`` (95 at the top, 92
+in the lane) lets a stopped bank read one more record in the clock in which
+its lane's ``replay_error`` rises. That clock also clears the bank's count of
+records to pop, and ``replay_error`` holds until the next ``seq_pop``, so the
+extra record is neither written back nor sent east. What changes is the ring
+pointer, one lower, and ``rec_busy``, one clock longer. The rings are empty
+after a replay error, so later pushes and pops follow the pointer wherever
+it stands. A fault at one ring address could show the pointer, but only with
+a bench that expects a certain number of records read past a failing one.
+The specification states neither that number nor the clock in which a
+stopped lane lowers ``rec_busy``, and the model leaves the pointer of a
+stopped bank unknown. The mutant stays a survivor, within both bars.
+
+The lane bench now finds the deepest reverse in one task that its
+``workload`` and ``stress`` runs share. Both runs printed the same lines as
+before, a VCD of the lane from each was identical before and after, and
+``make sim-lane`` passed its six runs.
+
+``--only design,bench,coverage`` passed at both levels (``signoff_bench_top``:
+bench 17 of 17, lines 97.85% and branches 97.59% as before;
+``signoff_bench_lane``: bench 15 of 15, lines and branches 100%).
+``--only gatesim`` passed 24 of 24 at both levels on the netlists of
+release-1 (``signoff_gatesim_lane``, ``signoff_gatesim_top``), where each
+``record_newer`` run printed its 16 ``MACRO FAULT`` lines. The workload's
+power was not run again, because its traffic is unchanged.

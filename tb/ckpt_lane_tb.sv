@@ -1075,6 +1075,41 @@ module ckpt_lane_tb;
     write_all(1'b1);
   endtask
 
+  // deepest reverse from newest that every full ring still holds, with the
+  // front cycle of each full ring outside the lane in other_oldest. a full
+  // ring has lost the older records of the cycle at its front.
+  task automatic deepest_reverse(input logic [23:0] newest, input logic [23:0] other_oldest [$], output int steps, output int totals [BANKS]);
+    logic held;
+
+    steps = 0;
+    held = 1'b1;
+    while (held && steps < 256 && steps < int'(cycle_number)) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (ring[bank].size() >= RING_DEPTH && newest - ring[bank][0].seq <= 24'(steps)) begin
+          held = 1'b0;
+        end
+      end
+      foreach (other_oldest[index]) begin
+        if (newest - other_oldest[index] <= 24'(steps)) begin
+          held = 1'b0;
+        end
+      end
+      if (held) begin
+        steps = steps + 1;
+      end
+    end
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      totals[bank] = 0;
+      for (int index = 0; index < ring[bank].size(); index++) begin
+        if (newest - ring[bank][index].seq < 24'(steps)) begin
+          totals[bank] = totals[bank] + 1;
+        end
+      end
+    end
+    $display("reverse of %0d steps, records %0d %0d %0d %0d", steps, totals[0], totals[1], totals[2], totals[3]);
+  endtask
+
   // stress: four writes per clock for 800 clocks in cycles of 1 to 12 clocks,
   // then the deepest reverse whose records the rings still hold, and every
   // word read back through old words
@@ -1084,7 +1119,7 @@ module ckpt_lane_tb;
     int totals [BANKS];
     int steps;
     logic [23:0] newest;
-    logic held;
+    logic [23:0] no_other_rings [$];
     logic failed;
 
     spread = '{128, 48, 16, 5};
@@ -1108,29 +1143,8 @@ module ckpt_lane_tb;
     arm_and_close(4, 8);
     wait_drained();
 
-    // a full ring has lost the older records of the cycle at its front
     newest = cycle_number - 24'd1;
-    steps = 0;
-    held = 1'b1;
-    while (held && steps < 256 && steps < int'(cycle_number)) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (ring[bank].size() >= RING_DEPTH && newest - ring[bank][0].seq <= 24'(steps)) begin
-          held = 1'b0;
-        end
-      end
-      if (held) begin
-        steps = steps + 1;
-      end
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      totals[bank] = 0;
-      for (int index = 0; index < ring[bank].size(); index++) begin
-        if (newest - ring[bank][index].seq < 24'(steps)) begin
-          totals[bank] = totals[bank] + 1;
-        end
-      end
-    end
-    $display("reverse of %0d steps, records %0d %0d %0d %0d", steps, totals[0], totals[1], totals[2], totals[3]);
+    deepest_reverse(newest, no_other_rings, steps, totals);
     if (totals[0] < 200) begin
       fail($sformatf("bench: the reverse of %0d steps pops only %0d records in bank 0", steps, totals[0]));
     end
@@ -1182,7 +1196,7 @@ module ckpt_lane_tb;
     int mark;
     int close_edge;
     logic [23:0] newest;
-    logic held;
+    logic [23:0] other_oldest [$];
     logic failed;
 
     // of 256 seeds, the one whose macro accesses per clock come nearest to
@@ -1287,30 +1301,13 @@ module ckpt_lane_tb;
 
     // the deepest reverse whose records every ring of the block still holds
     newest = cycle_number - 24'd1;
-    steps = 0;
-    held = 1'b1;
-    while (held && steps < 256 && steps < int'(cycle_number)) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (ring[bank].size() >= RING_DEPTH && newest - ring[bank][0].seq <= 24'(steps)) begin
-          held = 1'b0;
-        end
-      end
-      for (int bank = BANKS; bank < BLOCK_BANKS; bank++) begin
-        if (other_ring[bank].size() >= RING_DEPTH && newest - other_ring[bank][0] <= 24'(steps)) begin
-          held = 1'b0;
-        end
-      end
-      if (held) begin
-        steps = steps + 1;
+    for (int bank = BANKS; bank < BLOCK_BANKS; bank++) begin
+      if (other_ring[bank].size() >= RING_DEPTH) begin
+        other_oldest.push_back(other_ring[bank][0]);
       end
     end
+    deepest_reverse(newest, other_oldest, steps, totals);
     for (int bank = 0; bank < BANKS; bank++) begin
-      totals[bank] = 0;
-      for (int index = 0; index < ring[bank].size(); index++) begin
-        if (newest - ring[bank][index].seq < 24'(steps)) begin
-          totals[bank] = totals[bank] + 1;
-        end
-      end
       if (totals[bank] < 64) begin
         fail($sformatf("bench: the reverse of %0d steps pops only %0d records in bank %0d", steps, totals[bank], bank));
       end
@@ -1320,7 +1317,6 @@ module ckpt_lane_tb;
             : int'(ring[bank][ring[bank].size() - 1 - (word * totals[bank]) / 8].addr);
       end
     end
-    $display("reverse of %0d steps, records %0d %0d %0d %0d", steps, totals[0], totals[1], totals[2], totals[3]);
 
     // the block's sequencer reads a table row for each step once the lanes
     // have drained, and starts the pop 18 clocks plus the steps after the
