@@ -859,8 +859,8 @@ edge, which leaves each point within 0.4 um of a V6 array. The M5 straps run
 up to the lanes' top and bottom edges, because the rows right above and below
 a lane otherwise keep rails that are fed only at the block's sides. Where a
 strap would stand within 0.3 um of a lane pin on M5, its end stays 1 um from
-the lane edge, so that the pin's wire can leave it (9 straps, cut back in the
-route stage).
+the lane edge, so that the pin's wire can leave it (9 straps, cut back by
+the grid script right after the straps are made).
 
 The 12.6 mV is shared as below. The figures come from the project's own
 estimate (``make check-ir-top``, OpenROAD's static analysis with the
