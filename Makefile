@@ -135,20 +135,27 @@ handoff: $(HANDOFF_DEPS)
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --lane-build $(LANE_HANDOFF_BUILD) --top-build $(TOP_HANDOFF_BUILD)
 
 # the views read back as a user would: manifest, pins against the pin plan,
-# and the top's timing against its sign-off run
+# the top's timing against its sign-off run, and the top's Liberty view
+# against flat timing of the block at its ports, one sta thread a session
+READBACK_OUT ?= $(HANDOFF)/readback
+READBACK_JOBS ?= 2
+READBACK_VIEW_MODES ?= func
 .PHONY: handoff-readback handoff-readback-selftest
 handoff-readback:
-	python3 scripts/checks/handoff_readback.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/readback
+	python3 scripts/checks/handoff_readback.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --out $(READBACK_OUT) \
+	  --view-modes $(READBACK_VIEW_MODES) --jobs $(READBACK_JOBS)
 
 # A copy of the views by links, with one lane pin moved to the east edge, then
-# with the top's LEF missing; the read-back must fail on each, and the
-# manifest on the missing LEF.
-READBACK_SELFTEST = $(HANDOFF)/readback_selftest
+# with the top's LEF missing, then with the top's SS view timed as for a clock
+# 50 ps late; the read-back must fail on each, and the manifest on the missing
+# LEF. The late clock must show as at least 40 ps of west setup that the view
+# has and the block lacks.
+READBACK_SELFTEST ?= $(HANDOFF)/readback_selftest
 comma := ,
 
 handoff-readback-selftest:
 	rm -rf $(READBACK_SELFTEST)
-	mkdir -p $(READBACK_SELFTEST)/moved_pin $(READBACK_SELFTEST)/missing_file
+	mkdir -p $(READBACK_SELFTEST)/moved_pin $(READBACK_SELFTEST)/missing_file $(READBACK_SELFTEST)/late_clock
 	cp -rs $(abspath $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/MANIFEST.txt) $(READBACK_SELFTEST)/moved_pin/
 	rm $(READBACK_SELFTEST)/moved_pin/ckpt_lane/ckpt_lane.lef
 	python3 tests/cases/handoff/move_pin.py $(LANE_HANDOFF)/ckpt_lane.lef $(READBACK_SELFTEST)/moved_pin/ckpt_lane/ckpt_lane.lef 'west_data[5]'
@@ -159,5 +166,10 @@ handoff-readback-selftest:
 	$(call expect_failure,python3 scripts/checks/handoff_readback.py --handoff $(READBACK_SELFTEST)/missing_file --parts manifest$(comma)pins \
 	  --out $(READBACK_SELFTEST)/missing_file/readback,$(READBACK_SELFTEST)/missing_file.log,handoff_readback,manifest shiso_ckpt/shiso_ckpt.lef: missing)
 	$(call expect_failure,python3 scripts/handoff_manifest.py --handoff $(READBACK_SELFTEST)/missing_file,$(READBACK_SELFTEST)/manifest.log,handoff_manifest,shiso_ckpt/shiso_ckpt.lef is missing)
+	cp -rs $(abspath $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/MANIFEST.txt) $(READBACK_SELFTEST)/late_clock/
+	rm $(READBACK_SELFTEST)/late_clock/shiso_ckpt/shiso_ckpt_SS.lib
+	python3 tests/cases/handoff/late_clock.py $(TOP_HANDOFF)/shiso_ckpt_SS.lib $(READBACK_SELFTEST)/late_clock/shiso_ckpt/shiso_ckpt_SS.lib 50
+	$(call expect_failure,python3 scripts/checks/handoff_readback.py --handoff $(READBACK_SELFTEST)/late_clock --parts views --view-corners SS \
+	  --jobs $(READBACK_JOBS) --out $(READBACK_SELFTEST)/late_clock/readback,$(READBACK_SELFTEST)/late_clock.log,handoff_readback,views func SS west setup: largest error +[4-9][0-9]\.)
 
 -include tb/lane.mk

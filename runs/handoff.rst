@@ -137,3 +137,154 @@ and top-build-5 in about 9 minutes, and ``make handoff-readback`` passed all
     15 passed, 0 failed
 
 What handoff-2 left unchecked above was not checked here either.
+
+Top view against flat timing (views-1)
+--------------------------------------
+
+The read-back has a part ``views`` that compares the top's own Liberty view
+(``shiso_ckpt_SS.lib`` and ``_FF.lib``, written by ``write_timing_model``)
+with flat timing of the whole block at each of its 2,483 ports. One ``sta``
+session times the view as a single cell in a wrapper with the block's ports
+(``shiso_ckpt_context``), and another times the hand-off's top netlist with
+every lane copy as the lane's netlist, with the SPEF of both levels and the
+lanes' memory derate of ``flat_timing.tcl``. Both read the mode SDC of the
+hand-off. Its port budgets refer to a register inside the block
+(``-reference_pin``), which the view has no pin for, so the part writes the
+SDC again without the reference and both sessions time the budgets from the
+ideal edge at the clock port. The slacks below are therefore not sign-off
+figures. The view session also leaves out the three statements that name
+pins inside the block, and it keeps the mode's derates off the view cell.
+Each port's slack is that of the worst path from an input or to an output
+(``find_timing_paths``, one path a group), not the pin's slack property.
+
+The error is the view's slack minus the flat slack at the same port. A
+group fails when its largest error is above +2.0 ps (view optimistic) or
+when the error at its port of worst flat slack is below -10.0 ps (view
+pessimistic). ``scan_en`` and ``test_mode`` are constant in ``func`` and have
+no path in either session, and the three clock ports are not timed as data.
+
+``make handoff-readback READBACK_OUT=build/readback_h3/readback`` read back
+``build/handoff``, written at 8bc7f35 from the lane database ``8fbc24ee...``
+and the top database ``86afa9ed...`` (``MANIFEST.txt``). The earlier 15
+items passed as before. The views part ran the ``func`` mode at SS and FF,
+two sessions at a time on one thread each, in 830 s, of which each flat
+session took about 13 minutes. It failed 22 items and passed 6:
+
+.. code-block:: text
+
+   FAIL handoff_readback views func SS east setup: largest error +63.5 ps at east_data[13], above +2.0 ps (view optimistic)
+   FAIL handoff_readback views func SS west hold: largest error +57.5 ps at west_data[22], above +2.0 ps (view optimistic)
+   FAIL handoff_readback views func SS TAP setup: largest error +441.0 ps at trst_n, above +2.0 ps (view optimistic)
+   PASS handoff_readback views func SS annotation: 0 drivers with loads lack parasitics; 9 drive nothing
+
+.. list-table:: Error of the top's view in ``func``, ps, at the port of worst flat slack and the largest over the group
+   :header-rows: 1
+   :widths: 16 8 14 14 14 14
+
+   * - Group
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - West
+     - 1,153
+     - +21.9, +21.9
+     - +50.1, +57.5
+     - +19.4, +19.4
+     - +25.1, +26.9
+   * - East
+     - 1,152
+     - +63.5, +63.5
+     - +25.5, +34.1
+     - +29.8, +30.2
+     - +19.5, +23.6
+   * - AHB-Lite
+     - 96
+     - +13.2, +284.8
+     - +26.4, +33.4
+     - +261.3, +261.3
+     - +10.7, +14.5
+   * - TAP
+     - 4
+     - +441.0, +441.0
+     - +18.2, +27.1
+     - +262.4, +262.4
+     - +8.5, +10.8
+   * - Scan
+     - 72
+     - +62.8, +62.8
+     - +38.0, +62.3
+     - +32.1, +32.1
+     - +16.4, +34.6
+   * - ``core_rst_n``
+     - 1
+     - +435.3, +435.3
+     - no path
+     - +260.7, +260.7
+     - no path
+
+At the worst port of every group with a path the view is optimistic, and
+every such group fails on its largest error. Two causes were seen in the
+paths of ``build/readback_h3/dev``:
+
+* The reset bounds (``core_rst_n``, ``trst_n`` and ``hresetn`` into their
+  ``core_clk`` synchronizers) are ``set_max_delay -ignore_clock_latency``.
+  The view folds the block's clock latency and the path's delay into one
+  check against its clock pin, which the exception can't take apart. At SS
+  the view applies +304.0 ps of setup to the 10,941.18 ps bound of
+  ``trst_n``, where flat timing applies -20.5 ps at the synchronizer and
+  116.5 ps more of path. A Liberty view can't carry such a bound, so an
+  integrator must time these three ports from the netlist or keep the
+  block's bound. Without ``hresetn`` and ``trst_n`` the largest setup error
+  is +36.6 ps (``ahb_hrdata[14]``) in AHB-Lite and +40.8 ps (``tdo``) in the
+  TAP group at SS. The same folding makes ``scan_in[32]``, whose top chain
+  starts on an ``hclk`` register under a 2,500 ps bound from ``core_clk``,
+  read 1,488.6 ps below flat timing at SS. It is not the scan group's worst
+  port, so the bar does not judge it.
+* The view carries none of the block's variation. ``east_data[13]`` leaves
+  the view 739.7 ps after its clock pin at SS and the flat netlist 803.0 ps
+  after the clock port. The lane view showed the same in flat-3, because
+  ``write_timing_model`` sets the derates aside while it writes the arcs.
+  The views that add the block's own derates and a second clocked-output arc
+  per output are meant to remove this share. The rest of the error was not
+  split further.
+
+The part also ran ``capture`` and ``bist`` at SS and FF
+(``handoff_readback.py --parts views --view-modes capture,bist --jobs 4``,
+in ``build/readback_h3/modes``, 836 s). They fail the same 22 items a mode,
+with the figures of ``func`` at every port but one. In ``capture``,
+``core_rst_n`` is a core input with a 375 ps budget in place of the reset
+bound, and its setup error falls from +435.3 to +20.4 ps at SS (+260.7 to
++13.0 ps at FF), which leaves the share of the missing variation.
+
+``make handoff-readback-selftest READBACK_SELFTEST=build/readback_h3/selftest``
+now also reads a copy of the hand-off whose SS view is timed as for a clock
+50 ps late (``tests/cases/handoff/late_clock.py``: 1,224 clocked output
+arcs 50 ps later, 1,215 setup checks 50 ps earlier and 1,246 hold checks
+50 ps later). The part failed on it as it must, with the west setup error
+moved by exactly the 50 ps:
+
+.. code-block:: text
+
+   handoff_readback fails its bad input as it should: FAIL handoff_readback views func SS west setup: largest error +71.9 ps at west_cycle_end, above +2.0 ps (view optimistic)
+   FAIL handoff_readback views func SS AHB-Lite hold: error -23.6 ps at the worst port ahb_hwdata[29], below -10.0 ps (view pessimistic)
+
+The self-test asks for at least 40 ps of west setup error. The views of this
+hand-off show +21.9 ps, so the misses that they already have can't satisfy
+it.
+
+Not checked:
+
+* ``shift`` was not compared. The view is written in ``func`` alone, with
+  ``scan_en`` held at 0, so it has no shift paths to compare.
+* TT was not run, and the TT view was not read.
+* The flat session does not apply the lane's own SDC, as in flat timing, and
+  the three statements that name pins inside the block were left out of the
+  view session. The false path through the lanes' ``scan_in`` pins is one of
+  them, and the 32 ``scan_in`` ports into the lanes have no setup path in the
+  view either.
+* The bar looks for pessimism only at each group's worst port, so a view
+  that reads low elsewhere (``scan_in[32]`` above) passes it.
+* The part was not run against views with the block's derates or the second
+  output arc, which were not yet written.
