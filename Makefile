@@ -138,7 +138,7 @@ handoff: $(HANDOFF_DEPS)
 # the top's timing against its sign-off run, and the top's Liberty view
 # against flat timing of the block at its ports, one sta thread a session
 READBACK_OUT ?= $(HANDOFF)/readback
-READBACK_JOBS ?= 2
+READBACK_JOBS ?= 4
 READBACK_VIEW_MODES ?= func
 .PHONY: handoff-readback handoff-readback-selftest
 handoff-readback:
@@ -169,7 +169,7 @@ handoff-readback-selftest:
 	cp -rs $(abspath $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/MANIFEST.txt) $(READBACK_SELFTEST)/late_clock/
 	rm $(READBACK_SELFTEST)/late_clock/shiso_ckpt/shiso_ckpt_SS.lib
 	python3 tests/cases/handoff/late_clock.py $(TOP_HANDOFF)/shiso_ckpt_SS.lib $(READBACK_SELFTEST)/late_clock/shiso_ckpt/shiso_ckpt_SS.lib 50
-	$(call expect_failure,python3 scripts/checks/handoff_readback.py --handoff $(READBACK_SELFTEST)/late_clock --parts views --view-corners SS \
+	$(call expect_failure,python3 scripts/checks/handoff_readback.py --handoff $(READBACK_SELFTEST)/late_clock --parts views --view-corners SS --pending '' \
 	  --jobs $(READBACK_JOBS) --out $(READBACK_SELFTEST)/late_clock/readback,$(READBACK_SELFTEST)/late_clock.log,handoff_readback,views func SS west setup: largest error +[4-9][0-9]\.)
 
 -include tb/lane.mk

@@ -176,7 +176,7 @@ FLAT_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST
 FLAT_OUT ?= build/shiso_ckpt/flat_timing
 FLAT_SELFTEST_OUT ?= build/shiso_ckpt/flat_timing_selftest
 
-FLAT_JOBS ?= 8
+FLAT_JOBS ?= 16
 
 flat-timing:
 	python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
@@ -200,7 +200,7 @@ flat-timing-selftest:
 	@mkdir -p $(FLAT_SELFTEST_OUT)/late_view
 	@python3 tests/cases/flat_timing/late_view.py build/abstract/ckpt_lane_SS.lib $(FLAT_SELFTEST_OUT)/late_view/ckpt_lane_SS.lib 20
 	@if python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --lane-view $(FLAT_SELFTEST_OUT)/late_view/ckpt_lane_CORNER.lib \
-	  --modes func --corners SS --out $(FLAT_SELFTEST_OUT)/late_view > $(FLAT_SELFTEST_OUT)/late_view.log 2>&1; then \
+	  --modes func --corners SS --pending '' --out $(FLAT_SELFTEST_OUT)/late_view > $(FLAT_SELFTEST_OUT)/late_view.log 2>&1; then \
 	  echo "flat-timing-selftest: the check passed a lane view clocked 20 ps late"; exit 1; fi
 	@grep -qE '^FAIL flat view error/func/SS: east outputs hold \+2[0-9]\.[0-9] ps' $(FLAT_SELFTEST_OUT)/late_view.log || { echo "flat-timing-selftest: the late view failed for another reason"; grep '^FAIL' $(FLAT_SELFTEST_OUT)/late_view.log | head -5; exit 1; }
 	@echo "flat-timing-selftest: `grep -m1 '^FAIL flat view error/func/SS: east outputs hold' $(FLAT_SELFTEST_OUT)/late_view.log`"

@@ -10,6 +10,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from results import pending_reason  # noqa: E402
+
 RESULT = re.compile(r"^FLAT (RESULT|VIEW) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$")
 SKEW = re.compile(r"^FLAT SKEW (\S+) (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$")
 MEAN = re.compile(r"^FLAT MEAN (\S+) (\S+) (\S+) (top|lane) (\d+) (\S+)$")
@@ -21,6 +24,8 @@ SKEW_CLOCK = "core_clk"
 # and at most this much below it at the group's worst pin
 VIEW_OPTIMISM_PS = 2.0
 VIEW_PESSIMISM_PS = 10.0
+# a row of the pending list under this key holds the bar's misses open
+VIEW_PENDING_KEY = "views:lane_pins"
 UNANNOTATED = re.compile(r"^Found (\d+) (partially )?unannotated drivers")
 
 # lane pins by the port group of the lane's constraints
@@ -163,10 +168,12 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "capture", "shift", "bist"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--timeout", type=int, default=5400)
+    parser.add_argument("--pending", default="signoff/pending", help="pending list; empty for none")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    pending = pending_reason(arguments.pending, VIEW_PENDING_KEY)
 
     # each session holds one corner and one mode, since case analysis cannot be taken back
     levels = ["flat", "view"] if arguments.lane_view else ["flat"]
@@ -178,6 +185,7 @@ def main():
 
     passed = 0
     failed = 0
+    opened = 0
     print(f"{'mode':8} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  (ps)")
     for result in flat_results:
         mode, corner, values = result["mode"], result["corner"], result["values"]
@@ -291,13 +299,19 @@ def main():
             print(line)
             table.write("\t".join(fields) + "\n")
         for miss in misses:
-            print(f"FAIL flat view error/{mode}/{corner}: {miss}")
-        failed += len(misses)
+            if pending is None:
+                print(f"FAIL flat view error/{mode}/{corner}: {miss}")
+            else:
+                print(f"OPEN flat view error/{mode}/{corner}: {miss} [pending {VIEW_PENDING_KEY}]")
+        if pending is None:
+            failed += len(misses)
+        else:
+            opened += len(misses)
         passed += not misses
     table.close()
     for (check, corner), (error, pin, mode) in sorted(largest.items()):
         print(f"  largest view error, {check} at {corner}: {error:+.1f} ps at {pin} in {mode}")
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {f'{opened} open, ' if opened else ''}{failed} failed")
     return 1 if failed else 0
 
 

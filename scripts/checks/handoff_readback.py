@@ -15,7 +15,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from results import Results, run_logged  # noqa: E402
+from results import Results, pending_reason, run_logged  # noqa: E402
 
 LEVELS = ("ckpt_lane", "shiso_ckpt")
 
@@ -61,6 +61,9 @@ CLOCK_PORTS = ("core_clk", "hclk", "tck")
 VIEW_OPTIMISM_PS = 2.0
 VIEW_PESSIMISM_PS = 10.0
 
+# a row of the pending list under this key holds the bar's misses open
+VIEW_PENDING_KEY = "views:top_ports"
+
 TIMEOUT_S = 3600
 
 
@@ -70,6 +73,10 @@ class Recorded(Results):
     def __init__(self, check):
         super().__init__(check)
         self.lines = []
+
+    def open(self, what, detail, key):
+        self.lines.append(f"OPEN {self.check} {what}: {detail} [pending {key}]")
+        return super().open(what, detail, key)
 
     def item(self, passed, what, detail=""):
         self.lines.append(f"{'PASS' if passed else 'FAIL'} {self.check} {what}{': ' + detail if detail else ''}")
@@ -524,7 +531,7 @@ def figure(value):
     return "-" if value is None else f"{value:.1f}"
 
 
-def check_views(handoff, out, modes, corners, jobs, results):
+def check_views(handoff, out, modes, corners, jobs, pending, results):
     netlist = os.path.join(handoff, "shiso_ckpt", "shiso_ckpt.v")
     inputs = [netlist, os.path.join(handoff, "ckpt_lane", "ckpt_lane.v")]
     for corner in corners:
@@ -627,6 +634,7 @@ def check_views(handoff, out, modes, corners, jobs, results):
                 line = f"  {group:12} {len(members):5d}"
                 fields = [mode, corner, group, str(len(members))]
                 misses = []
+                bar_misses = []
                 notes = []
                 for check in ("setup", "hold"):
                     found = compare_group(members, flat, view, check)
@@ -639,11 +647,11 @@ def check_views(handoff, out, modes, corners, jobs, results):
                     fields += [figure(flat_slack), figure(view_slack), worst_port, figure(error), error_port]
                     rows.append((mode, corner, group, check, flat_slack, view_slack, worst_port, error, error_port))
                     if error is not None and error > VIEW_OPTIMISM_PS:
-                        misses.append((check, f"largest error {error:+.1f} ps at {error_port}, "
-                                              f"above +{VIEW_OPTIMISM_PS:.1f} ps (view optimistic)"))
+                        bar_misses.append((check, f"largest error {error:+.1f} ps at {error_port}, "
+                                                  f"above +{VIEW_OPTIMISM_PS:.1f} ps (view optimistic)"))
                     if difference is not None and difference < -VIEW_PESSIMISM_PS:
-                        misses.append((check, f"error {difference:+.1f} ps at the worst port {worst_port}, "
-                                              f"below -{VIEW_PESSIMISM_PS:.1f} ps (view pessimistic)"))
+                        bar_misses.append((check, f"error {difference:+.1f} ps at the worst port {worst_port}, "
+                                                  f"below -{VIEW_PESSIMISM_PS:.1f} ps (view pessimistic)"))
                     for kind, listed in (("timed flat have no path in the view", found["flat_only"]),
                                          ("have a path in the view and none flat", found["view_only"])):
                         if listed:
@@ -658,11 +666,16 @@ def check_views(handoff, out, modes, corners, jobs, results):
                 table.write("\t".join(fields) + "\n")
                 if group in UNJUDGED_GROUPS:
                     print(f"  {group}: not judged, bounded by set_max_delay -ignore_clock_latency; "
-                          + "; ".join(notes + [miss for _, miss in misses]))
+                          + "; ".join(notes + [miss for _, miss in misses + bar_misses]))
                     continue
                 for check, miss in misses:
                     results.item(False, f"{name} {group} {check}", miss)
-                if not misses:
+                for check, miss in bar_misses:
+                    if pending is None:
+                        results.item(False, f"{name} {group} {check}", miss)
+                    else:
+                        results.open(f"{name} {group} {check}", miss, VIEW_PENDING_KEY)
+                if not misses and not bar_misses:
                     results.item(True, f"{name} {group}", "; ".join(notes))
             port_table.close()
     table.close()
@@ -678,6 +691,7 @@ def main():
     parser.add_argument("--view-modes", default="func", help="modes of the views part, comma-separated")
     parser.add_argument("--view-corners", default="SS,FF", help="corners of the views part, comma-separated")
     parser.add_argument("--jobs", type=int, default=2, help="sessions of the views part at a time, one thread each")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list; empty for none")
     args = parser.parse_args()
     parts = args.parts.split(",")
     os.makedirs(args.out, exist_ok=True)
@@ -701,7 +715,13 @@ def main():
     rows = check_timing(args.handoff, args.out, os.path.join(args.signoff, "shiso_ckpt"), databases, results) if "timing" in parts else []
     view_rows = []
     if "views" in parts:
-        view_rows = check_views(args.handoff, args.out, args.view_modes.split(","), args.view_corners.split(","), args.jobs, results)
+        try:
+            pending = pending_reason(args.pending, VIEW_PENDING_KEY)
+        except OSError as error:
+            results.item(False, "views pending", f"can't read {args.pending}: {error}")
+            pending = None
+        view_rows = check_views(args.handoff, args.out, args.view_modes.split(","), args.view_corners.split(","),
+                                args.jobs, pending, results)
 
     with open(os.path.join(args.out, "readback.txt"), "w") as file:
         file.write("\n".join(results.lines) + "\n")

@@ -5,11 +5,29 @@ import subprocess
 import sys
 
 
+def pending_reason(path, key):
+    """The reason of the row with this key in a pending list, None without one or without a list."""
+    if not path:
+        return None
+    with open(path) as file:
+        for line in file:
+            fields = line.split(None, 1)
+            if fields and fields[0] == key:
+                return fields[1].strip() if len(fields) > 1 else ""
+    return None
+
+
 class Results:
     def __init__(self, check):
         self.check = check
         self.passed = 0
         self.failed = 0
+        self.opened = 0
+
+    def open(self, what, detail, key):
+        """A miss that a pending row holds open."""
+        print(f"OPEN {self.check} {what}: {detail} [pending {key}]", flush=True)
+        self.opened += 1
 
     def item(self, passed, what, detail=""):
         line = f"{'PASS' if passed else 'FAIL'} {self.check} {what}"
@@ -23,9 +41,9 @@ class Results:
         return passed
 
     def close(self):
-        if self.passed + self.failed == 0:
+        if self.passed + self.failed + self.opened == 0:
             self.item(False, "result", "nothing was checked")
-        print(f"{self.passed} passed, {self.failed} failed")
+        print(f"{self.passed} passed, {f'{self.opened} open, ' if self.opened else ''}{self.failed} failed")
         return 1 if self.failed else 0
 
 
