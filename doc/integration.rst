@@ -499,9 +499,19 @@ back as a user would (see ``runs/handoff.rst``).
      - ``shiso_ckpt.power.toml``
      - the top's grid stage
 
-The Liberty views model the ``func`` mode with the clock port undriven, so
-that no driving cell's delay is counted into the arcs. The top's view times
-the lanes by their own view, and its arcs include the clock insertion delay.
+The Liberty views model the ``func`` mode. They are written with no driving
+cell on any port, so that no driver's delay is counted into the arcs, and
+each clock port at the slew that the top's tap buffers give the lanes (30,
+22 and 17 ps at SS, TT and FF). Each setup and hold check is a table over the
+slew at its input. The arcs carry the block's own on-chip variation (5% on
+cells and nets, 10% on the SRAM macros), so the chip must set no derate of
+its own on the block's cell, for example with ``set_timing_derate -early
+-cell_delay 1.0`` and ``-late -cell_delay 1.0`` on it, as the top does for
+the lanes. Every clocked output has two arcs, its latest arrival under the
+Liberty mode ``bound`` value ``late`` and its earliest under ``early``. A
+timer that selects no mode uses both, so setup takes the late arc and hold
+the early one. The top's view times the lanes by their own view, and its arcs
+include the clock insertion delay.
 The kit has one extraction rule set, so the SPEF is the same file under each
 corner's name, as in sign-off. The top's SPEF holds the top's own nets. Each
 lane's nets are in the lane's SPEF, to be read with ``-path`` at each lane
@@ -534,9 +544,19 @@ given.
        top's own rows pass with the lane cells removed (top-wells-4), and
        the lane's own run passes wells
    * - Lane views against flat timing
-     - up to 8 ps optimistic on setup at SS, 27 ps on hold at the west pins
-     - flat-3, flat-4 and flat-5; flat timing passes on the ECO's margins, and the
-       chip should keep such margins when it times the lanes by their views
+     - at most +5.5 ps of hold and +5.4 ps of setup above flat at the lane
+       pins, and never more than 5.2 ps below it at a group's worst pin
+     - flat-6; open under ``views:lane_pins`` against a bar of +2 ps, because
+       the view's lumped clock pin clocks the lanes about 4 ps late at SS
+   * - The top's view against flat timing
+     - at most +5.4 ps of hold at the east ports and +4.6 ps of setup at the
+       west ports above flat, +2.2 ps or less elsewhere
+     - views-2; open under ``views:top_ports``, from the lanes' clock pin
+       load; a chip that times the block by this view should allow that much
+   * - Reset inputs in the view
+     - ``core_rst_n``, ``hresetn`` and ``trst_n`` are bounded by
+       ``set_max_delay -ignore_clock_latency``, which the view can't hold
+     - the chip keeps these three bounds from the block's SDC
    * - Timing through the SRAM macros
      - typical-only views, derated by 10%
      - every slack above is an estimate

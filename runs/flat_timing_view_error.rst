@@ -1,5 +1,5 @@
-Flat timing against the lane view (flat-3, view-trial-1)
-========================================================
+Flat timing against the lane view (flat-3, view-trial-1, flat-6)
+================================================================
 
 Flat-3 is ``make flat-timing FLAT_OUT=build/flat_dev/flat3`` with the check as
 changed here, on the netlists and extracted parasitics of top-signoff-2 and
@@ -231,3 +231,123 @@ Not checked
 * The diagnostic sessions (lane derates removed, ``build/flat_dev/ocv``;
   views with the clock slew alone, ``build/flat_dev/view_slew``) ran the
   functional mode only.
+
+Views with the lane's own variation (flat-6)
+--------------------------------------------
+
+``flow/abstract/write_views.tcl`` and ``flow/handoff/write_top_views.tcl``
+now redo every arc that ``write_timing_model`` writes, from the same session
+(``flow/abstract/view_arcs.tcl``):
+
+* The view session gives no input a driving cell, and the clock port the
+  tap buffers' slew (30, 22 and 17 ps at SS, TT and FF).
+* Each setup and hold check becomes a table over the slew at its input
+  (5 to 320 ps). Its values are the written check plus the change in the
+  setup or hold slack through the input between that session as written and
+  the same session with the lane's derates and the table's slew.
+* Each clocked output moves by what the derates change in its latest
+  arrival, and gets a copy, under the Liberty mode ``bound`` value
+  ``early``, moved to its earliest derated arrival. The original keeps the
+  value ``late``. OpenSTA with no mode selected uses both arcs, so setup
+  takes the late arc and hold the early one.
+* The top sets a derate of 1.0 on the lane views, which carry their own.
+
+The first two steps replace the mean OCV shift and the driving cell that
+view-trial-1 kept. With the lane's driving cell the written checks carried
+the BUFx2's delay and slew into every input: ``seq_pop_total[2]``, which the
+top drives with a 207 ps slew through a lane hold buffer, read 50.8 ps of
+setup above flat. The early arc removes the one-value error of the clocked
+outputs.
+
+The measurement changed too. Pin slack properties read up to 43 ps of hold
+above the worst path through the same pin, flat on the leaf pins behind a
+lane pin and behind a view on the top's pins (``u_lane2/rec_count[22]``:
+property 393.3 ps, ``report_checks -through`` 358.3 ps). The check now reads
+each lane pin on its worst path (``find_timing_paths -through``), except a
+view's input, which is the end of its check and matched the path to the
+digit on lane 3's 388 inputs. The figures of flat-3 to flat-5 above rest on
+the properties, so the views of release-1 were timed again with the new
+measurement for the table below.
+
+Flat-6 is ``scripts/checks/flat_timing.py`` at 298cfdb on release-1's
+netlists and sign-off parasitics, with the changed views written from
+release-1's lane database (the same files that release 1.1 later wrote);
+its "before" column times release-1's views with the constraints of
+65592e1 against the same flat sessions. The sessions ran four at a time with
+a bound of 7,200 s. Each entry is the largest error in the group over all
+four modes, in ps, before and after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pin group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - West inputs
+     - +13.2, +3.8
+     - +27.5, -1.4
+     - +14.0, +5.4
+     - +10.1, -3.7
+   * - North inputs
+     - +50.8, +4.2
+     - +20.7, -2.6
+     - +20.4, +1.9
+     - +10.2, -1.0
+   * - Scan inputs
+     - +32.8, +3.8
+     - +19.9, -1.5
+     - +23.5, +5.3
+     - +6.7, -3.8
+   * - East outputs
+     - +4.9, -1.7
+     - +13.2, +4.0
+     - -2.3, -4.4
+     - +10.7, +4.9
+   * - North outputs
+     - +4.1, -1.6
+     - +14.2, +5.5
+     - +1.5, -0.2
+     - +8.2, +2.1
+   * - Scan outputs
+     - +4.5, -2.5
+     - +7.3, +7.3
+     - +2.4, -0.4
+     - +5.2, +2.9
+
+At each group's worst flat-slack pin the changed views read between -5.2 ps
+(``u_lane3/east_data[13]``, setup at FF) and +4.6 ps of flat, so none is
+more than 10 ps pessimistic. They miss the +2 ps bar in eleven of the 24
+entries. The sign of what is left points at the clock: inputs gain setup
+and lose hold, outputs lose setup and gain hold, by 3 to 5 ps, as if the
+lanes' registers were clocked late behind the view. They are. The lane
+pins' arrival in the top alone plus the view's mean register arrival
+exceeds the lanes' flat mean by 4.1 ps at SS and 1.8 ps at FF (func). The
+view's clock pin is one capacitance of 12.1 fF, which the top's tap buffer
+drives as a lumped load (``clkbuf_lane_2`` 33.4 ps at SS), while flat the
+lane's clock wire shields part of it behind its resistance (30.1 ps). A
+Liberty pin holds one capacitance, and a driving cell in the view session
+would put the tap buffer's delay into every arc. Scan outputs keep +7.3 ps
+of hold at SS on pins with more than 500 ps of slack.
+
+Three view changes have now been measured against the bar: view-trial-1,
+view-trial-2 (the derates per arc and the early outputs, still with the
+lane's driving cell and scalar checks, which read +42.4 ps of setup at
+``seq_pop_total[2]``), and flat-6. None meets it,
+so the bar stands open in ``signoff/pending`` under ``views:lane_pins``.
+Flat timing reports each miss under that row as open, and fails it without
+the row. ``make flat-timing-selftest`` runs without the list, and a copy of
+the SS view with every arc moved as for a clock 20 ps late must fail the
+east outputs' hold bar by 20 ps or more.
+
+The ECO's hold margin follows from the largest hold error of the changed
+views, +5.5 ps: it keeps 6 ps where it kept 17. Setup keeps 15 ps.
+
+Not checked here: the changed views in a top build, which release 1.1 is
+(:doc:`release_1_1`), and the TT view, which was written and not timed. A
+smoke run of the top's clock tree stage on the changed views (four threads)
+inserted 736 hold buffers at FF against release-1's 195, with the hold WNS
+before repair at -15.4 ps against -5.2 ps, as the early arcs and derated
+checks expect.

@@ -288,3 +288,72 @@ Not checked:
   that reads low elsewhere (``scan_in[32]`` above) passes it.
 * The part was not run against views with the block's derates or the second
   output arc, which were not yet written.
+
+Changed views (views-2)
+-----------------------
+
+Views-2 reads back the same hand-off with its Liberty views written by the
+scripts of bb0272c: the lane's from release-1's lane database
+(``flow/abstract/write_views.tcl``), and the top's from release-1's top
+database over them (``flow/handoff/write_top_views.tcl``, 4,908 arcs redone
+at each corner). The part now gives the clock ports the views' slew in both
+sessions instead of the SDC's driving cell, and lists the three reset
+inputs, which ``set_max_delay -ignore_clock_latency`` bounds, without
+judging them. ``handoff_readback.py --parts views --view-modes func --jobs
+4`` took 16 min:
+
+.. list-table:: Error of the top's view in ``func``, ps, at the port of worst flat slack and the largest over the group
+   :header-rows: 1
+   :widths: 16 8 14 14 14 14
+
+   * - Group
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - West
+     - 1,153
+     - +4.4, +4.6
+     - -2.8, -2.7
+     - +2.0, +2.0
+     - -1.1, -0.9
+   * - East
+     - 1,152
+     - -2.6, -1.8
+     - +5.0, +5.4
+     - -1.3, -0.4
+     - +2.0, +2.4
+   * - AHB-Lite
+     - 95
+     - +0.3, +1.1
+     - +0.3, +0.7
+     - +0.1, +0.7
+     - +0.2, +0.3
+   * - TAP
+     - 3
+     - +2.2, +2.2
+     - +0.6, +1.7
+     - +1.5, +1.5
+     - +0.4, +1.1
+   * - Scan
+     - 72
+     - +1.6, +2.1
+     - -0.2, +1.0
+     - +1.1, +1.3
+     - -1.3, +0.3
+   * - Reset (not judged)
+     - 3
+     - +425.5, +425.6
+     - +0.5, +0.5
+     - +257.1, +260.0
+     - +0.4, +0.4
+
+The errors fell from up to +63.5 ps of setup and +57.5 ps of hold to +4.6 ps
+and +5.4 ps. What is left sits at the west and east ports, which meet the
+lanes, and has the sign of the lane view's late clock (:doc:`flat_timing_view_error`),
+so the bar stands open under ``views:top_ports`` in ``signoff/pending``: the
+part reports its misses there as open, and the self-test runs without the
+list. The reset inputs read hundreds of ps of setup high because the view
+folds the clock latency into checks that the bounds leave out; the chip must
+keep these ports' bounds from the block's SDC.

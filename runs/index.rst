@@ -718,6 +718,72 @@ report when it ran, and that report was later overwritten.
      -
      -
      - :doc:`release_1`
+   * - grid-move-1
+     - 9877271
+     - ``shiso_ckpt``
+     - Strap ends cut in the grid script, on copies of top-build-5: the same 96,194 supply shapes, own drop and ``signoff`` drop unchanged (VDD 1.47%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top_power_grid`
+   * - mutants-3
+     - 165ecbf
+     - both
+     - Mutants with ``test=record_newer``: top 29 of 30 and 19 of 20 (was 17), lane 29 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`testbench_mutants`
+   * - view-trial-2
+     - 7b52cb8 (p)
+     - both
+     - Lane views with derates per arc and early outputs, before the checks by slew: +42.4 ps of setup at ``seq_pop_total[2]``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`flat_timing_view_error`
+   * - flat-6
+     - 298cfdb (p)
+     - both
+     - Changed lane views against flat timing on release-1's netlists: at most +5.5 ps of hold and +5.4 ps of setup (was +27.5 and +50.8), bar of +2 ps open
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`flat_timing_view_error`
+   * - views-1
+     - c79a6e1 (p)
+     - ``shiso_ckpt``
+     - Release-1's top view against flat timing at the ports: up to +63.5 ps of setup and +57.5 ps of hold
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff`
+   * - views-2
+     - bb0272c (p)
+     - ``shiso_ckpt``
+     - The top's view written over the changed lane views: at most +4.6 ps of setup and +5.4 ps of hold, bar of +2 ps open
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff`
 
 Notes on the commit column:
 
@@ -770,6 +836,9 @@ route stage of 002bf19 and the ECO of 3b3e8d5 at 14 threads.
 (o) The bench, macro models and design files of that commit, on the
 databases that release-1 built at f1f0ca2. None of the files that changed in
 between is an input of a flow stage.
+
+(p) The scripts of that commit on the databases, netlists and sign-off
+parasitics that release-1 built at f1f0ca2.
 
 The overflow column gives the global placement overflow at which the run
 stopped. The utilization of the top counts the lanes and the cycle-table
