@@ -503,15 +503,16 @@ The Liberty views model the ``func`` mode. They are written with no driving
 cell on any port, so that no driver's delay is counted into the arcs, and
 each clock port at the slew that the top's tap buffers give the lanes (30,
 22 and 17 ps at SS, TT and FF). Each setup and hold check is a table over the
-slew at its input. The arcs carry the block's own on-chip variation (5% on
-cells and nets, 10% on the SRAM macros), so the chip must set no derate of
-its own on the block's cell, for example with ``set_timing_derate -early
--cell_delay 1.0`` and ``-late -cell_delay 1.0`` on it, as the top does for
-the lanes. Every clocked output has two arcs, its latest arrival under the
-Liberty mode ``bound`` value ``late`` and its earliest under ``early``. A
-timer that selects no mode uses both, so setup takes the late arc and hold
-the early one. The top's view times the lanes by their own view, and its arcs
-include the clock insertion delay.
+slew at its input and carries the block's own on-chip variation (5% on cells
+and nets, 10% on the SRAM macros). Every clocked output has two arcs, its
+latest arrival under the Liberty mode ``bound`` value ``late`` and its
+earliest under ``early``. A timer that selects no mode uses both, so setup
+takes the late arc and hold the early one. The chip derates the block's delay
+arcs as any cell's, by 5%, and its checks not at all, so the two output arcs
+are written divided by 1.05 and 0.95: derated, they give the block's own
+latest and earliest arrivals. The top treats the lanes' views the same way.
+The top's view times the lanes by their own view, and its arcs include the
+clock insertion delay.
 The kit has one extraction rule set, so the SPEF is the same file under each
 corner's name, as in sign-off. The top's SPEF holds the top's own nets. Each
 lane's nets are in the lane's SPEF, to be read with ``-path`` at each lane

@@ -352,7 +352,10 @@ judging them. ``handoff_readback.py --parts views --view-modes func --jobs
 The errors fell from up to +63.5 ps of setup and +57.5 ps of hold to +4.6 ps
 and +5.4 ps. What is left sits at the west and east ports, which meet the
 lanes, and has the sign of the lane view's late clock (:doc:`flat_timing_view_error`),
-so the bar stands open under ``views:top_ports`` in ``signoff/pending``: the
+so the bar stands open under ``views:top_ports`` in ``signoff/pending``. Views-2
+set a derate of 1.0 on the view cells, as the first version of the changed
+views asked; the views of release 1.1 are divided by the parent's 5%
+instead, which gives the same arrivals. The
 part reports its misses there as open, and the self-test runs without the
 list. The reset inputs read hundreds of ps of setup high because the view
 folds the clock latency into checks that the bounds leave out; the chip must

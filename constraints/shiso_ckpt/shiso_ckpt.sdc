@@ -26,13 +26,6 @@ set memories [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# the lanes' timing views carry the lanes' own variation
-set lane_views [get_lib_cells -quiet */ckpt_lane]
-if {[llength $lane_views] > 0} {
-  set_timing_derate -early -cell_delay 1.0 $lane_views
-  set_timing_derate -late -cell_delay 1.0 $lane_views
-}
-
 # port groups
 set clock_inputs [get_ports {core_clk hclk tck}]
 set west_inputs [get_ports {west_valid[*] west_addr[*] west_data[*] west_cycle_end}]

@@ -5,10 +5,12 @@
 # and each clocked output moves by what the derates change in its latest and
 # earliest arrival. A clocked output has one arc, which would also time hold
 # at its latest arrival, so the arc is kept under the view's mode "late" and
-# a copy under "early" gets the earliest arrival. A parent sets no derate of
-# its own on these arcs.
+# a copy under "early" gets the earliest arrival. A parent derates the view's
+# delay arcs as any cell's, and not its checks, so the clocked outputs are
+# written divided by the parent's factors, the 5% of both levels.
 
 set view_slews {5 10 20 40 80 160 320}
+set view_parent_derates {late 1.05 early 0.95}
 
 proc data_inputs {} {
   return [all_inputs -no_clocks]
@@ -102,9 +104,9 @@ proc view_arc_changes {} {
   return $changes
 }
 
-proc shift_values {line shift} {
+proc shift_values {line shift divisor} {
   regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail
-  return $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
+  return $head[join [lmap value [split $values ,] {format %.5f [expr {([string trim $value] + $shift) / $divisor}]}] ,]$tail
 }
 
 # Rewrites a view with the changes and returns the number of arcs redone.
@@ -178,7 +180,7 @@ proc apply_view_arc_changes {view changes} {
             lappend out $entry
             set entry "${inner}values(\"[join [lmap move $change {format %.5f [expr {$values + $move}]}] ", "]\");"
           } else {
-            set entry [shift_values $entry $change]
+            set entry [shift_values $entry $change [dict get $::view_parent_derates $version]]
           }
         }
         lappend out $entry

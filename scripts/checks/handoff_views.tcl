@@ -53,11 +53,8 @@ set_propagated_clock [all_clocks]
 # the clock ports at the slew that the views are written with (flow/handoff/write_top_views.tcl)
 set_input_transition [dict get {SS 30 TT 22 FF 17} $corner] [get_ports {core_clk hclk tck}]
 
-# the view stands for the block as handed off, so the mode's derates stay off its cell
-if {$session eq "view"} {
-  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$design]
-  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$design]
-} else {
+# the view's cell takes the mode's derates as any cell, as the view expects
+if {$session eq "flat"} {
   set lane_memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
   set_timing_derate -early -cell_delay 0.90 $lane_memories
   set_timing_derate -late -cell_delay 1.10 $lane_memories
