@@ -14,8 +14,12 @@ This document gives what the chip needs to place the copies and close the
 chip around them. The behaviour at the ports and registers is specified in
 the interface document, and the sizes and budgets are derived in the
 specification. Each measured figure names the run that produced it (see
-``runs/index.rst``). The figures are those of the clean rebuild
-release-1, which repeated top-build-5 and its runs exactly. The lane is
+``runs/index.rst``). The figures are those of release 1.0's clean rebuild
+(release-1, which repeated top-build-5 and its runs exactly) where they name
+a run of it; release 1.1 (release-1.1, top-build-7) changed the top's
+timing figures, its cell count and its clock tree, and those are given
+here with its runs, and in ``runs/release_1_1.rst`` against release 1.0's.
+The lane's database is the same in both. The lane is
 signed off. The top passes every check of its sign-off run but one, the
 lanes' own n-wells, which the run counts without their taps (SIGNOFF OPEN,
 and a failed release run), and the open items are listed at the end.
@@ -40,8 +44,8 @@ Outline and placement
      - 54.768 um tall, with the cycle-table macros (16.72 x 42.0 um) at
        x = 69.606 um (FN) and x = 110.322 um (N), y = 331.584 um
    * - Cells and macros
-     - 15,431 top cells (top-build-5) and four lanes of 13,475 cells
-       (lane-build-1), 50 SRAM macros
+     - 15,849 top cells (top-build-7) and four lanes of 13,475 cells
+       (lane-build-3), 50 SRAM macros
 
 The block was analysed at R0. The supply bumps of a copy lie on a
 checkerboard (see Supply) whose pattern repeats every 100 um in x and in y,
@@ -181,7 +185,8 @@ lane's. The chip's own drop to the bumps comes on top of these.
      - 0.544 um wide, VDD and VSS pairs 0.1 um apart every 5.4 um, astride
        the lanes' centre line, landing on the lanes' M6 pins
    * - Power at the workload
-     - 278.1 mW (``test=workload`` at TT, 0.7 V)
+     - 278.1 mW (``test=workload`` at TT, 0.7 V); 278.2 mW in release 1.1
+       (top-signoff-6), with the same drops
    * - Supply current at the workload and at 1.25 times it
      - 397 mA and 497 mA
    * - Current per bump, even share over 16
@@ -228,12 +233,13 @@ north edge. The chip provides each from its own source.
 
 ``core_clk`` is buffered at its port and runs down a spine to the four lane
 clock pins, which arrived within 3.8 ps of one another at SS and 16.3 ps at
-FF after the top's clock tree (top-build-5). Behind its pin each lane adds
-184.7 ps (SS), 142.5 ps (TT) and 117.6 ps (FF) to its registers' mean
-arrival (lane views of lane-build-1). The top's own ``core_clk`` registers
-are balanced to the lanes' registers. The skew of ``core_clk`` over all
-11,708 registers and latches of both levels is 56.1 ps at SS and 28.8 ps at
-FF (flat-4), against a limit of 100 ps. The registers on port paths lie
+FF after the top's clock tree (top-build-5, and again in top-build-7).
+Behind its pin each lane adds 191.6 ps (SS), 146.3 ps (TT) and 119.9 ps
+(FF) to its registers' mean arrival (the lane views of release 1.1, timed
+with the tap buffers' slew at the pin and the lane's own derates). The
+top's own ``core_clk`` registers are balanced to the lanes' registers. The
+skew of ``core_clk`` over all 11,708 registers and latches of both levels
+is 56.7 ps at SS and 34.4 ps at FF (flat-7), against a limit of 100 ps. The registers on port paths lie
 within 10.3 ps of the mean (top-signoff-3).
 
 Port budgets
@@ -526,8 +532,8 @@ with, and it also lists the lane's M1 and M2 rails.
 Open items
 ----------
 
-These are open at the build that the hand-off views come from (top-build-6
-of release-1, equal to top-build-5).
+These are open at the build that the hand-off views come from (top-build-7
+of release 1.1, handoff-5).
 Each stands in ``signoff/pending`` or in the run records, where its cause is
 given.
 
@@ -540,20 +546,29 @@ given.
      - Run, status
    * - N-wells without a tap in the merged GDS
      - 1,884, all inside the lanes
-     - top-signoff-3 and top-signoff-4, listed as the tool's, so the top
-       reads SIGNOFF OPEN and its release run (top-release-1) fails; the
-       top's own rows pass with the lane cells removed (top-wells-4), and
-       the lane's own run passes wells
+     - top-signoff-6, listed as the tool's, so the top reads SIGNOFF OPEN
+       and its release run (top-release-2) fails; the top's own rows pass
+       with the lane cells removed (top-wells-4), and the lane's own run
+       passes wells
    * - Lane views against flat timing
-     - at most +5.5 ps of hold and +5.4 ps of setup above flat at the lane
-       pins, and never more than 5.2 ps below it at a group's worst pin
-     - flat-6; open under ``views:lane_pins`` against a bar of +2 ps, because
-       the view's lumped clock pin clocks the lanes about 4 ps late at SS
+     - at most +9.6 ps of setup and +9.3 ps of hold above flat at the lane
+       pins, and at most 9.3 ps below it at a group's worst pin; of this,
+       up to 7.5 ps at the pins that meet the block's ports is the top's
+       port-budget reference (the mean arrival of the registers the top
+       alone sees), and about 3.9 ps at SS and 1.7 ps at FF the lumped clock
+       pin, which clocks the lanes late behind the view
+     - flat-7; open under ``views:lane_pins`` against a bar of +2 ps. The
+       lane views are used inside the block only
    * - The top's view against flat timing
-     - at most +5.4 ps of hold at the east ports and +4.6 ps of setup at the
-       west ports above flat, +2.2 ps or less elsewhere
-     - views-2; open under ``views:top_ports``, from the lanes' clock pin
-       load; a chip that times the block by this view should allow that much
+     - measured residual error, view slack minus flat slack at the block's
+       ports in ``func``: at SS at most +5.4 ps of hold at the east ports
+       and +4.6 ps of setup at the west ports, at FF at most +2.4 ps of
+       hold (east) and +2.0 ps of setup (west); +2.3 ps or less at the TAP,
+       scan and AHB-Lite ports; at no group's worst port is the view more
+       than 2.9 ps pessimistic
+     - views-3; open under ``views:top_ports`` against a bar of +2 ps. The
+       view is optimistic by at most these figures, which the chip's own
+       margins need not exceed
    * - Reset inputs in the view
      - ``core_rst_n``, ``hresetn`` and ``trst_n`` are bounded by
        ``set_max_delay -ignore_clock_latency``, which the view can't hold

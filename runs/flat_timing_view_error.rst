@@ -357,3 +357,131 @@ smoke run of the top's clock tree stage on the changed views (four threads)
 inserted 736 hold buffers at FF against release-1's 195, with the hold WNS
 before repair at -15.4 ps against -5.2 ps, as the early arcs and derated
 checks expect.
+
+Release 1.1 (flat-7) and the effective clock load (view-trial-3)
+-----------------------------------------------------------------
+
+Flat-7 is flat timing in release 1.1 (:doc:`release_1_1`), on the netlists
+and sign-off parasitics that the views of 8fe6682 built, so the top's clock
+tree was balanced against those views. The lane views' error at the lane
+pins, in ``func``, ps, at the group's worst flat-slack pin and the largest
+over the group. ``capture`` and ``bist`` read the same; ``shift`` reads
+within 0.6 ps of it and also times the scan inputs' setup (+8.9 ps at SS,
++9.2 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - West inputs
+     - +9.4, +9.6
+     - -7.1, -6.9
+     - +9.3, +9.5
+     - -7.1, -6.9
+   * - North inputs
+     - +4.2, +4.2
+     - -3.6, -2.6
+     - +1.9, +1.9
+     - -1.5, -1.1
+   * - Scan inputs
+     - not timed
+     - -7.1, -7.0
+     - not timed
+     - -7.0, -7.0
+   * - East outputs
+     - -8.8, -8.3
+     - +8.5, +8.8
+     - -9.3, -8.6
+     - +7.6, +8.0
+   * - North outputs
+     - -4.1, -1.5
+     - +3.7, +5.3
+     - -1.8, -0.3
+     - +1.6, +2.1
+   * - Scan outputs
+     - not timed
+     - +4.6, +7.0
+     - not timed
+     - +1.9, +2.7
+
+The errors are larger than flat-6's on release 1.0's netlists, with the
+same signs: inputs gain setup and lose hold, outputs the reverse, as if the
+lanes were clocked late behind the view. Two parts were measured apart.
+
+* The north pins meet the top's sequencer registers, with no port budget on
+  the path. Their errors give the clock part alone: about 3.9 ps late at SS
+  and 1.7 ps at FF, from the lumped clock pin (above).
+* The west inputs come from the block's ports and the east outputs go to
+  them, under port budgets that refer to the register nearest the mean
+  clock arrival (``at_mean_arrival`` in the top's constraints). Flat timing
+  sees all 11,708 registers, the top alone with the lane views only its
+  own 1,320, and in release 1.1 these means lie apart (477.5 ps for the
+  top's registers and 482.0 ps for the lanes' at SS, 276.8 and 283.9 ps at
+  FF). A probe on the worst west input at FF
+  (``report_checks -through u_lane3/west_addr[25]``, both sessions of
+  view-trial-3) read the budget's reference clock at 301.16 ps flat
+  (a lane 1 register) and 293.69 ps in the top alone (a sequencer
+  register): 7.5 ps of the 6.5 ps error. The east output at FF
+  (``east_data[189]``) read 265.05 and 259.25 ps for hold: 5.8 of its
+  5.1 ps. This part is not the lane view's; it comes with the top's
+  constraints, which time the ports against the registers they can see.
+  The top's sign-off carries it too.
+
+View-trial-3 took the clock part from the lane's own timing.
+``scripts/trials/view_clock_load.tcl`` times the routed lane with an ideal
+edge at the clock pin (the tap buffers' slew, as the views are written) and
+with the top's tap buffer (``BUFx8_ASAP7_75t_L``) driving the pin through
+the lane's parasitics. The buffer adds 4.71 ps to the mean register arrival
+at SS, 2.96 ps at TT and 2.21 ps at FF, and its own delay table adds as much
+at a load of 5.81, 5.40 and 5.62 fF, against the lumped 12.09, 12.18 and
+12.32 fF. The trial wrote copies of release 1.1's lane views with those
+loads and timed them on release 1.1's netlists (flat timing of cb502eb,
+``func`` at SS and FF) and, through top views written over them, at the
+block's ports (the read-back's ``views`` part):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Largest error, ``func``
+     - Lumped pin (flat-7, views-3)
+     - Effective load (view-trial-3)
+     - Group
+   * - Lane pins, SS
+     - +9.6 setup
+     - +4.5 setup
+     - west inputs
+   * - Lane pins, FF
+     - +9.5 setup
+     - +6.5 setup
+     - west inputs
+   * - Lane pins without port budgets, SS
+     - +5.3 hold, +4.2 setup
+     - +4.4 setup, +3.3 hold
+     - north outputs, north inputs
+   * - Top ports, SS
+     - +5.4 hold, +4.6 setup
+     - +4.0 setup, +3.2 hold
+     - east, west
+   * - Top ports, FF
+     - +2.4 hold, +2.0 setup
+     - +2.8 setup, +2.4 hold
+     - east, west
+
+At the tap buffer the effective load matches flat timing: at FF the probe
+read its output at 1094.70 ps flat and 1094.72 ps against the trial view.
+Behind the pin the view still times the lane from an ideal edge, and the
+trial moved the lanes' clock about 5.6 ps earlier at SS, where about 3.9 ps
+were needed, so the north pins changed sign (early by about 1.7 ps at SS
+and 1.5 ps at FF). The calibration folds the slew of the real edge into the
+load, which the top's timer then applies through the buffer's table only
+in part. None of the trial's figures meets the bar, and the top's ports got
+no better at FF, so the flow keeps the lumped pin. What is left for a build
+of its own: the top's port budgets referred to the mean of the whole block's
+registers (the lane views' ``.arrival`` figures give the lanes' share), and
+a clock pin load that leaves the slew out of the calibration.

@@ -360,3 +360,66 @@ part reports its misses there as open, and the self-test runs without the
 list. The reset inputs read hundreds of ps of setup high because the view
 folds the clock latency into checks that the bounds leave out; the chip must
 keep these ports' bounds from the block's SDC.
+
+Release 1.1 (handoff-5, views-3)
+--------------------------------
+
+``make handoff`` wrote release 1.1's 29 views from the databases of
+8fe6682 (:doc:`release_1_1`), and ``make handoff-readback`` passed 25 items
+with 6 open under ``views:top_ports``, 10 min with four sessions. The top's
+timing from its own netlist, SPEF and the lanes' Liberty read +12.15 ps of
+setup at SS and +3.21 ps of hold at FF against sign-off's +12.15 and
++3.08 ps. The views part, ``func``, ps, at the port of worst flat slack and
+the largest over the group:
+
+.. list-table:: Error of the top's view of release 1.1 (views-3)
+   :header-rows: 1
+   :widths: 16 8 14 14 14 14
+
+   * - Group
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - West
+     - 1,153
+     - +4.3, +4.6
+     - -2.9, -2.7
+     - +2.0, +2.0
+     - -1.1, -0.9
+   * - East
+     - 1,152
+     - -2.6, -2.0
+     - +5.1, +5.4
+     - -1.4, -0.5
+     - +2.0, +2.4
+   * - AHB-Lite
+     - 95
+     - +0.3, +1.1
+     - +0.3, +0.7
+     - +0.1, +0.6
+     - +0.2, +0.3
+   * - TAP
+     - 3
+     - +2.3, +2.3
+     - +0.2, +1.7
+     - +1.5, +1.5
+     - +0.3, +1.1
+   * - Scan
+     - 72
+     - +1.6, +2.1
+     - -0.2, +1.0
+     - +1.1, +1.3
+     - -0.0, +0.3
+
+These are views-2's figures within 0.3 ps, on a top that was rebuilt against
+the changed lane views. The budgets in this part count from the ideal clock
+edge in both sessions, so the top's port-budget reference, which moves the
+lane pins' figures in flat timing, does not enter here. View-trial-3 wrote
+the top's SS and FF views again over lane views with the clock pin at its
+effective load (``scripts/trials/view_clock_load.tcl``) and read them back
+with ``--parts views --pending ''``: the west and east errors changed sign,
+with the largest at +4.0 ps (east setup, SS) and +2.8 ps (east setup, FF),
+and the other groups unchanged but for scan hold (+2.6 and +2.1 ps); 9
+passed and 8 failed without the pending list (:doc:`flat_timing_view_error`).

@@ -784,6 +784,171 @@ report when it ran, and that report was later overwritten.
      -
      -
      - :doc:`handoff`
+   * - release-1.1
+     - 8fe6682, cb502eb
+     - both
+     - ``make -j2 signoff THREADS=12`` from an empty build folder at 8fe6682 (3 h 14 min, stopped at the top's ``record``), then again at cb502eb with the record renewed: lane SIGNOFF PASS, top SIGNOFF OPEN on the lanes' n-wells alone, flat timing 56 passed with 38 view-error items open, own checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_1`
+   * - lane-build-3
+     - 8fe6682
+     - ``ckpt_lane``
+     - Synthesis to GDS in release-1.1, equal to lane-build-1 (``8fbc24ee...``)
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     -
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_1`
+   * - lane-signoff-8
+     - 8fe6682
+     - ``ckpt_lane``
+     - Sign-off in release-1.1's first make: SIGNOFF PASS, 29 checks
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     -
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_1`
+   * - lane-release-2
+     - 8fe6682
+     - ``ckpt_lane``
+     - ``--release`` on release-1.1's lane: SIGNOFF PASS, 29 checks, mutants 29 of 30 and 18 of 20
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     -
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_1`
+   * - top-build-7
+     - 8fe6682
+     - ``shiso_ckpt``
+     - Synthesis to GDS in release-1.1: 736 hold buffers at the clock tree, global route -101.7 ps, 0 markers, ECO +16.1 ps judged
+     - +12.1 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - 2,046 um2
+     - :doc:`release_1_1`
+   * - top-signoff-5
+     - 8fe6682
+     - ``shiso_ckpt``
+     - Sign-off in release-1.1's first make: SIGNOFF FAIL, 29 passed, failed: ``record`` (wire length +3.6%), open: LVS wells (``tool:``)
+     - +12.1 ps
+     - 0
+     - +3.1 ps
+     -
+     - 0
+     - 2,046 um2
+     - :doc:`release_1_1`
+   * - top-record-1
+     - 8fe6682
+     - ``shiso_ckpt``
+     - ``--record`` on top-build-7: SIGNOFF OPEN, 29 passed, open: LVS wells; the figures of ``runs/signoff.csv`` at cb502eb
+     - +12.1 ps
+     - 0
+     - +3.1 ps
+     -
+     - 0
+     - 2,046 um2
+     - :doc:`release_1_1`
+   * - handoff-5
+     - 8fe6682
+     - both
+     - Hand-off views of release-1.1 (29 files), read back: 25 passed, 6 open under ``views:top_ports``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_1`
+   * - views-3
+     - 8fe6682
+     - ``shiso_ckpt``
+     - The top's view of release-1.1 against flat timing at the ports: at most +5.4 ps of hold (east, SS) and +4.6 ps of setup (west, SS), bar of +2 ps open
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff`
+   * - lane-signoff-9
+     - cb502eb (q)
+     - ``ckpt_lane``
+     - Sign-off in release-1.1's second make: SIGNOFF PASS, 29 checks
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     -
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_1`
+   * - top-signoff-6
+     - cb502eb (q)
+     - ``shiso_ckpt``
+     - Sign-off in release-1.1's second make: SIGNOFF OPEN, 30 passed, open: LVS wells (``tool:``)
+     - +12.1 ps
+     - 0
+     - +3.1 ps
+     -
+     - 0
+     - 2,046 um2
+     - :doc:`release_1_1`
+   * - flat-7
+     - cb502eb (q)
+     - both
+     - Flat timing in release-1.1: 56 passed, 38 open (the lane view's error bar, ``views:lane_pins``), 0 failed; largest view error +9.6 ps of setup (west inputs, SS) and +9.3 ps of hold (east outputs, SS)
+     - +12.2 ps
+     - 0
+     - +4.7 ps
+     -
+     -
+     -
+     - :doc:`flat_timing_view_error`
+   * - checks-6
+     - cb502eb (q)
+     - both
+     - Own checks in release-1.1 on the final netlists: scan shift 9 of 9 and 37 of 37, physical figures 6 of 6 and 14 of 14 (top hold buffers 3.73%), four-state reset 34 of 34, BIST clean and with a stuck bit
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_1`
+   * - top-release-2
+     - cb502eb (q)
+     - ``shiso_ckpt``
+     - ``--release`` on release-1.1's top: SIGNOFF FAIL, 30 passed, failed: LVS wells; mutants 29 of 30 and 19 of 20
+     - +12.1 ps
+     - 0
+     - +3.1 ps
+     -
+     - 0
+     - 2,046 um2
+     - :doc:`release_1_1`
+   * - view-trial-3
+     - e4ff4a1 (r)
+     - both
+     - Lane views with the clock pin at its effective load (``scripts/trials/view_clock_load.tcl``): the lane clock moves about 5.6 ps earlier at SS and over-corrects, func at SS and FF: lane pins at most +6.5 ps (was +9.6 ps in flat-7), top ports at most +4.0 ps (was +5.4 ps in views-3)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`flat_timing_view_error`
 
 Notes on the commit column:
 
@@ -840,6 +1005,14 @@ between is an input of a flow stage.
 (p) The scripts of that commit on the databases, netlists and sign-off
 parasitics that release-1 built at f1f0ca2.
 
+(q) The databases that release-1.1's first ``make signoff`` built at
+8fe6682. cb502eb changes only the top's rows of ``runs/signoff.csv``, which
+no flow stage reads, so the second ``make signoff`` rebuilt nothing.
+
+(r) The trial script of that commit, run on the lane database and view
+SPEF of release-1.1, with flat timing and the read-back's ``views`` part
+of cb502eb on release-1.1's sign-off netlists and parasitics.
+
 The overflow column gives the global placement overflow at which the run
 stopped. The utilization of the top counts the lanes and the cycle-table
 macros with the standard cells over the core area. Cell counts exclude tap
@@ -851,10 +1024,10 @@ in 50ac6ea, and the top's back-end runs read views of lane-route. The lane
 views carry the lane's propagated clock. The top's placement runs are timed
 with ideal clocks, and its back-end runs with its own clock tree.
 
-Both levels were rebuilt from an empty build folder by one ``make signoff``
-in release-1. The lane is signed off (lane-signoff-7, lane-release-1). The
-top passes every check but the lanes' n-wells, which its run counts without
-the lanes' taps (top-signoff-4, top-release-1). In
+Both levels were rebuilt from an empty build folder by ``make signoff`` in
+release-1 and again in release-1.1. The lane is signed off (lane-signoff-9,
+lane-release-2). The top passes every check but the lanes' n-wells, which
+its run counts without the lanes' taps (top-signoff-6, top-release-2). In
 the top's ``signoff`` rows up to top-signoff-2 the setup column gives the
 run's worst setup item, the shift output to ``scan_out[35]``, and the hold
 column its worst removal. The DRC column gives router markers for build runs and the
@@ -866,9 +1039,9 @@ Layout pictures
 .. image:: shiso_ckpt_final.png
    :width: 40%
 
-``shiso_ckpt_final.png`` was drawn from ``final.odb`` of top-build-6
-(release-1) by ``make top-final-image`` at 900 pixels wide, signal wires
-without the supply mesh.
+``shiso_ckpt_final.png`` was drawn from ``final.odb`` of top-build-7
+(release-1.1) by ``flow/shiso_ckpt/image.tcl``, the script of ``make
+top-final-image``, at 900 pixels wide, signal wires without the supply mesh.
 
 .. image:: ckpt_lane_final.png
    :width: 100%
@@ -910,3 +1083,4 @@ supply mesh is drawn over the lanes.
    top_shift_clocking
    top_build_5
    release_1
+   release_1_1

@@ -613,3 +613,10 @@ bench 17 of 17, lines 97.85% and branches 97.59% as before;
 release-1 (``signoff_gatesim_lane``, ``signoff_gatesim_top``), where each
 ``record_newer`` run printed its 16 ``MACRO FAULT`` lines. The workload's
 power was not run again, because its traffic is unchanged.
+
+Release 1.1's release runs, on the rebuilt databases (:doc:`release_1_1`):
+top-release-2 caught 29 of 30 mutants and 19 of 20 in control logic
+(survivor 1, a state macro's clock enable held high in BIST, and
+survivor 95, ``replay_error`` stuck at 0 in ``pop_read``, the survivor
+explained above); lane-release-2 caught 29 of 30 and 18 of 20 (survivors
+16, 92 and 96).
