@@ -298,8 +298,14 @@ Not run or not met
 * The lane and top views miss the +2 ps bar in every mode at SS and FF
   (flat-7, views-3); the items stand open in ``signoff/pending``. The causes
   and a trial are in :doc:`flat_timing_view_error`.
-* ``make handoff-readback-selftest`` and the other self-tests were not run on
-  this rebuild; CI runs the self-tests that need no routed database.
+* On this rebuild ``make handoff-readback-selftest`` failed its three bad
+  inputs as it must (the late clock read +54.6 ps of west setup). ``make
+  flat-timing-selftest`` failed the late clock as it must (WNS -557.9 ps);
+  its lane view clocked 20 ps late, run by the same command outside make
+  (``--modes func --corners SS --pending ''``), failed the east outputs'
+  hold bar by +27.8 ps, as the target requires; its net without parasitics
+  had not ended when this record was written. CI runs the self-tests that
+  need no routed database.
 * The TT views were written and not timed against flat timing.
 
 Earlier starts

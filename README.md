@@ -50,7 +50,7 @@ Not signed off: the top. In release 1.1's rebuild it passed 30 checks of `signof
 Open:
 
 - The 1,884 untapped n-wells in the top's run. They are the lanes' own (4 x 471), whose taps are inside `ckpt_lane`, which the top's run does not look into; the lane's own run passes wells, and the top's run on copies of the GDS without the lanes' cells passes wells (top-wells-3 and top-wells-4). signoff 1.6d reads the same 1,884 in release 1.1 (top-signoff-5, top-record-1, top-signoff-6, top-release-2). The row stays open with a `tool:` reason, so the top reads SIGNOFF OPEN, and its release run fails on this item.
-- The lane views read up to +9.6 ps of setup (west inputs) and +9.3 ps of hold (east outputs) above flat timing at the lane pins in release 1.1, against a bar of +2 ps (flat-7, `views:lane_pins` in `signoff/pending`). The views carry the lane's own variation, their checks are tables over the input slew and each clocked output has an early arc (from +50.8 ps of setup and +27.5 ps of hold in release 1.0). Two causes are left ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): the view's clock pin is one lumped capacitance, which clocks the lanes about 4 ps late behind the view at SS; and the top's port budgets refer to the mean arrival of the registers that the top alone can see, which is not the whole block's, so paths from and to the block's ports through lane pins read up to 7.5 ps apart (a probe on `u_lane3/west_addr[25]` at FF). A trial with the clock pin at its effective load (view-trial-3, `scripts/trials/view_clock_load.tcl`, not in the flow) lowered the largest error at the lane pins to +6.5 ps and over-corrected the clock by about 1.7 ps at SS; the reference needs a change of the top's constraints, so both wait for a build of their own.
+- The lane views read up to +9.6 ps of setup (west inputs) and +9.3 ps of hold (east outputs) above flat timing at the lane pins in release 1.1, against a bar of +2 ps (flat-7, `views:lane_pins` in `signoff/pending`). The views carry the lane's own variation, their checks are tables over the input slew and each clocked output has an early arc (from +50.8 ps of setup and +27.5 ps of hold in release 1.0). Two causes are left ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): the view's clock pin is one lumped capacitance, which clocks the lanes about 4 ps late behind the view at SS; and the top's port budgets refer to the mean arrival of the registers that the top alone can see, which is not the whole block's, so paths from and to the block's ports through lane pins read up to 7.5 ps apart (a probe on `u_lane3/west_addr[25]` at FF). A trial with the clock pin at its effective load (view-trial-3, `scripts/trials/view_clock_load.tcl`, not in the flow) lowered the largest error at the lane pins in `func` from +9.6 to +6.5 ps and over-corrected the clock by about 1.7 ps at SS; the reference needs a change of the top's constraints, so both wait for a build of their own.
 - The top's hand-off view reads up to +5.4 ps of hold (east ports) and +4.6 ps of setup (west ports) above flat timing of the block at its ports at SS, and +2.4 ps at FF (views-3, `views:top_ports`). These ports meet the lanes through their views, and the error has the sign of the lumped clock pin; with the trial's effective load it read +4.0 ps and +2.8 ps, of the opposite sign. Its reset inputs are bounded by `set_max_delay -ignore_clock_latency`, which a Liberty view can't hold, so the chip keeps those bounds from the block's SDC ([runs/handoff.rst](runs/handoff.rst)).
 - `duplicates` (run on the flow, the scripts, the benches and the model) still lists repeated runs of lines, left as they are in release 1.1, whose flow and checks they are: in the flow, the lane's and the top's GDS merge scripts (`flow/common/gds.py`, `flow/shiso_ckpt/gds.py`), their clock tree scripts, the stages' opening lines (clock tree, placement, route, finish) and two make rules of one shape in `flow/shiso_ckpt.mk`; in the scripts, the driver-load loop of `scripts/checks/handoff_readback.tcl` and `scripts/checks/handoff_views.tcl`, the argument handling of `bist_netlist.py` and `reset_xcheck.py`, the manifest rows of `handoff_manifest.py`, and the port lists and TAP tasks of the netlist benches in `scripts/sim`, which repeat the block bench's; in the benches, the lane's port declarations against its connection lists, the port lists that the lane and block benches share, and the AHB-Lite and TAP queues of the block's bench; in the model, repeated case shapes in `model/gen_cases.py` and `model/ckpt_model.py`.
 - The control mutant `replay_error` stuck at 0 in `pop_read` survives: a stopped bank then reads one record more, which it never writes back, and the specification gives neither how far a stopped bank reads ahead nor when `rec_busy` falls ([runs/testbench_mutants.rst](runs/testbench_mutants.rst)).
@@ -85,7 +85,7 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/` |
 | `make checks-selftest`, `make model-selftest`, `make gate-selftest`, `make proofs-selftest`, `make flat-timing-selftest`, `make ir-selftest`, `make handoff-readback-selftest` | each own check run on a bad input, which it must fail |
 
-CI (`bash .ci/run`) ran end to end in a fresh clone of 3e73e00 in 13 min 37 s with an empty HOME and passed; the commits after it change records and documents only. In a fresh clone the lock check reports not applicable, because the folder of locked limits is not beside the checkout. `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on the final netlists passes (flat-4), and `make flat-timing-selftest` fails its two bad inputs as it must (flat-3's session). Outputs go to `build/`, which each checkout makes for itself.
+CI (`bash .ci/run`) ran end to end in a fresh clone of bbe7ca0 in 13 min 1 s with an empty HOME and passed; the commits after it change records and documents only. In a fresh clone the lock check reports not applicable when the folder of locked limits is not beside the checkout (in that run it was, and lock passed). `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on release 1.1's final netlists passes with the view-error bar open under `signoff/pending` (flat-7). On release 1.1's hand-off, `make handoff-readback-selftest` failed its three bad inputs as it must (the late clock read +54.6 ps of west setup). `make flat-timing-selftest` on the same netlists failed the late clock as it must (WNS -557.9 ps); its lane view clocked 20 ps late, run by the same command outside make, failed the east outputs' hold bar by +27.8 ps as it must, and its net without parasitics had not ended when this was written. Outputs go to `build/`, which each checkout makes for itself.
 
 ## Repository
 
