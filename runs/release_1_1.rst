@@ -304,7 +304,8 @@ Not run or not met
   its lane view clocked 20 ps late, run by the same command outside make
   (``--modes func --corners SS --pending ''``), failed the east outputs'
   hold bar by +27.8 ps, as the target requires; its net without parasitics
-  had not ended when this record was written. CI runs the self-tests that
+  failed as it must (``1 driven net without parasitics:
+  core_reset_n$_DFF_P_/QN``). CI runs the self-tests that
   need no routed database.
 * The TT views were written and not timed against flat timing.
 

@@ -85,7 +85,7 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/` |
 | `make checks-selftest`, `make model-selftest`, `make gate-selftest`, `make proofs-selftest`, `make flat-timing-selftest`, `make ir-selftest`, `make handoff-readback-selftest` | each own check run on a bad input, which it must fail |
 
-CI (`bash .ci/run`) ran end to end in a fresh clone of bbe7ca0 in 13 min 1 s with an empty HOME and passed; the commits after it change records and documents only. In a fresh clone the lock check reports not applicable when the folder of locked limits is not beside the checkout (in that run it was, and lock passed). `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on release 1.1's final netlists passes with the view-error bar open under `signoff/pending` (flat-7). On release 1.1's hand-off, `make handoff-readback-selftest` failed its three bad inputs as it must (the late clock read +54.6 ps of west setup). `make flat-timing-selftest` on the same netlists failed the late clock as it must (WNS -557.9 ps); its lane view clocked 20 ps late, run by the same command outside make, failed the east outputs' hold bar by +27.8 ps as it must, and its net without parasitics had not ended when this was written. Outputs go to `build/`, which each checkout makes for itself.
+CI (`bash .ci/run`) ran end to end in a fresh clone of bbe7ca0 in 13 min 1 s with an empty HOME and passed; the commits after it change records and documents only. In a fresh clone the lock check reports not applicable when the folder of locked limits is not beside the checkout (in that run it was, and lock passed). `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on release 1.1's final netlists passes with the view-error bar open under `signoff/pending` (flat-7). On release 1.1's hand-off, `make handoff-readback-selftest` failed its three bad inputs as it must (the late clock read +54.6 ps of west setup). `make flat-timing-selftest` on the same netlists failed the late clock as it must (WNS -557.9 ps); its lane view clocked 20 ps late, run by the same command outside make, failed the east outputs' hold bar by +27.8 ps as it must, and its net without parasitics failed as it must (1 driven net without parasitics). Outputs go to `build/`, which each checkout makes for itself.
 
 ## Repository
 
