@@ -18,6 +18,7 @@ SKEW = re.compile(r"^FLAT SKEW (\S+) (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$"
 MEAN = re.compile(r"^FLAT MEAN (\S+) (\S+) (\S+) (top|lane) (\d+) (\S+)$")
 DRIVER = re.compile(r"^FLAT UNANNOTATED (\S+) (\S+) (pin|port|unknown) (-?\d+) (\S+)$")
 BOUNDARY = re.compile(r"^FLAT BOUNDARY (\S+) (\S+) (\d+)$")
+REFERENCE = re.compile(r"^FLAT REFERENCE (\S+) (\S+) (\S+) (\S+)$")
 SKEW_MAX_PS = 100.0
 SKEW_CLOCK = "core_clk"
 # the view may read at most this much slack above flat anywhere in a pin group,
@@ -43,7 +44,18 @@ PIN_GROUPS = {
 }
 
 
-def run_session(mode, corner, level, arguments):
+def run_session(mode, corner, level, arguments, view_future=None):
+    # a flat session counts the port budgets from the registers that its view session chose
+    references = ""
+    if view_future is not None:
+        view = view_future.result()
+        if view["values"] is None:
+            return dict(mode=mode, corner=corner, level=level, values=None,
+                        problem="its view session failed, which chooses the port budgets' reference registers")
+        if not view["references"] or any(len(pins) != 1 for pins in view["references"].values()):
+            return dict(mode=mode, corner=corner, level=level, values=None,
+                        problem="its view session chose no single reference register for each clock")
+        references = " ".join(f"{clock} {{{next(iter(pins))}}}" for clock, pins in sorted(view["references"].items()))
     spef = {
         "top": arguments.top_spef.replace("CORNER", corner),
         "lane": arguments.lane_spef.replace("CORNER", corner),
@@ -59,6 +71,7 @@ def run_session(mode, corner, level, arguments):
         FLAT_LANE_SPEF=spef["lane"],
         FLAT_REPORT_DIR=arguments.out,
         FLAT_LANE_VIEW=arguments.lane_view.replace("CORNER", corner) if level == "view" else "",
+        FLAT_REFERENCES=references,
     )
     tag = f"{mode}_{corner}" if level == "flat" else f"view_{mode}_{corner}"
     log_path = os.path.join(arguments.out, f"{tag}.log")
@@ -90,8 +103,12 @@ def run_session(mode, corner, level, arguments):
              for m in map(MEAN.match, lines) if m and m.group(1, 2) == here}
     drivers = [(m.group(3), int(m.group(4)), m.group(5)) for m in map(DRIVER.match, lines) if m and m.group(1, 2) == here]
     boundary = [int(m.group(3)) for m in map(BOUNDARY.match, lines) if m and m.group(1, 2) == here]
+    references = {}
+    for m in map(REFERENCE.match, lines):
+        if m and m.group(1, 2) == here:
+            references.setdefault(m.group(3), set()).add(m.group(4))
     return dict(mode=mode, corner=corner, level=level, values=[float(value) for value in match.groups()[3:]],
-                problem="", skews=skews, means=means, drivers=drivers,
+                problem="", skews=skews, means=means, drivers=drivers, references=references,
                 boundary=read_boundary(os.path.join(arguments.out, f"{tag}_boundary.tsv"), boundary))
 
 
@@ -152,6 +169,12 @@ def view_error(flat, view):
     return rows
 
 
+def format_references(references):
+    if not references:
+        return "no register"
+    return ", ".join(f"{' or '.join(sorted(pins))} ({clock})" for clock, pins in sorted(references.items()))
+
+
 def figure(value):
     return "-" if value is None or not math.isfinite(value) else f"{value:.1f}"
 
@@ -175,13 +198,14 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     pending = pending_reason(arguments.pending, VIEW_PENDING_KEY)
 
-    # each session holds one corner and one mode, since case analysis cannot be taken back
-    levels = ["flat", "view"] if arguments.lane_view else ["flat"]
-    sessions = [(mode, corner, level) for level in levels for corner in arguments.corners for mode in arguments.modes]
+    # Each session holds one corner and one mode, since case analysis cannot be taken back. The view
+    # sessions are queued first: each flat session waits for its view session's reference registers.
+    pairs = [(mode, corner) for corner in arguments.corners for mode in arguments.modes]
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        results = list(pool.map(lambda item: run_session(*item, arguments), sessions))
-    flat_results = [result for result in results if result["level"] == "flat"]
-    view_results = {(result["mode"], result["corner"]): result for result in results if result["level"] == "view"}
+        views = {pair: pool.submit(run_session, *pair, "view", arguments) for pair in pairs} if arguments.lane_view else {}
+        flats = [pool.submit(run_session, *pair, "flat", arguments, views.get(pair)) for pair in pairs]
+        flat_results = [future.result() for future in flats]
+        view_results = {pair: future.result() for pair, future in views.items()}
 
     passed = 0
     failed = 0
@@ -274,6 +298,15 @@ def main():
             failed += 1
             continue
         passed += 1
+        # both sessions must count the port budgets from the same register of each clock
+        if not result["references"] or result["references"] != view["references"]:
+            print(f"FAIL flat view reference/{mode}/{corner}: the port budgets count from "
+                  f"{format_references(result['references'])} flat and {format_references(view['references'])} "
+                  "in the view session")
+            failed += 1
+            continue
+        passed += 1
+        print(f"  port budgets of both sessions count from {format_references(result['references'])}")
         print(f"view against flat at the lane pins, {mode} {corner} (ps; error is view minus flat, "
               "at the pin of the worst flat slack and the largest over the group):")
         print(f"  {'group':14} {'pins':>5} {'setup flat':>10} {'view':>7} {'error':>6} {'largest':>7}"

@@ -53,8 +53,57 @@ if {!$view} {
   }
 }
 
+# The top's sign-off reads each lane as a block, whose registers it can't see,
+# so the port budgets of the top's constraints (at_mean_arrival) count from
+# the register nearest the mean arrival of the top's own registers; the view
+# session, which reads the lanes as views, chooses the same way. Flat, the
+# lanes' registers would move the mean and the choice. Given the registers
+# that the view session chose (FLAT_REFERENCES, clock and pin), the flat
+# session counts the budgets from the same ones: at_mean_arrival is replaced,
+# once the constraints have sourced /opt/signoff/sdc.tcl, by one that returns
+# that register, so that both sessions time the same budgets.
+set ::flat_references {}
+if {!$view && [info exists ::env(FLAT_REFERENCES)]} {
+  set ::flat_references $::env(FLAT_REFERENCES)
+}
+set ::flat_references_set 0
+proc flat_view_references {command code result op} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::at_mean_arrival] eq ""} {
+    return
+  }
+  proc ::at_mean_arrival {clock} {
+    if {![dict exists $::flat_references $clock]} {
+      error "no reference register for $clock from the view session"
+    }
+    set name [dict get $::flat_references $clock]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+      error "the view session's reference register $name of $clock is not in the flat netlist"
+    }
+    set ::clock_arrival::chosen($clock,$name) $pin
+    return [list -clock $clock -reference_pin $pin]
+  }
+  set ::flat_references_set 1
+}
+if {[dict size $::flat_references]} {
+  trace add execution source leave flat_view_references
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+if {[dict size $::flat_references]} {
+  trace remove execution source leave flat_view_references
+  if {!$::flat_references_set} {
+    puts "FLAT ERROR $::env(FLAT_SDC) did not source /opt/signoff/sdc.tcl, so the port budgets' reference was not set"
+    exit 1
+  }
+}
+# the register that each clock's port budgets count from
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock_name reference
+    puts "FLAT REFERENCE $mode $corner $clock_name $reference"
+  }
+}
 # the lanes' own memories have a typical view only, as the lane's constraints say
 if {!$view} {
   set lane_memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
