@@ -3,7 +3,7 @@
 # lane views: the routed lane once it exists, the placed one before, the floorplan until then
 LANE_VIEW_SOURCE ?= $(firstword $(wildcard build/ckpt_lane/final.odb build/ckpt_lane/route.odb build/ckpt_lane/place.odb) build/ckpt_lane/floorplan.odb)
 LANE_VIEW_SDC ?= $(ckpt_lane_SDC)
-ABSTRACT_SCRIPTS = flow/abstract/write_views.tcl flow/abstract/view_arcs.tcl flow/shiso_ckpt/settings.tcl flow/shiso_ckpt/scan.tcl
+ABSTRACT_SCRIPTS = flow/abstract/write_views.tcl flow/abstract/view_arcs.tcl flow/abstract/view_clock.tcl flow/shiso_ckpt/settings.tcl flow/shiso_ckpt/scan.tcl
 ABSTRACT_INPUTS = $(LANE_VIEW_SOURCE) $(LANE_VIEW_SDC) $(ckpt_lane_SDC_FILES) $(ABSTRACT_SCRIPTS)
 LANE_VIEWS = build/abstract/ckpt_lane.lef build/abstract/ckpt_lane_SS.lib build/abstract/ckpt_lane_TT.lib build/abstract/ckpt_lane_FF.lib build/abstract/ckpt_lane.chains
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)

@@ -1,5 +1,6 @@
 source flow/shiso_ckpt/settings.tcl
 source flow/shiso_ckpt/scan.tcl
+source flow/abstract/view_clock.tcl
 
 set corner $::env(VIEW_CORNER)
 set source_db $::env(VIEW_SOURCE)
@@ -16,8 +17,10 @@ foreach inst [$block getInsts] {
     dict set macros [[$inst getMaster] getName] 1
   }
 }
+set macro_libs {}
 foreach macro [dict keys $macros] {
   read_liberty $lib_dir/$macro.lib
+  lappend macro_libs $lib_dir/$macro.lib
 }
 
 # the lane's constraints leave the clock port without a driving cell for the
@@ -86,6 +89,16 @@ close $file
 set_load 0 [all_outputs]
 puts "views: [apply_view_arc_changes $view [view_arc_changes]] arcs redone"
 
+# the clock pin at the tap buffer's effective load (flow/abstract/view_clock.tcl),
+# from the routed lane's parasitics; a provisional view keeps the lumped pin
+set clock_load lumped
+if {$routed} {
+  set ceff [clock_pin_ceff $abstract_dir/clock_harness_$corner $corner [concat [corner_libs $corner] $macro_libs] \
+    core_clk $lane_tap_buffer [dict get {SS 30 TT 22 FF 17} $corner] $abstract_dir/${lane_cell}_$corner.spef]
+  lassign [apply_view_clock_load $view core_clk $ceff] lumped clock_load
+  puts [format "views: core_clk at %.2f fF, the effective load of %s, in place of %.2f fF" $clock_load $lane_tap_buffer $lumped]
+}
+
 if {$::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$lane_cell.lef
 
@@ -118,7 +131,7 @@ if {$::env(VIEW_LEF)} {
   close $file
 
   set file [open $abstract_dir/source.txt w]
-  puts $file "$lane_cell views from $source_db, stage $stage, clocks [expr {$tree ? "propagated" : "ideal"}]"
+  puts $file "$lane_cell views from $source_db, stage $stage, clocks [expr {$tree ? "propagated" : "ideal"}], clock pin load $clock_load at $corner"
   if {$stage ne "routed"} {
     puts $file "provisional: the views change once the lane is routed"
   }
