@@ -204,3 +204,8 @@ flat-timing-selftest:
 	  echo "flat-timing-selftest: the check passed a lane view clocked 20 ps late"; exit 1; fi
 	@grep -qE '^FAIL flat view error/func/SS: east outputs hold \+2[0-9]\.[0-9] ps' $(FLAT_SELFTEST_OUT)/late_view.log || { echo "flat-timing-selftest: the late view failed for another reason"; grep '^FAIL' $(FLAT_SELFTEST_OUT)/late_view.log | head -5; exit 1; }
 	@echo "flat-timing-selftest: `grep -m1 '^FAIL flat view error/func/SS: east outputs hold' $(FLAT_SELFTEST_OUT)/late_view.log`"
+	@if python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --own-references --modes func --corners SS \
+	  --out $(FLAT_SELFTEST_OUT)/own_references > $(FLAT_SELFTEST_OUT)/own_references.log 2>&1; then \
+	  echo "flat-timing-selftest: the check passed flat and view sessions with different reference registers"; exit 1; fi
+	@grep -q '^FAIL flat view reference/func/SS' $(FLAT_SELFTEST_OUT)/own_references.log || { echo "flat-timing-selftest: own references failed for another reason"; grep '^FAIL' $(FLAT_SELFTEST_OUT)/own_references.log | head -5; exit 1; }
+	@echo "flat-timing-selftest: `grep -m1 '^FAIL flat view reference/func/SS' $(FLAT_SELFTEST_OUT)/own_references.log | cut -c1-160`"

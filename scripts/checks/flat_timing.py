@@ -193,6 +193,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=5400)
     parser.add_argument("--pending", default="signoff/pending", help="pending list; empty for none")
+    parser.add_argument("--own-references", action="store_true",
+                        help="let the flat sessions choose their own reference registers from every register of "
+                             "the block, as before they took the view sessions'; the comparison must then fail")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -203,7 +206,8 @@ def main():
     pairs = [(mode, corner) for corner in arguments.corners for mode in arguments.modes]
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         views = {pair: pool.submit(run_session, *pair, "view", arguments) for pair in pairs} if arguments.lane_view else {}
-        flats = [pool.submit(run_session, *pair, "flat", arguments, views.get(pair)) for pair in pairs]
+        flats = [pool.submit(run_session, *pair, "flat", arguments,
+                             None if arguments.own_references else views.get(pair)) for pair in pairs]
         flat_results = [future.result() for future in flats]
         view_results = {pair: future.result() for pair, future in views.items()}
 
