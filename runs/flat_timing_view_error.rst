@@ -485,3 +485,140 @@ no better at FF, so the flow keeps the lumped pin. What is left for a build
 of its own: the top's port budgets referred to the mean of the whole block's
 registers (the lane views' ``.arrival`` figures give the lanes' share), and
 a clock pin load that leaves the slew out of the calibration.
+
+The budgets' reference and the clock pin's effective load (view-trial-4, view-trial-5)
+--------------------------------------------------------------------------------------
+
+Both trials ran on release 1.1's sign-off netlists and parasitics (the
+build of cb502eb), ``func`` at SS and FF, four sessions at a time.
+
+**The budgets' reference (view-trial-4).** The west inputs and east outputs
+carried a part of their error that was not the view's: flat, the top's
+``at_mean_arrival`` chose its reference register from all 11,708 registers,
+against the view session's 1,320, so the two sessions timed different port
+budgets (above). From e40bc41 the flat session counts the budgets from the
+registers that its view session chose (``FLAT_REFERENCES`` in
+``scripts/checks/flat_timing.tcl``), both sessions print them, and the
+comparison fails where they differ. View-trial-4 is flat timing of e40bc41
+with release 1.1's lane views; ``u_cycle_table.g_ring[0].occupancy[0]`` at SS
+and ``u_sequencer.checked_total[1][56]`` at FF served both sessions. What is
+left has the one sign pattern of a late lane clock, at every group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Largest error
+     - flat-7 SS
+     - view-trial-4 SS
+     - flat-7 FF
+     - view-trial-4 FF
+   * - West inputs
+     - +9.6 setup
+     - +4.3 setup
+     - +9.5 setup
+     - +2.0 setup
+   * - East outputs
+     - +8.8 hold
+     - +4.9 hold
+     - +8.0 hold
+     - +2.2 hold
+   * - North inputs
+     - +4.2 setup
+     - +4.2 setup
+     - +1.9 setup
+     - +1.9 setup
+   * - North outputs
+     - +5.3 hold
+     - +5.3 hold
+     - +2.1 hold
+     - +2.1 hold
+   * - Scan outputs
+     - +7.0 hold
+     - +7.0 hold
+     - +2.7 hold
+     - +2.7 hold
+
+**The lane clock behind the view.** A probe in both sessions (func, SS)
+read lane 0's clock. The top's tap buffer ``clkbuf_lane_0``
+(``BUFx8_ASAP7_75t_L``) switched at 318.88 ps flat and at 322.29 ps against
+the view: against the view it drives the pin's lumped 12.09 fF (12.76 fF with
+the top's wire), flat the lane's clock wire, whose 2.3 kOhm shield most of
+it (OpenSTA's Pi model C1 = 9.87 fF, Rpi = 1.67 kOhm, C2 = 2.89 fF, an
+effective load of 7.07 fF). The late mean arrival at lane 0's registers was
+526.56 ps flat and 530.38 ps against the view (the pin at 325.41 ps and the
+view's 204.97 ps behind it), 3.8 ps late, of which the tap buffer gives 3.4.
+View-trial-3 had calibrated the load on the registers' mean arrival behind
+an ideal edge, which folds the lane's own wire into the load, and found
+5.81 fF: too small, hence its over-correction.
+
+**The effective load (view-trial-5).** From 212d144 the view script builds a
+harness of the tap buffer and the lane's netlist and parasitics, reads the
+effective capacitance of the buffer's rising arc from OpenSTA's
+``report_dcalc``, and writes it as the clock pin's capacitance
+(``flow/abstract/view_clock.tcl``): 7.43 fF at SS and 5.82 fF at FF on
+release 1.1's lane. It moves little with the buffer's input slew (7.36 to
+7.50 fF at SS and 5.82 to 6.06 fF at FF, from 17 to 38 ps). View-trial-5 is
+flat timing of e40bc41 with views that differ from release 1.1's in that
+capacitance alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - West inputs
+     - +0.2, +0.4
+     - +1.2, +1.4
+     - -1.0, -0.9
+     - +2.0, +2.2
+   * - North inputs
+     - +0.3, +0.3
+     - +0.8, +1.7
+     - -0.9, -0.9
+     - +1.8, +2.2
+   * - Scan inputs
+     - not timed
+     - +1.3, +1.3
+     - not timed
+     - +2.0, +2.0
+   * - East outputs
+     - +0.9, +1.4
+     - +0.7, +1.0
+     - +1.3, +2.1
+     - -1.1, -0.6
+   * - North outputs
+     - +0.2, +2.9
+     - -0.3, +1.3
+     - +1.4, +2.9
+     - -1.4, -0.8
+   * - Scan outputs
+     - not timed
+     - +1.0, +3.4
+     - not timed
+     - -0.9, 0.0
+
+(ps, at the group's worst flat-slack pin and the largest over the group.)
+The largest error fell from +7.0 to +3.4 ps at SS and rose from +2.7 to
++2.9 ps at FF (both against view-trial-4; the message of 212d144 gives +4.9
+ps for SS, the largest outside the scan outputs); the bar of +2 ps is missed at seven group figures, by up to
+1.4 ps. Three kinds are left: at FF the lanes are now clocked about 1.5 ps
+early behind the view (inputs gain hold, outputs setup), since the view's
+registers are still timed from an ideal edge at 17 ps, not from the
+buffer's real edge through the lane's wire; ``u_lane0/rec_valid`` reads
++2.9 ps of setup at both corners; and ``u_lane1/scan_out[2]`` +3.4 ps of
+hold at SS. A probe of both (``report_checks -through``, func, SS, both
+sessions) read them. ``rec_valid`` drives 21.6 fF of wire: the view's output
+arc reached the pin 1.0 ps before the lane's output buffer flat, and the
+top's next buffer (``wire8046``) took 80.36 ps against the view and
+82.27 ps flat, since the view drives the top's net from the pin at the
+arc's lumped load while flat the lane's own wire lies between its buffer
+and the pin. ``scan_out[2]`` comes from a lockup latch (``DLLx1``,
+clocked on the falling edge): against the view the pin switched at
+1,096.78 ps and flat the lane's output buffer at 1,091.69 ps, 5.1 ps
+apart, of which the top's wire gave back 1.7 ps. Neither is the clock pin's.
+No view is more than 1.4 ps pessimistic at a group's worst pin.

@@ -949,6 +949,39 @@ report when it ran, and that report was later overwritten.
      -
      -
      - :doc:`flat_timing_view_error`
+   * - top-wells-6
+     - cb502eb (q)
+     - ``shiso_ckpt``
+     - ``--only lvs`` on top-build-7 with signoff 1.6d, tried again on 2026-12-21: the same 1,884 n-wells
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_1`
+   * - view-trial-4
+     - e40bc41 (s)
+     - both
+     - Flat timing with the port budgets counted from the view session's reference registers, release-1.1's lane views, func at SS and FF: lane pins at most +7.0 ps (scan outputs, hold, SS; west inputs +4.3 ps, east outputs +4.9 ps, were +9.6 and +8.8 ps in flat-7), +2.7 ps at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`flat_timing_view_error`
+   * - view-trial-5
+     - 212d144 (s)
+     - both
+     - As view-trial-4 with the lane views' clock pin at the tap buffer's effective load (7.43 fF at SS, 5.82 fF at FF, for 12.09 and 12.32): lane pins at most +3.4 ps at SS and +2.9 ps at FF, bar of +2 ps missed at 7 group figures
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`flat_timing_view_error`
 
 Notes on the commit column:
 
@@ -1012,6 +1045,11 @@ no flow stage reads, so the second ``make signoff`` rebuilt nothing.
 (r) The trial script of that commit, run on the lane database and view
 SPEF of release-1.1, with flat timing and the read-back's ``views`` part
 of cb502eb on release-1.1's sign-off netlists and parasitics.
+
+(s) The scripts of that commit on the lane database, view SPEF, sign-off
+netlists and sign-off parasitics of release-1.1's build at cb502eb; the
+views of view-trial-5 were written by that commit's view script (its clock
+pin step alone, on copies of release-1.1's views).
 
 The overflow column gives the global placement overflow at which the run
 stopped. The utilization of the top counts the lanes and the cycle-table
