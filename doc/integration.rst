@@ -186,7 +186,7 @@ lane's. The chip's own drop to the bumps comes on top of these.
        the lanes' centre line, landing on the lanes' M6 pins
    * - Power at the workload
      - 278.1 mW (``test=workload`` at TT, 0.7 V); 278.2 mW in release 1.1
-       (top-signoff-6), with the same drops
+       (top-signoff-7), with the same drops
    * - Supply current at the workload and at 1.25 times it
      - 397 mA and 497 mA
    * - Current per bump, even share over 16
@@ -233,13 +233,15 @@ north edge. The chip provides each from its own source.
 
 ``core_clk`` is buffered at its port and runs down a spine to the four lane
 clock pins, which arrived within 3.8 ps of one another at SS and 16.3 ps at
-FF after the top's clock tree (top-build-5, and again in top-build-7).
+FF after the top's clock tree (top-build-5; not measured again in top-build-8).
 Behind its pin each lane adds 191.6 ps (SS), 146.3 ps (TT) and 119.9 ps
 (FF) to its registers' mean arrival (the lane views of release 1.1, timed
 with the tap buffers' slew at the pin and the lane's own derates). The
-top's own ``core_clk`` registers are balanced to the lanes' registers. The
+lane views' clock pin holds 7.43 fF (SS), 6.40 fF (TT) and 5.82 fF (FF),
+the effective load that the tap buffer sees on the lane's clock net
+(``flow/abstract/view_clock.tcl``). The top's own ``core_clk`` registers are balanced to the lanes' registers. The
 skew of ``core_clk`` over all 11,708 registers and latches of both levels
-is 56.7 ps at SS and 34.4 ps at FF (flat-7), against a limit of 100 ps. The registers on port paths lie
+is 56.5 ps at SS and 35.1 ps at FF (flat-8), against a limit of 100 ps. The registers on port paths lie
 within 10.3 ps of the mean (top-signoff-3).
 
 Port budgets
@@ -532,8 +534,8 @@ with, and it also lists the lane's M1 and M2 rails.
 Open items
 ----------
 
-These are open at the build that the hand-off views come from (top-build-7
-of release 1.1, handoff-5).
+These are open at the build that the hand-off views come from (top-build-8
+of release 1.1's build of record at 212d144, handoff-6).
 Each stands in ``signoff/pending`` or in the run records, where its cause is
 given.
 
@@ -546,27 +548,27 @@ given.
      - Run, status
    * - N-wells without a tap in the merged GDS
      - 1,884, all inside the lanes
-     - top-signoff-6, listed as the tool's, so the top reads SIGNOFF OPEN
-       and its release run (top-release-2) fails; the top's own rows pass
+     - top-signoff-7, listed as the tool's, so the top reads SIGNOFF OPEN
+       and its release run (top-release-3) fails; the top's own rows pass
        with the lane cells removed (top-wells-4), and the lane's own run
        passes wells
    * - Lane views against flat timing
-     - at most +9.6 ps of setup and +9.3 ps of hold above flat at the lane
-       pins, and at most 9.3 ps below it at a group's worst pin; of this,
-       up to 7.5 ps at the pins that meet the block's ports is the top's
-       port-budget reference (the mean arrival of the registers the top
-       alone sees), and about 3.9 ps at SS and 1.7 ps at FF the lumped clock
-       pin, which clocks the lanes late behind the view
-     - flat-7; open under ``views:lane_pins`` against a bar of +2 ps. The
+     - at most +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup
+       (north outputs, FF) above flat at the lane pins, and at most 1.1 ps
+       below it at a group's worst pin; the clock pin holds the tap
+       buffer's effective load, and the registers behind it are timed from
+       an ideal edge at the tap buffers' slew, which leaves the lanes about
+       1.5 ps early at FF behind the view
+     - flat-8; open under ``views:lane_pins`` against a bar of +2 ps. The
        lane views are used inside the block only
    * - The top's view against flat timing
      - measured residual error, view slack minus flat slack at the block's
-       ports in ``func``: at SS at most +5.4 ps of hold at the east ports
-       and +4.6 ps of setup at the west ports, at FF at most +2.4 ps of
-       hold (east) and +2.0 ps of setup (west); +2.3 ps or less at the TAP,
-       scan and AHB-Lite ports; at no group's worst port is the view more
-       than 2.9 ps pessimistic
-     - views-3; open under ``views:top_ports`` against a bar of +2 ps. The
+       ports in ``func``: at SS at most +2.4 ps of setup at the east ports
+       and +2.3 ps at ``tdo``, at FF at most +2.7 ps of setup (east) and
+       +2.3 ps of hold (west); +2.0 ps or less at the scan and AHB-Lite
+       ports; at no group's worst port is the view more than 0.9 ps
+       pessimistic
+     - views-4; open under ``views:top_ports`` against a bar of +2 ps. The
        view is optimistic by at most these figures, which the chip's own
        margins need not exceed
    * - Reset inputs in the view

@@ -622,3 +622,71 @@ clocked on the falling edge): against the view the pin switched at
 1,096.78 ps and flat the lane's output buffer at 1,091.69 ps, 5.1 ps
 apart, of which the top's wire gave back 1.7 ps. Neither is the clock pin's.
 No view is more than 1.4 ps pessimistic at a group's worst pin.
+
+Release 1.1's build of record (flat-8)
+--------------------------------------
+
+Flat-8 is flat timing in the build of record at 212d144
+(:doc:`release_1_1`), whose lane views hold the tap buffer's effective load
+at the clock pin and whose top was built against them; the flat sessions
+count the port budgets from the view sessions' reference registers. 64
+items passed, 29 are open under ``views:lane_pins`` and none failed. Setup
++16.2 ps at SS, hold +2.5 ps at FF (``west_data[142]`` into lane 0; +4.7 ps
+inside a lane in flat-7), skew 56.5 ps (SS) and 35.1 ps (FF). The lane
+views' error in ``func`` (``capture`` and ``bist`` read the same, and
+``shift`` the same but for the scan pins' setup, which it alone times: at
+most +0.3 ps on the inputs and +2.0 ps on the outputs at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - West inputs
+     - +0.2, +0.4
+     - +1.2, +1.4
+     - -1.0, -0.9
+     - +2.1, +2.2
+   * - North inputs
+     - +0.3, +0.3
+     - +0.8, +1.8
+     - -0.9, -0.9
+     - +1.8, +2.2
+   * - Scan inputs
+     - not timed
+     - +1.2, +1.3
+     - not timed
+     - +2.0, +2.1
+   * - East outputs
+     - +0.9, +1.4
+     - +0.7, +1.0
+     - +1.3, +2.1
+     - -1.1, -0.6
+   * - North outputs
+     - +0.2, +2.0
+     - 0.0, +0.7
+     - +1.4, +2.3
+     - -1.1, -0.8
+   * - Scan outputs
+     - not timed
+     - +1.0, +3.1
+     - not timed
+     - -0.9, 0.0
+
+(ps, at the group's worst flat-slack pin and the largest over the group.)
+The largest error is +3.1 ps of hold at SS (``u_lane3/scan_out[3]``, a
+lockup latch's output) and +2.3 ps of setup at FF (``u_lane0/bist_fail[3]``),
+against +9.6 and +9.5 ps in flat-7; the bar of +2 ps is missed by up to
+1.1 ps, at 29 items: two group figures in each mode at SS, five at FF (six
+in ``shift``). The figures are view-trial-5's within 0.9 ps (the north outputs'
+setup, whose largest moved from ``rec_valid`` to ``bist_fail[3]``), so the
+top's tree, rebuilt against the changed views, did not move the error. No view is
+more than 1.1 ps pessimistic at a group's worst pin. What limits the views
+is as in view-trial-5: the registers behind the pin are timed from an ideal
+edge at the tap buffers' slew, which leaves the lanes about 1.5 ps early
+at FF; long output wires that the view drives from the pin at a lumped
+load; and the lockup latches' outputs.

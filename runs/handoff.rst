@@ -361,6 +361,69 @@ list. The reset inputs read hundreds of ps of setup high because the view
 folds the clock latency into checks that the bounds leave out; the chip must
 keep these ports' bounds from the block's SDC.
 
+Release 1.1's build of record (handoff-6, views-4)
+--------------------------------------------------
+
+``make handoff`` wrote the 29 views of the build of record from the
+databases of 212d144 (:doc:`release_1_1`), whose lane views hold the tap
+buffer's effective load at the clock pin. ``make handoff-readback`` passed
+26 items with 5 open under ``views:top_ports`` (21:05 to 21:17 UTC, beside
+flat timing and the top's release run). A first read-back, started while the
+top's sign-off run was still writing its report, failed the six items that
+read that report and is not counted. The top's timing from its own netlist,
+SPEF and the lanes' Liberty read +16.17 ps of setup at SS and +5.08 ps of
+hold at FF against sign-off's +16.17 and +4.93 ps. The views part,
+``func``, ps, at the port of worst flat slack and the largest over the
+group:
+
+.. list-table:: Error of the top's view of the build of record (views-4)
+   :header-rows: 1
+   :widths: 16 8 14 14 14 14
+
+   * - Group
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - West
+     - 1,153
+     - +0.4, +0.7
+     - +1.5, +1.7
+     - -0.9, -0.8
+     - +2.2, +2.3
+   * - East
+     - 1,152
+     - +1.8, +2.4
+     - +1.2, +1.5
+     - +1.8, +2.7
+     - -0.9, -0.4
+   * - AHB-Lite
+     - 95
+     - +0.3, +1.1
+     - +0.3, +0.7
+     - +0.1, +0.7
+     - +0.2, +0.3
+   * - TAP
+     - 3
+     - +2.3, +2.3
+     - +0.2, +1.7
+     - +1.5, +1.5
+     - +0.3, +1.1
+   * - Scan
+     - 72
+     - +1.5, +2.0
+     - -0.2, +1.1
+     - +1.0, +1.2
+     - -0.0, +2.0
+
+Against views-3 the largest error fell from +5.4 to +2.4 ps at SS and rose
+from +2.4 to +2.7 ps at FF; five group figures stay over the bar of +2 ps,
+by up to 0.7 ps (east setup at FF). At FF the west hold and east setup
+errors have the sign of lanes clocked early behind the view, as at the lane
+pins (:doc:`flat_timing_view_error`). The TAP's +2.3 ps of setup at SS
+(``tdo``) is the same as views-3's, on a path that does not meet the lanes.
+
 Release 1.1 (handoff-5, views-3)
 --------------------------------
 

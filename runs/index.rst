@@ -982,6 +982,116 @@ report when it ran, and that report was later overwritten.
      -
      -
      - :doc:`flat_timing_view_error`
+   * - lane-build-4
+     - 212d144
+     - ``ckpt_lane``
+     - Synthesis to GDS in release-1.1's build of record: ``final.odb`` equal to release 1.0's to the byte
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 0
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_1`
+   * - lane-signoff-10
+     - 212d144
+     - ``ckpt_lane``
+     - Sign-off in the build of record: SIGNOFF PASS, 29 checks
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_1`
+   * - lane-release-3
+     - 212d144
+     - ``ckpt_lane``
+     - ``--release`` on the build of record's lane: SIGNOFF PASS, 29 checks, mutants 29 of 30 and 18 of 20
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_1`
+   * - top-build-8
+     - 212d144
+     - ``shiso_ckpt``
+     - Synthesis to GDS in the build of record, lane views with the clock pin at its effective load: 597 hold buffers at the clock tree, global route -83.9 ps, 0 markers, ECO +16.2 ps and +6.2 ps after routing
+     - +16.2 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 2,066 um2
+     - :doc:`release_1_1`
+   * - top-signoff-7
+     - 212d144
+     - ``shiso_ckpt``
+     - Sign-off in the build of record: SIGNOFF OPEN, 30 passed (``record`` 17 of 17), open: LVS wells (``tool:``)
+     - +16.2 ps
+     - 0
+     - +4.9 ps
+     - 
+     - 0
+     - 2,066 um2
+     - :doc:`release_1_1`
+   * - flat-8
+     - 212d144
+     - both
+     - Flat timing in the build of record: 64 passed, 29 open (``views:lane_pins``), 0 failed; largest view error +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF)
+     - +16.2 ps
+     - 0
+     - +2.5 ps
+     - 
+     - 
+     - 
+     - :doc:`flat_timing_view_error`
+   * - checks-7
+     - 212d144
+     - both
+     - Own checks in the build of record on the final netlists: scan shift 9 of 9 and 37 of 37, physical figures 6 of 6 and 14 of 14 (top hold buffers 4.62%, SLVT 2.71%), four-state reset 34 of 34, BIST clean and with a stuck bit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_1`
+   * - handoff-6
+     - 212d144
+     - both
+     - Hand-off views of the build of record (29 files), read back: 26 passed, 5 open under ``views:top_ports``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_1`
+   * - views-4
+     - 212d144
+     - ``shiso_ckpt``
+     - The top's view of the build of record against flat timing at the ports: at most +2.4 ps of setup (east, SS) and +2.7 ps of setup (east, FF), bar of +2 ps open at 5 group figures
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff`
+   * - top-release-3
+     - 212d144
+     - ``shiso_ckpt``
+     - ``--release`` on the build of record's top: SIGNOFF FAIL, 30 passed, failed: LVS wells; mutants 29 of 30 and 19 of 20
+     - +16.2 ps
+     - 0
+     - +4.9 ps
+     - 
+     - 0
+     - 2,066 um2
+     - :doc:`release_1_1`
 
 Notes on the commit column:
 
@@ -1063,9 +1173,10 @@ views carry the lane's propagated clock. The top's placement runs are timed
 with ideal clocks, and its back-end runs with its own clock tree.
 
 Both levels were rebuilt from an empty build folder by ``make signoff`` in
-release-1 and again in release-1.1. The lane is signed off (lane-signoff-9,
-lane-release-2). The top passes every check but the lanes' n-wells, which
-its run counts without the lanes' taps (top-signoff-6, top-release-2). In
+release-1 and twice in release-1.1, whose build of record is at 212d144.
+The lane is signed off (lane-signoff-10, lane-release-3). The top passes
+every check but the lanes' n-wells, which its run counts without the lanes'
+taps (top-signoff-7, top-release-3). In
 the top's ``signoff`` rows up to top-signoff-2 the setup column gives the
 run's worst setup item, the shift output to ``scan_out[35]``, and the hold
 column its worst removal. The DRC column gives router markers for build runs and the
@@ -1077,8 +1188,8 @@ Layout pictures
 .. image:: shiso_ckpt_final.png
    :width: 40%
 
-``shiso_ckpt_final.png`` was drawn from ``final.odb`` of top-build-7
-(release-1.1) by ``flow/shiso_ckpt/image.tcl``, the script of ``make
+``shiso_ckpt_final.png`` was drawn from ``final.odb`` of top-build-8
+(release-1.1's build of record) by ``flow/shiso_ckpt/image.tcl``, the script of ``make
 top-final-image``, at 900 pixels wide, signal wires without the supply mesh.
 
 .. image:: ckpt_lane_final.png

@@ -19,6 +19,178 @@ outline, the pin plan, the bump pitch and every budget are those of release
   its ports (:doc:`handoff`). Both bars stand open in ``signoff/pending``.
 * The block's bench gains ``test=record_newer`` (:doc:`testbench_mutants`).
 
+Build of record (212d144)
+-------------------------
+
+Release 1.1 was built twice. The build of record is the second, at
+212d144, which adds two changes to the first's (8fe6682 and cb502eb, below):
+
+* Flat timing counts the port budgets from the reference registers that its
+  view session chose, as the top's sign-off does (e40bc41); before, its flat
+  sessions chose them from the lanes' registers as well, which put part of
+  the top's constraints into the lane view's measured error.
+* The lane views' clock pin holds the effective load that OpenSTA gives the
+  top's tap buffer on the lane's clock net, 7.43 fF at SS, 6.40 fF at TT and
+  5.82 fF at FF, in place of the whole net's 12.09 to 12.32 fF
+  (``flow/abstract/view_clock.tcl``, 212d144). The trials behind both are in
+  :doc:`flat_timing_view_error` (view-trial-4, view-trial-5).
+
+A fresh clone of 212d144 was built from an empty build folder on 15 cores,
+the thread count pinned at 12. The commands, in the order they ran::
+
+    make -j2 signoff THREADS=12            # 17:40:17 UTC to 21:43:59, no error (a)
+    signoff run signoff/ckpt_lane.toml --release -j 3 --out build/signoff/ckpt_lane_release
+                                           # 18:18:13 to 18:44:30, beside the top's flow
+    make handoff THREADS=4                 # 20:35:07 to 20:46:22, beside the top's sign-off
+    signoff run signoff/shiso_ckpt.toml --release -j 6 --out build/signoff/shiso_ckpt_release
+                                           # 20:35:07 to 21:19:03, exit 1 (SIGNOFF FAIL on the wells alone)
+    make handoff-readback                  # 21:05 to 21:17:47, exit 0
+
+(a) The make's log ends with its last check and no error. Its exit status
+was not written: the wrapper that would have written it was stopped at
+18:35, so that the later steps could start beside the make (below).
+
+A first ``make handoff-readback`` (20:46 to 20:58) ran while the top's
+sign-off run was still writing its report, and failed its six items that
+read that report; the run above repeated it. The top's run, the release runs, the hand-off and the
+flat-timing sessions overlapped, so the times below are not those of a
+quiet machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Stage or run
+     - Time
+     - Result
+   * - Lane synthesis to GDS (lane-build-4)
+     - 35 min
+     - synthesis 21 s, floorplan 19 s, placement 115 s, clock tree 86 s,
+       route 1,803 s, finish 60 s, GDS 5 s; ``final.odb`` equal to release
+       1.0's to the byte (``8fbc24ee...``)
+   * - Lane sign-off (lane-signoff-10)
+     - 10 min
+     - SIGNOFF PASS, 29 checks, ``record`` 16 of 16
+   * - Lane views
+     - 4 min
+     - SS, TT and FF, one session each, 71 to 91 s with the clock pin's
+       harness
+   * - Lane release run (lane-release-3)
+     - 26 min
+     - SIGNOFF PASS, 29 checks, mutants 29 of 30 and 18 of 20
+   * - Top synthesis to GDS (top-build-8)
+     - 2 h 10 min
+     - synthesis 23 s, floorplan 34 s, placement 163 s, clock tree 654 s
+       (597 hold buffers, 736 in the first build), global route 1,274 s
+       (-83.9 ps, -101.7 ps in the first build), route 2,787 s (0 markers),
+       ECO 2,746 s (126 cells without loads removed, 2 hold buffers, 27
+       cells changed, 92 nets routed again; +16.2 ps setup and +6.2 ps hold
+       after routing), finish 86 s, GDS 23 s
+   * - Top sign-off (top-signoff-7)
+     - 34 min
+     - SIGNOFF OPEN: 30 passed, ``record`` 17 of 17 against the first
+       build's figures, ``lvs`` open on the lanes' 1,884 n-wells alone
+   * - Flat timing (flat-8)
+     - 32 min
+     - 64 passed, 29 open under ``views:lane_pins``, 0 failed: setup +16.2 ps at SS, hold +2.5 ps at FF (``west_data[142]`` into lane 0), skew 56.5 ps (SS) and 35.1 ps (FF); the lane views at most +3.1 ps above flat at the lane pins (:doc:`flat_timing_view_error`)
+   * - Own checks (checks-7)
+     - 9 min
+     - the scan select proof; scan shift of 8 lane and 36 top chains (9 of 9, 37 of 37); physical figures 6 of 6 and 14 of 14 (top SLVT 2.71%, hold buffers 4.62%); four-state reset 34 of 34; BIST through the TAP clean (8 of 8) and with a stuck read bit in lane 2 (7 of 7)
+   * - Hand-off and read-back (handoff-6, views-4)
+     - 11 min and 12 min
+     - 29 files; read-back 26 passed, 5 open under ``views:top_ports``, 0 failed: the top's view at most +2.4 ps above flat timing at SS and +2.7 ps at FF (:doc:`handoff`)
+   * - Top release run (top-release-3)
+     - 44 min
+     - SIGNOFF FAIL: 30 passed, ``lvs`` failed on the lanes' n-wells alone, where no pending row applies; mutants 29 of 30 and 19 of 20
+
+Figures that changed against the first build (cb502eb's runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First build
+     - Build of record
+   * - Top setup at SS (func, capture, bist; shift)
+     - +12.1 ps; +57.3 ps (top-signoff-6)
+     - +16.2 ps; +64.3 ps (top-signoff-7)
+   * - Top hold at FF
+     - +3.1 ps
+     - +4.9 ps
+   * - Top hold at SS and TT
+     - +16.8 ps, +9.4 ps
+     - +22.6 ps, +11.8 ps
+   * - Top cell area, placed cells
+     - 2,046.4 um2, 15,986
+     - 2,065.9 um2, 16,253
+   * - Top wire length, vias
+     - 207,192 um, 166,528
+     - 207,573 um, 167,837
+   * - Top power at workload
+     - 278.18 mW
+     - 278.20 mW
+   * - Top static drop, VDD and VSS
+     - 1.473%, 1.464%
+     - 1.473%, 1.464%
+   * - Top clock skew, latency (sign-off)
+     - 31.8 ps, 477.5 ps
+     - 34.4 ps, 480.8 ps
+   * - Stock DRC markers, not judged
+     - 244,456
+     - 244,497
+   * - Top hold buffers (own check), SLVT share
+     - 76.15 of 2,040.38 um2 (3.73%), 456 of 15,849 cells (2.88%)
+     - 95.14 of 2,059.95 um2 (4.62%), 436 of 16,116 cells (2.71%)
+   * - Flat timing: setup at SS, hold at FF
+     - +12.2 ps, +4.7 ps inside a lane (flat-7)
+     - +16.2 ps, +2.5 ps from ``west_data[142]`` into lane 0 (flat-8)
+   * - Flat skew of ``core_clk``, SS and FF
+     - 56.7 ps, 34.4 ps
+     - 56.5 ps, 35.1 ps
+   * - Largest lane view error over the bar (lane pins)
+     - +9.6 ps setup, SS (flat-7)
+     - +3.1 ps hold, SS; +2.3 ps setup, FF (flat-8)
+   * - Largest top view error over the bar (ports)
+     - +5.4 ps hold, SS; +2.4 ps, FF (views-3)
+     - +2.4 ps setup, SS; +2.7 ps setup, FF (views-4)
+
+The lane's figures are those of the first build, whose database it equals.
+``runs/signoff.csv`` still holds the first build's figures, which the
+``record`` check compared within its bounds; it was not renewed.
+
+``flow/shiso_ckpt/report_floorplan.tcl`` and ``scripts/check_floorplan.py``
+ran on the placed databases of the build of record (lane-build-4 and
+top-build-8, reports written outside the build folder): PASS, 0 failed, with
+the first build's figures: lane utilization 53.19%; top channels 6.05 um
+west and east, 7.85, 7.85 and 7.80 um between the lanes, 4.90 um below the
+lowest; scan chains 323 to 324 (lane) and 325 to 327 (top) flops.
+
+The ECO's hold margin stays at 6 ps. It came from the largest hold error of
+the lane views at the lane pins on release 1.0's netlists (+5.5 ps, flat-6)
+and covers the build of record's largest hold error at FF, +2.2 ps
+(flat-8). Flat hold at FF fell from +4.7 ps to +2.5 ps, on a path from the
+block's west port into lane 0 whose view error is +2.1 to +2.2 ps; the top's
+hold buffers grew from 3.73% to 4.62% of its cell area. Setup keeps 15 ps.
+
+Both view bars stay open in ``signoff/pending``, under ``views:lane_pins``
+and ``views:top_ports``, with the build of record's figures and what limits
+them; six view changes and measurements stand behind them
+(:doc:`flat_timing_view_error`, :doc:`handoff`).
+
+Self-tests on this build: ``make handoff-readback-selftest`` failed its
+three bad inputs as it must (21:23 to 21:34; the late clock read +50.7 ps of
+west setup). ``make flat-timing-selftest``'s four cases ran on the first
+build's netlists with the scripts of ca83d0b and failed as they must (the
+late clock, WNS -557.9 ps; the net without parasitics; the view clocked
+20 ps late, east outputs' hold +23.9 ps; flat sessions with their own
+reference registers). The TT views were written and not timed against flat
+timing. CI (``bash .ci/run``, fresh clone of 7db90fc, empty HOME) passed in
+13 min 24 s.
+
+First build (8fe6682 and cb502eb)
+---------------------------------
+
 The whole design was rebuilt from an empty build folder in a fresh clone of
 8fe6682, on 15 cores with the thread count pinned at 12.
 The commands, in the order they ran (``build/`` empty at the start)::

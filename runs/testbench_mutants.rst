@@ -620,3 +620,9 @@ top-release-2 caught 29 of 30 mutants and 19 of 20 in control logic
 survivor 95, ``replay_error`` stuck at 0 in ``pop_read``, the survivor
 explained above); lane-release-2 caught 29 of 30 and 18 of 20 (survivors
 16, 92 and 96).
+
+Release 1.1's build of record at 212d144 (:doc:`release_1_1`), whose RTL
+and benches are those of the first build: top-release-3 caught 29 of 30
+mutants and 19 of 20 in control logic (survivors 1 and 95, as in
+top-release-2); lane-release-3 caught 29 of 30 and 18 of 20 (survivors 16,
+92 and 96, as in lane-release-2).
