@@ -1,8 +1,11 @@
 # Trial (view-trial-3, runs/flat_timing_view_error.rst): a copy of a lane
 # view whose clock pin holds the effective capacitance that the top's tap
 # buffer drives through the lane's clock wire, in place of the whole net's.
-# Not part of the flow: the trial over-corrected (the record gives the
-# figures), so the views that the flow writes keep the lumped pin.
+# Not part of the flow: the trial calibrated the load on the registers'
+# mean arrival, which folds the lane's clock wire into it, and
+# over-corrected (the record gives the figures). From 212d144 the flow's
+# views take the effective capacitance from OpenSTA's delay calculator
+# instead (flow/abstract/view_clock.tcl, view-trial-5).
 #
 #   env VIEW_SOURCE=build/ckpt_lane/final.odb VIEW_CORNER=SS \
 #     VIEW_SPEF=build/abstract/ckpt_lane_SS.spef VIEW_IN=build/abstract/ckpt_lane_SS.lib \
