@@ -690,3 +690,15 @@ is as in view-trial-5: the registers behind the pin are timed from an ideal
 edge at the tap buffers' slew, which leaves the lanes about 1.5 ps early
 at FF; long output wires that the view drives from the pin at a lumped
 load; and the lockup latches' outputs.
+
+An open question about flat timing at the lane edge. Flat timing reads the
+top's SPEF and each lane's SPEF (``read_spef -path``), so a net that crosses
+a lane's edge gets two parasitic networks that join at the lane pin.
+``report_net`` on lane 0's clock net in a flat session (release 1.1's first
+build, func, SS) counted both parts' wire (11.60 fF, the lane's 10.93 fF and
+the top's 0.67 fF), so OpenSTA does read both. A trial SPEF that joined
+every such net into one network by script, not committed, moved lane 0's
+clock root by 0.7 ps (335.14 to 334.43 ps) and its registers' mean late
+arrival by 1.2 ps earlier (526.56 to 525.41 ps). Which of the two is
+closer was not settled, so flat timing's figures at the lane pins may carry
+an error of about 1 ps of their own.
