@@ -53,6 +53,7 @@ Open:
 - The 1,884 untapped n-wells in the top's run. They are the lanes' own (4 x 471), whose taps are inside `ckpt_lane`, which the top's run does not look into; the lane's own run passes wells, and the top's run on copies of the GDS without the lanes' cells passes wells (top-wells-3 and top-wells-4). signoff 1.6d reads the same 1,884 in release 1.1 (top-signoff-5 to top-signoff-7, top-release-2 and top-release-3, and top-wells-6, tried again on 2026-12-21). The row stays open with a `tool:` reason, so the top reads SIGNOFF OPEN, and its release run fails on this item.
 - The lane views read up to +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF) above flat timing at the lane pins in the build of record, against a bar of +2 ps (flat-8, `views:lane_pins` in `signoff/pending`); release 1.1's first build read +9.6 ps (flat-7), and release 1.0 +50.8 ps. Two corrections took most of it ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): flat timing's port budgets now count from the registers that the view session chose, and the view's clock pin holds the tap buffer's effective load. What is left: at FF the lanes are clocked about 1.5 ps early behind the view, whose registers are timed from an ideal edge at the tap buffers' slew, not from the buffer's edge through the lane's clock wire; output pins with long wires drive the top's net from the pin at the arc's lumped load (probed on `rec_valid`, 21.6 fF, in view-trial-5); and the lockup latches' outputs (`scan_out`) read late behind the view.
 - The top's hand-off view reads up to +2.4 ps of setup (east ports, and +2.3 ps at `tdo`) above flat timing of the block at its ports at SS, and up to +2.7 ps (east setup) and +2.3 ps (west hold) at FF (views-4, `views:top_ports`), against +5.4 ps at SS before the clock pin's change (views-3). Its reset inputs are bounded by `set_max_delay -ignore_clock_latency`, which a Liberty view can't hold, so the chip keeps those bounds from the block's SDC ([runs/handoff.rst](runs/handoff.rst)).
+- Flat timing's own figures at the lane pins may carry about 1 ps of error: it reads the top's and each lane's SPEF, which OpenSTA joins at the lane pin, and a trial SPEF joined by script moved lane 0's clock by 0.7 to 1.2 ps (not settled; [runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)).
 - `duplicates` (run on the flow, the scripts, the benches and the model) still lists repeated runs of lines, left as they are in release 1.1, whose flow and checks they are: in the flow, the lane's and the top's GDS merge scripts (`flow/common/gds.py`, `flow/shiso_ckpt/gds.py`), their clock tree scripts, the stages' opening lines (clock tree, placement, route, finish) and two make rules of one shape in `flow/shiso_ckpt.mk`; in the scripts, the driver-load loop of `scripts/checks/handoff_readback.tcl` and `scripts/checks/handoff_views.tcl`, the argument handling of `bist_netlist.py` and `reset_xcheck.py`, the manifest rows of `handoff_manifest.py`, and the port lists and TAP tasks of the netlist benches in `scripts/sim`, which repeat the block bench's; in the benches, the lane's port declarations against its connection lists, the port lists that the lane and block benches share, and the AHB-Lite and TAP queues of the block's bench; in the model, repeated case shapes in `model/gen_cases.py` and `model/ckpt_model.py`. The changes of the build of record add one pair of the same shape, the Liberty-file edit of `flow/abstract/view_clock.tcl` against the trial script `scripts/trials/view_clock_load.tcl` that it replaces.
 - The control mutant `replay_error` stuck at 0 in `pop_read` survives: a stopped bank then reads one record more, which it never writes back, and the specification gives neither how far a stopped bank reads ahead nor when `rec_busy` falls ([runs/testbench_mutants.rst](runs/testbench_mutants.rst)).
 - The block holds about 70,000 cells against the 93,000 estimate, with the state banks at 128 words, the largest accepted size.
