@@ -173,3 +173,4 @@ handoff-readback-selftest:
 	  --jobs $(READBACK_JOBS) --out $(READBACK_SELFTEST)/late_clock/readback,$(READBACK_SELFTEST)/late_clock.log,handoff_readback,views func SS west setup: largest error +[4-9][0-9]\.)
 
 -include tb/lane.mk
+-include eco/eco.mk

@@ -19,7 +19,13 @@ sign-off run top-signoff-3 (ccddd81, SIGNOFF OPEN with 29 checks passed and
 the lanes' n-wells open under a ``tool:`` row) and the flat timing run flat-4
 judged the routed top; the top's items below name what they passed and what
 they missed. The clean rebuild release-1 repeated every one of those figures
-(lane-signoff-7, top-signoff-4, flat-5, checks-4).
+(lane-signoff-7, top-signoff-4, flat-5, checks-4). Rows R15 to R20 are the
+hazards of release 1.2's ring overwrite status, each with what covers it on
+the patched RTL. The runs that they name are those of release 1.2's bench,
+which passed all twelve of them (``signoff run signoff/shiso_ckpt_eco.toml
+--only lock,design,bench``), and the faults are those of
+``signoff/shiso_ckpt_eco.toml``, each caught by that bench in ``signoff``'s
+fault check.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +212,74 @@ they missed. The clean rebuild release-1 repeated every one of those figures
      - The own estimate on four grid trials (ir-trial-0 to 4), and the
        top's ``signoff`` IR drop (pass, 1.47% and 1.46%, top-signoff-3).
        ``make ir-selftest`` fails on the old straps
+   * - R15
+     - Bank 0 holds 255 records and its next cycle makes one. The sum is
+       exactly 256, the ring is full and nothing is lost. A compare of 256
+       or more reports a loss, and a compare against the saturated
+       occupancy misses the loss at 257, which also reads 256.
+     - Medium
+     - Each bank compares its unsaturated 10-bit sum, and only a sum above
+       256 sets bit 8.
+     - ``test=ring_overwrite`` (255, 256 and 257 records in one bank, and
+       three cycles of 128 in a bank of another lane), fault
+       ``ring_overwrite_boundary``
+   * - R16
+     - Software writes 1 to bit 8 to acknowledge an overwrite, and the core
+       takes the write in the clock in which the next overwriting cycle end
+       sets it. If the clear won, that loss would never be reported.
+     - High
+     - The set follows the write-1 clear in the register's process, so the
+       set wins, as for bits 2 to 7.
+     - ``test=ring_overwrite``: trials at a fixed ``hclk`` phase pair a
+       ``STATUS`` read with a write of 1 at each strobe distance, and one
+       distance puts the set in the clock of the write. A set that loses,
+       tried by hand, failed there alone. Fault
+       ``ring_overwrite_clear_lost``
+   * - R17
+     - Software that enables bits 7:2 alone, as for release 1.1, gets an
+       interrupt at an overwrite if bit 8 shares an enable with them. If the
+       enable of bit 8 missed the interrupt's OR, software that sets it would
+       never get one.
+     - Medium
+     - ``IRQ_ENABLE`` grows to bits 8:2 and the interrupt ORs bits 8:2 of
+       status and enable, so bit 8 reaches ``ahb_irq`` only through its own
+       enable.
+     - ``test=ring_overwrite`` (the interrupt with no enable, bits 7:2
+       alone, bit 8 alone and all of them, and through ``hresetn``), fault
+       ``ring_overwrite_enable_ignored``
+   * - R18
+     - An overwriting strobe meets the start of a clear. If the flag were
+       taken from a condition other than the occupancy addition, a strobe
+       dropped by the closed port, or a cycle end in the clock of the
+       clear's emptying or of a reverse's subtraction, could set it for
+       records that the ring never lost.
+     - Medium
+     - ``ring_overwrite`` is qualified exactly as the addition is
+       (``record_valid``, no ``occupancy_clear``, no ``reverse_update``).
+       The sequencer drains the port before it empties or subtracts, so a
+       strobe is either taken and sets the bit before the operation or is
+       dropped and sets nothing. Clear, BIST and reverse never set it.
+     - ``test=ring_overwrite``: strobes swept against clear, BIST and
+       reverse starts at a fixed ``hclk`` phase (taken and dropped both
+       seen for clear and BIST, and the strobe taken before the arm and as
+       the closing strobe for a reverse), and clear, BIST and reverse on
+       full rings
+   * - R19
+     - ``core_rst_n`` alone empties the occupancies. A bit 8 that survived
+       it would report a loss among records that the reset has already
+       discarded. ``hresetn`` alone must not clear a loss that the core has
+       recorded.
+     - Medium
+     - Bit 8 and its enable live in the core domain and take the core reset
+       only. The interrupt synchronizer is not reset by ``hresetn``.
+     - ``test=ring_overwrite``: each reset alone during overwriting
+       traffic, with a transfer in the first ``hclk`` clock after each
+       (ERROR after the core reset, taken after ``hresetn``)
+   * - R20
+     - Software or a tester reads release 1.2 as release 1.1 and never looks
+       at bit 8.
+     - Low
+     - ``ID`` carries revision field 0x01 and ``IDCODE`` version field 2.
+     - Every program that reads ``ID`` or ``IDCODE`` expects the new
+       values, among them ``test=ring_overwrite`` after a core reset and
+       after ``trst_n``

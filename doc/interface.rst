@@ -6,6 +6,11 @@ This document gives everything that is seen at the ports and registers of
 written from it alone. Clock periods, budgets and modes are given in the
 specification.
 
+It describes release 1.1 and release 1.2. Release 1.2 differs only in the
+ring overwrite status (``STATUS`` bit 8 and ``IRQ_ENABLE`` bit 8), the
+revision field of ``ID`` and the version field of the TAP's ``IDCODE``. Where
+a row names no release, it holds for both.
+
 Conventions
 -----------
 
@@ -179,9 +184,11 @@ access to them inserts wait states while it crosses to ``core_clk`` and back.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5C4B0100
-     - Block identification. Held in the ``hclk`` domain, readable while the
-       core is in reset.
+     - 0x5C4B0100 (release 1.1), 0x5C4B0101 (release 1.2)
+     - Block identification. Bits 31:8 are the part field, 0x5C4B01. Bits
+       7:0 are the revision field, 0x00 in release 1.1 and 0x01 in release
+       1.2. Held in the ``hclk`` domain, readable while the core is in
+       reset.
    * - 0x004
      - ``CONTROL``
      - WO, core
@@ -199,13 +206,17 @@ access to them inserts wait states while it crosses to ``core_clk`` and back.
      - 0
      - Bit 0 ``BUSY`` (RO), bit 1 ``ARMED`` (RO), bit 2 ``REVERSE_DONE``,
        bit 3 ``HISTORY_EXHAUSTED``, bit 4 ``REPLAY_ERROR``, bit 5
-       ``CLEAR_DONE``, bit 6 ``BIST_DONE``, bit 7 ``BIST_FAIL``. Bits 2 to
-       7 are sticky and cleared by writing 1.
+       ``CLEAR_DONE``, bit 6 ``BIST_DONE``, bit 7 ``BIST_FAIL``, and in
+       release 1.2 bit 8 ``RING_OVERWRITE`` (see Ring overwrite). Bits 2 to
+       7, and bit 8 in release 1.2, are sticky and cleared by writing 1.
+       Release 1.1 reads bit 8 as 0.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW, core
      - 0
-     - Bits 7:2 enable ``ahb_irq`` for the matching ``STATUS`` bits.
+     - Bits 7:2, and bits 8:2 in release 1.2, enable ``ahb_irq`` for the
+       matching ``STATUS`` bits. Release 1.1 ignores a write to bit 8 and
+       reads it as 0.
    * - 0x014
      - ``CYCLE``
      - RO, core
@@ -263,9 +274,80 @@ the W1C and WC ones, a ``CONTROL`` write with more than one start bit or
 while ``BUSY`` is set, and a ``STEPS`` write outside 1 to 256 end with ERROR
 and change nothing. A ``CONTROL`` write of zero is accepted and does nothing.
 
-``ahb_irq`` is high while any ``STATUS`` bit from 2 to 7 is set together with
-its enable. It is synchronized to ``hclk`` and follows the status with a delay
-of a few ``hclk`` cycles.
+``ahb_irq`` is high while any ``STATUS`` bit from 2 to 7 (from 2 to 8 in
+release 1.2) is set together with its enable. It is synchronized to ``hclk``
+and follows the status with a delay of a few ``hclk`` cycles.
+
+Ring overwrite
+~~~~~~~~~~~~~~
+
+This section holds for release 1.2. Each bank's ring holds 256 records, and a
+push into a full ring overwrites its oldest record. Release 1.1 gives no sign
+of that, and software learns of it only when a reverse that reaches the lost
+records stops short with ``HISTORY_EXHAUSTED``. Release 1.2 reports it in
+``STATUS`` bit 8, ``RING_OVERWRITE``.
+
+At every cycle end that the port takes, each bank's record count of the
+ended cycle is added to its ring occupancy, which saturates at 256 (the
+``RING_OCCUPANCY`` registers). ``RING_OVERWRITE`` is set when, for any of
+the 16 banks, the occupancy before the addition plus the count, taken before
+saturation, exceeds 256. A sum of exactly 256 fills the ring without losing a
+record and does not set it. For a strobe sampled in clock ``n`` the bit is
+set at the rising edge that ends clock ``n + 5``, the edge at which
+``RING_OCCUPANCY`` takes the counts. A ``STATUS`` read that the core performs
+in clock ``n + 5`` still returns it clear, and one in clock ``n + 6`` or
+later returns it set.
+
+The bit is sticky. Writing 1 to bit 8 of ``STATUS`` clears it, and ones in
+bits 2 to 7 leave it as it is. ``IRQ_ENABLE`` bit 8 enables ``ahb_irq`` for
+it. A clear, a BIST run and a reverse never set it, and none of them clears
+it. A clear or BIST run empties the occupancies, so the first overwrite after
+one needs at least 257 records in one bank, which takes three cycle ends,
+since a cycle makes at most 128 records a bank. A reverse after an overwrite
+undoes only whole steps whose records every bank still holds, and ends with
+``HISTORY_EXHAUSTED`` when it runs out of them, as in release 1.1.
+
+.. list-table:: Requests that meet on ``RING_OVERWRITE`` (release 1.2)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - A write of 1 to bit 8 that the core performs in the clock that sets
+       it
+     - The set wins, and the bit stays set. A write of 1 performed in an
+       earlier clock clears the bit before the set, and one in a later clock
+       clears it after.
+   * - An overwriting strobe against a clear or BIST start
+     - The port decides. A strobe sampled before the port closes is taken,
+       its counts are added and bit 8 is set. The operation then empties
+       the occupancies and leaves the bit set. A strobe sampled after the
+       port has closed is dropped and counted in ``DROPPED_STROBES``. The
+       operation then discards the open cycle's records, and the bit is not
+       set.
+   * - An overwriting strobe against a reverse start
+     - The port takes the strobe either way, before the lanes are armed or
+       as the closing strobe, so bit 8 is set. The reverse then undoes only
+       records that are still held.
+   * - ``core_rst_n`` alone during overwriting traffic
+     - Bit 8, its enable and the occupancies clear. A cycle end in flight
+       when the reset asserts is lost. Core-domain accesses end with ERROR
+       until the core's ready has reached the ``hclk`` side: an address
+       phase that the slave samples at or before the second rising edge of
+       ``hclk`` after the eighth rising edge of ``core_clk`` that follows
+       the rise of ``core_rst_n`` ends with ERROR, so a transfer in the
+       first ``hclk`` clock after the rise does. ``ID`` is served
+       throughout. The first access that the core performs reads bit 8 and
+       its enable as 0.
+   * - ``hresetn`` alone during overwriting traffic
+     - Bit 8 and its enable live in the core domain and keep their values,
+       and cycle ends during the reset set the bit. ``ahb_irq`` keeps
+       following the core during the reset, because its synchronizer is not
+       reset. The first transfer after ``hresetn`` rises is taken: a read
+       returns bit 8 as set, and a write of 1 clears it.
+   * - ``trst_n`` alone
+     - The TAP selects ``IDCODE``, and the first data register scan after
+       the reset shifts out 0x25C4B001.
 
 Operations
 ----------
@@ -345,7 +427,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
    * - ``IDCODE``
      - 0001
      - 32
-     - 0x15C4B001 (version 1, part 0x5C4B, manufacturer field 0x000).
+     - 0x15C4B001 in release 1.1 and 0x25C4B001 in release 1.2. Bits 31:28
+       are the version field (1 in release 1.1, 2 in release 1.2), bits
+       27:12 the part field (0x5C4B), bits 11:1 the manufacturer field
+       (0x000) and bit 0 is 1.
    * - ``BIST_CTRL``
      - 1000
      - 1
@@ -431,6 +516,8 @@ Concurrent requests
    * - AHB-Lite access and TAP BIST request together
      - Order is free: the first accepted in the core runs, the other one
        sees ``BUSY`` (AHB-Lite: ERROR; TAP: waits).
+   * - Requests on ``RING_OVERWRITE`` (release 1.2)
+     - As given under Ring overwrite.
 
 Lane partition ports
 --------------------

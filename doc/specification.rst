@@ -1130,3 +1130,151 @@ The RTL is frozen at aaaf340. The top's first runs to GDS and through
 the constraints and the sign-off configuration, and for none of the RTL. A
 later RTL change needs a reason from a report, a review or a failing test,
 and CI runs the bench, coverage and mutants on every change.
+
+Release 1.2: ring overwrite status
+----------------------------------
+
+Release 1.2 adds one status bit to the top. A full ring overwrites its
+oldest record at the next push, and release 1.1 gives no sign of it.
+Software learns of the loss only when a reverse that reaches the lost
+records stops short with ``HISTORY_EXHAUSTED``. Release 1.2 sets ``STATUS``
+bit 8, ``RING_OVERWRITE``, at the cycle end that overwrites a record, with
+its own interrupt enable, ``IRQ_ENABLE`` bit 8. ``ID`` reads 0x5C4B0101, with
+revision field 0x01, and the TAP's ``IDCODE`` is 0x25C4B001, with version
+field 2, so that software and the TAP can tell the releases apart. The
+interface document gives the bit's exact behaviour and the outcome wherever
+requests meet on it.
+
+Release 1.1 is signed off and frozen, and the change is made as an ECO on
+its routed top. Release 1.1's RTL, model, bench and programs stay as they
+are, so that make rebuilds release 1.1. The change of the RTL, the reference
+model, the case generator and the bench is one patch,
+``eco/ring_overwrite.patch``. ``make eco-source`` copies the files that it
+touches to ``build/eco/source``, applies it there without fuzz, fails when it
+does not apply, and writes release 1.2's programs with the patched
+generator. It runs again whenever the content of the patch, of the files that
+it touches or of the design file changes. ``designs/shiso_ckpt_eco.json``
+describes the changed top, with its changed files taken from that copy, and
+``signoff/shiso_ckpt_eco.toml`` judges it.
+
+RTL of the change
+~~~~~~~~~~~~~~~~~
+
+The lanes are not touched. The change in the top is small and lies beside
+the ring occupancies and the status register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Change
+   * - ``ckpt_cycle_table.sv``
+     - Each bank compares its unsaturated occupancy sum with 256
+       (``bank_overwrite``). Output ``ring_overwrite`` is the OR of the 16
+       compares, qualified exactly as the occupancy addition is:
+       ``record_valid`` and neither ``occupancy_clear`` nor
+       ``reverse_update``.
+   * - ``ckpt_registers.sv``
+     - ``status_sticky`` and ``irq_enable`` grow to bits 8:2. The write-1
+       clear covers bits 2 to 8, and ``ring_overwrite`` sets bit 8 after the
+       clear, so a set wins over a clear in the same clock as for bits 2 to
+       7. ``STATUS`` and ``IRQ_ENABLE`` read the new bit, and the interrupt
+       keeps its form over the wider fields.
+   * - ``shiso_ckpt.sv``
+     - Wires ``ring_overwrite`` from the cycle table to the registers.
+   * - ``ckpt_ahb_slave.sv``, ``ckpt_tap.sv``
+     - ``ID_VALUE`` 0x5C4B0101 and ``IDCODE_VALUE`` 0x25C4B001.
+
+The two new flops keep the names that synthesis gives them,
+``u_registers.status_sticky[8]`` and ``u_registers.irq_enable[8]``, which the
+netlist patch of the ECO relies on. A cycle end adds at most 128 records to
+an occupancy of at most 256, so the sum needs no more than the 10 bits that
+the adder already has.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched model sets ``RING_OVERWRITE`` at a cycle end when a record of
+that cycle has displaced a record of an earlier cycle from a bank's ring,
+which is the same condition as the RTL's sum above 256. It clears the bit with a core
+reset and a write of 1. Every program therefore checks the bit wherever it
+reads ``STATUS``, and ``test=workload``, ``test=reset_host`` and
+``test=exhaust`` overwrite rings and see it set. The programs that read
+``ID`` or ``IDCODE`` expect the new values.
+
+The bench allows twelve runs at most. Release 1.2 therefore runs the cases of
+``test=review`` at the end of ``test=exhaust``, after a core reset, and adds
+``test=ring_overwrite``. That run covers the boundary (255, exactly 256 and
+257 records in one bank, and three cycles of 128 in a bank of another lane),
+the interrupt with enable bit 8 alone, with bits 7:2 alone and with all of
+them, writes of 1 to bit 8 and to the other bits, clear, BIST and reverse on
+a full ring and with the bit set, a reverse after an overwrite, the set
+against a write of 1 in one clock, an overwriting strobe against the start
+of a clear, a BIST run and a reverse, ``hresetn`` and ``core_rst_n`` alone
+during overwriting traffic with an access in the first ``hclk`` clock after
+each, and ``ID`` and ``IDCODE`` after a TAP reset.
+
+The set and the write of 1 meet in one clock only at one distance between the
+strobe and the register access, and the access crosses from ``hclk``. The
+bench therefore starts each trial at a fixed ``hclk`` phase of the core clock
+(opcode ``OP_ALIGN``), after the last access's handshake has settled. A
+trial first sweeps the strobe against a ``STATUS`` read and then, at the same
+phase and distance, against a write of 1 to bit 8. Where the read sees the
+bit set, the set came before the access and the write must leave the bit
+clear. Everywhere else, and so in the trial whose set falls in the clock of
+the write, the bit must stay set. In RTL simulation the set met the access
+in one clock at one of the ten distances swept. The trials against a clear,
+a BIST or a reverse start branch on ``DROPPED_STROBES`` and ``ARMED`` as
+``test=arm`` does.
+
+Four faults in ``signoff/shiso_ckpt_eco.toml`` edit the patch (a set stuck at
+0, a compare of 256 or more, a write of 1 to bit 8 that is lost, and an
+interrupt that ignores enable bit 8). Each must fail the bench, and
+``signoff``'s fault check found each of them caught. It names the first run
+that failed, ``test=workload`` for the first and third and
+``test=ring_overwrite`` for the other two, and in runs by hand
+``test=ring_overwrite`` failed with each of the four. A set that loses to a
+clear in the same clock, tried by hand, failed ``test=ring_overwrite``
+alone.
+
+On the patched RTL, ``signoff run signoff/shiso_ckpt_eco.toml --only
+lock,design,bench,faults`` passed all twelve runs and caught the four
+faults, and release 1.1's bench still passes all of its own on release 1.1's
+RTL. A run with coverage and mutants on the same RTL and programs passed
+both: 97.9% of lines and 97.6% of branches, 29 of 30 mutants and 19 of 20
+control mutants caught. The control survivor is release 1.1's,
+``replay_error`` stuck at 0 in ``pop_read``. Gate simulation and the checks
+of the layout have not been run on release 1.2.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO is judged by the limits of release 1.1 and by its own targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Target
+   * - Cells moved
+     - 0
+   * - Cells removed
+     - 0
+   * - Cells added, fill aside
+     - at most 150
+   * - Nets rerouted
+     - at most 400
+   * - Timing
+     - met in every mode at SS, TT and FF
+   * - Setup at SS
+     - at least +14.2 ps (release 1.1's +16.2 ps less 2 ps)
+   * - Hold at FF
+     - at least +2.9 ps (release 1.1's +4.9 ps less 2 ps)
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage that makes the change on release 1.1's routed top is
+``flow/shiso_ckpt_eco/eco.tcl``.

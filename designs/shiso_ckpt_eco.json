@@ -1,0 +1,117 @@
+{
+  "top": "shiso_ckpt",
+  "files": [
+    "rtl/common/ckpt_icg.sv",
+    "rtl/common/ckpt_mem_meta.sv",
+    "rtl/common/ckpt_mem_state.sv",
+    "rtl/common/ckpt_mem_value.sv",
+    "rtl/common/ckpt_reset_sync.sv",
+    "rtl/common/ckpt_sync.sv",
+    "rtl/lane/ckpt_bank.sv",
+    "rtl/lane/ckpt_history_flags.sv",
+    "rtl/lane/ckpt_lane.sv",
+    "rtl/lane/ckpt_record_check.sv",
+    "build/eco/source/rtl/top/ckpt_ahb_slave.sv",
+    "rtl/top/ckpt_bist_controller.sv",
+    "build/eco/source/rtl/top/ckpt_cycle_table.sv",
+    "rtl/top/ckpt_handshake_response.sv",
+    "build/eco/source/rtl/top/ckpt_registers.sv",
+    "rtl/top/ckpt_sequencer.sv",
+    "build/eco/source/rtl/top/ckpt_tap.sv",
+    "build/eco/source/rtl/top/shiso_ckpt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "shiso_ckpt_tb",
+    "files": [
+      "build/eco/source/tb/shiso_ckpt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/source/tests/cases/workload.hex",
+      "build/eco/source/tests/cases/reset_core.hex",
+      "build/eco/source/tests/cases/reset_host.hex",
+      "build/eco/source/tests/cases/arm.hex",
+      "build/eco/source/tests/cases/exhaust.hex",
+      "build/eco/source/tests/cases/clear.hex",
+      "build/eco/source/tests/cases/ahb.hex",
+      "build/eco/source/tests/cases/tap.hex",
+      "build/eco/source/tests/cases/bist_fault.hex",
+      "build/eco/source/tests/cases/record_fault.hex",
+      "build/eco/source/tests/cases/record_newer.hex",
+      "build/eco/source/tests/cases/ring_overwrite.hex"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=arm",
+      "+test=exhaust",
+      "+test=clear",
+      "+test=ahb",
+      "+test=tap",
+      "+test=bist_fault +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_value,u_lane2.*g_bank[3].u_bank.u_state,u_cycle_table.*g_macro[0].u_row +macro_fault_bit=9",
+      "+test=record_fault +macro_fault=u_lane0.*g_bank[1].u_bank.u_meta +macro_fault_bit=9",
+      "+test=record_newer +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[1].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane0.*g_bank[3].u_bank.u_meta,u_lane1.*g_bank[0].u_bank.u_meta,u_lane1.*g_bank[1].u_bank.u_meta,u_lane1.*g_bank[2].u_bank.u_meta,u_lane1.*g_bank[3].u_bank.u_meta,u_lane2.*g_bank[0].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_meta,u_lane2.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[3].u_bank.u_meta,u_lane3.*g_bank[0].u_bank.u_meta,u_lane3.*g_bank[1].u_bank.u_meta,u_lane3.*g_bank[2].u_bank.u_meta,u_lane3.*g_bank[3].u_bank.u_meta +macro_fault_bit=8 +macro_fault_value=1",
+      "+test=ring_overwrite"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/source/model/ckpt_model.py",
+  "macros": [
+    "ckpt_lane",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/shiso_ckpt.mk",
+    "sdc": [
+      "constraints/shiso_ckpt/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
