@@ -1,7 +1,8 @@
 # the project's own checks of what signoff does not measure
 .PHONY: checks checks-selftest check-scan_shift-lane check-scan_shift-top check-reset_xcheck check-bist_netlist \
   check-physical-lane check-physical-top scan_shift-selftest reset_xcheck-selftest bist_netlist-selftest physical-selftest \
-  check-ir-top ir-trial ir-selftest
+  check-ir-top ir-trial ir-selftest checks-eco checks-eco-rtl \
+  check-scan_shift-eco check-simulation-eco
 
 CHECKS := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 3
@@ -11,9 +12,14 @@ LANE_CHECK_DB ?= $(firstword $(wildcard build/ckpt_lane/final.odb) build/ckpt_la
 LANE_CHECK_NAME = $(basename $(notdir $(LANE_CHECK_DB)))
 TOP_CHECK_DB ?= build/shiso_ckpt/final.odb
 TOP_CHECK_NAME = $(basename $(notdir $(TOP_CHECK_DB)))
+TOP_CHECK_CHAINS ?= build/shiso_ckpt/reports/scan_chains.rpt
+TOP_CHECK_OUT ?= $(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)
 
 # netlists for the simulations, empty for RTL
 CHECK_NETLISTS ?=
+CHECK_DESIGN ?= design.json
+CHECK_IDCODE ?= 0x15C4B001
+CHECK_RUN ?= $(if $(CHECK_NETLISTS),netlist,rtl)
 
 check-scan_shift-lane:
 	@mkdir -p $(CHECKS)/scan_shift/lane_$(LANE_CHECK_NAME)
@@ -24,29 +30,29 @@ check-scan_shift-lane:
 
 # the top's chains run through the lanes, so both netlists are simulated
 check-scan_shift-top:
-	@mkdir -p $(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)
-	env CHECK_DB=$(TOP_CHECK_DB) CHECK_NETLIST=$(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)/shiso_ckpt.v \
-	  $(CHECK_OPENROAD) scripts/checks/write_netlist.tcl > $(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)/netlist.log 2>&1
-	env CHECK_DB=$(LANE_CHECK_DB) CHECK_NETLIST=$(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)/ckpt_lane.v \
-	  $(CHECK_OPENROAD) scripts/checks/write_netlist.tcl >> $(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)/netlist.log 2>&1
-	python3 scripts/checks/scan_shift.py --top shiso_ckpt --netlist $(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)/shiso_ckpt.v \
-	  --netlist $(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)/ckpt_lane.v --flow-report build/shiso_ckpt/reports/scan_chains.rpt \
-	  --lane-chains build/abstract/ckpt_lane.chains --out $(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)
+	@mkdir -p $(TOP_CHECK_OUT)
+	env CHECK_DB=$(TOP_CHECK_DB) CHECK_NETLIST=$(TOP_CHECK_OUT)/shiso_ckpt.v \
+	  $(CHECK_OPENROAD) scripts/checks/write_netlist.tcl > $(TOP_CHECK_OUT)/netlist.log 2>&1
+	env CHECK_DB=$(LANE_CHECK_DB) CHECK_NETLIST=$(TOP_CHECK_OUT)/ckpt_lane.v \
+	  $(CHECK_OPENROAD) scripts/checks/write_netlist.tcl >> $(TOP_CHECK_OUT)/netlist.log 2>&1
+	python3 scripts/checks/scan_shift.py --top shiso_ckpt --netlist $(TOP_CHECK_OUT)/shiso_ckpt.v \
+	  --netlist $(TOP_CHECK_OUT)/ckpt_lane.v --flow-report $(TOP_CHECK_CHAINS) \
+	  --lane-chains build/abstract/ckpt_lane.chains --out $(TOP_CHECK_OUT)
 
 check-reset_xcheck:
-	python3 scripts/checks/reset_xcheck.py $(addprefix --netlist ,$(CHECK_NETLISTS)) \
-	  --out $(CHECKS)/reset_xcheck/$(if $(CHECK_NETLISTS),netlist,rtl)
+	python3 scripts/checks/reset_xcheck.py --design $(CHECK_DESIGN) $(addprefix --netlist ,$(CHECK_NETLISTS)) \
+	  --out $(CHECKS)/reset_xcheck/$(CHECK_RUN)
 
 # a clean run, then one with a stuck read bit in lane 2's bank 1 meta ring that must set its flag alone
 BIST_FAULT_INSTANCE ?= bist_tap_tb.dut.u_lane2.g_bank[1].u_bank.u_meta.u_macro
 BIST_FAULT_FLAG := 29
 
 check-bist_netlist:
-	python3 scripts/checks/bist_netlist.py $(addprefix --netlist ,$(CHECK_NETLISTS)) \
-	  --out $(CHECKS)/bist_netlist/$(if $(CHECK_NETLISTS),netlist,rtl)
-	python3 scripts/checks/bist_netlist.py $(addprefix --netlist ,$(CHECK_NETLISTS)) \
+	python3 scripts/checks/bist_netlist.py --design $(CHECK_DESIGN) --idcode $(CHECK_IDCODE) $(addprefix --netlist ,$(CHECK_NETLISTS)) \
+	  --out $(CHECKS)/bist_netlist/$(CHECK_RUN)
+	python3 scripts/checks/bist_netlist.py --design $(CHECK_DESIGN) --idcode $(CHECK_IDCODE) $(addprefix --netlist ,$(CHECK_NETLISTS)) \
 	  --fault-module fakeram7_256x32 --fault-instance '$(BIST_FAULT_INSTANCE)' --fault-flag $(BIST_FAULT_FLAG) \
-	  --out $(CHECKS)/bist_netlist/$(if $(CHECK_NETLISTS),netlist,rtl)_fault
+	  --out $(CHECKS)/bist_netlist/$(CHECK_RUN)_fault
 
 # skew needs a built tree, so these take the clock tree database or a later one
 LANE_PHYSICAL_DB ?= $(firstword $(wildcard build/ckpt_lane/final.odb build/ckpt_lane/cts.odb) build/ckpt_lane/cts.odb)
@@ -61,6 +67,23 @@ check-physical-top:
 	  --block-lib build/abstract/ckpt_lane_CORNER.lib --out $(CHECKS)/physical/top_$(basename $(notdir $(TOP_PHYSICAL_DB)))
 
 checks: check-scan_shift-lane check-scan_shift-top check-reset_xcheck check-bist_netlist check-physical-lane check-physical-top
+
+# release 1.2's top on its final netlist beside the lane's, or on the
+# patched RTL that eco-source writes
+ECO_CHECK_SETTINGS = CHECK_DESIGN=designs/shiso_ckpt_eco.json CHECK_IDCODE=0x25C4B001
+
+check-scan_shift-eco:
+	$(MAKE) check-scan_shift-top TOP_CHECK_DB=build/shiso_ckpt_eco/final.odb LANE_CHECK_DB=build/ckpt_lane/final.odb \
+	  TOP_CHECK_CHAINS=build/shiso_ckpt_eco/reports/scan_chains.rpt TOP_CHECK_OUT=$(CHECKS)/scan_shift/top_eco_final
+
+check-simulation-eco:
+	$(MAKE) check-reset_xcheck check-bist_netlist $(ECO_CHECK_SETTINGS) \
+	  CHECK_NETLISTS="build/shiso_ckpt_eco/final.v build/ckpt_lane/final.v" CHECK_RUN=eco_netlist
+
+checks-eco: check-scan_shift-eco check-simulation-eco
+
+checks-eco-rtl: eco-source
+	$(MAKE) check-reset_xcheck check-bist_netlist $(ECO_CHECK_SETTINGS) CHECK_NETLISTS= CHECK_RUN=eco_rtl
 
 # Each self-test feeds its check a bad input from tests/cases and passes only
 # when the check fails on the item that the bad input breaks.
@@ -82,10 +105,13 @@ reset_xcheck-selftest:
 	$(call expect_failure,python3 scripts/checks/reset_xcheck.py --patch tests/cases/reset_xcheck/lost_reset.patch \
 	  --out $(CHECKS)/selftest/reset_xcheck,$(CHECKS)/selftest/reset_xcheck.log,reset_xcheck,FAIL reset_xcheck lane0.rec_error)
 
+# a stuck read bit, then release 1.1's RTL against release 1.2's IDCODE
 bist_netlist-selftest:
 	@mkdir -p $(CHECKS)/selftest
 	$(call expect_failure,python3 scripts/checks/bist_netlist.py --fault-module fakeram7_256x32 \
 	  --fault-instance '$(BIST_FAULT_INSTANCE)' --out $(CHECKS)/selftest/bist_netlist,$(CHECKS)/selftest/bist_netlist.log,bist_netlist,FAIL bist_netlist lane 2 flags)
+	$(call expect_failure,python3 scripts/checks/bist_netlist.py --idcode 0x25C4B001 \
+	  --out $(CHECKS)/selftest/bist_idcode,$(CHECKS)/selftest/bist_idcode.log,bist_netlist IDCODE,FAIL bist_netlist IDCODE: read 0x15C4B001$(comma) expected 0x25C4B001)
 
 physical-selftest:
 	@mkdir -p $(CHECKS)/selftest/physical

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""March BIST of shiso_ckpt requested and read through the TAP.
+"""March BIST of shiso_ckpt requested and read through the TAP, after its IDCODE.
 
 The RTL of design.json runs by default; --netlist runs netlists in its place.
 With --fault-instance, one macro's model copy under the output folder gets a
@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--fault-instance", help="instance path as %%m prints it")
     parser.add_argument("--fault-flag", type=int, help="the flag that the fault must set, 0 to 49; without it every flag must stay clear")
     parser.add_argument("--fault-bit", type=int, default=5)
+    parser.add_argument("--idcode", type=lambda text: int(text, 16), default=0x15C4B001, help="expected IDCODE, hex")
     parser.add_argument("--polls", type=int, default=200)
     parser.add_argument("--scan-chains", type=int, default=36)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -113,6 +114,16 @@ def main():
     if faulted:
         placed = re.findall(r"^BIST FAULT (.+)$", log, re.M)
         results.item(len(placed) == 1, "fault placed", " ".join(placed) or "no instance matched the path")
+
+    idcode = re.findall(r"^BIST IDCODE ([01xz]{32})$", log, re.M)
+    expected_idcode = f"0x{arguments.idcode:08X}"
+    if not idcode:
+        results.item(False, "IDCODE", f"no IDCODE read through the TAP, expected {expected_idcode}")
+    elif re.fullmatch("[01]+", idcode[0]) is None:
+        results.item(False, "IDCODE", f"read {idcode[0]} (binary), expected {expected_idcode}")
+    else:
+        read_idcode = f"0x{int(idcode[0], 2):08X}"
+        results.item(read_idcode == expected_idcode, "IDCODE", f"read {read_idcode}, expected {expected_idcode}")
 
     polls = re.findall(r"^BIST STATUS (\d+) ([01xz]{53})$", log, re.M)
     if not polls:

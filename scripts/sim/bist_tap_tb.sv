@@ -27,6 +27,7 @@ module bist_tap_tb;
   wire               tdo;
   wire  [CHAINS-1:0] scan_out;
   logic [STATUS_BITS-1:0] status;
+  logic [STATUS_BITS-1:0] idcode;
   logic              sample;
   integer            poll;
 
@@ -116,9 +117,13 @@ module bist_tap_tb;
     core_rst_n = 1'b1;
     repeat (4) @(posedge tck);
 
-    // Test-Logic-Reset to Run-Test/Idle, then the request
+    // Test-Logic-Reset to Run-Test/Idle, then the IDCODE that reset selects
     tap_clock(1'b1, 1'b0, sample);
     tap_clock(1'b0, 1'b0, sample);
+    tap_data(32, '0, idcode);
+    $display("BIST IDCODE %b", idcode[31:0]);
+
+    // the request
     tap_instruction(4'b1000);
     tap_data(1, 53'd1, status);
 
