@@ -177,9 +177,10 @@ FLAT_OUT ?= build/shiso_ckpt/flat_timing
 FLAT_SELFTEST_OUT ?= build/shiso_ckpt/flat_timing_selftest
 
 FLAT_JOBS ?= 16
+FLAT_CORNERS ?= SS TT FF
 
 flat-timing:
-	python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
+	python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --corners $(FLAT_CORNERS) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
 
 # the check must fail on a clock that no path can meet and on a net without parasitics
 FLAT_SELFTEST = python3 scripts/checks/flat_timing.py $(FLAT_ARGS) --lane-view '' --modes func --corners SS

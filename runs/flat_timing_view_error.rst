@@ -222,7 +222,8 @@ Not checked
 
 * The changed views went through no top build. Their mean arrival is 6.9 ps
   (SS), 3.8 ps (TT) and 2.3 ps (FF) later, so the top's tree will balance to
-  it. The TT view was written and not timed.
+  it. The TT view was written and not timed (release 1.1's TT views were
+  timed later in flat-9, :doc:`flat_timing_tt`).
 * Shift fails hold at ``scan_out[35]`` by 219.7 ps at SS and 149.6 ps at FF,
   launched by the ``hclk`` register ``host_index[4]``. The constraints of
   53f9042 time shift as one tester clock, and the top chains of this layout

@@ -1048,6 +1048,17 @@ report when it ran, and that report was later overwritten.
      - 
      - 
      - :doc:`flat_timing_view_error`
+   * - flat-9
+     - 212d144
+     - both
+     - Flat timing at TT in the build of record: 32 passed, 8 open (``views:lane_pins``), 0 failed; largest view error +2.2 ps of setup (north outputs) and +2.1 ps of hold (north inputs)
+     - +206.6 ps (TT)
+     - 0
+     - +9.9 ps (TT)
+     - 
+     - 
+     - 
+     - :doc:`flat_timing_tt`
    * - checks-7
      - 212d144
      - both
@@ -1233,3 +1244,4 @@ supply mesh is drawn over the lanes.
    top_build_5
    release_1
    release_1_1
+   flat_timing_tt

@@ -185,7 +185,7 @@ build's netlists with the scripts of ca83d0b and failed as they must (the
 late clock, WNS -557.9 ps; the net without parasitics; the view clocked
 20 ps late, east outputs' hold +23.9 ps; flat sessions with their own
 reference registers). The TT views were written and not timed against flat
-timing. CI (``bash .ci/run``, fresh clone of 7db90fc, empty HOME) passed in
+timing here (later at TT: flat-9, :doc:`flat_timing_tt`). CI (``bash .ci/run``, fresh clone of 7db90fc, empty HOME) passed in
 13 min 24 s.
 
 First build (8fe6682 and cb502eb)
@@ -479,7 +479,8 @@ Not run or not met
   failed as it must (``1 driven net without parasitics:
   core_reset_n$_DFF_P_/QN``). CI runs the self-tests that
   need no routed database.
-* The TT views were written and not timed against flat timing.
+* The TT views were written and not timed against flat timing in this
+  release's runs; flat-9 later timed them (:doc:`flat_timing_tt`).
 
 Earlier starts
 --------------
