@@ -35,8 +35,9 @@ gate-selftest: build/ckpt_lane/place.odb
 	else echo "gate-selftest: the gate refused the unmatched constraint, as it must"; fi
 -include flow/checks.mk
 
-# continuous integration: bench, coverage and mutants at both levels, the lane
-# and the top through placement with their gates, and the early sign-off runs
+# continuous integration: bench, coverage and mutants at both levels and on
+# release 1.2's changed top, the lane and the top through placement with their
+# gates, and the early sign-off runs
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-lane ci-top
@@ -46,6 +47,8 @@ ci: ci-function ci-lane ci-top
 ci-function:
 	signoff run signoff/shiso_ckpt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/shiso_ckpt_function
 	signoff run signoff/ckpt_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ckpt_lane_function
+	$(MAKE) eco-source
+	signoff run signoff/shiso_ckpt_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/shiso_ckpt_eco_function
 
 ci-lane: lane-place lane-gate gate-selftest
 	signoff run signoff/ckpt_lane.toml --early build/ckpt_lane/place.odb --out $(CI_OUT)/ckpt_lane_early
@@ -73,8 +76,8 @@ proofs-selftest:
 # netlists and databases
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-checks top-flow handoff
-signoff: signoff-lane signoff-top signoff-checks
+.PHONY: signoff signoff-lane signoff-top signoff-checks top-flow handoff signoff-top-eco signoff-checks-eco
+signoff: signoff-lane signoff-top signoff-checks signoff-top-eco signoff-checks-eco
 
 signoff-lane: lane-gds
 	signoff run signoff/ckpt_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ckpt_lane
@@ -96,6 +99,20 @@ signoff-checks: signoff-lane signoff-top
 	$(MAKE) check-scan_shift-lane check-scan_shift-top check-physical-lane check-physical-top \
 	  LANE_CHECK_DB=build/ckpt_lane/final.odb TOP_CHECK_DB=build/shiso_ckpt/final.odb
 	$(MAKE) check-reset_xcheck check-bist_netlist CHECK_NETLISTS="$(FINAL_NETLISTS)"
+
+# Release 1.2: the changed top after release 1.1's, in a sign-off folder of
+# its own beside a link to the lane's run, as the read-back of its views
+# expects both levels under one folder.
+SIGNOFF_ECO_OUT := build/signoff_eco
+
+signoff-top-eco: signoff-top eco-gds eco-source
+	mkdir -p $(SIGNOFF_ECO_OUT)
+	ln -sfn ../signoff/ckpt_lane $(SIGNOFF_ECO_OUT)/ckpt_lane
+	signoff run signoff/shiso_ckpt_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT)/shiso_ckpt
+
+signoff-checks-eco: signoff-top-eco signoff-checks
+	$(MAKE) flat-timing FLAT_TOP_RUN=$(SIGNOFF_ECO_OUT)/shiso_ckpt FLAT_OUT=$(ECO_BUILD)/flat_timing
+	$(MAKE) checks-eco
 
 # hand-off views of both levels for chip integration, written from the final
 # databases into $(HANDOFF)/LEVEL with a manifest; HANDOFF_DEPS can be emptied
@@ -132,7 +149,8 @@ handoff: $(HANDOFF_DEPS)
 	$(call run_stage,$(HANDOFF_LOGS),top_views_FF,env VIEW_CORNER=FF VIEW_LEF=0 $(TOP_HANDOFF_RUN) flow/handoff/write_top_views.tcl)
 	$(call run_stage,$(HANDOFF_LOGS),top_netlists,$(TOP_HANDOFF_RUN) flow/handoff/write_netlists.tcl)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,top,$(mode),$(TOP_HANDOFF_RUN)))
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --lane-build $(LANE_HANDOFF_BUILD) --top-build $(TOP_HANDOFF_BUILD)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --lane-build $(LANE_HANDOFF_BUILD) --top-build $(TOP_HANDOFF_BUILD) \
+	  --signoff $(SIGNOFF_OUT)
 
 # the views read back as a user would: manifest, pins against the pin plan,
 # the top's timing against its sign-off run, and the top's Liberty view
@@ -142,7 +160,7 @@ READBACK_JOBS ?= 4
 READBACK_VIEW_MODES ?= func
 .PHONY: handoff-readback handoff-readback-selftest
 handoff-readback:
-	python3 scripts/checks/handoff_readback.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --out $(READBACK_OUT) \
+	python3 scripts/checks/handoff_readback.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --top-build $(TOP_HANDOFF_BUILD) --out $(READBACK_OUT) \
 	  --view-modes $(READBACK_VIEW_MODES) --jobs $(READBACK_JOBS)
 
 # A copy of the views by links, with one lane pin moved to the east edge, then
@@ -174,3 +192,4 @@ handoff-readback-selftest:
 
 -include tb/lane.mk
 -include eco/eco.mk
+-include flow/shiso_ckpt_eco.mk

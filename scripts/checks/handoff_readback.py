@@ -125,11 +125,11 @@ def check_manifest(handoff, results):
     return databases
 
 
-def check_signed(handoff, signoff_root, results):
+def check_signed(handoff, signoff_root, top_build, results):
     """The GDS of each level, and the lane views that the top was judged with,
     are the files that the sign-off runs read."""
     pairs = [("ckpt_lane", "ckpt_lane/ckpt_lane.gds", "build/ckpt_lane/final.gds"),
-             ("shiso_ckpt", "shiso_ckpt/shiso_ckpt.gds", "build/shiso_ckpt/final.gds"),
+             ("shiso_ckpt", "shiso_ckpt/shiso_ckpt.gds", f"{top_build}/final.gds"),
              ("shiso_ckpt", "ckpt_lane/ckpt_lane.lef", "build/abstract/ckpt_lane.lef")]
     pairs += [("shiso_ckpt", f"ckpt_lane/ckpt_lane_{corner}.lib", f"build/abstract/ckpt_lane_{corner}.lib") for corner in ("SS", "TT", "FF")]
     for level, name, judged_name in pairs:
@@ -687,6 +687,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--signoff", default="build/signoff", help="folder of both levels' sign-off runs")
+    parser.add_argument("--top-build", default="build/shiso_ckpt", help="the top's build folder, as its sign-off names its files")
     parser.add_argument("--parts", default="manifest,signed,pins,timing,views")
     parser.add_argument("--view-modes", default="func", help="modes of the views part, comma-separated")
     parser.add_argument("--view-corners", default="SS,FF", help="corners of the views part, comma-separated")
@@ -709,7 +710,7 @@ def main():
         except OSError as error:
             results.item(False, "manifest", f"can't read it: {error}")
     if "signed" in parts:
-        check_signed(args.handoff, args.signoff, results)
+        check_signed(args.handoff, args.signoff, args.top_build, results)
     if "pins" in parts:
         check_pins(args.handoff, args.out, results)
     rows = check_timing(args.handoff, args.out, os.path.join(args.signoff, "shiso_ckpt"), databases, results) if "timing" in parts else []

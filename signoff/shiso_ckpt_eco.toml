@@ -1,0 +1,177 @@
+include = ["signoff/shiso_ckpt.limits.toml", "signoff/shiso_ckpt.power.toml"]
+design = "designs/shiso_ckpt_eco.json"
+patience = 3
+
+# the changed RTL resynthesised; the layout is release 1.1's top after the ECO
+[files]
+synth = "build/shiso_ckpt_eco/synth.v"
+odb = "build/shiso_ckpt_eco/final.odb"
+gds = "build/shiso_ckpt_eco/final.gds"
+
+# The start is the routed, repaired top that the finish stage reads, so the
+# finish stage's fill is new here.
+[frozen]
+start = "build/shiso_ckpt/eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_registers.status_sticky[8]*", "u_registers.irq_enable[8]*"]
+reason = "STATUS bit 8 and IRQ_ENABLE bit 8 are new registers on the clock net of bits 2 to 7"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shiso_ckpt/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shiso_ckpt/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/shiso_ckpt/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/shiso_ckpt/bist.sdc"]
+
+# outside shift the scan ports carry nothing: inputs take the west budget, outputs 100 ps
+# because the lockup latch ahead of each output opens on the falling edge
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.100]
+
+# in capture the tester drives the core reset through the test mode bypass, with the west budget
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 0.375]
+
+[[macro]]
+name = "ckpt_lane"
+lef = "build/abstract/ckpt_lane.lef"
+gds = "build/ckpt_lane/final.gds"
+lib = { slow = "build/abstract/ckpt_lane_SS.lib", typical = "build/abstract/ckpt_lane_TT.lib", fast = "build/abstract/ckpt_lane_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv", "rtl/models/macro_fault.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv", "rtl/models/macro_fault.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv", "rtl/models/macro_fault.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after floorplan and global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "burst, protection and lock are accepted and ignored by the register port"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, and IDLE and BUSY alike, so HTRANS[1] alone tells a transfer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain changes clock domain"
+
+# synthesis names bank 1's entries of these sequencer arrays as upper bits of bank 0's
+[[retimed]]
+registers = ["u_sequencer.row_count", "u_sequencer.running_total", "u_sequencer.checked_total", "u_sequencer.bank_pass", "seq_pop_total"]
+reason = "yosys splits the sequencer's per-bank arrays under other bit names, so these registers are matched by the random runs"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "asserts asynchronously, released through the two-flop reset synchronizer"
+
+# register handshake with the AHB-Lite side and bist handshake with the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_request", "host_acknowledge", "host_ready", "core_irq", "tap_request", "tap_acknowledge", "tap_ready"]
+reason = "four-phase level request and acknowledge, ready and interrupt, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["host_index", "host_write", "host_wdata"]
+reason = "request data held by the AHB-Lite side until the acknowledge, taken by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["host_rdata", "host_error"]
+reason = "response held by the core until the request falls, used by the AHB-Lite side after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tap_fail", "tap_flags"]
+reason = "bist result held by the core until the request falls, captured by the TAP after the synchronized acknowledge"
+
+# each side clears its half of a handshake when the other side's reset is seen through a synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_registers.u_host_handshake.u_source_reset_sync.stage1"]
+reason = "hresetn seen by the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_registers.u_tap_handshake.u_source_reset_sync.stage1"]
+reason = "trst_n seen by the core through a two-flop synchronizer"
+
+[power]
+workload = "test=workload"
+
+# the bump feed points follow the floorplan, so the committed copy must equal the one the grid stage writes
+[[rebuilt]]
+committed = "signoff/shiso_ckpt.power.toml"
+built = "build/shiso_ckpt/power_sources.toml"
+
+# faults of the ring overwrite logic
+[[fault]]
+patch = "tests/faults/ring_overwrite_stuck.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_overwrite_boundary.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_overwrite_clear_lost.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_overwrite_enable_ignored.patch"
+build = "make eco-source"
+fails = "bench"
