@@ -111,7 +111,8 @@ signoff-top-eco: signoff-top eco-gds eco-source
 	signoff run signoff/shiso_ckpt_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT)/shiso_ckpt
 
 signoff-checks-eco: signoff-top-eco signoff-checks
-	$(MAKE) flat-timing FLAT_TOP_RUN=$(SIGNOFF_ECO_OUT)/shiso_ckpt FLAT_OUT=$(ECO_BUILD)/flat_timing
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(SIGNOFF_ECO_OUT)/shiso_ckpt/layout/final.v \
+	  FLAT_TOP_SPEF=$(SIGNOFF_ECO_OUT)/shiso_ckpt/parasitics/CORNER.spef FLAT_OUT=$(ECO_BUILD)/flat_timing
 	$(MAKE) checks-eco
 
 # hand-off views of both levels for chip integration, written from the final

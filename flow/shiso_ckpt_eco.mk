@@ -64,6 +64,7 @@ eco-image: $(ECO_BUILD)/eco.png
 # side outputs of the top's stages that the patch reads
 build/shiso_ckpt/logs/synth.log: build/shiso_ckpt/synth/shiso_ckpt.v ;
 build/shiso_ckpt/reports/scan_chains.rpt: build/shiso_ckpt/place.odb ;
+build/shiso_ckpt/power_sources.toml: build/shiso_ckpt/floorplan.odb ;
 
 # the supply grid is the start's
 $(ECO_BUILD)/power_sources.toml: build/shiso_ckpt/power_sources.toml
