@@ -105,7 +105,8 @@ proc patch_location {nets} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# a new gate eco_NAME driving net eco_NAME, placed at its drivers' centre
+# a new gate eco_NAME driving net eco_NAME_y, placed at its drivers' centre;
+# a net may not share a cell's name in the netlist that signoff reads
 proc gate {name master args} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster ${master}_ASAP7_75t_R]
@@ -118,7 +119,7 @@ proc gate {name master args} {
     [$inst findITerm $pin] connect $net
     lappend inputs $net
   }
-  set out [odb::dbNet_create $block eco_$name]
+  set out [odb::dbNet_create $block eco_${name}_y]
   [$inst findITerm Y] connect $out
   $inst setLocation {*}[patch_location $inputs]
   $inst setPlacementStatus PLACED
@@ -283,7 +284,16 @@ proc apply_ring_overwrite_patch {} {
   set zero_cd [gate id_zero_cd NOR2x1 A $zero_c B $zero_d]
   set ones [gate id_ones AND4x1 A [input_net ahb_hsel] B [input_net ahb_hready] C [input_net ahb_htrans\[1\]] D [input_net ahb_hsize\[1\]]]
   set idle [gate id_idle NAND2x1 A [patch_qn u_ahb_slave.state\[[fsm_bit u_ahb_slave.state 000]\]] B [patch_qn u_ahb_slave.state\[[fsm_bit u_ahb_slave.state 100]\]]]
-  set id_read [gate id_read AND5x1 A $zero_ab B $zero_cd C $ones D $idle E [input_net hresetn]]
+
+  # Equivalence compares every value of the one-hot state register. With the
+  # RESPONSE bit set beside an IDLE bit, synthesis loads the register only
+  # when the response loads it, and then with the ID value too, so the ID
+  # read is qualified the same way.
+  set response_seen [gate id_response_seen NOR2x1 A [patch_qn u_ahb_slave.core_ready_seen] B [patch_qn u_ahb_slave.acknowledge_seen]]
+  set response_load [gate id_response_load AND2x2 A $response_seen B [patch_qn host_error]]
+  set response_open [gate id_response_open OR2x2 A [patch_qn u_ahb_slave.state\[[fsm_bit u_ahb_slave.state 010]\]] B $response_load]
+  set idle_open [gate id_idle_open AND2x2 A $idle B $response_open]
+  set id_read [gate id_read AND5x1 A $zero_ab B $zero_cd C $ones D $idle_open E [input_net hresetn]]
   gate_at_d ahb_hrdata\[0\] hrdata_0 OR2x2 B $id_read
 
   # IDCODE version 2: CAPTURE_DR (0011) with IDCODE (1) loads bit 28 with 0
