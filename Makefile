@@ -104,11 +104,14 @@ signoff-checks: signoff-lane signoff-top
 # its own beside a link to the lane's run, as the read-back of its views
 # expects both levels under one folder.
 SIGNOFF_ECO_OUT := build/signoff_eco
+# The first run of the changed top records its figures, since runs/signoff.csv
+# has no row for it until that run's file is committed.
+SIGNOFF_ECO_RECORD ?= $(if $(shell grep -s '^shiso_ckpt_eco,' runs/signoff.csv),,--record)
 
 signoff-top-eco: signoff-top eco-gds eco-source
 	mkdir -p $(SIGNOFF_ECO_OUT)
 	ln -sfn ../signoff/ckpt_lane $(SIGNOFF_ECO_OUT)/ckpt_lane
-	signoff run signoff/shiso_ckpt_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT)/shiso_ckpt
+	signoff run signoff/shiso_ckpt_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT)/shiso_ckpt $(SIGNOFF_ECO_RECORD)
 
 signoff-checks-eco: signoff-top-eco signoff-checks
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(SIGNOFF_ECO_OUT)/shiso_ckpt/layout/final.v \
