@@ -1277,4 +1277,91 @@ ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
 
 The stage that makes the change on release 1.1's routed top is
-``flow/shiso_ckpt_eco/eco.tcl``.
+``flow/shiso_ckpt_eco/eco.tcl``, and the netlist patch that it applies is
+``flow/shiso_ckpt_eco/patch.tcl``. It starts from the database that the
+top's finish stage reads (``build/shiso_ckpt/eco.odb``, routed and repaired,
+before fill), and the finish stage then runs again on its result. The lane
+is not touched.
+
+The patch is written by hand. Synthesis flattens the top and names its
+gates afresh, and ABC builds each bank's occupancy adder in its own way, so
+no adder net can be named in advance and none is tapped. The patch connects
+only to register outputs, found by their RTL names, to ports behind their
+buffers and to the D pins of the registers whose cones change. It adds a
+gate between such a D pin and its old driver, and removes nothing.
+Equivalence with the resynthesised RTL proves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Part
+     - Cells
+     - Logic
+   * - Overwrite compare, each of 16 banks
+     - 27
+     - With a the occupancy's low byte and c the record count, the sum
+       exceeds 256 when a + c is at least 257, or when occupancy bit 8 is
+       set and a or c is not zero. a + c + 255 equals x + 2o, with x = a
+       XNOR c and o = a OR c, so a + c is at least 257 when x + 2o carries
+       into bit 9: seven XNOR, eight NAND (o from the inverted register
+       outputs), a chain of one AND and six majority gates, and a NAND of
+       o7 and the carry. Two OR4 and a NOR give a and c zero, and an OA21
+       the bank's "no overwrite".
+   * - Any bank, qualified
+     - 9
+     - Five AND4 over the banks. ``record_valid`` outside ``EMPTY`` (12)
+       and ``UPDATE`` (6) from the sequencer's state bits (XOR, NAND, NOR,
+       NOR3).
+   * - Register strobes
+     - 13
+     - The host handshake's start from its registers, write and read
+       starts, indices 3 and 4, and the core reset from the buffered copy
+       of ``core_reset_n`` nearest ``STATUS`` bit 7.
+   * - ``STATUS`` bit 8, ``IRQ_ENABLE`` bit 8
+     - 2 flops, 9
+     - Scan flops of bit 7's type on bit 7's clock net and scan enable.
+       Bit 8 of ``STATUS`` clears on a write of 1 and is then set by an
+       overwrite, both under the core reset. Bit 8 of ``IRQ_ENABLE`` loads
+       on a write to index 4.
+   * - ``irq`` and ``host_rdata[8]``
+     - 5
+     - An OR2 at each D pin adds bit 8 and its enable to the interrupt, and
+       bit 8 of ``STATUS`` and ``IRQ_ENABLE`` to a read.
+   * - ``ID`` revision field
+     - 14
+     - An OR2 at ``ahb_hrdata[0]``'s D pin, fed by the decode of an aligned
+       word read of offset 0 in ``IDLE`` or ``ERROR_SECOND`` under
+       ``hresetn``. Four of the gates follow synthesis where the recoded
+       state register holds the ``RESPONSE`` bit beside an ``IDLE`` bit (below).
+   * - ``IDCODE`` version field
+     - 5
+     - At Capture-DR with IDCODE selected, an AND2 clears bit 28 and an OR2
+       sets bit 29 of the data register.
+
+Synthesis recoded the AHB-Lite and TAP state machines as one-hot, so the
+patch reads the state bits of ``IDLE``, ``ERROR_SECOND`` and ``CAPTURE_DR``
+from the recoding table in the top's synthesis log. The data register's bit
+k carries the name ``data_next[k-1]``, its alias in the shift.
+
+Equivalence compares every value of a recoded state register, those that
+the state machine never reaches among them. With the ``RESPONSE`` bit set
+beside an ``IDLE`` or ``ERROR_SECOND`` bit, the synthesised register port
+loads ``HRDATA`` only when the response loads it, and then with the ID value
+as well. A first patch that decoded the ID read from the two bits alone
+differed from the resynthesised RTL in those states only (``ahb_hrdata[0]``,
+1 of 1,541 registers), so the read is qualified by the response load, as
+synthesis does.
+
+The new flops join the top chain whose neighbouring ``core_clk`` flops are
+nearest, between two of them, and the chain report grows by one flop for
+each. Repair may change only the new cells and the nets whose pins changed,
+with the stage's margins of 15 ps of setup and 6 ps of hold. The existing
+cells are locked while the new ones are legalized, and the stage fails if
+any of them moved or changed. The nets of new cells and the nets whose pins
+changed lose their wires, and the route stage's detailed-routing loop routes
+them.
+
+The change's own targets of 150 cells and 400 nets are not met by this
+patch: the comparator alone takes 27 cells in each bank, because the
+synthesised adders keep no sum or carry net that could be shared.
