@@ -51,6 +51,21 @@ write_corner_summary eco_incremental
 
 # netlist patch, placed beside its drivers and loads; the old cells are locked
 apply_ring_overwrite_patch
+
+# A new cell that abuts an old one changes the old one's pin access, and the
+# router then stopped on a pin it could no longer reach (DRT-1231 on
+# record_count[90]/D, a net that the patch did not touch). New cells keep a
+# site clear on both sides.
+proc pad_new_cells {placed_before} {
+  set new {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $placed_before [$inst getName]]} {
+      lappend new $inst
+    }
+  }
+  set_placement_padding -instances [get_cells [name_patterns $new]] -left 1 -right 1
+}
+pad_new_cells $placed_before
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -90,6 +105,7 @@ repair_design -max_wire_length 1000 -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 6
 write_corner_summary eco_repaired
+pad_new_cells $placed_before
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
