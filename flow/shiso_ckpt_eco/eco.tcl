@@ -131,6 +131,31 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
+# The router twice stopped in its third iteration on record_count[90]/D
+# (DRT-1231, no access point), a flop whose output the patch taps: a cell
+# whose pins are rerouted loses the access points that its other pins' old
+# wires end on. The data and scan inputs of such old cells are routed again
+# too; clock and scan enable nets keep their wires.
+set touched_cells [dict create]
+foreach net [dict values $changed_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $placed_before [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+      dict set touched_cells [$inst getName] $inst
+    }
+  }
+}
+set scan_enable [input_net scan_en]
+foreach inst [dict values $touched_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $net eq $scan_enable || [$net getSigType] eq "CLOCK"
+        || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE}} {
+      continue
+    }
+    dict set changed_nets [$net getName] $net
+  }
+}
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $placed_before [$inst getName]]} {
