@@ -1070,6 +1070,116 @@ report when it ran, and that report was later overwritten.
      - 
      - 
      - :doc:`release_1_1`
+   * - trial-eco-1
+     - e0ad991 (t)
+     - ``shiso_ckpt``
+     - ECO stage on release 1.1's build of record at 4 threads, an earlier patch: 485 cells, 810 nets; detailed routing to its third iteration (273 markers), then stopped by hand for the release's runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - trial-eco-2
+     - 246a099
+     - ``shiso_ckpt``
+     - The patch placed, legalized and filled on release 1.1's build of record, not routed: ``equiv`` 6 of 6, ``frozen`` 7 of 7, ``cells_added`` 489 (goal 150)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - lane-signoff-11
+     - 74f3a83
+     - ``ckpt_lane``
+     - Sign-off in release 1.2's build: SIGNOFF PASS, 29 checks, ``record`` 16 of 16
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_2`
+   * - lane-release-4
+     - 74f3a83
+     - ``ckpt_lane``
+     - ``--release``: SIGNOFF PASS, 29 checks, mutants 29 of 30 and 18 of 20
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_2`
+   * - top-signoff-8
+     - 74f3a83
+     - ``shiso_ckpt``
+     - Release 1.1's top rebuilt in release 1.2's build: SIGNOFF OPEN, 30 passed (``record`` 17 of 17), open: LVS wells (``tool:``)
+     - +16.2 ps
+     - 0
+     - +4.9 ps
+     - 
+     - 0
+     - 2,066 um2
+     - :doc:`release_1_2`
+   * - flat-10
+     - 74f3a83
+     - both
+     - Flat timing of the rebuilt top at SS, TT and FF: 96 passed, 37 open (``views:lane_pins``), 0 failed
+     - +16.2 ps
+     - 0
+     - +2.5 ps
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - checks-8
+     - 74f3a83
+     - both
+     - Own checks of the rebuilt top: scan shift 9 of 9 and 37 of 37, physical 6 of 6 and 14 of 14, reset 34 of 34, BIST 8 of 8 (IDCODE 0x15C4B001) and 9 of 9 with a stuck bit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - eco-1
+     - 74f3a83
+     - ``shiso_ckpt``
+     - Release 1.2's ECO in the release's make: 490 cells, 819 nets; stopped in detailed routing's third iteration by DRT-1231 at ``record_count[90]/D``
+     - +16.2 ps (u)
+     - 0
+     - +6.2 ps (u)
+     - 
+     - 2,285 (v)
+     - 
+     - :doc:`release_1_2`
+   * - eco-2
+     - 3acf24e
+     - ``shiso_ckpt``
+     - ECO with the new cells padded: stopped at the same pin and iteration
+     - +16.2 ps (u)
+     - 0
+     - +6.2 ps (u)
+     - 
+     - 231 (v)
+     - 
+     - :doc:`release_1_2`
+   * - eco-3
+     - 95de87a
+     - ``shiso_ckpt``
+     - ECO with the inputs of cells on rerouted nets routed again: 2,228 nets; running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
    * - handoff-6
      - 212d144
      - both
@@ -1172,6 +1282,14 @@ netlists and sign-off parasitics of release-1.1's build at cb502eb; the
 views of view-trial-5 were written by that commit's view script (its clock
 pin step alone, on copies of release-1.1's views).
 
+(t) Uncommitted scripts on top of e0ad991, before 71d8106, run from a
+scratch folder on the build of record's databases.
+
+(u) Before routing, on release 1.1's extracted parasitics with the new nets
+unrouted, after the stage's repair.
+
+(v) Router markers after the first iteration; the run stopped later.
+
 The overflow column gives the global placement overflow at which the run
 stopped. The utilization of the top counts the lanes and the cycle-table
 macros with the standard cells over the core area. Cell counts exclude tap
@@ -1245,3 +1363,4 @@ supply mesh is drawn over the lanes.
    release_1
    release_1_1
    flat_timing_tt
+   release_1_2

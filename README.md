@@ -2,15 +2,17 @@
 
 Shiso-CKPT is the reversible-state checkpoint block of the emulator chip. It keeps an undo log of the state writes of one emulation processor cluster and plays it back, newest first, on request. It is built in ASAP7 at a 1.0625 GHz core clock as the top level `shiso_ckpt` with four placements of one hardened partition, `ckpt_lane`, and 50 SRAM macros. The chip carries 32 of them.
 
-![Routed top level: the cycle-table macros in the north strip above the four lanes](runs/shiso_ckpt_final.png)
+![Release 1.2's patch on release 1.1's top: the ECO's cells highlighted in the north strip beside the cycle-table macros](runs/shiso_ckpt_eco.png)
 
-The picture is the routed top level of release 1.1 (top-build-8, 212d144), signal wires only. [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) shows the routed lane.
+The picture is release 1.2's patch placed on release 1.1's build of record (trial-eco-2, 246a099, legalized and filled, not routed), cells only, with the ECO's new cells highlighted by `flow/shiso_ckpt_eco/image.tcl`. [runs/shiso_ckpt_final.png](runs/shiso_ckpt_final.png) shows release 1.1's routed top, signal wires only, and [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) the routed lane.
 
-**Release 1.1 is not signed off at the top level.** Its build of record is one `make -j2 signoff THREADS=12` from an empty build folder in a fresh clone of 212d144: it rebuilt both levels to GDS in 2 h 49 min, ran both sign-off runs and the project's own checks, and ended at 21:44 UTC with no error in its log (4 h 4 min from the start, beside the release runs and the hand-off; its exit status was not kept, see the release record). The lane partition `ckpt_lane` reads SIGNOFF PASS (lane-signoff-10), and so does its release run (lane-release-3). The top level `shiso_ckpt` reads SIGNOFF OPEN (top-signoff-7): 30 checks passed, `record` among them, and one item is open, the 1,884 n-wells that lie inside the lanes and that the top's run counts without the lanes' taps (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in this release: top-wells-6). Its release run (top-release-3), where no pending row applies, fails on that item alone. Flat timing across both levels (flat-8) and the project's own checks on the final netlists (checks-7) pass. The lane views' and the top view's error against flat timing, which flat timing and the hand-off read-back judge against a bar of +2 ps, fell to at most +3.1 ps at the lane pins and +2.7 ps at the block's ports, and stands open where it is over the bar (see Open below). Release 1.1 was built once before, at 8fe6682 and cb502eb, with the lumped clock pin ([runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 (release-1, f1f0ca2) is described in [runs/release_1.rst](runs/release_1.rst). RTL freeze is declared at aaaf340.
+**Release 1.2 is not signed off at the top level.** It adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its patch passes equivalence with the resynthesised RTL and the frozen checks against its start in a trial on release 1.1's build of record, but the ECO stage has not yet reached the end of routing in the release's build: the detailed router stopped twice on a pin whose access the patch changed (DRT-1231), and the fix that followed was still running when this was written. So release 1.2's top has no routed database, GDS or sign-off yet. The lane is signed off in the release's build (lane-signoff-11, lane-release-4), with a database equal to release 1.1's to the byte.
+
+Release 1.1's top, rebuilt from the same checkout in release 1.2's build, reads SIGNOFF OPEN on the lanes' n-wells alone, with its `record` check passing against release 1.1's rows of `runs/signoff.csv` (top-signoff-8), and its final netlist and DEF equal the build of record's to the byte. Release 1.1's build of record is one `make -j2 signoff THREADS=12` at 212d144 ([runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 (release-1, f1f0ca2) is described in [runs/release_1.rst](runs/release_1.rst). RTL freeze is declared at aaaf340, and release 1.2's RTL change is the patch `eco/ring_overwrite.patch` on it.
 
 ## Targets and results
 
-Runs are listed in [runs/index.rst](runs/index.rst); release 1.1's builds and release runs are in [runs/release_1_1.rst](runs/release_1_1.rst), release 1.0's in [runs/release_1.rst](runs/release_1.rst), the top's closure in [runs/top_build_5.rst](runs/top_build_5.rst) and the supply grid in [runs/top_power_grid.rst](runs/top_power_grid.rst). Each figure below names the run of release 1.1's build of record (commit 212d144) that measured it. Timing through the SRAM macros rests on their typical-only views, and power and IR drop on the specification's SRAM power figures, so these figures are estimates.
+Runs are listed in [runs/index.rst](runs/index.rst); release 1.1's builds and release runs are in [runs/release_1_1.rst](runs/release_1_1.rst), release 1.0's in [runs/release_1.rst](runs/release_1.rst), the top's closure in [runs/top_build_5.rst](runs/top_build_5.rst) and the supply grid in [runs/top_power_grid.rst](runs/top_power_grid.rst). Each figure below names the run that measured it. The lane's figures are those of release 1.1's build of record (212d144) and again of release 1.2's build (lane-signoff-11 and lane-release-4 at 74f3a83, equal to the figure). The top's are release 1.1's build of record's, which its rebuild in release 1.2's build repeats to the picosecond (top-signoff-8, flat-10, checks-8 at 74f3a83) and which is the ECO's start; release 1.2's changed top has no routed figure yet, and its own targets stand in the last rows. Timing through the SRAM macros rests on their typical-only views, and power and IR drop on the specification's SRAM power figures, so these figures are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -32,10 +34,25 @@ Runs are listed in [runs/index.rst](runs/index.rst); release 1.1's builds and re
 | March BIST | passes on the final netlists | passes through the TAP on both final netlists, and a stuck read bit sets its flag alone | 212d144: checks-7 |
 | Scan shift | passes on the final netlists | the lane's 8 chains and the top's 36 chains pass on the final netlists | 212d144: checks-7 |
 | DRC and LVS | no class of error beyond a stock block's | lane 0 markers in the judged rules, LVS pass; top 0 markers in the judged rules on 156 of the die's 780 windows (244,497 in 20 rules that stock blocks also break), LVS open on 1,884 n-wells with no tap, which lie in the lanes (`tool:` row; the top's own wells pass, top-wells-4; signoff 1.6d unchanged, top-wells-5 and top-wells-6) | 212d144: lane-signoff-10; top-signoff-7 |
+| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 489 added by the patch and 1 by repair, none moved or removed; `equiv` 6 of 6 and `frozen` 7 of 7 on the placed trial | 246a099: trial-eco-2; 74f3a83 and 3acf24e: the release's ECO runs 1 and 2 (stopped in routing) |
+| Release 1.2: nets rerouted | at most 400 | 819 nets to route (runs 1 and 2), 2,228 (run 3); not measured after routing | 74f3a83, 3acf24e, 95de87a: ECO runs 1 to 3 |
+| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | not measured: no run reached the end of routing; before routing +16.2 ps and +6.2 ps on release 1.1's parasitics | 3acf24e: ECO run 2 |
 
 The skew, SLVT, hold buffer and scan figures are those of the project's own checks on the final databases (`make checks`), which read placement parasitics. `runs/signoff.csv` holds the sign-off figures of both levels from release 1.1's first build, against which the build of record's `record` check passed (top cell area +0.96%, wire length +0.18%); it was not renewed.
 
 ## Status
+
+### Release 1.2
+
+Signed off: the lane, in release 1.2's build (lane-signoff-11, 29 checks, and lane-release-4, `--release`, mutants 29 of 30 and 18 of 20), its database release 1.1's to the byte.
+
+Not signed off: the changed top, which has not been built to the end (above and [runs/release_1_2.rst](runs/release_1_2.rst)). What stands:
+
+- The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, the four faults of the change are caught, and `make checks-eco-rtl` passes (reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001).
+- The ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`) adds 489 cells and two scan flops on `STATUS` bit 7's clock net, stitched into top chain 33, moves and removes no cell, and repairs only the new cells and changed nets (one hold buffer; +16.2 ps setup and +6.2 ps hold before routing). A placed, unrouted trial on the build of record passed `equiv` (6 of 6) and `frozen` (7 of 7) (trial-eco-2).
+- The release's build: release 1.1's databases from an empty folder (make at e0ad991), the lane and release 1.1's rebuilt top signed off at 74f3a83 (top-signoff-8: OPEN on the lanes' n-wells alone, `record` 17 of 17; flat-10; checks-8), then three ECO runs, two of them stopped by DRT-1231 at `record_count[90]/D`, the third running with the fix at 95de87a.
+
+### Release 1.1
 
 Signed off: the lane, in release 1.1's build of record (lane-signoff-10, 29 checks, among them gate simulation, coverage, mutants, DRC and LVS) and at release (lane-release-3, `--release`, 29 checks, with mutants counted by the block's testbench alone). Its database is release 1.0's to the byte.
 
@@ -50,6 +67,10 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`, 489 cells and 819 to 2,228 nets to route in the release's ECO runs). The patch must equal the resynthesised RTL in every register state, and synthesis keeps no sum or carry net of the 16 occupancy adders to tap (ABC builds each bank's adder its own way), so each bank's compare is built from the registers in 27 cells. A compare from the nets that every bank keeps would still take about 11 cells a bank.
+- Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
+- Release 1.2 was not built by one `make signoff` from an empty folder: release 1.1's databases came from a make at e0ad991 in an empty folder, the release's make at 74f3a83 found them up to date, signed off the lane and release 1.1's top, ran release 1.1's flat timing and own checks, and stopped in the ECO stage on a pin access error (exit 2); the ECO ran again with `make eco-gds` at 3acf24e after the fix, and the changed top's runs followed by their own commands ([runs/release_1_2.rst](runs/release_1_2.rst)).
+- The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
 - The 1,884 untapped n-wells in the top's run. They are the lanes' own (4 x 471), whose taps are inside `ckpt_lane`, which the top's run does not look into; the lane's own run passes wells, and the top's run on copies of the GDS without the lanes' cells passes wells (top-wells-3 and top-wells-4). signoff 1.6d reads the same 1,884 in release 1.1 (top-signoff-5 to top-signoff-7, top-release-2 and top-release-3, and top-wells-6, tried again on 2026-12-21). The row stays open with a `tool:` reason, so the top reads SIGNOFF OPEN, and its release run fails on this item.
 - The lane views read up to +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF) above flat timing at the lane pins in the build of record, against a bar of +2 ps (flat-8, `views:lane_pins` in `signoff/pending`); release 1.1's first build read +9.6 ps (flat-7), and release 1.0 +50.8 ps. Two corrections took most of it ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): flat timing's port budgets now count from the registers that the view session chose, and the view's clock pin holds the tap buffer's effective load. What is left: at FF the lanes are clocked about 1.5 ps early behind the view, whose registers are timed from an ideal edge at the tap buffers' slew, not from the buffer's edge through the lane's clock wire; output pins with long wires drive the top's net from the pin at the arc's lumped load (probed on `rec_valid`, 21.6 fF, in view-trial-5); and the lockup latches' outputs (`scan_out`) read late behind the view.
 - The top's hand-off view reads up to +2.4 ps of setup (east ports, and +2.3 ps at `tdo`) above flat timing of the block at its ports at SS, and up to +2.7 ps (east setup) and +2.3 ps (west hold) at FF (views-4, `views:top_ports`), against +5.4 ps at SS before the clock pin's change (views-3). Its reset inputs are bounded by `set_max_delay -ignore_clock_latency`, which a Liberty view can't hold, so the chip keeps those bounds from the block's SDC ([runs/handoff.rst](runs/handoff.rst)).
@@ -83,9 +104,24 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 | `make flat-timing` | timing across both levels from their netlists and parasitics, and the lane view's error at every lane pin against a bar of +2 ps |
 | `make check-ir-top`, `make ir-trial` | the own static drop estimate of the top (fails over 1.8%), on the final database or on a grid trial of a placed one |
 | `make handoff-readback` | the hand-off views read back: pins against the pin plan, the top's timing against its sign-off, and the top's Liberty view against flat timing of the block at its ports |
-| `make -j2 signoff THREADS=12` | both levels rebuilt to GDS, the `signoff` runs of both, then the project's own checks on the final netlists and databases (2 h 49 min to the top's GDS from an empty build folder on 15 cores in release 1.1's build of record, and 1 h 15 min more for the sign-off runs and checks, beside the release runs and the hand-off) |
+| `make -j2 signoff THREADS=12` | release 1.1's lane and top rebuilt to GDS, release 1.2's ECO on that top, the `signoff` runs of the lane, release 1.1's top and release 1.2's top, then flat timing and the project's own checks on both tops (release 1.1's lane and top reached GDS in 2 h 39 min from an empty build folder on 15 cores in release 1.2's build; the changed top's part has not run to its end) |
+| `make eco-source` | release 1.2's source: `eco/ring_overwrite.patch` applied to a copy of the release 1.1 files that it touches, in `build/eco/source`, with release 1.2's programs written by the patched generator |
+| `make eco-gds` | release 1.2's top: the changed RTL resynthesised for equivalence, the ECO stage on release 1.1's routed top, finish and GDS in `build/shiso_ckpt_eco` |
+| `make checks-eco`, `make checks-eco-rtl` | scan shift, BIST through the TAP with IDCODE 0x25C4B001 and the four-state reset check on release 1.2's top, on its final netlist or on the patched RTL |
+| `make handoff-eco`, `make handoff-readback-eco`, `make handoff-eco-lef HANDOFF=DIR` | release 1.2's hand-off views into `build/handoff_eco`, their read-back against its sign-off run, and its LEF against release 1.1's in DIR |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/` |
 | `make checks-selftest`, `make model-selftest`, `make gate-selftest`, `make proofs-selftest`, `make flat-timing-selftest`, `make ir-selftest`, `make handoff-readback-selftest` | each own check run on a bad input, which it must fail |
+
+### Releases
+
+Both releases build from one checkout. Release 1.1 is the lane and the top
+of the stage rules (`make lane-gds top-gds`), judged by
+`signoff/ckpt_lane.toml` and `signoff/shiso_ckpt.toml`; its RTL, scripts,
+programs and design file are unchanged since its build of record. Release
+1.2 is release 1.1's lane with the top that `make eco-gds` writes, judged by
+`signoff/ckpt_lane.toml` and `signoff/shiso_ckpt_eco.toml` (design file
+`designs/shiso_ckpt_eco.json`, whose changed files lie in
+`build/eco/source`). `make -j2 signoff THREADS=12` builds and signs off both.
 
 CI (`bash .ci/run`) ran end to end in a fresh clone of 7db90fc in 13 min 24 s with an empty HOME and passed; the commits after it change records and documents only. In a fresh clone the lock check reports not applicable when the folder of locked limits is not beside the checkout (in that run it was, and lock passed). `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on the build of record's final netlists passes with the view-error bar open under `signoff/pending` (flat-8). On the build of record's hand-off, `make handoff-readback` passed with the view-error bar open under `signoff/pending` (handoff-6). `make flat-timing-selftest`'s cases, run by the commands of `flow/shiso_ckpt.mk` on release 1.1's first build (the netlists of cb502eb) with the scripts of ca83d0b, failed as they must: the late clock (WNS -557.9 ps), the net without parasitics (1 driven net without parasitics), the lane view clocked 20 ps late (east outputs' hold +23.9 ps over the bar) and flat sessions that chose their own reference registers (`FAIL flat view reference/func/SS`). On the build of record's hand-off, `make handoff-readback-selftest` failed its three bad inputs as it must (the late clock read +50.7 ps of west setup). Outputs go to `build/`, which each checkout makes for itself.
 
