@@ -72,7 +72,7 @@ Open:
 - Release 1.2 was not built by one `make signoff` from an empty folder: release 1.1's databases came from a make at e0ad991 in an empty folder, the release's make at 74f3a83 found them up to date, signed off the lane and release 1.1's top, ran release 1.1's flat timing and own checks, and stopped in the ECO stage on a pin access error (exit 2); the ECO ran again with `make eco-gds` at 3acf24e after the fix, and the changed top's runs followed by their own commands ([runs/release_1_2.rst](runs/release_1_2.rst)).
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
 - The 1,884 untapped n-wells in the top's run. They are the lanes' own (4 x 471), whose taps are inside `ckpt_lane`, which the top's run does not look into; the lane's own run passes wells, and the top's run on copies of the GDS without the lanes' cells passes wells (top-wells-3 and top-wells-4). signoff 1.6d reads the same 1,884 in release 1.1 (top-signoff-5 to top-signoff-7, top-release-2 and top-release-3, and top-wells-6, tried again on 2026-12-21). The row stays open with a `tool:` reason, so the top reads SIGNOFF OPEN, and its release run fails on this item.
-- The lane views read up to +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF) above flat timing at the lane pins in the build of record, against a bar of +2 ps (flat-8, `views:lane_pins` in `signoff/pending`); release 1.1's first build read +9.6 ps (flat-7), and release 1.0 +50.8 ps. Two corrections took most of it ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): flat timing's port budgets now count from the registers that the view session chose, and the view's clock pin holds the tap buffer's effective load. What is left: at FF the lanes are clocked about 1.5 ps early behind the view, whose registers are timed from an ideal edge at the tap buffers' slew, not from the buffer's edge through the lane's clock wire; output pins with long wires drive the top's net from the pin at the arc's lumped load (probed on `rec_valid`, 21.6 fF, in view-trial-5); and the lockup latches' outputs (`scan_out`) read late behind the view.
+- The lane views read up to +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF) above flat timing at the lane pins in the build of record, against a bar of +2 ps (flat-8, `views:lane_pins` in `signoff/pending`); at TT the same build's views read up to +2.2 ps of setup (north outputs, `bist_fail[3]`) and +2.1 ps of hold (north inputs, `seq_pop_total[30]`), 8 items over the bar by up to 0.2 ps (flat-9, [runs/flat_timing_tt.rst](runs/flat_timing_tt.rst); the rebuilt top in release 1.2's build reads the same, flat-10); release 1.1's first build read +9.6 ps (flat-7), and release 1.0 +50.8 ps. Two corrections took most of it ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): flat timing's port budgets now count from the registers that the view session chose, and the view's clock pin holds the tap buffer's effective load. What is left: at FF the lanes are clocked about 1.5 ps early behind the view, whose registers are timed from an ideal edge at the tap buffers' slew, not from the buffer's edge through the lane's clock wire; output pins with long wires drive the top's net from the pin at the arc's lumped load (probed on `rec_valid`, 21.6 fF, in view-trial-5); and the lockup latches' outputs (`scan_out`) read late behind the view.
 - The top's hand-off view reads up to +2.4 ps of setup (east ports, and +2.3 ps at `tdo`) above flat timing of the block at its ports at SS, and up to +2.7 ps (east setup) and +2.3 ps (west hold) at FF (views-4, `views:top_ports`), against +5.4 ps at SS before the clock pin's change (views-3). Its reset inputs are bounded by `set_max_delay -ignore_clock_latency`, which a Liberty view can't hold, so the chip keeps those bounds from the block's SDC ([runs/handoff.rst](runs/handoff.rst)).
 - Flat timing's own figures at the lane pins may carry about 1 ps of error: it reads the top's and each lane's SPEF, which OpenSTA joins at the lane pin, and a trial SPEF joined by script moved lane 0's clock by 0.7 to 1.2 ps (not settled; [runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)).
 - `duplicates` (run on the flow, the scripts, the benches and the model) still lists repeated runs of lines, left as they are in release 1.1, whose flow and checks they are: in the flow, the lane's and the top's GDS merge scripts (`flow/common/gds.py`, `flow/shiso_ckpt/gds.py`), their clock tree scripts, the stages' opening lines (clock tree, placement, route, finish) and two make rules of one shape in `flow/shiso_ckpt.mk`; in the scripts, the driver-load loop of `scripts/checks/handoff_readback.tcl` and `scripts/checks/handoff_views.tcl`, the argument handling of `bist_netlist.py` and `reset_xcheck.py`, the manifest rows of `handoff_manifest.py`, and the port lists and TAP tasks of the netlist benches in `scripts/sim`, which repeat the block bench's; in the benches, the lane's port declarations against its connection lists, the port lists that the lane and block benches share, and the AHB-Lite and TAP queues of the block's bench; in the model, repeated case shapes in `model/gen_cases.py` and `model/ckpt_model.py`. The changes of the build of record add one pair of the same shape, the Liberty-file edit of `flow/abstract/view_clock.tcl` against the trial script `scripts/trials/view_clock_load.tcl` that it replaces.
@@ -101,7 +101,7 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 | `make lane-gds` | the lane through clock tree, routing, fill and GDS |
 | `make top-cts top-global-route top-route top-eco top-gds` | the top's back-end stages, with the ECO stage that repairs the routed top on extracted parasitics and routes the changed nets again |
 | `make checks` | scan shift, four-state reset, BIST on netlists and the physical figures |
-| `make flat-timing` | timing across both levels from their netlists and parasitics, and the lane view's error at every lane pin against a bar of +2 ps |
+| `make flat-timing` | timing across both levels from their netlists and parasitics at the corners of `FLAT_CORNERS` (SS, TT and FF by default), and the lane view's error at every lane pin against a bar of +2 ps |
 | `make check-ir-top`, `make ir-trial` | the own static drop estimate of the top (fails over 1.8%), on the final database or on a grid trial of a placed one |
 | `make handoff-readback` | the hand-off views read back: pins against the pin plan, the top's timing against its sign-off, and the top's Liberty view against flat timing of the block at its ports |
 | `make -j2 signoff THREADS=12` | release 1.1's lane and top rebuilt to GDS, release 1.2's ECO on that top, the `signoff` runs of the lane, release 1.1's top and release 1.2's top, then flat timing and the project's own checks on both tops (release 1.1's lane and top reached GDS in 2 h 39 min from an empty build folder on 15 cores in release 1.2's build; the changed top's part has not run to its end) |
@@ -123,7 +123,7 @@ programs and design file are unchanged since its build of record. Release
 `designs/shiso_ckpt_eco.json`, whose changed files lie in
 `build/eco/source`). `make -j2 signoff THREADS=12` builds and signs off both.
 
-CI (`bash .ci/run`) ran end to end in a fresh clone of 7db90fc in 13 min 24 s with an empty HOME and passed; the commits after it change records and documents only. In a fresh clone the lock check reports not applicable when the folder of locked limits is not beside the checkout (in that run it was, and lock passed). `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on the build of record's final netlists passes with the view-error bar open under `signoff/pending` (flat-8). On the build of record's hand-off, `make handoff-readback` passed with the view-error bar open under `signoff/pending` (handoff-6). `make flat-timing-selftest`'s cases, run by the commands of `flow/shiso_ckpt.mk` on release 1.1's first build (the netlists of cb502eb) with the scripts of ca83d0b, failed as they must: the late clock (WNS -557.9 ps), the net without parasitics (1 driven net without parasitics), the lane view clocked 20 ps late (east outputs' hold +23.9 ps over the bar) and flat sessions that chose their own reference registers (`FAIL flat view reference/func/SS`). On the build of record's hand-off, `make handoff-readback-selftest` failed its three bad inputs as it must (the late clock read +50.7 ps of west setup). Outputs go to `build/`, which each checkout makes for itself.
+CI (`bash .ci/run`) ran end to end in a fresh clone of 3acf24e in 26 min with an empty HOME and passed, beside the ECO stage at 12 threads; it now also runs release 1.2's bench, coverage and mutants after `make eco-source`. The commits after it change the ECO stage and records, which CI does not run. In a fresh clone the lock check reports not applicable when the folder of locked limits is not beside the checkout (in that run it was, and lock passed). `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on the build of record's final netlists passes with the view-error bar open under `signoff/pending` (flat-8). On the build of record's hand-off, `make handoff-readback` passed with the view-error bar open under `signoff/pending` (handoff-6). `make flat-timing-selftest`'s cases, run by the commands of `flow/shiso_ckpt.mk` on release 1.1's first build (the netlists of cb502eb) with the scripts of ca83d0b, failed as they must: the late clock (WNS -557.9 ps), the net without parasitics (1 driven net without parasitics), the lane view clocked 20 ps late (east outputs' hold +23.9 ps over the bar) and flat sessions that chose their own reference registers (`FAIL flat view reference/func/SS`). On the build of record's hand-off, `make handoff-readback-selftest` failed its three bad inputs as it must (the late clock read +50.7 ps of west setup). Outputs go to `build/`, which each checkout makes for itself.
 
 ## Repository
 
@@ -134,8 +134,11 @@ CI (`bash .ci/run`) ran end to end in a fresh clone of 7db90fc in 13 min 24 s wi
 | `tb/` | the self-checking testbench of the block and the lane partition's own bench |
 | `model/` | the reference model, the case generator and the Murphi models |
 | `tests/cases/` | testbench programs and the bad inputs of the own checks |
+| `tests/faults/` | the sign-off's fault patches of release 1.2's change, which edit its patch |
+| `eco/` | release 1.2's RTL, model, generator and bench change as one patch, and the make rules that apply it to a copy |
+| `designs/` | the design files of the lane and of release 1.2's top |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | the Yosys and OpenROAD stages, shared and per level, and the scripts that write the hand-off views |
+| `flow/` | the Yosys and OpenROAD stages, shared and per level, release 1.2's ECO stage and netlist patch (`flow/shiso_ckpt_eco`), and the scripts that write the hand-off views |
 | `scripts/` | scan insertion, the own checks, the drop estimate, the hand-off manifest and the scan select proof |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models and integration notes |
