@@ -1357,10 +1357,14 @@ The new flops join the top chain whose neighbouring ``core_clk`` flops are
 nearest, between two of them, and the chain report grows by one flop for
 each. Repair may change only the new cells and the nets whose pins changed,
 with the stage's margins of 15 ps of setup and 6 ps of hold. The existing
-cells are locked while the new ones are legalized, and the stage fails if
-any of them moved or changed. The nets of new cells and the nets whose pins
-changed lose their wires, and the route stage's detailed-routing loop routes
-them.
+cells are locked while the new ones are legalized, with a site of padding
+on each side of every new cell, and the stage fails if any of them moved or
+changed. The nets of new cells and the nets whose pins changed lose their
+wires, and so do the data and scan inputs of every old cell on such a net,
+because the router re-reads that cell's pin access and stopped on a pin
+whose old wire ended on an access point it no longer offered (DRT-1231 at
+``record_count[90]/D``, twice). Clock and scan enable nets keep their wires.
+The route stage's detailed-routing loop then routes them.
 
 The change's own targets of 150 cells and 400 nets are not met by this
 patch: the comparator alone takes 27 cells in each bank, because the
