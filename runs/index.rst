@@ -1172,7 +1172,7 @@ report when it ran, and that report was later overwritten.
    * - eco-3
      - 95de87a
      - ``shiso_ckpt``
-     - ECO with the inputs of cells on rerouted nets routed again: 2,228 nets; running when recorded
+     - ECO with the data and scan inputs of cells on rerouted nets routed again: 2,228 nets; 3,945 markers after the first iteration and 253 after the second, stopped in the third by DRT-1231 at ``u_cycle_table.g_ring[1].occupancy[8]/SE`` (14 threads)
      - 
      - 
      - 

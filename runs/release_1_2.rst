@@ -53,7 +53,19 @@ point that the router no longer offers. Since 95de87a the stage also
 removes the wires of the data and scan inputs of every old cell on a
 rerouted net (clock and scan enable nets keep theirs), which is the cure
 that the tool notes give for this error. That third ECO began at 03:18:16
-(``make eco-gds THREADS=14``) with 2,228 nets to route and @@ECO3@@
+(``make eco-gds THREADS=14``, the thread count raised for this trial)
+with 2,228 nets to route. Its router passed that pin, left 3,945 markers
+after its first iteration and 253 after its second, and stopped at 03:54
+in its third iteration on another pin of a tapped flop, this time the scan
+enable input, whose net keeps its wires::
+
+    [ERROR DRT-1231] Pin u_cycle_table.g_ring\[1\].occupancy\[8\]$_SDFFE_PP0P_/SE does not have access point
+
+So every input of a cell on a rerouted net is at risk, the scan enable and
+clock pins too, and the next run must route those nets again as well (the
+scan enable net whole, and the clock leaf nets of the tapped flops), or keep
+the tapped flops' pin access some other way. No run was left for that
+before this record was written.
 
 The first make rebuilt release 1.1's databases from the empty folder:
 
@@ -156,8 +168,9 @@ on release 1.1's build of record without routing and filled, and judged by
    * - ECO stage time
      - 
      - run 1 stopped after 86 min (13 min to routing, then the router),
-       run 2 after 38 min; release 1.1's whole top took 2 h 7 min to GDS
-       in the same folder, its own ECO 41 min
+       run 2 after 38 min, run 3 after 36 min at 14 threads; release 1.1's
+       whole top took 2 h 7 min to GDS in the same folder, its own ECO
+       41 min
 
 The new flops joined top chain 33 between two ``core_clk`` flops, 72.5 um
 of wire more, so that chain grows from 325 to 327 flops against a mean of
@@ -201,8 +214,11 @@ its full sign-off, release run, hand-off and read-back did not run.
 Not done or open
 ----------------
 
-* The ECO has not reached the end of routing (above), so release 1.2 has
-  no routed database, no GDS and no sign-off of its top.
+* No ECO run reached the end of routing (above), so release 1.2 has no
+  routed database, no GDS and no sign-off of its top, and none of its
+  layout checks, release runs, hand-off or read-back ran. The next run
+  must reroute the scan enable and clock pins' nets of the tapped cells
+  too, or keep their pin access.
 * ``runs/signoff.csv`` has no row for ``shiso_ckpt_eco``; the make records
   one in the changed top's first sign-off run. The rows of release 1.1's
   designs still hold its first build (cb502eb), against which the build of

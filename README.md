@@ -6,7 +6,7 @@ Shiso-CKPT is the reversible-state checkpoint block of the emulator chip. It kee
 
 The picture is release 1.2's patch placed on release 1.1's build of record (trial-eco-2, 246a099, legalized and filled, not routed), cells only, with the ECO's new cells highlighted by `flow/shiso_ckpt_eco/image.tcl`. [runs/shiso_ckpt_final.png](runs/shiso_ckpt_final.png) shows release 1.1's routed top, signal wires only, and [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) the routed lane.
 
-**Release 1.2 is not signed off at the top level.** It adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its patch passes equivalence with the resynthesised RTL and the frozen checks against its start in a trial on release 1.1's build of record, but the ECO stage has not yet reached the end of routing in the release's build: the detailed router stopped twice on a pin whose access the patch changed (DRT-1231), and the fix that followed was still running when this was written. So release 1.2's top has no routed database, GDS or sign-off yet. The lane is signed off in the release's build (lane-signoff-11, lane-release-4), with a database equal to release 1.1's to the byte.
+**Release 1.2 is not signed off at the top level.** It adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its patch passes equivalence with the resynthesised RTL and the frozen checks against its start in a trial on release 1.1's build of record, but the ECO stage has not yet reached the end of routing in the release's build: the detailed router stopped in all three runs on a pin of a tapped flop whose access the reroute changed (DRT-1231: twice on `record_count[90]/D`, then, with the inputs of such cells rerouted, on the scan enable pin of `g_ring[1].occupancy[8]`). So release 1.2's top has no routed database, GDS or sign-off yet. The lane is signed off in the release's build (lane-signoff-11, lane-release-4), with a database equal to release 1.1's to the byte.
 
 Release 1.1's top, rebuilt from the same checkout in release 1.2's build, reads SIGNOFF OPEN on the lanes' n-wells alone, with its `record` check passing against release 1.1's rows of `runs/signoff.csv` (top-signoff-8), and its final netlist and DEF equal the build of record's to the byte. Release 1.1's build of record is one `make -j2 signoff THREADS=12` at 212d144 ([runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 (release-1, f1f0ca2) is described in [runs/release_1.rst](runs/release_1.rst). RTL freeze is declared at aaaf340, and release 1.2's RTL change is the patch `eco/ring_overwrite.patch` on it.
 
@@ -34,9 +34,9 @@ Runs are listed in [runs/index.rst](runs/index.rst); release 1.1's builds and re
 | March BIST | passes on the final netlists | passes through the TAP on both final netlists, and a stuck read bit sets its flag alone | 212d144: checks-7 |
 | Scan shift | passes on the final netlists | the lane's 8 chains and the top's 36 chains pass on the final netlists | 212d144: checks-7 |
 | DRC and LVS | no class of error beyond a stock block's | lane 0 markers in the judged rules, LVS pass; top 0 markers in the judged rules on 156 of the die's 780 windows (244,497 in 20 rules that stock blocks also break), LVS open on 1,884 n-wells with no tap, which lie in the lanes (`tool:` row; the top's own wells pass, top-wells-4; signoff 1.6d unchanged, top-wells-5 and top-wells-6) | 212d144: lane-signoff-10; top-signoff-7 |
-| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 489 added by the patch and 1 by repair, none moved or removed; `equiv` 6 of 6 and `frozen` 7 of 7 on the placed trial | 246a099: trial-eco-2; 74f3a83 and 3acf24e: the release's ECO runs 1 and 2 (stopped in routing) |
-| Release 1.2: nets rerouted | at most 400 | 819 nets to route (runs 1 and 2), 2,228 (run 3); not measured after routing | 74f3a83, 3acf24e, 95de87a: ECO runs 1 to 3 |
-| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | not measured: no run reached the end of routing; before routing +16.2 ps and +6.2 ps on release 1.1's parasitics | 3acf24e: ECO run 2 |
+| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 489 added by the patch and 1 by repair, none moved or removed; `equiv` 6 of 6 and `frozen` 7 of 7 on the placed trial | 246a099: trial-eco-2; 74f3a83, 3acf24e and 95de87a: eco-1 to eco-3 (stopped in routing) |
+| Release 1.2: nets rerouted | at most 400 | 819 nets to route (eco-1, eco-2), 2,228 (eco-3); not measured after routing | 74f3a83, 3acf24e, 95de87a: eco-1 to eco-3 |
+| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | not measured: no run reached the end of routing; before routing +16.2 ps and +6.2 ps on release 1.1's parasitics | 3acf24e: eco-2 |
 
 The skew, SLVT, hold buffer and scan figures are those of the project's own checks on the final databases (`make checks`), which read placement parasitics. `runs/signoff.csv` holds the sign-off figures of both levels from release 1.1's first build, against which the build of record's `record` check passed (top cell area +0.96%, wire length +0.18%); it was not renewed.
 
@@ -50,7 +50,7 @@ Not signed off: the changed top, which has not been built to the end (above and 
 
 - The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, the four faults of the change are caught, and `make checks-eco-rtl` passes (reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001).
 - The ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`) adds 489 cells and two scan flops on `STATUS` bit 7's clock net, stitched into top chain 33, moves and removes no cell, and repairs only the new cells and changed nets (one hold buffer; +16.2 ps setup and +6.2 ps hold before routing). A placed, unrouted trial on the build of record passed `equiv` (6 of 6) and `frozen` (7 of 7) (trial-eco-2).
-- The release's build: release 1.1's databases from an empty folder (make at e0ad991), the lane and release 1.1's rebuilt top signed off at 74f3a83 (top-signoff-8: OPEN on the lanes' n-wells alone, `record` 17 of 17; flat-10; checks-8), then three ECO runs, two of them stopped by DRT-1231 at `record_count[90]/D`, the third running with the fix at 95de87a.
+- The release's build: release 1.1's databases from an empty folder (make at e0ad991), the lane and release 1.1's rebuilt top signed off at 74f3a83 (top-signoff-8: OPEN on the lanes' n-wells alone, `record` 17 of 17; flat-10; checks-8), then three ECO runs, each stopped by DRT-1231 in detailed routing: twice at `record_count[90]/D`, and at 95de87a, with the data and scan inputs of cells on rerouted nets routed again, at the scan enable pin of `g_ring[1].occupancy[8]`, whose net keeps its wires. The next run must reroute those cells' scan enable and clock nets as well, or keep their pin access.
 
 ### Release 1.1
 
