@@ -25,7 +25,10 @@ the patched RTL. The runs that they name are those of release 1.2's bench,
 which passed all twelve of them (``signoff run signoff/shiso_ckpt_eco.toml
 --only lock,design,bench``), and the faults are those of
 ``signoff/shiso_ckpt_eco.toml``, each caught by that bench in ``signoff``'s
-fault check.
+fault check. In release 1.2's build of record (44cabac) the changed top's
+sign-off passed that bench (17 of 17 items), its four faults and gate
+simulation, and BIST through the TAP read IDCODE 0x25C4B001 on its final
+netlist (eco-signoff-1, checks-eco-1).
 
 .. list-table::
    :header-rows: 1

@@ -1244,8 +1244,11 @@ faults, and release 1.1's bench still passes all of its own on release 1.1's
 RTL. A run with coverage and mutants on the same RTL and programs passed
 both: 97.9% of lines and 97.6% of branches, 29 of 30 mutants and 19 of 20
 control mutants caught. The control survivor is release 1.1's,
-``replay_error`` stuck at 0 in ``pop_read``. Gate simulation and the checks
-of the layout have not been run on release 1.2.
+``replay_error`` stuck at 0 in ``pop_read``. On the changed top's layout in
+release 1.2's build of record, the sign-off's gate simulation passed and
+``make checks-eco`` passed scan shift, the four-state reset check and BIST
+through the TAP with IDCODE 0x25C4B001 on its final netlist
+(``runs/release_1_2.rst``).
 
 Targets of the change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1379,6 +1382,15 @@ missed setup at SS by 112 ps (ring 2's ``occupancy[2]`` to
 gates read +11.3 ps. Placement estimates did not serve instead: they moved
 release 1.1's own paths by up to 25 ps of setup and 23 ps of hold, which
 repair may not touch.
+
+In release 1.2's build of record the LVT compare reads +106.8 ps after
+routing, and setup at SS reads +11.3 ps on an old path,
+``steps_requested[1]`` to ``history_exhausted``, which holds no new cell
+and no rerouted net: it read +21.6 ps before the change and lost 10.2 ps to
+the coupling capacitance of new wires routed beside its nets. Repair may
+not resize or move the old gates of that path, so the setup target of the
+change (above) is missed by 2.9 ps while every limit is met; keeping the
+new wires off such nets while the ECO routes is the remedy that remains.
 
 A last round (``flow/shiso_ckpt_eco/fix.tcl``) reads the routed database
 and its extracted parasitics. An old register whose output net the compare

@@ -1290,6 +1290,149 @@ report when it ran, and that report was later overwritten.
      - 0
      - 2,066 um2
      - :doc:`release_1_1`
+   * - lane-signoff-13
+     - 44cabac
+     - ``ckpt_lane``
+     - Release build 4 from an empty folder: SIGNOFF PASS, 28 passed (``record`` 16 of 16; ``lock`` not applicable in the make, 2 of 2 passed when run alone beside the locked limits), ``final.odb`` release 1.1's to the byte
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_2`
+   * - lane-release-6
+     - 44cabac
+     - ``ckpt_lane``
+     - ``--release`` in release build 4: SIGNOFF PASS, 28 passed, mutants 29 of 30 and 18 of 20
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 1,967 um2
+     - :doc:`release_1_2`
+   * - top-signoff-10
+     - 44cabac
+     - ``shiso_ckpt``
+     - Release build 4, release 1.1's top rebuilt from an empty folder: SIGNOFF OPEN, 30 passed (``lock`` 2 of 2, ``record`` 17 of 17), open: LVS wells (``tool:``, 1,884, signoff 1.6d); 278.20 mW, drop 1.473%
+     - +16.2 ps
+     - 0
+     - +4.9 ps
+     - 
+     - 0
+     - 2,066 um2
+     - :doc:`release_1_2`
+   * - flat-11
+     - 44cabac
+     - both
+     - Release build 4, release 1.1's rebuilt top: 96 passed, 37 open under ``views:lane_pins``, 0 failed; skew 56.5 ps (SS)
+     - +16.2 ps
+     - 0
+     - +2.5 ps
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - checks-9
+     - 44cabac
+     - both
+     - Release build 4, release 1.1's rebuilt top: scan shift 9 of 9 and 37 of 37, physical 6 of 6 and 14 of 14, reset 34 of 34, BIST 8 of 8 (IDCODE 0x15C4B001) and 9 of 9 with a stuck bit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - eco-5
+     - 44cabac
+     - ``shiso_ckpt``
+     - Release build 4, release 1.2's ECO stage on release 1.1's rebuilt top: 490 cells added, 819 changed nets, 3,111 nets routed clean in 42.5 min; the last round buffered ``_00672_`` (348.7 ps of slew) and routed it clean; 75.2 min in all at 12 threads
+     - +11.3 ps
+     - 0
+     - +4.8 ps
+     - 
+     - 0
+     - 
+     - :doc:`release_1_2`
+   * - eco-signoff-1
+     - 44cabac
+     - ``shiso_ckpt``
+     - Release build 4, the changed top: SIGNOFF OPEN, 30 passed (``frozen`` 7 of 7, ``equiv`` 6 of 6, ``faults`` 4 of 4, ``gatesim`` 24 of 24, ``lock`` 1 of 1), open: LVS wells (``tool:``), goals (491 cells added, 2,929 nets rerouted; 0 moved, 0 removed); ``record`` wrote the first rows; 278.22 mW, drop 1.473%
+     - +11.3 ps
+     - 0
+     - +5.2 ps
+     - 
+     - 0
+     - 2,125 um2
+     - :doc:`release_1_2`
+   * - flat-12
+     - 44cabac
+     - both
+     - Release build 4, release 1.2's top: 96 passed, 37 open under ``views:lane_pins``, 0 failed; hold +10.1 ps at TT, skew 56.5 ps (SS) and 36.9 ps (FF)
+     - +11.3 ps
+     - 0
+     - +2.9 ps
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - checks-eco-1
+     - 44cabac
+     - both
+     - Release build 4, release 1.2's top on its final netlist: scan shift 37 of 37, reset 34 of 34, BIST 8 of 8 (IDCODE 0x25C4B001) and 9 of 9 with a stuck bit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - physical-eco-1
+     - 44cabac
+     - ``shiso_ckpt``
+     - By hand, the command of ``make check-physical-top`` on release 1.2's ``final.odb``: 14 of 14 passed, SLVT 2.63%, hold buffers 4.49%, ``core_clk`` skew 25.7 ps (SS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - eco-release-1
+     - 44cabac
+     - ``shiso_ckpt``
+     - ``--release`` on release 1.2's top: SIGNOFF FAIL, 31 passed (``record`` 17 of 17, mutants 29 of 30 and 19 of 20), failed: LVS wells, goals
+     - +11.3 ps
+     - 0
+     - +5.2 ps
+     - 
+     - 0
+     - 2,125 um2
+     - :doc:`release_1_2`
+   * - handoff-7
+     - 44cabac
+     - both
+     - Release build 4, ``make handoff`` of release 1.1's lane and top: 29 views with a manifest, 8 min 45 s; not read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - handoff-eco-1
+     - 44cabac
+     - both
+     - Release build 4, ``make handoff-eco`` of release 1.2: 29 views, LEF equal to handoff-7's; read-back 26 passed, 5 open under ``views:top_ports``, 0 failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
 
 Notes on the commit column:
 
@@ -1400,6 +1543,14 @@ column its worst removal. The DRC column gives router markers for build runs and
 
 Layout pictures
 ---------------
+
+.. image:: shiso_ckpt_eco.png
+   :width: 40%
+
+``shiso_ckpt_eco.png`` was drawn from ``final.odb`` of eco-5 (release 1.2's
+build of record, 44cabac) by ``make eco-image``
+(``flow/shiso_ckpt_eco/image.tcl``) at 900 pixels wide: cells only, the
+ECO's cells highlighted in the north strip beside the cycle-table macros.
 
 .. image:: shiso_ckpt_final.png
    :width: 40%

@@ -12,10 +12,337 @@ partition and release 1.1's stage scripts are not touched. The specification
 describes the change and the patch (section "Release 1.2: ring overwrite
 status"), and the interface the bit's behaviour.
 
-Build
------
+Release build 4 is release 1.2's build of record. The sections after its
+figures record the earlier builds that did not reach the end, and the runs
+by hand between them.
 
-Release 1.2 was built in a fresh clone on 15 cores, with the thread count
+Release build 4, the build of record
+------------------------------------
+
+Release 1.2's build of record is one run of ``scripts/release_1_2.sh`` in
+a fresh clone of 44cabac with an empty build folder, on 15 cores and 47 GB,
+with the thread count pinned at 12 and the clone beside the folder of locked
+limits (a link made on the build machine at 18:57, for the tops'
+runs; the lane's sign-off and its release run began before it and read
+``lock`` not applicable, and ``signoff run signoff/ckpt_lane.toml --only
+lock`` passed 2 of 2 once it was made). The script ran, with each command's times and exit status in its log
+of times::
+
+    make -j2 signoff THREADS=12          # 17:57:01 on 22 December, to 22:05:48, status 0
+    signoff run signoff/ckpt_lane.toml --release -j 3 --out build/signoff/ckpt_lane_release
+                                         # 18:28:01 to 18:50:09, status 0
+    signoff run signoff/shiso_ckpt_eco.toml --release -j 6 --out build/signoff_eco/shiso_ckpt_release
+                                         # 22:05:48 to 22:42:36, status 1 (SIGNOFF FAIL)
+    make eco-image THREADS=12            # 22:05:48 to 22:05:54, status 0
+    make handoff THREADS=12              # 22:05:54 to 22:14:39, status 0
+    make handoff-eco THREADS=12          # 22:14:39 to 22:23:29, status 0
+    make handoff-eco-lef                 # 22:23:29 to 22:23:30, status 0
+    make handoff-readback-eco            # 22:23:30 to 22:35:06, status 0
+
+The last four and the picture ran beside the changed top's release run.
+By hand afterwards, in the same folder: ``signoff run
+signoff/ckpt_lane.toml --only lock --out build/signoff/ckpt_lane_lock``
+(18:57, 2 of 2 passed), the physical figures of the changed top
+(physical-eco-1, below) and two OpenSTA sessions on the worst path
+(below).
+
+Stage times, in seconds at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level
+     - Stages (s)
+   * - Lane
+     - synthesis 16, floorplan 15, placement 89, clock tree 66, route
+       1,154, finish 76, GDS 6, views 70, 61 and 57 (SS, TT, FF);
+       ``final.odb`` release 1.1's to the byte (``8fbc24ee308e6366...``)
+   * - Release 1.1's top
+     - synthesis 17, floorplan 21, placement 121, clock tree 496, global
+       route 1,246, route 1,700, ECO 1,353, finish 55, GDS 15; its GDS was
+       written at 19:47:24, 1 h 50 min after the make began
+   * - Release 1.2's top
+     - resynthesis of the changed RTL 12; ECO 4,512 (75.2 min, 19:47:39 to
+       21:02:47: the patch, placement and repair in under a minute, detailed
+       routing of 3,111 nets 42.5 min, extraction and timing, then the last
+       round with its routing about 30 min), finish 72, GDS 17: 4,601 s
+       from release 1.1's routed top to release 1.2's GDS, against 5,024 s
+       for release 1.1's whole top from synthesis to GDS (0.92 of it). The
+       detailed router walks the whole die in each iteration, however few
+       nets it routes, so the ECO's two routing sessions (3,111 nets, then
+       2) cost about as much as the top's own routing (1,700 s).
+
+Sign-off, flat timing and own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Run
+     - Ended
+     - Result
+   * - lane-signoff-13
+     - 18:27:49
+     - SIGNOFF PASS, 28 passed, ``record`` 16 of 16 against release 1.1's
+       rows; setup +44.2 ps (SS), hold +4.7 ps (FF), 66.1 mW
+   * - lane-release-6 (``--release``)
+     - 18:50:09
+     - SIGNOFF PASS, 28 passed, mutants 29 of 30 and 18 of 20, counted by
+       the block's testbench alone
+   * - top-signoff-10 (release 1.1's rebuilt top)
+     - 20:09:35
+     - SIGNOFF OPEN: 30 passed, ``lock`` 2 of 2, ``record`` 17 of 17;
+       ``lvs`` open on the lanes' 1,884 n-wells alone (the ``tool:`` row,
+       tried again with signoff 1.6d, which counts the same 1,884); setup
+       +16.2 ps at SS, hold +4.9 ps at FF, 278.20 mW, drop 1.473% (VDD)
+       and 1.464% (VSS): the build of record's figures
+   * - flat-11 (release 1.1's rebuilt top)
+     - 
+     - 96 passed, 37 open under ``views:lane_pins``, 0 failed; setup
+       +16.2 ps (SS), hold +2.5 ps (FF) and +9.9 ps (TT), skew 56.5 ps
+       (SS): flat-10's figures
+   * - checks-9 (release 1.1's rebuilt top)
+     - 
+     - scan shift 9 of 9 and 37 of 37, physical figures 6 of 6 and 14 of
+       14, four-state reset 34 of 34, BIST through the TAP 8 of 8 with
+       IDCODE 0x15C4B001 read back, and 9 of 9 with a stuck read bit
+   * - eco-signoff-1 (release 1.2's top)
+     - 21:24:28
+     - SIGNOFF OPEN: 30 passed, among them ``frozen`` 7 of 7, ``equiv`` 6
+       of 6, ``faults`` 4 of 4, ``gatesim`` 24 of 24, ``bench`` 17 of 17,
+       ``slack`` 96 of 96, ``electrical`` 25 of 25, ``drc`` 3 of 3 and
+       ``lock`` 1 of 1; open: ``lvs`` on the lanes' 1,884 n-wells (the
+       ``tool:`` row) and ``goals`` on cells added (491 against 150) and
+       nets rerouted (2,929 against 400), both pending rows; ``record``
+       wrote the changed top's first rows to ``runs/signoff.csv``
+   * - flat-12 (release 1.2's top)
+     - 
+     - 96 passed, 37 open under ``views:lane_pins``, 0 failed, at SS, TT
+       and FF: setup +11.3 ps (SS), hold +2.9 ps (FF) and +10.1 ps (TT),
+       skew 56.5 ps (SS) and 36.9 ps (FF) over 11,710 registers and
+       latches; view errors at the lane pins up to +3.1 ps of hold and
+       +2.3 ps of setup, as in flat-11 within 0.1 ps
+   * - checks-eco-1 (release 1.2's top)
+     - 22:05:48
+     - on its final netlist: scan shift of the top's chains 37 of 37,
+       four-state reset 34 of 34, BIST through the TAP 8 of 8 with IDCODE
+       0x25C4B001 read back, and 9 of 9 with a stuck read bit in lane 2,
+       which sets that bank's flag alone
+   * - eco-release-1 (``--release``)
+     - 22:42:36
+     - SIGNOFF FAIL: 31 passed, ``record`` 17 of 17 against eco-signoff-1's
+       rows, mutants 29 of 30 and 19 of 20 counted by the block's
+       testbench alone; failed ``lvs`` wells and ``goals`` (cells added and
+       nets rerouted), since no pending row applies at a release
+   * - handoff-7 (release 1.1's top)
+     - 22:14:39
+     - ``make handoff``: 29 views of both levels with a manifest, 8 min 45 s;
+       not read back in this build
+   * - handoff-eco-1 (release 1.2's top)
+     - 22:35:06
+     - ``make handoff-eco``: 29 views with a manifest, 8 min 50 s; the top's
+       LEF equals handoff-7's byte for byte (``make handoff-eco-lef``); the
+       read-back passed 26 items with 5 open under ``views:top_ports`` (east
+       setup up to +2.7 ps, ``tdo`` +2.3 ps, west hold +2.3 ps against the
+       +2 ps bar) and none failed, the items that release 1.1's read-back
+       left open (handoff-6)
+   * - physical-eco-1 (by hand)
+     - 
+     - the command of ``make check-physical-top`` on the changed top's
+       ``final.odb``, out folder ``build/checks/physical/top_eco_final``:
+       14 of 14 passed, SLVT 436 of 16,607 cells (2.63%), hold buffers 95.21
+       of 2,118.61 um2 (4.49%), ``core_clk`` skew 25.7 ps (SS) and 20.3 ps
+       (FF), ``hclk`` 5.1 and 3.8 ps, ``tck`` 5.6 and 4.1 ps
+
+ECO figures
+-----------
+
+Measured in release build 4 (44cabac) by the stage's own reports and by
+the changed top's sign-off (eco-5, eco-signoff-1). Earlier figures of the
+same patch are in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Target
+     - Measured
+   * - Cells added, fill aside
+     - at most 150
+     - 491: 489 by the patch (27 in each bank's compare, 57 elsewhere),
+       1 hold buffer of the repair and 1 buffer of the last round on a
+       tapped net (``frozen``'s and ``goals``' figure in eco-signoff-1;
+       489 in trial-eco-2, 490 in trial-signoff-eco-1)
+   * - Cells removed, resized, moved
+     - 0
+     - 0, 0, 0 (eco-signoff-1; the stage also fails if an old cell moved
+       or changed)
+   * - Nets rerouted
+     - at most 400
+     - 3,111 routed by the stage, of which 819 are nets of new cells or
+       nets whose pins changed and the rest every signal net of the 1,486
+       old cells on those (eco-5); 2,929 counted as rerouted by the
+       sign-off (eco-signoff-1), against 2,928 on the database routed by
+       hand (trial-signoff-eco-1)
+   * - Equivalence with the resynthesised RTL
+     - pass
+     - 6 of 6 items (eco-signoff-1; trial-eco-2 on the placed trial)
+   * - Frozen ports, pins, pin order, outline, placement, clock tree
+     - pass
+     - 7 of 7 items, with the two new flops as the clock tree's listed
+       exceptions (eco-signoff-1)
+   * - ECO stage time
+     - 
+     - 75.2 min at 12 threads (eco-5): detailed routing 42.5 min, the last
+       round about 31 min; 4,601 s with finish and GDS against 5,024 s for
+       release 1.1's whole top from synthesis to GDS in the same build
+       (release 1.1's own ECO stage 1,353 s). In release build 1 the stage
+       stopped after 86, 38 and 36 min (eco-1 to eco-3).
+
+The new flops joined top chain 33 between two ``core_clk`` flops, 72.5 um
+of wire more, so that chain grows from 325 to 327 flops against a mean of
+about 326; the chain report that the stage writes carries it, and the scan
+shift check passed every top chain on the final netlist (checks-eco-1).
+
+
+Timing, power and drop
+----------------------
+
+Release build 4 (eco-signoff-1 and flat-12 against top-signoff-10 and
+flat-11, all at 44cabac):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.1's top
+     - Release 1.2's top
+     - Target of the change
+   * - Setup at SS, func, capture and bist (sign-off)
+     - +16.2 ps
+     - +11.3 ps
+     - at least +14.2 ps: missed by 2.9 ps
+   * - Setup at SS, shift (sign-off)
+     - +64.3 ps
+     - +57.1 ps
+     - met
+   * - Setup at TT and FF (sign-off)
+     - +206.6 ps, +272.6 ps
+     - +205.3 ps, +273.0 ps
+     - met
+   * - Hold at FF (sign-off)
+     - +4.9 ps
+     - +5.2 ps
+     - at least +2.9 ps: met
+   * - Hold at SS and TT (sign-off)
+     - +22.6 ps, +11.8 ps
+     - +23.1 ps, +12.2 ps
+     - met
+   * - Flat setup at SS, hold at FF and TT
+     - +16.2 ps, +2.5 ps, +9.9 ps
+     - +11.3 ps, +2.9 ps, +10.1 ps
+     - 
+   * - Cell area, wire length
+     - 2,065.9 um2, 207,573 um
+     - 2,124.6 um2, 211,828 um
+     - 
+   * - Power (workload, TT)
+     - 278.20 mW
+     - 278.22 mW
+     - 
+   * - Static drop, VDD and VSS
+     - 1.473%, 1.464%
+     - 1.473%, 1.464%
+     - at most 1.8%
+
+The change's paths themselves are not the worst. The overwrite compare, ring
+2's ``occupancy[2]`` through the LVT compare to ``status_sticky[8]``, reads
++106.8 ps at SS after routing, and the path to ``host_rdata[8]`` +198.5 ps
+(``eco_after_setup.rpt``). The worst path at SS is an old one that holds
+no new cell and no rerouted net: ``u_sequencer.steps_requested[1]`` to
+``history_exhausted``, the compare of the steps asked for against the
+rings' occupancy. The same path reads +21.6 ps in release 1.1's top and
++11.3 ps in release 1.2's (an OpenSTA session on each top's ``final.odb``
+and ``final.spef`` at SS, func), and its data arrive 10.2 ps later, the
+clock edges within 0.1 ps. Its nets kept their wires, but their extracted
+capacitance grew where the ECO's new and rerouted wires now run beside
+them: the output of ``_15055_`` from 7.37 to 8.36 fF (29 to 31 coupling
+capacitors), of ``_12970_`` from 6.61 to 6.89 fF and of ``_15058_`` from
+4.32 to 4.55 fF, which slows six gates of the path by 0.2 to 3.4 ps each.
+The stage repairs only new cells and changed nets and may not resize or
+move an old cell, so it has nothing to mend this path with; the next
+round would have to keep the new wires off these nets (a routing blockage
+or a spacing rule on them while the ECO routes) or allow the path's old
+gates to be resized, which the change's targets forbid. In eco-lvt-1 the
+same figure, +11.3 ps, was written down as the compare path's; its report
+was lost with its machine, and release build 4 shows the compare path at
++106.8 ps, so that attribution was most likely wrong.
+
+Hold at FF improved by 0.3 ps on the new wires' load. Power rose by
+0.02 mW and the drop by less than its last printed digit; the ECO's cells
+lie in the north strip beside the cycle-table macros, away from the drop's
+worst point in lane 2.
+
+Checks
+------
+
+On release 1.2's patched RTL, ``make checks-eco-rtl`` passed: the four-state
+reset check 34 of 34, BIST through the TAP 8 of 8 with IDCODE 0x25C4B001
+read back, and 9 of 9 with a stuck read bit. Its bench passed 12 of 12 runs
+with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the
+four faults of the change were caught (``signoff run
+signoff/shiso_ckpt_eco.toml --only lock,design,bench,faults`` and
+``...,coverage,mutants``).
+
+On the changed top's layout, in release build 4: its sign-off's gate
+simulation passed 24 of 24 items and its bench 17 of 17 (eco-signoff-1),
+and ``make checks-eco`` passed on its final netlist: scan shift of the
+top's chains 37 of 37, the four-state reset check 34 of 34, BIST through the
+TAP 8 of 8 with IDCODE 0x25C4B001 read back, and 9 of 9 with a stuck read
+bit in lane 2, which sets that bank's flag alone (checks-eco-1). Flat timing
+of the changed top across both levels passed 96 items with 37 open under
+the view-error bar and none failed (flat-12).
+
+
+Not done or open
+----------------
+
+* The changed top reads SIGNOFF OPEN, not PASS: ``lvs`` on the lanes'
+  1,884 n-wells, a ``tool:`` row shared with release 1.1's top, and
+  ``goals`` on cells added (491 against 150) and nets rerouted (2,929
+  against 400), both pending rows. The patch itself needs 489 cells, since
+  synthesis keeps no adder net to tap, and the router needs every signal
+  net of the old cells on changed nets routed again or it stops on their
+  pins (DRT-1231).
+* Setup at SS misses the change's own target of +14.2 ps by 2.9 ps
+  (+11.3 ps), on an old path that holds no new cell and no rerouted net and
+  slowed by the coupling of the ECO's new wires beside it (above). Every
+  limit of the specification is met; the target is the change's own.
+* ``make checks-eco`` does not run the physical figures. They were run by
+  hand on the changed top's final database with the command of ``make
+  check-physical-top`` and an output folder of their own (physical-eco-1):
+  14 of 14 passed, SLVT 436 of 16,607 cells (2.63%), hold buffers 95.21 of
+  2,118.61 um2 (4.49%), ``core_clk`` skew 25.7 ps (SS) and 20.3 ps (FF).
+* The lane's sign-off and release run read ``lock`` not applicable: the link
+  that put the clone beside the folder of locked limits was made after
+  both had begun. ``lock`` alone on the lane passed 2 of 2 afterwards, and
+  the runs of both tops passed it.
+* The rows of release 1.1's designs in ``runs/signoff.csv`` still hold its
+  first build (cb502eb), against which release build 4 passed ``record``;
+  the changed top's rows are those of eco-signoff-1.
+* The TT views were judged against flat timing on release 1.1's build of
+  record (flat-9, :doc:`flat_timing_tt`), on release 1.1's rebuilt top
+  (flat-10, flat-11) and on the changed top (flat-12), where they miss the
+  +2 ps bar by at most 0.3 ps.
+
+
+Release build 1
+---------------
+
+Release 1.2 was first built in a fresh clone on 15 cores, with the thread count
 pinned at 12 as in release 1.1's build of record. Its build folder began
 empty. The build went in three commands in that one folder, not in one
 ``make signoff``, and the commits between them change no stage of release
@@ -164,7 +491,9 @@ eco-lvt-1
   The same routed wires with the patch's gates swapped to their LVT
   masters and timed on the extracted parasitics: setup +11.3 ps at SS and
   hold +4.8 ps at FF. Setup misses the change's bar of +14.2 ps by 2.9 ps
-  on the same compare path; hold meets +2.9 ps. The patch's gates are LVT
+  on what was written down as the same compare path (release build 4 shows
+  the compare at +106.8 ps and +11.3 ps on an old path, below); hold meets
+  +2.9 ps. The patch's gates are LVT
   since 7b7a52f.
 
 eco-fix-1
@@ -220,113 +549,4 @@ The lane's ``--release`` run beside it (``signoff run signoff/ckpt_lane.toml --r
 
 CI at 92846cb (``bash .ci/run`` in a fresh clone, empty HOME, beside the
 lane's route) passed in 19.6 min (1,176 s).
-
-
-ECO figures
------------
-
-The patch is the same in all three ECO runs, and so are the figures up to
-routing. The trial rows come from the patch of 246a099, placed and legalized
-on release 1.1's build of record without routing and filled, and judged by
-``signoff run signoff/shiso_ckpt_eco.toml --only equiv,frozen`` and
-``--only frozen,goals`` (trial-eco-2).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Target
-     - Measured
-   * - Cells added, fill aside
-     - at most 150
-     - 489 by the patch (27 in each bank's compare, 57 elsewhere), and
-       one hold buffer of the repair: 490 (trial-eco-2: ``cells_added``
-       489)
-   * - Cells removed, resized, moved
-     - 0
-     - 0, 0, 0 (trial-eco-2; the stage fails if an old cell moved or
-       changed)
-   * - Nets rerouted
-     - at most 400
-     - 819 nets of new cells and nets whose pins changed (runs 1 and 2);
-       2,228 with the inputs of the cells they reach (run 3); 3,111 with
-       every signal net of those cells (eco-4), which the sign-off's
-       ``goals`` counted as 2,928 rerouted nets (trial-signoff-eco-1)
-   * - Equivalence with the resynthesised RTL
-     - pass
-     - 6 of 6 items, 1,541 registers (trial-eco-2)
-   * - Frozen ports, pins, pin order, outline, placement, clock tree
-     - pass
-     - 7 of 7 items, with the two new flops as the clock tree's listed
-       exceptions (trial-eco-2)
-   * - ECO stage time
-     - 
-     - run 1 stopped after 86 min (13 min to routing, then the router),
-       run 2 after 38 min, run 3 after 36 min at 14 threads; release 1.1's
-       whole top took 2 h 7 min to GDS in the same folder, its own ECO
-       41 min
-
-The new flops joined top chain 33 between two ``core_clk`` flops, 72.5 um
-of wire more, so that chain grows from 325 to 327 flops against a mean of
-about 326; the chain report that the stage writes carries it.
-
-
-Timing, power and drop
-----------------------
-
-Before routing, on release 1.1's extracted parasitics with the new nets
-unrouted, the stage read setup +16.2 ps at SS and hold +6.2 ps at FF after
-its repair (the patch alone left hold at +1.1 ps, mended by one buffer);
-release 1.1's top reads +16.2 ps and +4.9 ps in its sign-off. No routed
-figure of release 1.2 exists: neither timing at SS, TT and FF in every mode,
-nor power and static drop, nor flat timing of the changed top were run,
-because no ECO reached the end of routing.
-
-Release 1.1's rebuilt top, the start, reads setup +16.2 ps (SS), hold
-+4.9 ps (FF), power 278.20 mW and drop 1.473% (VDD) and 1.464% (VSS) in
-top-signoff-8, and flat timing +16.2 ps and +2.5 ps (flat-10).
-
-
-Checks
-------
-
-On release 1.2's patched RTL, ``make checks-eco-rtl`` passed: the four-state
-reset check 34 of 34, BIST through the TAP 8 of 8 with IDCODE 0x25C4B001
-read back, and 9 of 9 with a stuck read bit. Its bench passed 12 of 12 runs
-with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the
-four faults of the change were caught (``signoff run
-signoff/shiso_ckpt_eco.toml --only lock,design,bench,faults`` and
-``...,coverage,mutants``). CI at 3acf24e (``bash .ci/run``, fresh clone,
-empty HOME) passed in 26 min, with the changed top's bench, coverage and
-mutants among its steps, beside the ECO.
-
-The checks of the changed top's layout (scan shift of every chain, BIST
-through the TAP and the reset check on its final netlist, flat timing) and
-its full sign-off, release run, hand-off and read-back did not run.
-
-
-Not done or open
-----------------
-
-* No ECO run of the release's make reached the end of routing. By hand,
-  the stage's routing now ends clean (eco-4), and the changed top's trial
-  sign-off on that database passed ``frozen`` and ``equiv`` but failed
-  slack and slew with RVT gates (trial-signoff-eco-1); with LVT gates setup
-  reads +11.3 ps at SS, 2.9 ps short of the +14.2 ps bar (eco-lvt-1), and
-  the last round on the tapped net's slew has not been seen to end
-  (eco-fix-1). Release 1.2 has no database of record, GDS or sign-off of
-  its top, and none of its layout checks, release runs, hand-off or
-  read-back ran. Release build 2 was lost with its machine, and release
-  build 3 was begun too late in its session to reach the ECO.
-* ``runs/signoff.csv`` has no row for ``shiso_ckpt_eco``; the make records
-  one in the changed top's first sign-off run. The rows of release 1.1's
-  designs still hold its first build (cb502eb), against which the build of
-  record (top-signoff-7) and the rebuilt top (top-signoff-8) passed
-  ``record``; they were not renewed.
-* The change's goals of 150 cells and 400 nets are missed by the patch
-  itself (``signoff/pending``).
-* The TT views were judged against flat timing on release 1.1's build of
-  record (flat-9, :doc:`flat_timing_tt`) and on the rebuilt top (flat-10),
-  where they miss the +2 ps bar by at most 0.2 ps.
 

@@ -2,41 +2,41 @@
 
 Shiso-CKPT is the reversible-state checkpoint block of the emulator chip. It keeps an undo log of the state writes of one emulation processor cluster and plays it back, newest first, on request. It is built in ASAP7 at a 1.0625 GHz core clock as the top level `shiso_ckpt` with four placements of one hardened partition, `ckpt_lane`, and 50 SRAM macros. The chip carries 32 of them.
 
-![Release 1.2's patch on release 1.1's top: the ECO's cells highlighted in the north strip beside the cycle-table macros](runs/shiso_ckpt_eco.png)
+![Release 1.2's routed top: the ECO's cells highlighted in the north strip beside the cycle-table macros](runs/shiso_ckpt_eco.png)
 
-The picture is release 1.2's patch placed on release 1.1's build of record (trial-eco-2, 246a099, legalized and filled, not routed), cells only, with the ECO's new cells highlighted by `flow/shiso_ckpt_eco/image.tcl`. [runs/shiso_ckpt_final.png](runs/shiso_ckpt_final.png) shows release 1.1's routed top, signal wires only, and [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) the routed lane.
+The picture is release 1.2's routed top from its build of record (release build 4 at 44cabac, eco-5), drawn by `make eco-image` (`flow/shiso_ckpt_eco/image.tcl`) from its final database, cells only, with the ECO's cells highlighted. [runs/shiso_ckpt_final.png](runs/shiso_ckpt_final.png) shows release 1.1's routed top, signal wires only, and [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) the routed lane.
 
-**Release 1.2 is not signed off at the top level.** It adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its patch passes equivalence with the resynthesised RTL and the frozen checks against its start in a trial on release 1.1's build of record, but the ECO stage has not yet reached its end in a release build. In the first build the detailed router stopped in all three runs on a pin of a tapped flop whose access the reroute changed (DRT-1231); with every signal net of such cells rerouted, the stage's routing ended clean when run by hand (eco-4), and a trial sign-off of that database passed `frozen` and `equiv` but failed slack (-112.4 ps with RVT gates) and slew on one tapped net (trial-signoff-eco-1). The patch's gates are now LVT (+11.3 ps on the same wires, eco-lvt-1, 2.9 ps short of the change's bar) and a last round buffers a tapped net near the slew limit (eco-fix-1, not seen to end). Release build 2 reached the ECO stage and was lost with its machine; release build 3 was begun too late in its session to reach it. So release 1.2's top has no routed database of record, GDS or sign-off yet. The lane is signed off in the release's build (lane-signoff-11, lane-release-4), with a database equal to release 1.1's to the byte.
+**Release 1.2's lane is signed off (SIGNOFF PASS); its top reads SIGNOFF OPEN, not signed off.** Release 1.2 adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its build of record, release build 4 at 44cabac, ran `scripts/release_1_2.sh` from an empty build folder: release 1.1's lane and top rebuilt, the ECO stage on that top, and the sign-off of all three in one `make -j2 signoff THREADS=12` (4 h 9 min), then the release runs, both hand-offs and the read-back. The changed top passed 30 checks, `frozen` and `equiv` among them, with setup +11.3 ps at SS and hold +5.2 ps at FF (eco-signoff-1). Open are the lanes' 1,884 n-wells in `lvs` (the `tool:` row that release 1.1's top has) and the change's goals: 491 cells added against 150 and 2,929 nets rerouted against 400. Setup misses the change's own target of +14.2 ps by 2.9 ps, on an old path slowed by the coupling of new wires. Its `--release` run reads SIGNOFF FAIL on those two items alone, since no pending row applies at a release (eco-release-1). The lane's database is release 1.1's to the byte, and it reads SIGNOFF PASS (lane-signoff-13, lane-release-6).
 
-Release 1.1's top, rebuilt from the same checkout in release 1.2's build, reads SIGNOFF OPEN on the lanes' n-wells alone, with its `record` check passing against release 1.1's rows of `runs/signoff.csv` (top-signoff-8), and its final netlist and DEF equal the build of record's to the byte. Release 1.1's build of record is one `make -j2 signoff THREADS=12` at 212d144 ([runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 (release-1, f1f0ca2) is described in [runs/release_1.rst](runs/release_1.rst). RTL freeze is declared at aaaf340, and release 1.2's RTL change is the patch `eco/ring_overwrite.patch` on it.
+Release 1.1's top, rebuilt from the same checkout in release 1.2's build of record, reads SIGNOFF OPEN on the lanes' n-wells alone, with its `record` check passing against release 1.1's rows of `runs/signoff.csv` and the build of record's figures (top-signoff-10). Release 1.1's build of record is one `make -j2 signoff THREADS=12` at 212d144 ([runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 (release-1, f1f0ca2) is described in [runs/release_1.rst](runs/release_1.rst). RTL freeze is declared at aaaf340, and release 1.2's RTL change is the patch `eco/ring_overwrite.patch` on it.
 
 ## Targets and results
 
-Runs are listed in [runs/index.rst](runs/index.rst); release 1.1's builds and release runs are in [runs/release_1_1.rst](runs/release_1_1.rst), release 1.0's in [runs/release_1.rst](runs/release_1.rst), the top's closure in [runs/top_build_5.rst](runs/top_build_5.rst) and the supply grid in [runs/top_power_grid.rst](runs/top_power_grid.rst). Each figure below names the run that measured it. The lane's figures are those of release 1.1's build of record (212d144) and again of release 1.2's build (lane-signoff-11 and lane-release-4 at 74f3a83, equal to the figure). The top's are release 1.1's build of record's, which its rebuild in release 1.2's build repeats to the picosecond (top-signoff-8, flat-10, checks-8 at 74f3a83) and which is the ECO's start; release 1.2's changed top has no routed figure yet, and its own targets stand in the last rows. Timing through the SRAM macros rests on their typical-only views, and power and IR drop on the specification's SRAM power figures, so these figures are estimates.
+Runs are listed in [runs/index.rst](runs/index.rst); release 1.1's builds and release runs are in [runs/release_1_1.rst](runs/release_1_1.rst), release 1.0's in [runs/release_1.rst](runs/release_1.rst), the top's closure in [runs/top_build_5.rst](runs/top_build_5.rst) and the supply grid in [runs/top_power_grid.rst](runs/top_power_grid.rst). Each figure below names the run that measured it. The lane's figures are those of release 1.1's build of record (212d144) and again of release 1.2's build of record (lane-signoff-13 and lane-release-6 at 44cabac, equal to the figure). The top's are release 1.1's build of record's, which its rebuild in release 1.2's build of record repeats to the picosecond (top-signoff-10, flat-11, checks-9 at 44cabac) and which is the ECO's start; release 1.2's changed top is given beside them where it differs, and its own targets stand in the last rows. Timing through the SRAM macros rests on their typical-only views, and power and IR drop on the specification's SRAM power figures, so these figures are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0625 GHz, WNS at least 0 | lane +44.2 ps; top +16.2 ps in func, capture and bist, +64.3 ps in shift; flat across both levels +16.2 ps | 212d144: lane-signoff-10, top-signoff-7, flat-8 |
-| Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | lane +4.7 ps at FF; top +4.9 ps (func, FF), removal met; flat +2.5 ps at FF | 212d144: lane-signoff-10; top-signoff-7; flat-8 |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0625 GHz, WNS at least 0 | lane +44.2 ps; top +16.2 ps in func, capture and bist, +64.3 ps in shift; flat across both levels +16.2 ps; release 1.2's top +11.3 ps (func, capture, bist), +57.1 ps (shift), flat +11.3 ps | 212d144: lane-signoff-10, top-signoff-7, flat-8; 44cabac: eco-signoff-1, flat-12 |
+| Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | lane +4.7 ps at FF; top +4.9 ps (func, FF), removal met; flat +2.5 ps at FF; release 1.2's top +5.2 ps (FF), flat +2.9 ps | 212d144: lane-signoff-10; top-signoff-7; flat-8; 44cabac: eco-signoff-1, flat-12 |
 | Port budgets | west 375 ps, east 470 ps, AHB-Lite 1.25 ns, TAP 10 ns, scan 4 ns | met at both levels in every mode | 212d144: lane-signoff-10; top-signoff-7 |
-| Skew within a domain | at most 100 ps | lane `core_clk` 28.0 ps (SS), 21.6 ps (FF); top `core_clk` 25.7 ps and 20.3 ps; across both levels 56.5 ps (SS) and 35.1 ps (FF) over 11,708 registers and latches | 212d144: checks-7; flat-8 |
+| Skew within a domain | at most 100 ps | lane `core_clk` 28.0 ps (SS), 21.6 ps (FF); top `core_clk` 25.7 ps and 20.3 ps; across both levels 56.5 ps (SS) and 35.1 ps (FF) over 11,708 registers and latches; release 1.2's top `core_clk` 25.7 ps and 20.3 ps, across both levels 56.5 ps and 36.9 ps | 212d144: checks-7; flat-8; 44cabac: physical-eco-1, flat-12 |
 | Lane utilization | 53% | 53.19% at placement | 212d144: lane-build-4 (its placement, measured by `check_floorplan`) |
 | Top channels | at most 12 um | 6.05 um beside the lanes, 7.80 to 7.85 um between them, 4.90 um below the lowest | 212d144: top-build-8 (its placement, measured by `check_floorplan`) |
 | Outline | lane at most 13,900 um2, top at most 75,000 um2 | 13,746 um2 and 74,937 um2 | 212d144: lane-signoff-10; top-signoff-7 |
-| SLVT share | at most 25% of cells | lane 0 of 13,474 cells; top 436 of 16,116 (2.71%) | 212d144: checks-7 |
-| Hold buffer area | under 8% of cell area | lane 87.41 of 1,966.46 um2 (4.44%); top 95.14 of 2,059.95 um2 (4.62%) | 212d144: checks-7 |
-| Static IR drop | 3% at 1.25 times the workload power, 1.8% top and 0.6% lane at workload power | lane VDD 0.415%, VSS 0.315% at 66.1 mW; top VDD 1.47% (10.3 mV), VSS 1.46% at 278.2 mW | 212d144: lane-signoff-10; top-signoff-7 |
+| SLVT share | at most 25% of cells | lane 0 of 13,474 cells; top 436 of 16,116 (2.71%); release 1.2's top 436 of 16,607 (2.63%) | 212d144: checks-7; 44cabac: physical-eco-1 |
+| Hold buffer area | under 8% of cell area | lane 87.41 of 1,966.46 um2 (4.44%); top 95.14 of 2,059.95 um2 (4.62%); release 1.2's top 95.21 of 2,118.61 um2 (4.49%) | 212d144: checks-7; 44cabac: physical-eco-1 |
+| Static IR drop | 3% at 1.25 times the workload power, 1.8% top and 0.6% lane at workload power | lane VDD 0.415%, VSS 0.315% at 66.1 mW; top VDD 1.47% (10.3 mV), VSS 1.46% at 278.2 mW; release 1.2's top the same at 278.2 mW | 212d144: lane-signoff-10; top-signoff-7; 44cabac: eco-signoff-1 |
 | Mutants caught, design bench alone (release bar) | 26 of 30, and 14 of 20 in control logic | lane 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | 212d144: lane-release-3; top-release-3 |
 | Write throughput | 16 writes per clock | 16.00 (`FIGURE write_rate`) | bench-1; 212d144: lane-signoff-10, top-signoff-7 |
 | Restore throughput | 16 restores per clock | 16.00 (`FIGURE restore_rate`) | bench-1; 212d144: lane-signoff-10, top-signoff-7 |
 | Scan chain balance | longest within 2% of the mean | lane 323 to 324 (0.19%), top 325 to 327 (0.46%), on the final netlists | 212d144: checks-7 |
 | Size | about 93,000 cells and 50 SRAMs as placed | about 70,000 cells (4 x 13,475 routed lanes and 16,116 routed top cells) and 50 SRAMs | 212d144: lane-build-4; top-build-8 |
-| March BIST | passes on the final netlists | passes through the TAP on both final netlists, and a stuck read bit sets its flag alone | 212d144: checks-7 |
-| Scan shift | passes on the final netlists | the lane's 8 chains and the top's 36 chains pass on the final netlists | 212d144: checks-7 |
-| DRC and LVS | no class of error beyond a stock block's | lane 0 markers in the judged rules, LVS pass; top 0 markers in the judged rules on 156 of the die's 780 windows (244,497 in 20 rules that stock blocks also break), LVS open on 1,884 n-wells with no tap, which lie in the lanes (`tool:` row; the top's own wells pass, top-wells-4; signoff 1.6d unchanged, top-wells-5 and top-wells-6) | 212d144: lane-signoff-10; top-signoff-7 |
-| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 489 added by the patch and 1 by repair, none moved or removed; `equiv` 6 of 6 and `frozen` 7 of 7 on the placed trial and on a database routed by hand (490 cells counted by `goals`) | 246a099: trial-eco-2; 74f3a83, 3acf24e and 95de87a: eco-1 to eco-3 (stopped in routing); 2ea3e6e by hand: trial-signoff-eco-1 |
-| Release 1.2: nets rerouted | at most 400 | 819 nets to route (eco-1, eco-2), 2,228 (eco-3), 3,111 with every signal net of the old cells on them (eco-4), counted as 2,928 rerouted by `goals` on that database | 74f3a83, 3acf24e, 95de87a: eco-1 to eco-3; 2ea3e6e by hand: eco-4, trial-signoff-eco-1 |
-| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | not measured in a release build; by hand on routed wires, setup -112.4 ps at SS with RVT gates (failed) and +11.3 ps with LVT gates (2.9 ps short of the bar), hold +4.8 ps at FF; one tapped net at 0.348 ns of slew against 0.32 ns, which the last round buffers; before routing +16.2 ps and +6.2 ps on release 1.1's parasitics | 3acf24e: eco-2; by hand: trial-signoff-eco-1 (2ea3e6e), eco-lvt-1 (7b7a52f) |
+| March BIST | passes on the final netlists | passes through the TAP on both final netlists, and a stuck read bit sets its flag alone; on release 1.2's top too, with IDCODE 0x25C4B001 | 212d144: checks-7; 44cabac: checks-eco-1 |
+| Scan shift | passes on the final netlists | the lane's 8 chains and the top's 36 chains pass on the final netlists; release 1.2's top chains pass on its final netlist | 212d144: checks-7; 44cabac: checks-eco-1 |
+| DRC and LVS | no class of error beyond a stock block's | lane 0 markers in the judged rules, LVS pass; top 0 markers in the judged rules on 156 of the die's 780 windows (244,497 in 20 rules that stock blocks also break), LVS open on 1,884 n-wells with no tap, which lie in the lanes (`tool:` row; the top's own wells pass, top-wells-4; signoff 1.6d unchanged, top-wells-5 and top-wells-6); release 1.2's top the same, with 245,510 markers in the 20 rules that are not judged | 212d144: lane-signoff-10; top-signoff-7; 44cabac: eco-signoff-1 |
+| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 491 added (489 by the patch, 1 hold buffer of the repair, 1 buffer of the last round), none moved, removed or resized; `frozen` 7 of 7 and `equiv` 6 of 6 | 44cabac: eco-5, eco-signoff-1 (release build 4) |
+| Release 1.2: nets rerouted | at most 400 | 3,111 routed by the stage (819 changed nets and every signal net of the 1,486 old cells on them), 2,929 counted as rerouted by the sign-off | 44cabac: eco-5, eco-signoff-1 |
+| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | every mode met; setup +11.3 ps at SS, 2.9 ps short of the target, on `steps_requested[1]` to `history_exhausted`, an old path with no new cell or rerouted net, slowed 10.2 ps by the coupling of new wires beside it; hold +5.2 ps at FF; the change's compare +106.8 ps; power 278.22 mW against 278.20 | 44cabac: eco-signoff-1, eco-5 |
 
 The skew, SLVT, hold buffer and scan figures are those of the project's own checks on the final databases (`make checks`), which read placement parasitics. `runs/signoff.csv` holds the sign-off figures of both levels from release 1.1's first build, against which the build of record's `record` check passed (top cell area +0.96%, wire length +0.18%); it was not renewed.
 
@@ -44,15 +44,18 @@ The skew, SLVT, hold buffer and scan figures are those of the project's own chec
 
 ### Release 1.2
 
-Signed off: the lane, in release 1.2's build (lane-signoff-11, 29 checks, and lane-release-4, `--release`, mutants 29 of 30 and 18 of 20), its database release 1.1's to the byte.
+Release 1.2's build of record is release build 4: one run of `scripts/release_1_2.sh` in a fresh clone of 44cabac with an empty build folder, whose `make -j2 signoff THREADS=12` rebuilt release 1.1's lane and top, made the ECO on that top and signed off all three in 4 h 9 min on 15 cores ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
-Not signed off: the changed top, which has not been built to the end in a release build (above and [runs/release_1_2.rst](runs/release_1_2.rst)). `scripts/release_1_2.sh LOGS 12` runs the release from an empty build folder; from release build 2's times it needs about six hours to the changed top's sign-off and about seven to its hand-off. What stands:
+Signed off: the lane (lane-signoff-13, 28 checks, `record` 16 of 16, and lane-release-6, `--release`, mutants 29 of 30 and 18 of 20), its database release 1.1's to the byte.
 
-- The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, the four faults of the change are caught, and `make checks-eco-rtl` passes (reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001).
-- The ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`) adds 489 cells and two scan flops on `STATUS` bit 7's clock net, stitched into top chain 33, moves and removes no cell, and repairs only the new cells and changed nets (one hold buffer; +16.2 ps setup and +6.2 ps hold before routing). A placed, unrouted trial on the build of record passed `equiv` (6 of 6) and `frozen` (7 of 7) (trial-eco-2).
-- Release build 1: release 1.1's databases from an empty folder (make at e0ad991), the lane and release 1.1's rebuilt top signed off at 74f3a83 (top-signoff-8: OPEN on the lanes' n-wells alone, `record` 17 of 17; flat-10; checks-8), then three ECO runs, each stopped by DRT-1231 in detailed routing: twice at `record_count[90]/D`, and at 95de87a, with the data and scan inputs of cells on rerouted nets routed again, at the scan enable pin of `g_ring[1].occupancy[8]`, whose net kept its wires.
-- By hand on eco-3's databases: the routing of every signal net of the 1,486 old cells on changed nets (3,111 nets) ended with no marker in 84.8 min (eco-4); the changed top's trial sign-off passed 28 checks, `frozen` and `equiv` among them, and failed slack (-112.4 ps at SS through 13 new RVT gates), max slew (0.348 ns on the output net of `record_count[19]`, against 0.32 ns) and `record` (no row yet) (trial-signoff-eco-1); the same wires with LVT gates read +11.3 ps of setup and +4.8 ps of hold (eco-lvt-1); the last round buffered that net and had not ended its routing when the runs stopped (eco-fix-1).
-- Release build 2 (3eb3c1e, moved to d66a560 during release 1.1's top ECO stage) rebuilt release 1.1's top, whose sign-off read OPEN on the lanes' n-wells alone (top-signoff-9), and was in release 1.2's ECO stage when its machine was shut down; none of its files were kept. Release build 3 (3ef353f) began on the replacement machine with about 3.5 hours of the session left: its lane equals release 1.1's to the byte and reads SIGNOFF PASS (lane-signoff-12, 28 checks, `record` 16 of 16; lane-release-5, `--release`, mutants 29 of 30 and 18 of 20), and it was in release 1.1's top ECO stage when this was written.
+Not signed off: the changed top, which reads SIGNOFF OPEN (eco-signoff-1): 30 checks passed, among them `frozen` 7 of 7 against release 1.1's routed top (ports, pins, pin order, outline, placement, clock tree), `equiv` 6 of 6 against the resynthesised RTL, `faults` 4 of 4, gate simulation, bench, coverage, mutants, slack in every mode at SS, TT and FF, electrical, DRC, IR drop, power and `lock`. Open are `lvs` on the lanes' 1,884 n-wells (the `tool:` row that release 1.1's top has) and `goals`, on 491 cells added against 150 and 2,929 nets rerouted against 400 (pending rows). At release, where no pending row applies, the same top reads SIGNOFF FAIL with 31 checks passed (`record` 17 of 17 against eco-signoff-1's rows, mutants 29 of 30 and 19 of 20) and failed only `lvs` wells and `goals` (eco-release-1). What stands:
+
+- The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the four faults of the change are caught.
+- The ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) adds 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repairs only new cells and changed nets (one hold buffer). It routes 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
+- Timing after the ECO: setup +11.3 ps at SS, 2.9 ps short of the change's target of +14.2 ps, hold +5.2 ps at FF (target +2.9 ps), every mode met at SS, TT and FF. The worst path, `steps_requested[1]` to `history_exhausted`, holds no new cell and no rerouted net: it read +21.6 ps in release 1.1's top and lost 10.2 ps to the coupling capacitance of the ECO's new wires beside its nets, which the stage may not repair by resizing old cells. The change's own compare path reads +106.8 ps.
+- Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of the top's 37 chains, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
+- Hand-off: `make handoff-eco` wrote the changed top's views with release 1.1's lane, 29 files with a manifest, in 8 min 50 s (handoff-eco-1). Its LEF equals release 1.1's byte for byte (`make handoff-eco-lef`, against handoff-7 of the same build). `make handoff-readback-eco` passed 26 items with 5 view-error items open under `views:top_ports`, up to +2.7 ps against the +2 ps bar, the same items as release 1.1's read-back (handoff-6).
+- Release builds 1 to 3 did not reach the end: in build 1 the ECO stage stopped three times on pin access in detailed routing (DRT-1231), which led to the routing of every signal net of the old cells on changed nets and to LVT gates (eco-4, trial-signoff-eco-1, eco-lvt-1 and eco-fix-1 by hand); build 2 was lost with its machine in the ECO stage; build 3 was begun too late in its session.
 
 ### Release 1.1
 
@@ -69,9 +72,9 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
-- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`, 489 cells and 819 to 2,228 nets to route in the release's ECO runs). The patch must equal the resynthesised RTL in every register state, and synthesis keeps no sum or carry net of the 16 occupancy adders to tap (ABC builds each bank's adder its own way), so each bank's compare is built from the registers in 27 cells. A compare from the nets that every bank keeps would still take about 11 cells a bank.
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The patch must equal the resynthesised RTL in every register state, and synthesis keeps no sum or carry net of the 16 occupancy adders to tap (ABC builds each bank's adder its own way), so each bank's compare is built from the registers in 27 cells. A compare from the nets that every bank keeps would still take about 11 cells a bank. The router stops on pins of old cells whose access the new wires change unless every signal net of the old cells on changed nets is routed again (DRT-1231 in eco-1 to eco-3), hence 3,111 nets.
 - Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
-- Release 1.2 has not been built by one `make signoff` from an empty folder to its end. In release build 1 release 1.1's databases came from a make at e0ad991 in an empty folder, the release's make at 74f3a83 found them up to date, signed off the lane and release 1.1's top, ran release 1.1's flat timing and own checks, and stopped in the ECO stage on a pin access error (exit 2); the ECO ran again with `make eco-gds` at 3acf24e after the fix, and three runs by hand followed (eco-3 stopped again; eco-4 and the trials after it on its databases). Release build 2 was lost with its machine in the ECO stage, and release build 3 was begun with too little of its session left to reach the ECO ([runs/release_1_2.rst](runs/release_1_2.rst)).
+- Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. Keeping new wires off such nets while the ECO routes is not tried. `make checks-eco` does not include the physical figures, which were run by hand on the changed top (physical-eco-1, 14 of 14). In release build 4, release 1.1's hand-off was written (handoff-7) but its read-back was not run; the changed top's read-back was (handoff-eco-1).
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
 - The 1,884 untapped n-wells in the top's run. They are the lanes' own (4 x 471), whose taps are inside `ckpt_lane`, which the top's run does not look into; the lane's own run passes wells, and the top's run on copies of the GDS without the lanes' cells passes wells (top-wells-3 and top-wells-4). signoff 1.6d reads the same 1,884 in release 1.1 (top-signoff-5 to top-signoff-7, top-release-2 and top-release-3, and top-wells-6, tried again on 2026-12-21). The row stays open with a `tool:` reason, so the top reads SIGNOFF OPEN, and its release run fails on this item.
 - The lane views read up to +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF) above flat timing at the lane pins in the build of record, against a bar of +2 ps (flat-8, `views:lane_pins` in `signoff/pending`); at TT the same build's views read up to +2.2 ps of setup (north outputs, `bist_fail[3]`) and +2.1 ps of hold (north inputs, `seq_pop_total[30]`), 8 items over the bar by up to 0.2 ps (flat-9, [runs/flat_timing_tt.rst](runs/flat_timing_tt.rst); the rebuilt top in release 1.2's build reads the same, flat-10); release 1.1's first build read +9.6 ps (flat-7), and release 1.0 +50.8 ps. Two corrections took most of it ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): flat timing's port budgets now count from the registers that the view session chose, and the view's clock pin holds the tap buffer's effective load. What is left: at FF the lanes are clocked about 1.5 ps early behind the view, whose registers are timed from an ideal edge at the tap buffers' slew, not from the buffer's edge through the lane's clock wire; output pins with long wires drive the top's net from the pin at the arc's lumped load (probed on `rec_valid`, 21.6 fF, in view-trial-5); and the lockup latches' outputs (`scan_out`) read late behind the view.
@@ -106,7 +109,7 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 | `make flat-timing` | timing across both levels from their netlists and parasitics at the corners of `FLAT_CORNERS` (SS, TT and FF by default), and the lane view's error at every lane pin against a bar of +2 ps |
 | `make check-ir-top`, `make ir-trial` | the own static drop estimate of the top (fails over 1.8%), on the final database or on a grid trial of a placed one |
 | `make handoff-readback` | the hand-off views read back: pins against the pin plan, the top's timing against its sign-off, and the top's Liberty view against flat timing of the block at its ports |
-| `make -j2 signoff THREADS=12` | release 1.1's lane and top rebuilt to GDS, release 1.2's ECO on that top, the `signoff` runs of the lane, release 1.1's top and release 1.2's top, then flat timing and the project's own checks on both tops (release 1.1's lane and top reached GDS in 2 h 39 min from an empty build folder on 15 cores in release 1.2's build; the changed top's part has not run to its end; `scripts/release_1_2.sh` runs it with the release runs, hand-off and read-back) |
+| `make -j2 signoff THREADS=12` | release 1.1's lane and top rebuilt to GDS, release 1.2's ECO on that top, the `signoff` runs of the lane, release 1.1's top and release 1.2's top, then flat timing and the project's own checks on both tops (4 h 9 min from an empty build folder on 15 cores in release 1.2's build of record; release 1.1's top GDS after 1 h 50 min, the changed top's after 3 h 7 min); `scripts/release_1_2.sh LOGS 12` runs it with the release runs, hand-off and read-back |
 | `make eco-source` | release 1.2's source: `eco/ring_overwrite.patch` applied to a copy of the release 1.1 files that it touches, in `build/eco/source`, with release 1.2's programs written by the patched generator |
 | `make eco-gds` | release 1.2's top: the changed RTL resynthesised for equivalence, the ECO stage on release 1.1's routed top, finish and GDS in `build/shiso_ckpt_eco` |
 | `make checks-eco`, `make checks-eco-rtl` | scan shift, BIST through the TAP with IDCODE 0x25C4B001 and the four-state reset check on release 1.2's top, on its final netlist or on the patched RTL |
