@@ -125,7 +125,8 @@ Sign-off, flat timing and own checks:
        +2.3 ps of setup, as in flat-11 within 0.1 ps
    * - checks-eco-1 (release 1.2's top)
      - 22:05:48
-     - on its final netlist: scan shift of the top's chains 37 of 37,
+     - on its final netlist: scan shift of all 36 chains through the top's
+       ports, 37 of 37 items,
        four-state reset 34 of 34, BIST through the TAP 8 of 8 with IDCODE
        0x25C4B001 read back, and 9 of 9 with a stuck read bit in lane 2,
        which sets that bank's flag alone
@@ -300,7 +301,7 @@ signoff/shiso_ckpt_eco.toml --only lock,design,bench,faults`` and
 On the changed top's layout, in release build 4: its sign-off's gate
 simulation passed 24 of 24 items and its bench 17 of 17 (eco-signoff-1),
 and ``make checks-eco`` passed on its final netlist: scan shift of the
-top's chains 37 of 37, the four-state reset check 34 of 34, BIST through the
+36 chains through the top's ports, 37 of 37 items, the four-state reset check 34 of 34, BIST through the
 TAP 8 of 8 with IDCODE 0x25C4B001 read back, and 9 of 9 with a stuck read
 bit in lane 2, which sets that bank's flag alone (checks-eco-1). Flat timing
 of the changed top across both levels passed 96 items with 37 open under
@@ -332,7 +333,10 @@ Not done or open
   the runs of both tops passed it.
 * The rows of release 1.1's designs in ``runs/signoff.csv`` still hold its
   first build (cb502eb), against which release build 4 passed ``record``;
-  the changed top's rows are those of eco-signoff-1.
+  they were left as they are, since every rebuild since has met them within
+  the check's tolerances, and renewing them from a later build would move
+  the reference that release 1.1's rebuilds are judged by. The changed
+  top's rows are those of eco-signoff-1.
 * The TT views were judged against flat timing on release 1.1's build of
   record (flat-9, :doc:`flat_timing_tt`), on release 1.1's rebuilt top
   (flat-10, flat-11) and on the changed top (flat-12), where they miss the

@@ -53,7 +53,7 @@ Not signed off: the changed top, which reads SIGNOFF OPEN (eco-signoff-1): 30 ch
 - The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the four faults of the change are caught.
 - The ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) adds 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repairs only new cells and changed nets (one hold buffer). It routes 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
 - Timing after the ECO: setup +11.3 ps at SS, 2.9 ps short of the change's target of +14.2 ps, hold +5.2 ps at FF (target +2.9 ps), every mode met at SS, TT and FF. The worst path, `steps_requested[1]` to `history_exhausted`, holds no new cell and no rerouted net: it read +21.6 ps in release 1.1's top and lost 10.2 ps to the coupling capacitance of the ECO's new wires beside its nets, which the stage may not repair by resizing old cells. The change's own compare path reads +106.8 ps.
-- Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of the top's 37 chains, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
+- Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of all 36 chains through the top's ports, 37 of 37 items, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
 - Hand-off: `make handoff-eco` wrote the changed top's views with release 1.1's lane, 29 files with a manifest, in 8 min 50 s (handoff-eco-1). Its LEF equals release 1.1's byte for byte (`make handoff-eco-lef`, against handoff-7 of the same build). `make handoff-readback-eco` passed 26 items with 5 view-error items open under `views:top_ports`, up to +2.7 ps against the +2 ps bar, the same items as release 1.1's read-back (handoff-6).
 - Release builds 1 to 3 did not reach the end: in build 1 the ECO stage stopped three times on pin access in detailed routing (DRT-1231), which led to the routing of every signal net of the old cells on changed nets and to LVT gates (eco-4, trial-signoff-eco-1, eco-lvt-1 and eco-fix-1 by hand); build 2 was lost with its machine in the ECO stage; build 3 was begun too late in its session.
 
