@@ -46,6 +46,10 @@ signoff/ckpt_lane.toml --only lock --out build/signoff/ckpt_lane_lock``
 (physical-eco-1, below) and two OpenSTA sessions on the worst path
 (below).
 
+CI at 8361f6e, the commit that records this build (``bash .ci/run`` in a
+fresh clone, empty HOME, on the idle machine after the build), passed in
+14.2 min (852 s).
+
 Stage times, in seconds at 12 threads:
 
 .. list-table::
