@@ -120,6 +120,11 @@ physical-selftest:
 	$(call expect_failure,python3 scripts/checks/physical.py --db $(CHECKS)/selftest/physical/slvt.odb \
 	  --sdc constraints/ckpt_lane/func.sdc --out $(CHECKS)/selftest/physical,$(CHECKS)/selftest/physical.log,physical,FAIL physical SLVT share)
 
+# the ECO's gate list with one wrong master, on the start's netlist
+patch_gates-selftest: build/shiso_ckpt_eco/eco.odb
+	$(PYTHON_EXE) scripts/checks/patch_gates_selftest.py build/shiso_ckpt_eco/eco_start.v build/shiso_ckpt/logs/synth.log \
+	  tests/cases/patch_gates/swapped_masters.txt $(CHECKS)/selftest/patch_gates
+
 checks-selftest: scan_shift-selftest reset_xcheck-selftest bist_netlist-selftest physical-selftest
 
 # Static drop of the top from its own estimate: the instance power of a

@@ -13,6 +13,7 @@ puts $script "read_db $start_db"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
 puts $script "write_spef $build_dir/eco_start.spef"
+puts $script "write_verilog $build_dir/eco_start.v"
 close $script
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $build_dir/eco_extract.tcl >@ stdout 2>@ stderr
 
@@ -45,7 +46,9 @@ eco_global_route_start
 write_corner_summary eco_incremental
 
 # netlist patch, placed beside its drivers and loads; the old cells are locked
-apply_ring_overwrite_patch
+exec $::env(PYTHON_EXE) flow/shiso_ckpt_eco/patch_gates.py $build_dir/eco_start.v $::env(ECO_SYNTH_LOG) \
+  $build_dir/eco_gates.txt $build_dir/reports/eco_patch.rpt >@ stdout 2>@ stderr
+apply_ring_overwrite_patch $build_dir/eco_gates.txt
 
 # A new cell that abuts an old one changes the old one's pin access, and the
 # router then stopped on a pin it could no longer reach (DRT-1231 on
@@ -126,37 +129,14 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
-# The router stopped in its third iteration on pins of old cells whose other
-# pins the ECO reroutes (DRT-1231, no access point): record_count[90]/D,
-# a flop whose output the patch taps, and after its data and scan inputs
-# were rerouted too, the scan enable pin of another tapped flop. Every
-# signal net of an old cell on a changed net is therefore routed again,
-# scan enable and clock leaf nets included.
-set touched_cells [dict create]
-foreach net [dict values $changed_nets] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $placed_before [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
-      dict set touched_cells [$inst getName] $inst
-    }
-  }
-}
 set route_nets $changed_nets
-foreach inst [dict values $touched_cells] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set route_nets [$net getName] $net
-    }
-  }
-}
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $placed_before [$inst getName]]} {
     incr added
   }
 }
-puts "eco: $added cells added, [dict size $changed_nets] changed nets, [dict size $touched_cells] old cells on them, [dict size $route_nets] nets to route"
+puts "eco: $added cells added, [dict size $route_nets] changed nets to route"
 
 foreach net [dict values $route_nets] {
   if {[$net getWire] ne "NULL"} {
@@ -177,26 +157,17 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-# Detailed routing in sessions of their own (route.tcl): the nets above
-# first, and the whole top from its guides only if that stops on a pin
-# without an access point.
-file delete $build_dir/eco_route_access.txt $build_dir/eco_routed.odb $build_dir/eco.odb
-set route_run [list openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/route.tcl]
-foreach scope {changed all} {
-  set ::env(ECO_ROUTE_SCOPE) $scope
-  set failed [catch {exec {*}$route_run >@ stdout 2>@ stderr} message options]
-  if {!$failed} {
-    break
-  }
-  set code [lindex [dict get $options -errorcode] end]
-  if {$scope eq "all" || $code != 3} {
-    error "eco: detailed routing (scope $scope) failed: $message"
-  }
-  puts "eco: scope $scope stopped on a pin without an access point; the whole top is routed again from its guides"
-}
+# Detailed routing holds every other wire (route_held.py), then the routed
+# database is extracted and timed (route.tcl).
+set ::env(ECO_ROUTE_IN) $build_dir/eco_placed.odb
+set ::env(ECO_ROUTE_NETS) $build_dir/eco_route_nets.txt
+set ::env(ECO_ROUTE_OUT) $build_dir/eco_routed.odb
+file delete $build_dir/eco_routed.odb $build_dir/eco.odb
+exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr
 if {![file exists $build_dir/eco_routed.odb]} {
   error "eco: detailed routing wrote no $build_dir/eco_routed.odb"
 }
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/route.tcl >@ stdout 2>@ stderr
 # the last round: slew on the tapped nets (fix.tcl)
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/fix.tcl >@ stdout 2>@ stderr
 if {![file exists $build_dir/eco.odb]} {

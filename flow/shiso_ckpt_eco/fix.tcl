@@ -7,7 +7,6 @@
 # alone: no old cell or old load changes. The round writes eco.odb, with or
 # without such nets, and its report eco_fix.rpt.
 source flow/shiso_ckpt/load.tcl
-source flow/shiso_ckpt/drt.tcl
 source flow/shiso_ckpt_eco/patch.tcl
 
 set slew_margin 0.05
@@ -139,13 +138,15 @@ if {[llength $fixes] > 0} {
   }
   global_route -end_incremental -allow_congestion -verbose
   global_connect
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  route_clean eco_fix
-  foreach name $buffered {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
-      error "eco fix: $name has no wires after detailed route"
-    }
-  }
+  write_db $build_dir/eco_fix_placed.odb
+  set file [open $build_dir/eco_fix_nets.txt w]
+  puts $file [join $buffered \n]
+  close $file
+  set ::env(ECO_ROUTE_IN) $build_dir/eco_fix_placed.odb
+  set ::env(ECO_ROUTE_NETS) $build_dir/eco_fix_nets.txt
+  set ::env(ECO_ROUTE_OUT) $build_dir/eco.odb
+  exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr
+} else {
+  write_db $build_dir/eco.odb
 }
-write_db $build_dir/eco.odb
 puts "eco fix: [llength $fixes] nets buffered"

@@ -1,0 +1,406 @@
+import os
+import re
+import sys
+import time
+
+import odb
+import openroad
+
+# the Tech must outlive the Design, or evalTclString crashes
+tech = openroad.Tech()
+design = openroad.Design(tech)
+started = time.time()
+step_started = started
+
+
+def fail(message):
+    print(f"route_held: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
+# evalTclString returns an error's message as its result, so every command
+# runs under catch and its status is checked
+def tcl(command):
+    status = design.evalTclString(f"catch {{{command}}} route_held_result")
+    result = design.evalTclString("set route_held_result")
+    if status != "0":
+        fail(f"{command}: {result}")
+    return result
+
+
+def step_done(name):
+    global step_started
+    now = time.time()
+    print(f"route_held: {name} took {now - step_started:.1f} s", flush=True)
+    step_started = now
+
+
+def net_pins(net):
+    return len(net.getITerms()) + len(net.getBTerms())
+
+
+def wire_stream(net):
+    wire = net.getWire()
+    if wire is None:
+        return None
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+
+
+# Segments come with their true extents. The path iterator skips patches
+# (RECT), and the decoder's getRect has no Python binding, so the four
+# deltas are read from the wire's data after the RECT opcode.
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if shape.shape.isVia():
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                yield via, (shape.point.x(), shape.point.y())
+            else:
+                box = shape.shape.getBox()
+                yield shape.shape.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x = y = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, _ = decoder.getPoint_ext()
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            x1, y1, x2, y2 = (wire.getData(index + offset) for offset in range(4))
+            yield decoder.getLayer(), (x + x1, y + y1, x + x2, y + y2)
+
+
+def shape_list(wire):
+    return sorted((item.getName(),) + coordinates for item, coordinates in wire_shapes(wire))
+
+
+input_path = os.environ["ECO_ROUTE_IN"]
+output_path = os.environ["ECO_ROUTE_OUT"]
+threads = int(os.environ["THREADS"])
+with open(os.environ["ECO_ROUTE_NETS"]) as file:
+    route_names = set(line.strip() for line in file if line.strip())
+if not route_names:
+    fail(f"{os.environ['ECO_ROUTE_NETS']} lists no net")
+scratch_base = os.path.splitext(output_path)[0] + "_scratch"
+drc_report = scratch_base + "_drc.rpt"
+tcl(f"set_thread_count {threads}")
+tcl("source flow/shiso_ckpt/settings.tcl")
+
+# input and its DEF
+source_db = odb.dbDatabase.create()
+odb.read_db(source_db, input_path)
+source = source_db.getChip().getBlock()
+missing = sorted(name for name in route_names if source.findNet(name) is None)
+if missing:
+    fail(f"{len(missing)} listed nets are not in {input_path}: {missing[:10]}")
+odb.write_def(source, scratch_base + ".def")
+
+# scratch session from the DEF
+# The scratch block is read back from a DEF, as 'signoff help closing'
+# advises for held nets: made in the .odb as read, they crash the router.
+tcl("read_lef $tech_lef")
+tcl("foreach lef $cell_lefs { read_lef $lef }")
+tcl("read_lef $table_lef")
+tcl("read_lef $lane_lef")
+tcl(f"read_def {scratch_base}.def")
+scratch = openroad.get_db_block()
+scratch_tech = scratch.getTech()
+
+
+# hold every other routed net as special wires
+held = 0
+held_shapes = 0
+listed_wired = 0
+held_names = set()
+for net in scratch.getNets():
+    if net.isSpecial():
+        continue
+    wire = net.getWire()
+    if net.getName() in route_names:
+        if wire is not None:
+            listed_wired += 1
+        continue
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for item, coordinates in wire_shapes(wire):
+        odb.dbSBox_create(swire, item, *coordinates, "NONE")
+        held_shapes += 1
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held_names.add(net.getName())
+    held += 1
+print(f"route_held: {held} nets held with {held_shapes} shapes, {len(route_names)} nets to route, "
+      f"{listed_wired} of them with wires already", flush=True)
+step_done("scratch build")
+
+# guides from the input
+# The global router gets M8 at no capacity and the detailed router stops at
+# M7, so a guide above the signal layers would stop detailed routing.
+top_level = scratch_tech.findLayer(tcl("lindex [split $signal_layers -] end")).getRoutingLevel()
+guides = 0
+above = []
+for name in sorted(route_names):
+    source_net = source.findNet(name)
+    net = scratch.findNet(name)
+    for guide in source_net.getGuides():
+        layer = scratch_tech.findLayer(guide.getLayer().getName())
+        if layer.getRoutingLevel() > top_level and name not in above:
+            above.append(name)
+        via_layer = guide.getViaLayer()
+        via_layer = scratch_tech.findLayer(via_layer.getName()) if via_layer is not None else None
+        copy = odb.dbGuide_create(net, layer, via_layer, guide.getBox(), guide.isCongested())
+        copy.setIsConnectedToTerm(guide.isConnectedToTerm())
+        copy.setIsJumper(guide.isJumper())
+        guides += 1
+    if net_pins(net) > 1 and not list(net.getGuides()):
+        fail(f"net {name} has no guides in {input_path}")
+if above:
+    fail(f"{len(above)} nets have guides above the signal layers: {above[:10]}")
+print(f"route_held: {guides} guides copied", flush=True)
+step_done("guides")
+
+# detailed route until clean
+# A new pin can need the place of an old wire, which the router cannot move
+# while it is held. A held net at a marker is therefore released: its shapes
+# go, it takes its guides from the input and is routed with the listed nets.
+# Markers between listed nets alone get those nets routed again. Each round
+# stops after a few iterations, so that a held wire in the way costs minutes.
+def release(name):
+    net = scratch.findNet(name)
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    source_net = source.findNet(name)
+    for guide in source_net.getGuides():
+        layer = scratch_tech.findLayer(guide.getLayer().getName())
+        if layer.getRoutingLevel() > top_level:
+            fail(f"released net {name} has a guide above the signal layers")
+        via_layer = guide.getViaLayer()
+        via_layer = scratch_tech.findLayer(via_layer.getName()) if via_layer is not None else None
+        copy = odb.dbGuide_create(net, layer, via_layer, guide.getBox(), guide.isCongested())
+        copy.setIsConnectedToTerm(guide.isConnectedToTerm())
+        copy.setIsJumper(guide.isJumper())
+    if net_pins(net) > 1 and not list(net.getGuides()):
+        fail(f"released net {name} has no guides in {input_path}")
+    held_names.discard(name)
+    route_names.add(name)
+
+
+round_iterations = 10
+rounds = 5
+tcl("set_routing_layers -signal $signal_layers -clock $clock_layers")
+route_started = time.time()
+markers = []
+released = []
+for attempt in range(rounds):
+    if os.path.exists(drc_report):
+        os.remove(drc_report)
+    tcl(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 4 -droute_end_iter {round_iterations} -verbose 1")
+    if not os.path.exists(drc_report):
+        fail(f"the router wrote no marker report {drc_report}")
+    with open(drc_report) as file:
+        text = file.read()
+    sources = re.findall(r"violation type:[^\n]*\n\s*srcs:([^\n]*)", text)
+    if text.count("violation type:") != len(sources):
+        fail(f"{drc_report}: {text.count('violation type:')} markers, {len(sources)} parsed")
+    markers = [re.findall(r"net:(\S+)", line) for line in sources]
+    blockers = sorted(set(name for names in markers for name in names if name in held_names))
+    against_held = sorted(set(name for names in markers for name in names if name not in route_names))
+    print(f"route_held: round {attempt}, {len(markers)} DRC markers, {len(blockers)} held nets at them released",
+          flush=True)
+    if not markers:
+        break
+    for name in blockers:
+        release(name)
+    released += blockers
+    if not blockers:
+        again = set(name for names in markers for name in names if name in route_names)
+        for name in again:
+            wire = scratch.findNet(name).getWire()
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+        print(f"route_held: {len(again)} nets at markers routed again", flush=True)
+against_held = sorted(set(name for names in markers for name in names if name not in route_names))
+with open(os.environ["ECO_ROUTE_NETS"], "w") as file:
+    file.write("\n".join(sorted(route_names)) + "\n")
+print(f"route_held: {len(released)} held nets released in all, {len(route_names)} nets routed; "
+      f"{os.environ['ECO_ROUTE_NETS']} lists them", flush=True)
+route_minutes = (time.time() - route_started) / 60
+print(f"route_held: detailed routing took {route_minutes:.1f} min", flush=True)
+if markers:
+    output_path = os.path.splitext(output_path)[0] + "_unclean.odb"
+step_done("detailed route")
+
+# splice into the input
+target_db = odb.dbDatabase.create()
+odb.read_db(target_db, input_path)
+target = target_db.getChip().getBlock()
+target_tech = target.getTech()
+created_vias = []
+
+
+def target_rule(rule):
+    name = rule.getNonDefaultRule().getName()
+    owner = target.findNonDefaultRule(name) or target_tech.findNonDefaultRule(name)
+    if owner is None:
+        fail(f"non-default rule {name} is not in {input_path}")
+    return owner.getLayerRule(target_tech.findLayer(rule.getLayer().getName()))
+
+
+def target_via(via):
+    copy = target.findVia(via.getName())
+    if copy is not None:
+        return copy
+    copy = odb.dbVia_create(target, via.getName())
+    if via.hasParams():
+        params = via.getViaParams()
+        new = odb.dbViaParams()
+        for field in ("XCutSize", "YCutSize", "XCutSpacing", "YCutSpacing", "XTopEnclosure", "YTopEnclosure",
+                      "XBottomEnclosure", "YBottomEnclosure", "NumCutRows", "NumCutCols", "XOrigin", "YOrigin",
+                      "XTopOffset", "YTopOffset", "XBottomOffset", "YBottomOffset"):
+            getattr(new, "set" + field)(getattr(params, "get" + field)())
+        new.setTopLayer(target_tech.findLayer(params.getTopLayer().getName()))
+        new.setCutLayer(target_tech.findLayer(params.getCutLayer().getName()))
+        new.setBottomLayer(target_tech.findLayer(params.getBottomLayer().getName()))
+        copy.setViaParams(new)
+        if via.getViaGenerateRule() is not None:
+            copy.setViaGenerateRule(target_tech.findViaGenerateRule(via.getViaGenerateRule().getName()))
+    else:
+        for box in via.getBoxes():
+            odb.dbBox_create(copy, target_tech.findLayer(box.getTechLayer().getName()),
+                             box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if via.getPattern():
+        copy.setPattern(via.getPattern())
+    created_vias.append(via.getName())
+    return copy
+
+
+def splice(source_net, net):
+    decoder = odb.dbWireDecoder()
+    encoder = odb.dbWireEncoder()
+    source_wire = source_net.getWire()
+    decoder.begin(source_wire)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    encoder.begin(odb.dbWire_create(net))
+    junctions = {}
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT) and decoder.getColor() is not None:
+            fail(f"net {net.getName()}: mask colours are not copied")
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = target_tech.findLayer(decoder.getLayer().getName())
+            wire_type = decoder.getWireType()
+            value = decoder.getJunctionValue() if opcode != odb.dbWireDecoder.PATH else None
+            rule = None
+            if decoder.peek() == odb.dbWireDecoder.RULE:
+                decoder.next()
+                rule = target_rule(decoder.getRule())
+            arguments = [layer, wire_type] + ([rule] if rule else [])
+            if opcode == odb.dbWireDecoder.PATH:
+                encoder.newPath(*arguments)
+            elif opcode == odb.dbWireDecoder.SHORT:
+                encoder.newPathShort(junctions[value], *arguments)
+            else:
+                encoder.newPathVirtualWire(junctions[value], *arguments)
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            junction = junctions[decoder.getJunctionValue()]
+            wire_type = decoder.getWireType()
+            rule = None
+            if decoder.peek() == odb.dbWireDecoder.RULE:
+                decoder.next()
+                rule = target_rule(decoder.getRule())
+            extra = [rule] if rule else []
+            # the encoder writes the branch's first point itself
+            following = decoder.next()
+            if following == odb.dbWireDecoder.POINT_EXT:
+                encoder.newPathExt(junction, decoder.getPoint_ext()[2], wire_type, *extra)
+            elif following == odb.dbWireDecoder.POINT:
+                encoder.newPath(junction, wire_type, *extra)
+            else:
+                fail(f"net {net.getName()}: a junction without a point")
+            junctions[decoder.getJunctionId()] = junction
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = target_tech.findVia(decoder.getTechVia().getName())
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif opcode == odb.dbWireDecoder.VIA:
+            junctions[decoder.getJunctionId()] = encoder.addVia(target_via(decoder.getVia()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            encoder.addRect(*(source_wire.getData(index + offset) for offset in range(4)))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            instance = target.findInst(iterm.getInst().getName())
+            encoder.addITerm(instance.findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
+        else:
+            fail(f"net {net.getName()}: unexpected wire opcode {opcode}")
+    encoder.end()
+
+
+spliced = 0
+for name in sorted(route_names):
+    scratch_net = scratch.findNet(name)
+    if scratch_net.getWire() is not None:
+        splice(scratch_net, target.findNet(name))
+        spliced += 1
+print(f"route_held: {spliced} wires spliced, block vias created: {created_vias}", flush=True)
+
+odb.write_db(target_db, output_path + ".unchecked")
+step_done("splice")
+
+# checks on the written database
+written_db = odb.dbDatabase.create()
+odb.read_db(written_db, output_path + ".unchecked")
+written = written_db.getChip().getBlock()
+unrouted = []
+misplaced = []
+for name in sorted(route_names):
+    net = written.findNet(name)
+    if net.getWire() is None:
+        if net_pins(net) > 1:
+            unrouted.append(name)
+    elif shape_list(net.getWire()) != shape_list(scratch.findNet(name).getWire()):
+        misplaced.append(name)
+changed = []
+compared = 0
+for net in source.getNets():
+    name = net.getName()
+    if name in route_names:
+        continue
+    copy = written.findNet(name)
+    if copy is None or copy.isSpecial() != net.isSpecial() or wire_stream(copy) != wire_stream(net):
+        changed.append(name)
+    compared += 1
+print(f"route_held: {compared} other nets compared with the input, {len(changed)} differ; "
+      f"{len(unrouted)} listed nets unrouted, {len(misplaced)} differ from the scratch routing", flush=True)
+if unrouted:
+    fail(f"{len(unrouted)} listed nets have no wire: {unrouted[:10]}")
+if misplaced:
+    fail(f"{len(misplaced)} spliced wires differ from the scratch routing: {misplaced[:10]}")
+if changed:
+    fail(f"{len(changed)} nets that were not listed changed: {changed[:10]}")
+os.replace(output_path + ".unchecked", output_path)
+step_done("checks")
+print(f"route_held: wrote {output_path} in {(time.time() - started) / 60:.1f} min", flush=True)
+if markers:
+    fail(f"{len(markers)} DRC markers remain, see {drc_report}; held or supply nets at them: {against_held[:20]}")
