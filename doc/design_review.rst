@@ -21,7 +21,7 @@ judged the routed top; the top's items below name what they passed and what
 they missed. The clean rebuild release-1 repeated every one of those figures
 (lane-signoff-7, top-signoff-4, flat-5, checks-4). Rows R15 to R20 are the
 hazards of release 1.2's ring overwrite status, each with what covers it on
-the patched RTL. The runs that they name are those of release 1.2's bench,
+the patched RTL, and R21 and R22 those of its ECO. The runs that they name are those of release 1.2's bench,
 which passed all twelve of them (``signoff run signoff/shiso_ckpt_eco.toml
 --only lock,design,bench``), and the faults are those of
 ``signoff/shiso_ckpt_eco.toml``, each caught by that bench in ``signoff``'s
@@ -286,3 +286,28 @@ netlist (eco-signoff-1, checks-eco-1).
      - Every program that reads ``ID`` or ``IDCODE`` expects the new
        values, among them ``test=ring_overwrite`` after a core reset and
        after ``trst_n``
+   * - R21
+     - The ECO taps nets of the routed top that synthesis named afresh, and
+       finds them by simulation. A net that matches the wanted function on
+       every simulated value but differs in some register state would
+       change the logic without a sign, and so would a state decode that
+       differs from synthesis in unreachable states.
+     - High
+     - The gate list is checked by simulating every patched next state
+       against the change, with scenarios that make the rare strobes
+       occur, and the layout's netlist is proved against the resynthesised
+       RTL. The ID load is taken from the cone of a bit that synthesis
+       already loads from the ID value.
+     - ``equiv`` in the changed top's sign-off, and ``make
+       patch_gates-selftest`` (three gate lists with one wrong master,
+       each refused)
+   * - R22
+     - The ECO's new wires pass beside old nets, and their coupling slows
+       old paths that the stage may not repair. Detailed routing of the
+       changed nets in the whole top also rips up and moves old wires.
+     - Medium
+     - Only the changed nets are routed, with every other wire held
+       (``route_held.py``), and an old net is routed again only where a new
+       pin needs its place.
+     - The routed setup and hold of the changed top against release 1.1's,
+       and ``nets_rerouted`` among the change's goals

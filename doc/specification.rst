@@ -1280,19 +1280,25 @@ ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
 
 The stage that makes the change on release 1.1's routed top is
-``flow/shiso_ckpt_eco/eco.tcl``, and the netlist patch that it applies is
-``flow/shiso_ckpt_eco/patch.tcl``. It starts from the database that the
-top's finish stage reads (``build/shiso_ckpt/eco.odb``, routed and repaired,
+``flow/shiso_ckpt_eco/eco.tcl``. It starts from the database that the top's
+finish stage reads (``build/shiso_ckpt/eco.odb``, routed and repaired,
 before fill), and the finish stage then runs again on its result. The lane
 is not touched.
 
-The patch is written by hand. Synthesis flattens the top and names its
-gates afresh, and ABC builds each bank's occupancy adder in its own way, so
-no adder net can be named in advance and none is tapped. The patch connects
-only to register outputs, found by their RTL names, to ports behind their
-buffers and to the D pins of the registers whose cones change. It adds a
-gate between such a D pin and its old driver, and removes nothing.
-Equivalence with the resynthesised RTL proves it.
+Synthesis flattens the top and names its gates afresh, so the patch cannot
+name the nets that it taps. ``flow/shiso_ckpt_eco/patch_gates.py`` finds
+them by their function instead. It simulates the start's netlist with
+biased random values on every register, port and macro output, holding a
+few registers and ports in some of the words so that the host strobes, the
+ID read and the IDCODE capture occur, and takes a net when its values equal
+those of the wanted function in either polarity. What the netlist lacks is
+built from register outputs. Before it writes the gate list, it simulates
+the patched next state of every changed register against the RTL change and
+stops on any difference, and ``make patch_gates-selftest`` shows that it
+refuses a list with one wrong gate. ``flow/shiso_ckpt_eco/patch.tcl`` then
+creates the gates, takes each old input from the buffered copy of its net
+nearest the new gate, and places each gate at its drivers' centre.
+Equivalence with the resynthesised RTL proves the result.
 
 .. list-table::
    :header-rows: 1
@@ -1302,59 +1308,56 @@ Equivalence with the resynthesised RTL proves it.
      - Cells
      - Logic
    * - Overwrite compare, each of 16 banks
-     - 27
-     - With a the occupancy's low byte and c the record count, the sum
-       exceeds 256 when a + c is at least 257, or when occupancy bit 8 is
-       set and a or c is not zero. a + c + 255 equals x + 2o, with x = a
-       XNOR c and o = a OR c, so a + c is at least 257 when x + 2o carries
-       into bit 9: seven XNOR, eight NAND (o from the inverted register
-       outputs), a chain of one AND and six majority gates, and a NAND of
-       o7 and the carry. Two OR4 and a NOR give a and c zero, and an OA21
-       the bank's "no overwrite".
+     - 5 to 7
+     - The sum exceeds 256 when the occupancy saturates and the low byte of
+       occupancy plus count is not zero. Each bank's adder keeps the sum
+       bits 1 to 5 as nets, and its saturation logic keeps a net that is
+       low when the sum reaches 256 or a reverse updates the ring. Sum bits
+       0 and 6 are each the AND of two nets that the adder keeps, and bit 7
+       takes an AND and an XOR. An AOI221, a NOR3 and a NOR2 give "low byte
+       zero", and an AO31 with the saturation net the bank's "no
+       overwrite". Where a bank keeps a sum bit as a net of its own, or
+       only inverted, the gate list uses that net, or adds an inverter.
    * - Any bank, qualified
-     - 9
-     - Five AND4 over the banks. ``record_valid`` outside ``EMPTY`` (12)
-       and ``UPDATE`` (6) from the sequencer's state bits (XOR, NAND, NOR,
-       NOR3).
-   * - Register strobes
-     - 13
-     - The host handshake's start from its registers, write and read
-       starts, indices 3 and 4, and the core reset from the buffered copy
-       of ``core_reset_n`` nearest ``STATUS`` bit 7.
+     - 7
+     - Five AND4 over the banks. A kept net of ``record_valid`` outside
+       ``UPDATE`` and a kept decode of ``EMPTY`` qualify the result
+       (an inverter and a NOR3).
    * - ``STATUS`` bit 8, ``IRQ_ENABLE`` bit 8
-     - 2 flops, 9
+     - 2 flops, 6
      - Scan flops of bit 7's type on bit 7's clock net and scan enable.
-       Bit 8 of ``STATUS`` clears on a write of 1 and is then set by an
-       overwrite, both under the core reset. Bit 8 of ``IRQ_ENABLE`` loads
-       on a write to index 4.
+       The write strobes of indices 3 and 4 and the core reset are kept
+       nets. Bit 8 of ``STATUS`` clears on a write of 1 and is then set by
+       an overwrite, both under the core reset. Bit 8 of ``IRQ_ENABLE``
+       loads on a write to index 4.
    * - ``irq`` and ``host_rdata[8]``
      - 5
-     - An OR2 at each D pin adds bit 8 and its enable to the interrupt, and
-       bit 8 of ``STATUS`` and ``IRQ_ENABLE`` to a read.
+     - A gate at each D pin adds bit 8 and its enable to the interrupt, and
+       bit 8 of ``STATUS`` and ``IRQ_ENABLE`` to a read, from the kept read
+       start and index decodes.
    * - ``ID`` revision field
-     - 14
-     - An OR2 at ``ahb_hrdata[0]``'s D pin, fed by the decode of an aligned
-       word read of offset 0 in ``IDLE`` or ``ERROR_SECOND`` under
-       ``hresetn``. Four of the gates follow synthesis where the recoded
-       state register holds the ``RESPONSE`` bit beside an ``IDLE`` bit (below).
+     - 2
+     - ``ahb_hrdata[8]`` loads 1 from the ID value. Its next state with its
+       own data bits held low is the ID load, the AND of three nets of its
+       cone. A NOR2 and an AO21 at ``ahb_hrdata[0]``'s D pin add that load.
    * - ``IDCODE`` version field
      - 5
      - At Capture-DR with IDCODE selected, an AND2 clears bit 28 and an OR2
        sets bit 29 of the data register.
 
 Synthesis recoded the AHB-Lite and TAP state machines as one-hot, so the
-patch reads the state bits of ``IDLE``, ``ERROR_SECOND`` and ``CAPTURE_DR``
-from the recoding table in the top's synthesis log. The data register's bit
-k carries the name ``data_next[k-1]``, its alias in the shift.
+patch reads the state bits of ``CAPTURE_DR`` and the scenarios of its
+simulation from the recoding table in the top's synthesis log. The data
+register's bit k carries the name ``data_next[k-1]``, its alias in the
+shift.
 
 Equivalence compares every value of a recoded state register, those that
-the state machine never reaches among them. With the ``RESPONSE`` bit set
-beside an ``IDLE`` or ``ERROR_SECOND`` bit, the synthesised register port
-loads ``HRDATA`` only when the response loads it, and then with the ID value
-as well. A first patch that decoded the ID read from the two bits alone
-differed from the resynthesised RTL in those states only (``ahb_hrdata[0]``,
-1 of 1,541 registers), so the read is qualified by the response load, as
-synthesis does.
+the state machine never reaches among them, so a patch that decodes a state
+from its own reading of the one-hot bits can differ from the resynthesised
+RTL in unreachable states. An earlier patch that decoded the ID read from
+the ``IDLE`` and ``ERROR_SECOND`` bits alone differed in exactly such states
+(``ahb_hrdata[0]``, 1 of 1,541 registers). Taking the ID load from bit 8's
+own cone follows synthesis in every state.
 
 The new flops join the top chain whose neighbouring ``core_clk`` flops are
 nearest, between two of them, and the chain report grows by one flop for
@@ -1362,45 +1365,30 @@ each. Repair may change only the new cells and the nets whose pins changed,
 with the stage's margins of 15 ps of setup and 6 ps of hold. The existing
 cells are locked while the new ones are legalized, with a site of padding
 on each side of every new cell, and the stage fails if any of them moved or
-changed. The nets of new cells and the nets whose pins changed lose their
-wires, and so does every signal net of an old cell on such a net, its
-scan enable and clock leaf nets included: the router stopped in its third
-iteration on pins of such cells whose nets kept their old wires (DRT-1231,
-no access point), first on ``record_count[90]/D`` and, once data and scan
-inputs were rerouted too, on the scan enable pin of another tapped flop.
-Detailed routing runs in a session of its own
-(``flow/shiso_ckpt_eco/route.tcl``) with the route stage's loop. Should the
-router still stop on a pin without an access point, the stage routes the
-whole top again from its global routing guides, in a second session, and
-its report ``eco_route.rpt`` names the scope that made the database.
+changed.
+
+Only the nets of new cells and the nets whose pins changed are routed.
+Detailed routing of those nets in the whole top moved neighbouring wires
+and stopped on pins of old cells without an access point (DRT-1231), so
+``flow/shiso_ckpt_eco/route_held.py`` routes them in a scratch copy of the
+top read from a DEF, in which every other routed net is special, its wires
+and vias held as special shapes. A new pin can need the place of an old
+wire, so an old net at a DRC marker is released and routed too, with its
+global-route guides; each round stops after ten iterations. The routed
+wires are then copied into the ECO's database, net by net, and the script
+fails unless every other net's wire equals the start's and no marker
+remains. ``flow/shiso_ckpt_eco/route.tcl`` extracts and times the result.
 
 The patch's gates are LVT, the flavour of the top's flops and clock
-buffers. Before routing, the stage reads release 1.1's parasitics and none
-on the new nets, which judged the RVT compare at +16.2 ps; routed, it
-missed setup at SS by 112 ps (ring 2's ``occupancy[2]`` to
-``status_sticky[8]``, thirteen new gates), and the same wires with LVT
-gates read +11.3 ps. Placement estimates did not serve instead: they moved
-release 1.1's own paths by up to 25 ps of setup and 23 ps of hold, which
-repair may not touch.
-
-In release 1.2's build of record the LVT compare reads +106.8 ps after
-routing, and setup at SS reads +11.3 ps on an old path,
-``steps_requested[1]`` to ``history_exhausted``, which holds no new cell
-and no rerouted net: it read +21.6 ps before the change and lost 10.2 ps to
-the coupling capacitance of new wires routed beside its nets. Repair may
-not resize or move the old gates of that path, so the setup target of the
-change (above) is missed by 2.9 ps while every limit is met; keeping the
-new wires off such nets while the ECO routes is the remedy that remains.
+buffers. An RVT compare missed setup at SS by 112 ps once routed, and the
+same wires with LVT gates met it. Placement estimates did not serve to
+judge the patch before routing: they moved release 1.1's own paths by up to
+25 ps of setup and 23 ps of hold, which repair may not touch.
 
 A last round (``flow/shiso_ckpt_eco/fix.tcl``) reads the routed database
-and its extracted parasitics. An old register whose output net the compare
-taps drives the new branch's wire as well: in a routed trial one
-``SDFHx1`` output went from 0.175 ns of slew at SS before the change to
-0.349 ns, against the limit of 0.32 ns. Where such a net comes within 5%
-of the limit, a buffer beside the old driver takes the new loads, the old
-cells stay locked while it is legalized, and the two nets are routed again
-by the same loop. The round's report ``eco_fix.rpt`` lists the nets.
-
-The change's own targets of 150 cells and 400 nets are not met by this
-patch: the comparator alone takes 27 cells in each bank, because the
-synthesised adders keep no sum or carry net that could be shared.
+and its extracted parasitics. An old driver whose output net the patch taps
+drives the new branch's wire as well. Where such a net comes within 5% of
+the slew limit at SS, a buffer beside the old driver takes the new loads,
+the old cells stay locked while it is legalized, and the two nets are
+routed by ``route_held.py``. The round's report ``eco_fix.rpt`` lists the
+nets.

@@ -1,3 +1,4 @@
+import bisect
 import os
 import re
 import sys
@@ -175,23 +176,69 @@ step_done("guides")
 # go, it takes its guides from the input and is routed with the listed nets.
 # Markers between listed nets alone get those nets routed again. Each round
 # stops after a few iterations, so that a held wire in the way costs minutes.
+# The input's guides of an old net predate the top's repair and can miss its
+# pins (DRT-0218), so a released net is guided by the gcells that its held
+# wire covers, on the signal layers.
+grid = source.getGCellGrid()
+grid_x = sorted(grid.getGridX())
+grid_y = sorted(grid.getGridY())
+die = scratch.getDieArea()
+bottom_level = scratch_tech.findLayer(tcl("lindex [split $signal_layers -] 0")).getRoutingLevel()
+
+
+def gcell_span(low, high, lines, limit):
+    first = max(bisect.bisect_right(lines, low) - 1, 0)
+    last = max(bisect.bisect_left(lines, high), first + 1)
+    return lines[first], lines[last] if last < len(lines) else limit
+
+
 def release(name):
     net = scratch.findNet(name)
+    boxes = set()
     for swire in list(net.getSWires()):
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                x, y = box.getViaXY()
+                # a via down to a pin gives the pin's guide, as global routing writes it
+                below = via.getBottomLayer()
+                shapes = [(via.getTopLayer(), via.getTopLayer(), (x, y, x, y))]
+                shapes.append((below, below if below.getRoutingLevel() >= bottom_level else via.getTopLayer(),
+                               (x, y, x, y)))
+            else:
+                layer = box.getTechLayer()
+                shapes = [(layer, layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))]
+            for layer, via_layer, (x1, y1, x2, y2) in shapes:
+                if 0 < layer.getRoutingLevel() <= top_level:
+                    left, right = gcell_span(x1, x2, grid_x, die.xMax())
+                    bottom, top = gcell_span(y1, y2, grid_y, die.yMax())
+                    boxes.add((layer.getName(), via_layer.getName(), left, bottom, right, top))
         odb.dbSWire_destroy(swire)
+    # every pin gets a guide on its own layer and the layer above, since the
+    # held wire may reach it from outside the pin's gcell
+    for iterm in net.getITerms():
+        pin = iterm.getBBox()
+        left, right = gcell_span(pin.xMin(), pin.xMax(), grid_x, die.xMax())
+        bottom, top = gcell_span(pin.yMin(), pin.yMax(), grid_y, die.yMax())
+        layers = set()
+        for mpin in iterm.getMTerm().getMPins():
+            for geometry in mpin.getGeometry():
+                if geometry.getTechLayer() is not None:
+                    layers.add(geometry.getTechLayer())
+        for layer in layers:
+            above = scratch_tech.findRoutingLayer(layer.getRoutingLevel() + 1)
+            if layer.getRoutingLevel() < bottom_level and above is not None:
+                boxes.add((layer.getName(), above.getName(), left, bottom, right, top))
+                layer = above
+            if 0 < layer.getRoutingLevel() <= top_level:
+                boxes.add((layer.getName(), layer.getName(), left, bottom, right, top))
     net.clearSpecial()
-    source_net = source.findNet(name)
-    for guide in source_net.getGuides():
-        layer = scratch_tech.findLayer(guide.getLayer().getName())
-        if layer.getRoutingLevel() > top_level:
-            fail(f"released net {name} has a guide above the signal layers")
-        via_layer = guide.getViaLayer()
-        via_layer = scratch_tech.findLayer(via_layer.getName()) if via_layer is not None else None
-        copy = odb.dbGuide_create(net, layer, via_layer, guide.getBox(), guide.isCongested())
-        copy.setIsConnectedToTerm(guide.isConnectedToTerm())
-        copy.setIsJumper(guide.isJumper())
-    if net_pins(net) > 1 and not list(net.getGuides()):
-        fail(f"released net {name} has no guides in {input_path}")
+    for layer_name, via_layer_name, left, bottom, right, top in sorted(boxes):
+        guide = odb.dbGuide_create(net, scratch_tech.findLayer(layer_name), scratch_tech.findLayer(via_layer_name),
+                                   odb.Rect(left, bottom, right, top), False)
+        guide.setIsConnectedToTerm(layer_name != via_layer_name)
+    if net_pins(net) > 1 and not boxes:
+        fail(f"released net {name} has no wire on the routing layers to guide it")
     held_names.discard(name)
     route_names.add(name)
 
