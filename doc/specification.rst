@@ -1373,11 +1373,16 @@ and stopped on pins of old cells without an access point (DRT-1231), so
 ``flow/shiso_ckpt_eco/route_held.py`` routes them in a scratch copy of the
 top read from a DEF, in which every other routed net is special, its wires
 and vias held as special shapes. A new pin can need the place of an old
-wire, so an old net at a DRC marker is released and routed too, with its
-global-route guides; each round stops after ten iterations. The routed
-wires are then copied into the ECO's database, net by net, and the script
-fails unless every other net's wire equals the start's and no marker
-remains. ``flow/shiso_ckpt_eco/route.tcl`` extracts and times the result.
+wire, which the router cannot move while it is held. When a held net stands
+at a DRC marker after 16 iterations, it joins the list and the round is run
+again from the start in a new session, up to four rounds (a second
+``detailed_route`` in one session read stale guides). An old net on the
+list is guided by the gcells of its own wire and pins, because its guides in
+the database predate the top's repair and miss some of its pins (DRT-0218).
+The routed wires are then copied into the ECO's database, net by net, and
+the script fails unless every other net's wire equals the start's and no
+marker remains. ``flow/shiso_ckpt_eco/route.tcl`` extracts and times the
+result.
 
 The patch's gates are LVT, the flavour of the top's flops and clock
 buffers. An RVT compare missed setup at SS by 112 ps once routed, and the

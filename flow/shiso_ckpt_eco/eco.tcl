@@ -159,14 +159,8 @@ close $file
 
 # Detailed routing holds every other wire (route_held.py), then the routed
 # database is extracted and timed (route.tcl).
-set ::env(ECO_ROUTE_IN) $build_dir/eco_placed.odb
-set ::env(ECO_ROUTE_NETS) $build_dir/eco_route_nets.txt
-set ::env(ECO_ROUTE_OUT) $build_dir/eco_routed.odb
-file delete $build_dir/eco_routed.odb $build_dir/eco.odb
-exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr
-if {![file exists $build_dir/eco_routed.odb]} {
-  error "eco: detailed routing wrote no $build_dir/eco_routed.odb"
-}
+file delete $build_dir/eco.odb
+route_held $build_dir/eco_placed.odb $build_dir/eco_route_nets.txt $build_dir/eco_routed.odb
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/route.tcl >@ stdout 2>@ stderr
 # the last round: slew on the tapped nets (fix.tcl)
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/fix.tcl >@ stdout 2>@ stderr

@@ -142,10 +142,7 @@ if {[llength $fixes] > 0} {
   set file [open $build_dir/eco_fix_nets.txt w]
   puts $file [join $buffered \n]
   close $file
-  set ::env(ECO_ROUTE_IN) $build_dir/eco_fix_placed.odb
-  set ::env(ECO_ROUTE_NETS) $build_dir/eco_fix_nets.txt
-  set ::env(ECO_ROUTE_OUT) $build_dir/eco.odb
-  exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr
+  route_held $build_dir/eco_fix_placed.odb $build_dir/eco_fix_nets.txt $build_dir/eco.odb
 } else {
   write_db $build_dir/eco.odb
 }

@@ -284,3 +284,27 @@ proc eco_global_route_start {} {
   }
   global_route -start_incremental
 }
+
+# Detailed routing of the listed nets with every other wire held
+# (route_held.py), again with the held nets that it added to the list, four
+# rounds at most.
+proc route_held {input nets output} {
+  set ::env(ECO_ROUTE_IN) $input
+  set ::env(ECO_ROUTE_NETS) $nets
+  set ::env(ECO_ROUTE_OUT) $output
+  file delete $output
+  for {set round 0} {$round < 4} {incr round} {
+    set failed [catch {exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) \
+      flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr} message options]
+    if {!$failed} {
+      break
+    }
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || [lindex [dict get $options -errorcode] end] != 3} {
+      error "route_held: round $round failed: $message"
+    }
+    puts "route_held: round $round left held nets at markers; routed again with them"
+  }
+  if {![file exists $output]} {
+    error "route_held: no $output after $round rounds"
+  }
+}

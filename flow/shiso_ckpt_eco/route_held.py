@@ -117,20 +117,75 @@ scratch = openroad.get_db_block()
 scratch_tech = scratch.getTech()
 
 
+top_level = scratch_tech.findLayer(tcl("lindex [split $signal_layers -] end")).getRoutingLevel()
+bottom_level = scratch_tech.findLayer(tcl("lindex [split $signal_layers -] 0")).getRoutingLevel()
+grid = source.getGCellGrid()
+grid_x = sorted(grid.getGridX())
+grid_y = sorted(grid.getGridY())
+die = scratch.getDieArea()
+
+
+def gcell_span(low, high, lines, limit):
+    first = max(bisect.bisect_right(lines, low) - 1, 0)
+    last = max(bisect.bisect_left(lines, high), first + 1)
+    return lines[first], lines[last] if last < len(lines) else limit
+
+
+# The input's guides of an old net predate the top's repair and can miss its
+# pins (DRT-0218), so an old net that is routed again is guided by the
+# gcells of its own wire and of its pins.
+def wire_guides(net, wire):
+    boxes = set()
+
+    def add(layer, via_layer, x1, y1, x2, y2):
+        if 0 < layer.getRoutingLevel() <= top_level:
+            left, right = gcell_span(x1, x2, grid_x, die.xMax())
+            bottom, top = gcell_span(y1, y2, grid_y, die.yMax())
+            boxes.add((layer.getName(), via_layer.getName(), left, bottom, right, top))
+
+    for item, coordinates in wire_shapes(wire):
+        if isinstance(item, (odb.dbTechVia, odb.dbVia)):
+            x, y = coordinates
+            below, above = item.getBottomLayer(), item.getTopLayer()
+            add(above, above, x, y, x, y)
+            add(below, below if below.getRoutingLevel() >= bottom_level else above, x, y, x, y)
+        else:
+            add(item, item, *coordinates)
+    for iterm in net.getITerms():
+        pin = iterm.getBBox()
+        for mpin in iterm.getMTerm().getMPins():
+            for geometry in mpin.getGeometry():
+                layer = geometry.getTechLayer()
+                if layer is None:
+                    continue
+                if layer.getRoutingLevel() < bottom_level:
+                    above = scratch_tech.findRoutingLayer(layer.getRoutingLevel() + 1)
+                    add(layer, above, pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax())
+                    layer = above
+                add(layer, layer, pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax())
+    for layer_name, via_layer_name, left, bottom, right, top in sorted(boxes):
+        guide = odb.dbGuide_create(net, scratch_tech.findLayer(layer_name), scratch_tech.findLayer(via_layer_name),
+                                   odb.Rect(left, bottom, right, top), False)
+        guide.setIsConnectedToTerm(layer_name != via_layer_name)
+    return len(boxes)
+
+
 # hold every other routed net as special wires
 held = 0
 held_shapes = 0
-listed_wired = 0
+rewired = 0
+guides = 0
 held_names = set()
 for net in scratch.getNets():
     if net.isSpecial():
         continue
     wire = net.getWire()
-    if net.getName() in route_names:
-        if wire is not None:
-            listed_wired += 1
-        continue
     if wire is None:
+        continue
+    if net.getName() in route_names:
+        guides += wire_guides(net, wire)
+        odb.dbWire_destroy(wire)
+        rewired += 1
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
     for item, coordinates in wire_shapes(wire):
@@ -141,19 +196,18 @@ for net in scratch.getNets():
     held_names.add(net.getName())
     held += 1
 print(f"route_held: {held} nets held with {held_shapes} shapes, {len(route_names)} nets to route, "
-      f"{listed_wired} of them with wires already", flush=True)
+      f"{rewired} of them old nets guided by their own wires", flush=True)
 step_done("scratch build")
 
-# guides from the input
+# guides from the input for the nets without wires
 # The global router gets M8 at no capacity and the detailed router stops at
 # M7, so a guide above the signal layers would stop detailed routing.
-top_level = scratch_tech.findLayer(tcl("lindex [split $signal_layers -] end")).getRoutingLevel()
-guides = 0
 above = []
 for name in sorted(route_names):
-    source_net = source.findNet(name)
     net = scratch.findNet(name)
-    for guide in source_net.getGuides():
+    if list(net.getGuides()):
+        continue
+    for guide in source.findNet(name).getGuides():
         layer = scratch_tech.findLayer(guide.getLayer().getName())
         if layer.getRoutingLevel() > top_level and name not in above:
             above.append(name)
@@ -167,125 +221,40 @@ for name in sorted(route_names):
         fail(f"net {name} has no guides in {input_path}")
 if above:
     fail(f"{len(above)} nets have guides above the signal layers: {above[:10]}")
-print(f"route_held: {guides} guides copied", flush=True)
+print(f"route_held: {guides} guides", flush=True)
 step_done("guides")
 
-# detailed route until clean
+# detailed route
 # A new pin can need the place of an old wire, which the router cannot move
-# while it is held. A held net at a marker is therefore released: its shapes
-# go, it takes its guides from the input and is routed with the listed nets.
-# Markers between listed nets alone get those nets routed again. Each round
-# stops after a few iterations, so that a held wire in the way costs minutes.
-# The input's guides of an old net predate the top's repair and can miss its
-# pins (DRT-0218), so a released net is guided by the gcells that its held
-# wire covers, on the signal layers.
-grid = source.getGCellGrid()
-grid_x = sorted(grid.getGridX())
-grid_y = sorted(grid.getGridY())
-die = scratch.getDieArea()
-bottom_level = scratch_tech.findLayer(tcl("lindex [split $signal_layers -] 0")).getRoutingLevel()
-
-
-def gcell_span(low, high, lines, limit):
-    first = max(bisect.bisect_right(lines, low) - 1, 0)
-    last = max(bisect.bisect_left(lines, high), first + 1)
-    return lines[first], lines[last] if last < len(lines) else limit
-
-
-def release(name):
-    net = scratch.findNet(name)
-    boxes = set()
-    for swire in list(net.getSWires()):
-        for box in swire.getWires():
-            if box.isVia():
-                via = box.getTechVia() or box.getBlockVia()
-                x, y = box.getViaXY()
-                # a via down to a pin gives the pin's guide, as global routing writes it
-                below = via.getBottomLayer()
-                shapes = [(via.getTopLayer(), via.getTopLayer(), (x, y, x, y))]
-                shapes.append((below, below if below.getRoutingLevel() >= bottom_level else via.getTopLayer(),
-                               (x, y, x, y)))
-            else:
-                layer = box.getTechLayer()
-                shapes = [(layer, layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))]
-            for layer, via_layer, (x1, y1, x2, y2) in shapes:
-                if 0 < layer.getRoutingLevel() <= top_level:
-                    left, right = gcell_span(x1, x2, grid_x, die.xMax())
-                    bottom, top = gcell_span(y1, y2, grid_y, die.yMax())
-                    boxes.add((layer.getName(), via_layer.getName(), left, bottom, right, top))
-        odb.dbSWire_destroy(swire)
-    # every pin gets a guide on its own layer and the layer above, since the
-    # held wire may reach it from outside the pin's gcell
-    for iterm in net.getITerms():
-        pin = iterm.getBBox()
-        left, right = gcell_span(pin.xMin(), pin.xMax(), grid_x, die.xMax())
-        bottom, top = gcell_span(pin.yMin(), pin.yMax(), grid_y, die.yMax())
-        layers = set()
-        for mpin in iterm.getMTerm().getMPins():
-            for geometry in mpin.getGeometry():
-                if geometry.getTechLayer() is not None:
-                    layers.add(geometry.getTechLayer())
-        for layer in layers:
-            above = scratch_tech.findRoutingLayer(layer.getRoutingLevel() + 1)
-            if layer.getRoutingLevel() < bottom_level and above is not None:
-                boxes.add((layer.getName(), above.getName(), left, bottom, right, top))
-                layer = above
-            if 0 < layer.getRoutingLevel() <= top_level:
-                boxes.add((layer.getName(), layer.getName(), left, bottom, right, top))
-    net.clearSpecial()
-    for layer_name, via_layer_name, left, bottom, right, top in sorted(boxes):
-        guide = odb.dbGuide_create(net, scratch_tech.findLayer(layer_name), scratch_tech.findLayer(via_layer_name),
-                                   odb.Rect(left, bottom, right, top), False)
-        guide.setIsConnectedToTerm(layer_name != via_layer_name)
-    if net_pins(net) > 1 and not boxes:
-        fail(f"released net {name} has no wire on the routing layers to guide it")
-    held_names.discard(name)
-    route_names.add(name)
-
-
-round_iterations = 10
-rounds = 5
+# while it is held. A held net at a marker is therefore added to the list,
+# and the run ends with status 3 for the caller to run it again: a second
+# detailed_route in one session reads stale guides. The iterations are
+# capped, so that a held wire in the way costs minutes.
+route_iterations = 16
 tcl("set_routing_layers -signal $signal_layers -clock $clock_layers")
 route_started = time.time()
-markers = []
-released = []
-for attempt in range(rounds):
-    if os.path.exists(drc_report):
-        os.remove(drc_report)
-    tcl(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 4 -droute_end_iter {round_iterations} -verbose 1")
-    if not os.path.exists(drc_report):
-        fail(f"the router wrote no marker report {drc_report}")
-    with open(drc_report) as file:
-        text = file.read()
-    sources = re.findall(r"violation type:[^\n]*\n\s*srcs:([^\n]*)", text)
-    if text.count("violation type:") != len(sources):
-        fail(f"{drc_report}: {text.count('violation type:')} markers, {len(sources)} parsed")
-    markers = [re.findall(r"net:(\S+)", line) for line in sources]
-    blockers = sorted(set(name for names in markers for name in names if name in held_names))
-    against_held = sorted(set(name for names in markers for name in names if name not in route_names))
-    print(f"route_held: round {attempt}, {len(markers)} DRC markers, {len(blockers)} held nets at them released",
-          flush=True)
-    if not markers:
-        break
-    for name in blockers:
-        release(name)
-    released += blockers
-    if not blockers:
-        again = set(name for names in markers for name in names if name in route_names)
-        for name in again:
-            wire = scratch.findNet(name).getWire()
-            if wire is not None:
-                odb.dbWire_destroy(wire)
-        print(f"route_held: {len(again)} nets at markers routed again", flush=True)
-against_held = sorted(set(name for names in markers for name in names if name not in route_names))
-with open(os.environ["ECO_ROUTE_NETS"], "w") as file:
-    file.write("\n".join(sorted(route_names)) + "\n")
-print(f"route_held: {len(released)} held nets released in all, {len(route_names)} nets routed; "
-      f"{os.environ['ECO_ROUTE_NETS']} lists them", flush=True)
+if os.path.exists(drc_report):
+    os.remove(drc_report)
+tcl(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 4 -droute_end_iter {route_iterations} -verbose 1")
+if not os.path.exists(drc_report):
+    fail(f"the router wrote no marker report {drc_report}")
+with open(drc_report) as file:
+    text = file.read()
+sources = re.findall(r"violation type:[^\n]*\n\s*srcs:([^\n]*)", text)
+if text.count("violation type:") != len(sources):
+    fail(f"{drc_report}: {text.count('violation type:')} markers, {len(sources)} parsed")
+markers = [re.findall(r"net:(\S+)", line) for line in sources]
+blockers = sorted(set(name for names in markers for name in names if name in held_names))
 route_minutes = (time.time() - route_started) / 60
-print(f"route_held: detailed routing took {route_minutes:.1f} min", flush=True)
+print(f"route_held: detailed routing took {route_minutes:.1f} min, {len(markers)} DRC markers, "
+      f"{len(blockers)} held nets at them", flush=True)
+if markers and not blockers:
+    fail(f"{len(markers)} DRC markers between routed or supply nets remain, see {drc_report}")
 if markers:
-    output_path = os.path.splitext(output_path)[0] + "_unclean.odb"
+    with open(os.environ["ECO_ROUTE_NETS"], "w") as file:
+        file.write("\n".join(sorted(route_names | set(blockers))) + "\n")
+    print(f"route_held: {len(blockers)} held nets added to {os.environ['ECO_ROUTE_NETS']}; run again", flush=True)
+    sys.exit(3)
 step_done("detailed route")
 
 # splice into the input
@@ -449,5 +418,3 @@ if changed:
 os.replace(output_path + ".unchecked", output_path)
 step_done("checks")
 print(f"route_held: wrote {output_path} in {(time.time() - started) / 60:.1f} min", flush=True)
-if markers:
-    fail(f"{len(markers)} DRC markers remain, see {drc_report}; held or supply nets at them: {against_held[:20]}")
