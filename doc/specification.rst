@@ -1375,7 +1375,7 @@ top read from a DEF, in which every other routed net is special, its wires
 and vias held as special shapes. A new pin can need the place of an old
 wire, which the router cannot move while it is held. When a held net stands
 at a DRC marker after 16 iterations, it joins the list and the round is run
-again from the start in a new session, up to four rounds (a second
+again from the start in a new session, up to six rounds (a second
 ``detailed_route`` in one session read stale guides). An old net on the
 list is guided by the gcells of its own wire and pins, because its guides in
 the database predate the top's repair and miss some of its pins (DRT-0218).

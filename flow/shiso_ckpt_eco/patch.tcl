@@ -286,14 +286,14 @@ proc eco_global_route_start {} {
 }
 
 # Detailed routing of the listed nets with every other wire held
-# (route_held.py), again with the held nets that it added to the list, four
+# (route_held.py), again with the held nets that it added to the list, six
 # rounds at most.
 proc route_held {input nets output} {
   set ::env(ECO_ROUTE_IN) $input
   set ::env(ECO_ROUTE_NETS) $nets
   set ::env(ECO_ROUTE_OUT) $output
   file delete $output
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set failed [catch {exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) \
       flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr} message options]
     if {!$failed} {
