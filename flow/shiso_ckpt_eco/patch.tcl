@@ -33,28 +33,42 @@ proc patch_register {name} {
   return [lindex [dict get $::patch_registers $name] 0]
 }
 
-# The net or the buffered copy of it whose driver lies nearest a place. A
-# tap on a wide net such as the core reset then adds no long branch.
+# The net or the buffered copy of it whose driver lies nearest a place,
+# among the copies whose driver has at least 40 ps of setup slack. A tap on
+# a wide net such as the core reset then adds no long branch, and none on
+# its critical path: the nearest copy of the core reset lay on the path to a
+# lane, which then missed setup by 10.6 ps once routed.
 proc patch_near_copy {net x y} {
-  set best $net
-  set best_distance -1
+  set candidates {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets current]
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [[$iterm getInst] getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $current
-          set best_distance $distance
+        set slack [get_property [get_pins [$iterm getName /]] slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+          set slack 1e30
         }
+        lappend candidates [list $current [expr {abs($dx - $x) + abs($dy - $y)}] $slack]
       } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
     }
   }
-  return $best
+  if {[llength $candidates] == 0} {
+    return $net
+  }
+  set safe {}
+  foreach candidate $candidates {
+    if {[lindex $candidate 2] >= 40.0} {
+      lappend safe $candidate
+    }
+  }
+  if {[llength $safe] > 0} {
+    return [lindex [lsort -real -index 1 $safe] 0 0]
+  }
+  return [lindex [lsort -real -decreasing -index 2 $candidates] 0 0]
 }
 
 proc patch_location {nets} {

@@ -199,6 +199,8 @@ class Patch:
         self.lines = []
         self.found = []
         self.built = []
+        self.carries = {}
+        self.chains = {}
 
     def reg(self, name):
         master, cell, pins = self.netlist.register(name)
@@ -297,6 +299,8 @@ def bank_terms(patch, bank):
             patch.find("%s_o0" % label, propagate[0] | generate[0])
         neither = patch.find("%s_n%d" % (label, bit), ~(propagate[bit] & carry_in)) if bit > 0 else \
             patch.find("%s_ng0" % label, ~generate[0])
+        if bit == 7 and either and not either.inverted and not (neither and not neither.inverted):
+            neither = bank_chain(patch, bank, a, c, generate, propagate, carries)
         if either and neither and not either.inverted and not neither.inverted:
             terms.append([either, neither])
             continue
@@ -304,9 +308,7 @@ def bank_terms(patch, bank):
         if bit == 0:
             terms.append([patch.gate("%s_s0" % label, "XOR2x1", A=a[0], B=c[0])])
             continue
-        carry = patch.find("%s_c%d" % (label, bit - 1), carry_in)
-        if carry is None:
-            carry = carry_signal(patch, bank, bit - 1, a, c, generate, propagate, carries)
+        carry = bank_carry(patch, bank, bit - 1, a, c, generate, propagate, carries)
         half = patch.find("%s_p%d" % (label, bit), propagate[bit])
         if half is None:
             half = patch.gate("%s_p%d" % (label, bit), "XOR2x1", A=a[bit], B=c[bit])
@@ -317,6 +319,46 @@ def bank_terms(patch, bank):
         signal.values = sums[bit]
         terms.append([signal])
     return terms
+
+
+def bank_chain(patch, bank, a, c, generate, propagate, carries):
+    """Not (propagate 7 and carry 6), once for each bank: the sum's bit 7 and its saturation share it."""
+    if bank in patch.chains:
+        return patch.chains[bank]
+    label = "b%d" % bank
+    wanted = ~(propagate[7] & carries[6])
+    chain = patch.find("%s_n7" % label, wanted)
+    if chain is not None:
+        chain = patch.positive("%s_n7" % label, chain)
+    else:
+        carry = bank_carry(patch, bank, 6, a, c, generate, propagate, carries)
+        half = patch.find("%s_p7" % label, propagate[7])
+        if half is None:
+            half = patch.gate("%s_p7_n" % label, "XNOR2x1", A=a[7], B=c[7])
+            half = Signal(half.net, True, half.values)
+        if carry.inverted and half.inverted:
+            chain = patch.gate("%s_n7" % label, "OR2x2", A=Signal(carry.net, False, carry.values),
+                               B=Signal(half.net, False, half.values))
+        elif not carry.inverted and not half.inverted:
+            chain = patch.gate("%s_n7" % label, "NAND2x1", A=carry, B=half)
+        else:
+            carry_n = Signal(carry.net, False, carry.values) if carry.inverted else \
+                patch.gate("%s_c6_n" % label, "INVx1", A=carry)
+            half_n = Signal(half.net, False, half.values) if half.inverted else \
+                patch.gate("%s_p7_n" % label, "INVx1", A=half)
+            chain = patch.gate("%s_n7" % label, "OR2x2", A=carry_n, B=half_n)
+    patch.chains[bank] = chain
+    return chain
+
+
+def bank_carry(patch, bank, bit, a, c, generate, propagate, carries):
+    """The carry out of one bit, found or built once for each bank."""
+    if (bank, bit) not in patch.carries:
+        carry = patch.find("b%d_c%d" % (bank, bit), carries[bit])
+        if carry is None:
+            carry = carry_signal(patch, bank, bit, a, c, generate, propagate, carries)
+        patch.carries[(bank, bit)] = carry
+    return patch.carries[(bank, bit)]
 
 
 def carry_signal(patch, bank, bit, a, c, generate, propagate, carries):
@@ -449,22 +491,42 @@ def main():
             nonzero |= sums[bit]
         bank_overwrites.append(saturated & nonzero)
 
-        # saturation with the reverse update, which the ring_overwrite gate masks anyway
-        held = patch.find("%s_hold" % label, ~update & ~saturated)
-        if held is None or held.inverted:
-            held = patch.find("%s_sat" % label, saturated)
-            if held is None:
-                raise SystemExit("patch_gates: bank %d has no saturation net" % bank)
-            held = patch.negative("%s_sat_n" % label, held)
-        groups = nor_groups(patch, label, bank_terms(patch, bank))
-        if len(groups) == 1:
-            nones.append(patch.gate("%s_none" % label, "OR2x2", A=groups[0], B=held))
-        elif len(groups) == 2:
-            nones.append(patch.gate("%s_none" % label, "AO21x1", A1=groups[0], A2=groups[1], B=held))
-        elif len(groups) == 3:
-            nones.append(patch.gate("%s_none" % label, "AO31x2", A1=groups[0], A2=groups[1], A3=groups[2], B=held))
+        terms = bank_terms(patch, bank)
+
+        # Not saturated, from nets of the adder alone. The synthesised
+        # saturation nets also hold the reverse update's decode, which
+        # reaches them late: taken as they are, the compare missed setup at
+        # SS by 34 ps once routed. Not saturated is not occupancy[8], not
+        # generate 7 and not (propagate 7 and carry 6).
+        registers = [patch.reg("u_cycle_table.g_ring[%d].occupancy[%d]" % (bank, bit)) for bit in range(9)]
+        counts = [patch.reg("record_count[%d]" % (bank * 8 + bit)) for bit in range(8)]
+        generate = [x & y for x, y in zip(a[:8], c)]
+        propagate = [x ^ y for x, y in zip(a[:8], c)]
+        factors = [bank_chain(patch, bank, registers, counts, generate, propagate, carries)]
+        low = patch.find("%s_nsat_low" % label, ~a[8] & ~generate[7])
+        if low is not None and not low.inverted:
+            factors.append(low)
         else:
-            raise SystemExit("patch_gates: bank %d needs %d groups" % (bank, len(groups)))
+            not_generate = patch.find("%s_g7_n" % label, ~generate[7])
+            if not_generate is None or not_generate.inverted:
+                not_generate = patch.gate("%s_g7_n" % label, "OR2x2", A=registers[7], B=counts[7])
+            factors += [not_generate, Signal(registers[8].net, False, registers[8].values)]
+        groups = nor_groups(patch, label, terms)
+        while len(groups) > 3:
+            groups = [patch.gate("%s_g%d_and" % (label, len(groups)), "AND2x2", A=groups[0], B=groups[1])] + groups[2:]
+        # no overwrite: the low byte is zero, or the sum is not saturated
+        first, second = (groups, factors) if len(groups) >= len(factors) else (factors, groups)
+        master = {(1, 1): "OR2x2", (2, 1): "AO21x1", (3, 1): "AO31x2", (2, 2): "AO22x1", (3, 2): "AO32x1",
+                  (3, 3): "AO33x2"}[(len(first), len(second))]
+        if master == "OR2x2":
+            nones.append(patch.gate("%s_none" % label, master, A=first[0], B=second[0]))
+        elif len(second) == 1:
+            nones.append(patch.gate("%s_none" % label, master, B=second[0],
+                                    **{"A%d" % (number + 1): signal for number, signal in enumerate(first)}))
+        else:
+            pins = {"A%d" % (number + 1): signal for number, signal in enumerate(first)}
+            pins.update({"B%d" % (number + 1): signal for number, signal in enumerate(second)})
+            nones.append(patch.gate("%s_none" % label, master, **pins))
 
     # no bank overwrites
     quads = []
@@ -533,8 +595,7 @@ def main():
     wdata_8_p = patch.find("wdata_8", wdata_8.true())
     wdata_8_p = wdata_8_p if wdata_8_p and not wdata_8_p.inverted else patch.positive("wdata_8", wdata_8)
     status_write = patch.positive("status_write", status_write)
-    clear = patch.gate("status_clear", "AND2x2", A=status_write, B=wdata_8_p)
-    keep = patch.gate("status_keep", "NOR2x1", A=sticky_n, B=clear)
+    keep = patch.gate("status_keep", "AOI21x1", A1=status_write, A2=wdata_8_p, B=sticky_n)
     reset_p = patch.find("reset", reset)
     reset_p = reset_p if reset_p and not reset_p.inverted else patch.positive("reset", Signal(reset_n_n.net, True, reset))
     sticky_d = patch.gate("status_d", "OA21x2", A1=overwrite, A2=keep, B=reset_p)
