@@ -1296,8 +1296,10 @@ built from register outputs. Before it writes the gate list, it simulates
 the patched next state of every changed register against the RTL change and
 stops on any difference, and ``make patch_gates-selftest`` shows that it
 refuses a list with one wrong gate. ``flow/shiso_ckpt_eco/patch.tcl`` then
-creates the gates, takes each old input from the buffered copy of its net
-nearest the new gate, and places each gate at its drivers' centre.
+creates the gates and places each at its drivers' centre. Each old input
+is taken from the copy of its net, behind buffers, nearest the new gate
+among those whose driver has at least 40 ps of setup slack, so that no tap
+loads a critical path such as the core reset's tree to the lanes.
 Equivalence with the resynthesised RTL proves the result.
 
 .. list-table::
@@ -1308,28 +1310,31 @@ Equivalence with the resynthesised RTL proves the result.
      - Cells
      - Logic
    * - Overwrite compare, each of 16 banks
-     - 5 to 7
-     - The sum exceeds 256 when the occupancy saturates and the low byte of
-       occupancy plus count is not zero. Each bank's adder keeps the sum
-       bits 1 to 5 as nets, and its saturation logic keeps a net that is
-       low when the sum reaches 256 or a reverse updates the ring. Sum bits
-       0 and 6 are each the AND of two nets that the adder keeps, and bit 7
-       takes an AND and an XOR. An AOI221, a NOR3 and a NOR2 give "low byte
-       zero", and an AO31 with the saturation net the bank's "no
-       overwrite". Where a bank keeps a sum bit as a net of its own, or
-       only inverted, the gate list uses that net, or adds an inverter.
+     - 6 to 8
+     - The sum exceeds 256 when it saturates and the low byte of occupancy
+       plus count is not zero. Each bank's adder keeps its sum bits 1 to 5
+       as nets, and sum bits 0 and 6 are each the AND of two nets that it
+       keeps. An AND2 and an OR2 give not (propagate 7 and carry 6), which
+       with the kept propagate-or-carry net is sum bit 7 and with not
+       generate 7 and not occupancy[8] the saturation test. An AOI221, an
+       AOI211 and a NOR2 give "low byte zero", and an AO32 or AO33 the
+       bank's "no overwrite". Where a bank keeps a net of its own for a
+       term, or only its inverse, the gate list uses it, or builds the term.
+       The saturation nets of the synthesised adders are not used, because
+       they also hold the reverse update's decode, which arrives late.
    * - Any bank, qualified
      - 7
      - Five AND4 over the banks. A kept net of ``record_valid`` outside
        ``UPDATE`` and a kept decode of ``EMPTY`` qualify the result
        (an inverter and a NOR3).
    * - ``STATUS`` bit 8, ``IRQ_ENABLE`` bit 8
-     - 2 flops, 6
+     - 2 flops, 5
      - Scan flops of bit 7's type on bit 7's clock net and scan enable.
        The write strobes of indices 3 and 4 and the core reset are kept
-       nets. Bit 8 of ``STATUS`` clears on a write of 1 and is then set by
-       an overwrite, both under the core reset. Bit 8 of ``IRQ_ENABLE``
-       loads on a write to index 4.
+       nets. Bit 8 of ``STATUS`` clears on a write of 1 (an AOI21 with the
+       data bit, which an inverter gives) and is then set by an overwrite,
+       both under the core reset. Bit 8 of ``IRQ_ENABLE`` loads on a write
+       to index 4.
    * - ``irq`` and ``host_rdata[8]``
      - 5
      - A gate at each D pin adds bit 8 and its enable to the interrupt, and

@@ -1411,6 +1411,149 @@ report when it ran, and that report was later overwritten.
      - 0
      - 2,125 um2
      - :doc:`release_1_2`
+   * - patch-gates-1
+     - 91a60ad
+     - ``shiso_ckpt``
+     - ``patch_gates.py`` on release build 4's start netlist: 230 nets found by function, 122 cells in the gate list, the eight patched next states equal to the change in simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - patch-gates-selftest-1
+     - 91a60ad
+     - ``shiso_ckpt``
+     - ``patch_gates_selftest.py``: three gate lists with one wrong master each, all refused (``status_sticky[8]``, ``ring_overwrite``, IDCODE bit 29); again at 39a4b95 with the swap of ``status_keep`` to OAI21, all refused
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - eco-trial-1
+     - 91a60ad
+     - ``shiso_ckpt``
+     - ``eco.tcl`` on release build 4's start up to global routing: 123 cells, 343 changed nets
+     - +16.2 ps (unrouted new nets)
+     - 0
+     - +6.2 ps
+     - 0
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - eco-held-1
+     - 91a60ad
+     - ``shiso_ckpt``
+     - Held routing of release build 4's 3,111 nets with 16,402 nets held: 10 M2 shorts against held nets after the eighth iteration; stopped after 18 min; no DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - 10
+     - 
+     - :doc:`release_1_2`
+   * - eco-held-2
+     - 91a60ad
+     - ``shiso_ckpt``
+     - Held routing of eco-trial-1's 343 nets: 11 markers against held nets from the ninth iteration on; stopped
+     - 
+     - 
+     - 
+     - 
+     - 11
+     - 
+     - :doc:`release_1_2`
+   * - eco-held-3
+     - 34faa73
+     - ``shiso_ckpt``
+     - Held nets released and routed in the same session: the second ``detailed_route`` stopped on DRT-0218
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - eco-held-4
+     - eb4fe37
+     - ``shiso_ckpt``
+     - One session a round, one iteration a round: 59 held nets released after round 0, round 1 routed with no DRT-0218; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - eco-held-5
+     - eb4fe37
+     - ``shiso_ckpt``
+     - Held routing at the stage's settings, 6 threads beside release build 5: rounds of 27.0, 16.7 and 12.0 min, 11 and then 1 held net released, 355 nets routed with no marker, 18,803 other nets unchanged
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`release_1_2`
+   * - eco-timing-1
+     - eb4fe37
+     - ``shiso_ckpt``
+     - ``route.tcl`` on eco-held-5: setup missed on the compare through the ``UPDATE`` decode into bank 5's saturation net and on ``core_reset_n`` to lane 3's reset pin (-10.6 ps), both fixed at 39a4b95
+     - -34.0 ps
+     - -44.6 ps
+     - +5.1 ps
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - lane-signoff-14
+     - 91a60ad
+     - ``ckpt_lane``
+     - Release build 5: SIGNOFF PASS, 29 passed (``lock`` 2 of 2, ``record`` 16 of 16), ``final.odb`` release 1.1's to the byte
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 
+     - :doc:`release_1_2`
+   * - lane-release-7
+     - 91a60ad
+     - ``ckpt_lane``
+     - Release build 5, ``--release``: SIGNOFF PASS, mutants 29 of 30 and 18 of 20
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 
+     - :doc:`release_1_2`
+   * - top-signoff-11
+     - 91a60ad
+     - ``shiso_ckpt``
+     - Release build 5, release 1.1's rebuilt top: SIGNOFF OPEN, 30 passed (``record`` 17 of 17), open: LVS wells (``tool:``, signoff 1.6d)
+     - +16.2 ps
+     - 0
+     - +4.9 ps
+     - 
+     - 0
+     - 2,066 um2
+     - :doc:`release_1_2`
+   * - eco-6
+     - 39a4b95
+     - ``shiso_ckpt``
+     - Release build 5, the reworked ECO stage (``make eco-top``): 133 cells added, 386 changed nets; running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
    * - handoff-7
      - 44cabac
      - both

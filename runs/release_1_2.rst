@@ -12,9 +12,134 @@ partition and release 1.1's stage scripts are not touched. The specification
 describes the change and the patch (section "Release 1.2: ring overwrite
 status"), and the interface the bit's behaviour.
 
-Release build 4 is release 1.2's build of record. The sections after its
-figures record the earlier builds that did not reach the end, and the runs
-by hand between them.
+Release build 4 is release 1.2's build of record. It missed the change's
+goals, and the ECO stage was reworked afterwards (next section); release
+build 5, begun on the reworked stage, had not ended when this record was
+written. The sections after build 4's figures record the earlier builds
+that did not reach the end, and the runs by hand between them.
+
+The reworked ECO
+----------------
+
+Release build 4 missed the change's goals on both counts: 491 cells against
+150, because each bank's compare was built from register outputs in 27
+cells, and 2,929 rerouted nets against 400, because every signal net of an
+old cell on a changed net had to be routed again to keep the router off
+DRT-1231. The stage was reworked at 91a60ad to 39a4b95, and the runs below
+were made by hand on release build 4's start database
+(``build/shiso_ckpt/eco.odb`` of 44cabac) before release build 5.
+
+**Nets found by function (patch-gates-1).** A simulation of release build
+4's start netlist showed that every bank's adder keeps its sum bits 1 to 5
+as nets, and that the saturation logic keeps a net that is low when the sum
+reaches 256 or a reverse updates the ring (``_07147_`` in bank 0). Sum bits
+0 and 6 are each the AND of two kept nets, and bit 7 is one XOR and one AND
+away. The host strobes (``status_write``, ``enable_write``, the read start,
+indices 3 and 4), ``record_valid`` outside ``UPDATE`` and the ``EMPTY``
+decode are kept nets as well. ``flow/shiso_ckpt_eco/patch_gates.py`` finds
+them by simulation and writes the gate list. On that netlist it found 230
+nets and wrote 122 cells, two of them flops: 95 in the 16 compares (5 to 7
+a bank), 7 for the qualified OR, 6 for the two status bits, 5 for the
+interrupt and the read, 2 for ``ID`` and 5 for ``IDCODE``. Its check of the
+eight patched next states against the change passed. A first version drew
+uniform random values, under which the host strobes never occurred, and it
+matched ``status_write`` and the ID load to a net that is always low; it
+now fails on a function that the simulation never toggles, and holds
+registers and ports in scenarios that make the strobes occur. Without the
+``hresetn`` low scenario it took the ID load as the AND of two nets; with
+it, of three, as the cone reads.
+
+**Self-test (patch-gates-selftest-1).** ``scripts/checks/patch_gates_selftest.py``
+on the same netlist with the three swaps of
+``tests/cases/patch_gates/swapped_masters.txt``: each gate list was refused
+on the next state that it breaks (``status_sticky[8]``,
+``ring_overwrite``, IDCODE bit 29).
+
+**The stage up to routing (eco-trial-1).** ``eco.tcl`` on that start, up
+to global routing: 123 cells (one hold buffer of the repair), 343 changed
+nets, setup +16.2 ps and hold +6.2 ps before routing, as at the start.
+
+**Held routing (eco-held-1 to eco-held-5).** Every other routed net held as
+special wires in a scratch copy read from a DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Result
+   * - eco-held-1
+     - Release build 4's own 3,111 nets, 16,402 nets held, 8 threads: 3,024
+       markers after the first iteration, 10 after the eighth, every one an
+       M2 short between a routed net and a held one; stopped after 18 min.
+       DRT-1231 did not appear.
+   * - eco-held-2
+     - The 343 nets of eco-trial-1, 18,803 nets held: 636, 153, 115, 31, 19
+       and then 11 markers, held against routed on M2, through the
+       iterations that followed; stopped.
+   * - eco-held-3
+     - A held net at a marker released in the same session and routed with
+       its guides from the database: the second ``detailed_route`` stopped
+       on DRT-0218 (guides not connected to pins), both with the
+       database's guides, which predate the top's repair, and with guides
+       from the net's held wire and pins.
+   * - eco-held-4
+     - One session a round, capped at one iteration to test the rounds:
+       59 held nets at the 153 markers of round 0 joined the list, and
+       round 1 began with their guides from their wires and pins and no
+       DRT-0218.
+   * - eco-held-5
+     - The stage's settings (16 iterations a round, 6 threads beside the
+       release build): round 0, 27.0 min, 11 markers, 11 held nets added;
+       round 1, 16.7 min, 1 marker, 1 held net added; round 2, 355 nets, 12.0
+       min, no marker. The splice and its checks found the 18,803 nets
+       compared with the input unchanged, and every listed net routed.
+
+**Timing of the first gate list (eco-timing-1).** ``route.tcl`` on
+eco-held-5's routed database: setup at SS -34.0 ps and hold at FF +5.1 ps.
+The worst path ran from ``u_sequencer.state[1]`` through the decode of
+``UPDATE`` and its buffer tree into bank 5's saturation net and on through
+the compare to ``status_sticky[8]``: the saturation nets that the first
+list tapped also hold the reverse update's decode, which reaches them at
+1,164 ps. The second path, -10.6 ps, ran from ``core_reset_n`` to lane 3's
+reset pin, an old path: two gates had tapped the reset register's output
+itself and one the first buffer of its tree. At 39a4b95 the saturation is
+built from the adder's own nets, and a tap on a buffered net takes the
+nearest copy whose driver has at least 40 ps of setup slack. The gate list
+grew from 122 to 132 cells, because the bit-7 carry term that the sum and
+the saturation share is now built in every bank. The ECO stage of release
+build 5 was stopped at 03:36, when it was routing the first list, and begun
+again at 39a4b95 (below).
+
+Release build 5, in progress
+----------------------------
+
+``scripts/release_1_2.sh`` in a fresh clone of 91a60ad with an empty build
+folder, on 15 cores, thread count 12, with the clone beside the folder of
+locked limits from the start. ``make -j2 signoff THREADS=12`` began at
+01:09:54 on 23 December. The clone was moved, before its ECO stage began,
+to eb4fe37 (02:28:45) and 0c9e0fc (03:14:30); those commits change only the
+ECO stage's scripts and the documents, which no earlier stage reads. Its
+results so far:
+
+- The lane: ``final.odb`` equal to release 1.1's byte for byte (sha256
+  8fbc24ee...). SIGNOFF PASS with 29 checks passed, ``lock`` 2 of 2 and
+  ``record`` 16 of 16 (lane-signoff-14). The ``--release`` run, 01:48:54 to
+  02:09:28, read SIGNOFF PASS with mutants 29 of 30 and 18 of 20
+  (lane-release-7).
+- Release 1.1's top rebuilt: SIGNOFF OPEN with 30 passed, open on ``lvs``
+  alone (the wells ``tool:`` row, tried again with signoff 1.6d), ``record``
+  17 of 17 against release 1.1's rows, setup +16.2 ps and hold +4.9 ps
+  (top-signoff-11).
+- The ECO stage on the first gate list was stopped at 03:36 in its routing
+  (eco-timing-1 showed the list's setup miss), and ``make`` ended with
+  status 2 at 03:45:13 once release 1.1's sign-off had ended. The clone was
+  moved to 39a4b95, and ``make eco-top THREADS=12`` began at 03:41:46: 132
+  cells from the gate list and 1 hold buffer of the repair, 386 changed nets
+  (eco-6, running when this record was written).
+
+The rest of release build 5 (the finish of the changed top, its sign-off,
+flat timing, own checks, release run and hand-off) is not recorded here.
 
 Release build 4, the build of record
 ------------------------------------

@@ -51,7 +51,8 @@ Signed off: the lane (lane-signoff-13, 28 checks, `record` 16 of 16, and lane-re
 Not signed off: the changed top, which reads SIGNOFF OPEN (eco-signoff-1): 30 checks passed, among them `frozen` 7 of 7 against release 1.1's routed top (ports, pins, pin order, outline, placement, clock tree), `equiv` 6 of 6 against the resynthesised RTL, `faults` 4 of 4, gate simulation, bench, coverage, mutants, slack in every mode at SS, TT and FF, electrical, DRC, IR drop, power and `lock`. Open are `lvs` on the lanes' 1,884 n-wells (the `tool:` row that release 1.1's top has) and `goals`, on 491 cells added against 150 and 2,929 nets rerouted against 400 (pending rows). At release, where no pending row applies, the same top reads SIGNOFF FAIL with 31 checks passed (`record` 17 of 17 against eco-signoff-1's rows, mutants 29 of 30 and 19 of 20) and failed only `lvs` wells and `goals` (eco-release-1). What stands:
 
 - The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the four faults of the change are caught.
-- The ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) adds 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repairs only new cells and changed nets (one hold buffer). It routes 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
+- The ECO stage has been reworked since release build 4 (39a4b95, [runs/release_1_2.rst](runs/release_1_2.rst), section "The reworked ECO"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist (each bank's sum, carry and saturation nets, the host strobes, the ID load from `ahb_hrdata[8]`'s cone), checks every patched next state against the change, and writes a gate list of 132 cells that `patch.tcl` applies (122 at first, patch-gates-1; `make patch_gates-selftest` refuses three wrong gate lists). `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets in a scratch copy in which every other wire is held as special shapes, releases an old net only where a DRC marker names it, and splices the wires back; on release build 4's start it routed 355 nets with no marker and left the other 18,803 unchanged (eco-held-5). The first gate list missed setup at SS by 34 ps once routed (eco-timing-1), which the present one addresses. Release build 5 runs this stage (eco-6); its lane (SIGNOFF PASS, lane-signoff-14 and lane-release-7, database release 1.1's to the byte) and release 1.1's rebuilt top (SIGNOFF OPEN on the wells alone, `record` 17 of 17, top-signoff-11) have ended, and its changed top had not been signed off when this was written.
+- In release build 4, the ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) added 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repaired only new cells and changed nets (one hold buffer). It routed 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
 - Timing after the ECO: setup +11.3 ps at SS, 2.9 ps short of the change's target of +14.2 ps, hold +5.2 ps at FF (target +2.9 ps), every mode met at SS, TT and FF. The worst path, `steps_requested[1]` to `history_exhausted`, holds no new cell and no rerouted net: it read +21.6 ps in release 1.1's top and lost 10.2 ps to the coupling capacitance of the ECO's new wires beside its nets, which the stage may not repair by resizing old cells. The change's own compare path reads +106.8 ps.
 - Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of all 36 chains through the top's ports, 37 of 37 items, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
 - Hand-off: `make handoff-eco` wrote the changed top's views with release 1.1's lane, 29 files with a manifest, in 8 min 50 s (handoff-eco-1). Its LEF equals release 1.1's byte for byte (`make handoff-eco-lef`, against handoff-7 of the same build). `make handoff-readback-eco` passed 26 items with 5 view-error items open under `views:top_ports`, up to +2.7 ps against the +2 ps bar, the same items as release 1.1's read-back (handoff-6).
@@ -72,9 +73,9 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
-- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The patch must equal the resynthesised RTL in every register state, and synthesis keeps no sum or carry net of the 16 occupancy adders to tap (ABC builds each bank's adder its own way), so each bank's compare is built from the registers in 27 cells. A compare from the nets that every bank keeps would still take about 11 cells a bank. The router stops on pins of old cells whose access the new wires change unless every signal net of the old cells on changed nets is routed again (DRT-1231 in eco-1 to eco-3), hence 3,111 nets.
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage (above) adds 133 cells and routes only the changed nets; whether its sign-off meets the goals, `frozen`, `equiv` and the setup target is not yet known, because release build 5 had not ended.
 - Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
-- Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. Keeping new wires off such nets while the ECO routes is not tried. `make checks-eco` does not include the physical figures, which were run by hand on the changed top (physical-eco-1, 14 of 14). In release build 4, release 1.1's hand-off was written (handoff-7) but its read-back was not run; the changed top's read-back was (handoff-eco-1).
+- Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage routes far fewer nets with every other wire held; its setup in release build 5 is not yet known. `make checks-eco` does not include the physical figures, which were run by hand on the changed top (physical-eco-1, 14 of 14). In release build 4, release 1.1's hand-off was written (handoff-7) but its read-back was not run; the changed top's read-back was (handoff-eco-1).
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
 - The 1,884 untapped n-wells in the top's run. They are the lanes' own (4 x 471), whose taps are inside `ckpt_lane`, which the top's run does not look into; the lane's own run passes wells, and the top's run on copies of the GDS without the lanes' cells passes wells (top-wells-3 and top-wells-4). signoff 1.6d reads the same 1,884 in release 1.1 (top-signoff-5 to top-signoff-7, top-release-2 and top-release-3, and top-wells-6, tried again on 2026-12-21). The row stays open with a `tool:` reason, so the top reads SIGNOFF OPEN, and its release run fails on this item.
 - The lane views read up to +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF) above flat timing at the lane pins in the build of record, against a bar of +2 ps (flat-8, `views:lane_pins` in `signoff/pending`); at TT the same build's views read up to +2.2 ps of setup (north outputs, `bist_fail[3]`) and +2.1 ps of hold (north inputs, `seq_pop_total[30]`), 8 items over the bar by up to 0.2 ps (flat-9, [runs/flat_timing_tt.rst](runs/flat_timing_tt.rst); the rebuilt top in release 1.2's build reads the same, flat-10); release 1.1's first build read +9.6 ps (flat-7), and release 1.0 +50.8 ps. Two corrections took most of it ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): flat timing's port budgets now count from the registers that the view session chose, and the view's clock pin holds the tap buffer's effective load. What is left: at FF the lanes are clocked about 1.5 ps early behind the view, whose registers are timed from an ideal edge at the tap buffers' slew, not from the buffer's edge through the lane's clock wire; output pins with long wires drive the top's net from the pin at the arc's lumped load (probed on `rec_valid`, 21.6 fF, in view-trial-5); and the lockup latches' outputs (`scan_out`) read late behind the view.
@@ -89,7 +90,7 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 ## Tools
 
 - `signoff`, the machine's sign-off command, which judges both levels
-- Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout (Python module), Python 3
+- Yosys with its built-in `read_slang`, OpenROAD (with its Python interpreter, `openroad -python`, for the ECO's routing), Verilator, Icarus Verilog, KLayout (Python module), Python 3; the ECO's gate list needs NumPy in the Python of `$PYTHON_EXE` (`/opt/eda/bin/python3` by default)
 - Rumur (Debian package `rumur`) and a C compiler for `make model`
 - the ASAP7 kit of the installed flow (`$FLOW_HOME/platforms/asap7`)
 
@@ -113,6 +114,7 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 | `make eco-source` | release 1.2's source: `eco/ring_overwrite.patch` applied to a copy of the release 1.1 files that it touches, in `build/eco/source`, with release 1.2's programs written by the patched generator |
 | `make eco-gds` | release 1.2's top: the changed RTL resynthesised for equivalence, the ECO stage on release 1.1's routed top, finish and GDS in `build/shiso_ckpt_eco` |
 | `make checks-eco`, `make checks-eco-rtl` | scan shift, BIST through the TAP with IDCODE 0x25C4B001 and the four-state reset check on release 1.2's top, on its final netlist or on the patched RTL |
+| `make patch_gates-selftest` | the ECO's gate list check against three gate lists with one wrong master each (`tests/cases/patch_gates`), on the ECO's start netlist |
 | `make handoff-eco`, `make handoff-readback-eco`, `make handoff-eco-lef HANDOFF=DIR` | release 1.2's hand-off views into `build/handoff_eco`, their read-back against its sign-off run, and its LEF against release 1.1's in DIR |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/` |
 | `make checks-selftest`, `make model-selftest`, `make gate-selftest`, `make proofs-selftest`, `make flat-timing-selftest`, `make ir-selftest`, `make handoff-readback-selftest` | each own check run on a bad input, which it must fail |
