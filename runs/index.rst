@@ -1546,7 +1546,17 @@ report when it ran, and that report was later overwritten.
    * - eco-6
      - 39a4b95
      - ``shiso_ckpt``
-     - Release build 5, the reworked ECO stage (``make eco-top``): 133 cells added, 386 changed nets; running when recorded
+     - Release build 5, the reworked ECO stage (``make eco-top``, 3,090 s): 133 cells added, 386 changed nets, held routing in two rounds (21 held nets released after the first), 407 nets routed with no marker, 18,761 other nets unchanged; the stage's own extraction; compare +28.1 ps
+     - +4.2 ps
+     - 0
+     - +5.4 ps
+     - 
+     - 0
+     - 
+   * - patch-gates-selftest-2
+     - 39a4b95
+     - ``shiso_ckpt``
+     - The command of ``make patch_gates-selftest`` on release build 5's start netlist: all three wrong gate lists refused
      - 
      - 
      - 

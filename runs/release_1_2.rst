@@ -134,9 +134,30 @@ results so far:
 - The ECO stage on the first gate list was stopped at 03:36 in its routing
   (eco-timing-1 showed the list's setup miss), and ``make`` ended with
   status 2 at 03:45:13 once release 1.1's sign-off had ended. The clone was
-  moved to 39a4b95, and ``make eco-top THREADS=12`` began at 03:41:46: 132
-  cells from the gate list and 1 hold buffer of the repair, 386 changed nets
-  (eco-6, running when this record was written).
+  moved to 39a4b95, and ``make eco-top THREADS=12`` ran from 03:41:46 to
+  04:33:17 with status 0 (eco-6, 3,090 s). The gate list found 224 nets by
+  function and had 132 cells, its eight simulated next states equal to the
+  change; the repair added 1 hold buffer, so 133 cells in all, and 386 nets
+  changed. Held routing took two rounds: 38.6 min and 30 markers, 21 of
+  them naming held nets, which joined the list; then 8.8 min and no marker
+  for 407 nets. The splice left the 18,761 other nets' wires equal to the
+  start's. The last round found no tapped net near the slew limit. The new
+  flops joined top chain 33 as before. The stage's own extraction read
+  setup +4.2 ps at SS and hold +5.4 ps at FF. The worst path is again
+  ``steps_requested[1]`` to ``history_exhausted``, none of whose nets was
+  routed; the compare's worst path reads +28.1 ps (``record_count[0]`` to
+  ``status_sticky[8]``).
+- ``make -j2 signoff THREADS=12`` was begun again at 39a4b95 at 04:33 and
+  stopped at 04:41, because it runs every sign-off again and had begun with
+  the lane's. Its lane run had emptied ``build/signoff/ckpt_lane``, so
+  lane-signoff-14's report survives only in ``make``'s log. The lane's
+  sign-off was run again by hand (``signoff run signoff/ckpt_lane.toml -j 8
+  --out build/signoff/ckpt_lane``), and ``make eco-gds eco-source
+  THREADS=12`` and then the changed top's ``signoff run
+  signoff/shiso_ckpt_eco.toml -j 12 --out build/signoff_eco/shiso_ckpt``
+  were started, as ``make``'s recipe runs them.
+- The command of ``make patch_gates-selftest``, run by hand on this build's
+  start netlist, refused all three wrong gate lists (patch-gates-selftest-2).
 
 The rest of release build 5 (the finish of the changed top, its sign-off,
 flat timing, own checks, release run and hand-off) is not recorded here.

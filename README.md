@@ -6,7 +6,7 @@ Shiso-CKPT is the reversible-state checkpoint block of the emulator chip. It kee
 
 The picture is release 1.2's routed top from its build of record (release build 4 at 44cabac, eco-5), drawn by `make eco-image` (`flow/shiso_ckpt_eco/image.tcl`) from its final database, cells only, with the ECO's cells highlighted. [runs/shiso_ckpt_final.png](runs/shiso_ckpt_final.png) shows release 1.1's routed top, signal wires only, and [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) the routed lane.
 
-**Release 1.2's lane is signed off (SIGNOFF PASS); its top reads SIGNOFF OPEN, not signed off.** Release 1.2 adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its build of record, release build 4 at 44cabac, ran `scripts/release_1_2.sh` from an empty build folder: release 1.1's lane and top rebuilt, the ECO stage on that top, and the sign-off of all three in one `make -j2 signoff THREADS=12` (4 h 9 min), then the release runs, both hand-offs and the read-back. The changed top passed 30 checks, `frozen` and `equiv` among them, with setup +11.3 ps at SS and hold +5.2 ps at FF (eco-signoff-1). Open are the lanes' 1,884 n-wells in `lvs` (the `tool:` row that release 1.1's top has) and the change's goals: 491 cells added against 150 and 2,929 nets rerouted against 400. Setup misses the change's own target of +14.2 ps by 2.9 ps, on an old path slowed by the coupling of new wires. Its `--release` run reads SIGNOFF FAIL on those two items alone, since no pending row applies at a release (eco-release-1). The lane's database is release 1.1's to the byte, and it reads SIGNOFF PASS (lane-signoff-13, lane-release-6).
+**Release 1.2's lane is signed off (SIGNOFF PASS); its top reads SIGNOFF OPEN, not signed off.** Release 1.2 adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its build of record, release build 4 at 44cabac, ran `scripts/release_1_2.sh` from an empty build folder: release 1.1's lane and top rebuilt, the ECO stage on that top, and the sign-off of all three in one `make -j2 signoff THREADS=12` (4 h 9 min), then the release runs, both hand-offs and the read-back. The changed top passed 30 checks, `frozen` and `equiv` among them, with setup +11.3 ps at SS and hold +5.2 ps at FF (eco-signoff-1). Open are the lanes' 1,884 n-wells in `lvs` (the `tool:` row that release 1.1's top has) and the change's goals: 491 cells added against 150 and 2,929 nets rerouted against 400. Setup misses the change's own target of +14.2 ps by 2.9 ps, on an old path slowed by the coupling of new wires. Its `--release` run reads SIGNOFF FAIL on those two items alone, since no pending row applies at a release (eco-release-1). The lane's database is release 1.1's to the byte, and it reads SIGNOFF PASS (lane-signoff-13, lane-release-6). The ECO stage has since been reworked to tap the adders' own nets and to route only the changed nets with every other wire held; release build 5, which runs it, had not reached the changed top's sign-off when this was written (below).
 
 Release 1.1's top, rebuilt from the same checkout in release 1.2's build of record, reads SIGNOFF OPEN on the lanes' n-wells alone, with its `record` check passing against release 1.1's rows of `runs/signoff.csv` and the build of record's figures (top-signoff-10). Release 1.1's build of record is one `make -j2 signoff THREADS=12` at 212d144 ([runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 (release-1, f1f0ca2) is described in [runs/release_1.rst](runs/release_1.rst). RTL freeze is declared at aaaf340, and release 1.2's RTL change is the patch `eco/ring_overwrite.patch` on it.
 
