@@ -147,7 +147,7 @@ results so far:
   ``steps_requested[1]`` to ``history_exhausted``, none of whose nets was
   routed; the compare's worst path reads +28.1 ps (``record_count[0]`` to
   ``status_sticky[8]``).
-- ``make -j2 signoff THREADS=12`` was begun again at 39a4b95 at 04:33 and
+- ``make -j2 signoff THREADS=12`` was begun again at 39a4b95 at 04:40 and
   stopped at 04:41, because it runs every sign-off again and had begun with
   the lane's. Its lane run had emptied ``build/signoff/ckpt_lane``, so
   lane-signoff-14's report survives only in ``make``'s log. The lane's
