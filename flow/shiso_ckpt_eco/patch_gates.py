@@ -328,8 +328,17 @@ def bank_chain(patch, bank, a, c, generate, propagate, carries):
     label = "b%d" % bank
     wanted = ~(propagate[7] & carries[6])
     chain = patch.find("%s_n7" % label, wanted)
+    half = patch.find("%s_p7" % label, propagate[7])
+    carry = patch.find("b%d_c6" % bank, carries[6]) if (bank, 6) not in patch.carries else patch.carries[(bank, 6)]
+    not_generate = patch.find("%s_ng6" % label, ~generate[6])
+    not_chain = patch.find("%s_np6" % label, ~(propagate[6] & carries[5]))
     if chain is not None:
         chain = patch.positive("%s_n7" % label, chain)
+    elif carry is None and half is not None and half.inverted and not_generate and not not_generate.inverted \
+            and not_chain and not not_chain.inverted:
+        # not carry 6 is not generate 6 and not (propagate 6 and carry 5)
+        chain = patch.gate("%s_n7" % label, "AO21x1", A1=not_generate, A2=not_chain,
+                           B=Signal(half.net, False, half.values))
     else:
         carry = bank_carry(patch, bank, 6, a, c, generate, propagate, carries)
         half = patch.find("%s_p7" % label, propagate[7])
@@ -485,11 +494,12 @@ def main():
         a = [patch.reg("u_cycle_table.g_ring[%d].occupancy[%d]" % (bank, bit)).true() for bit in range(9)]
         c = [patch.reg("record_count[%d]" % (bank * 8 + bit)).true() for bit in range(8)]
         sums, carries = adder(a[:8], c)
-        saturated = a[8] | carries[7]
-        nonzero = np.zeros(WORDS, np.uint64)
+        # the reference is the RTL's own compare of the 10-bit sum with 256
+        wide, wide_carries = adder(a + [np.zeros(WORDS, np.uint64)], c + [np.zeros(WORDS, np.uint64)] * 2)
+        low_byte = np.zeros(WORDS, np.uint64)
         for bit in range(8):
-            nonzero |= sums[bit]
-        bank_overwrites.append(saturated & nonzero)
+            low_byte |= wide[bit]
+        bank_overwrites.append(wide[9] | (wide[8] & low_byte))
 
         terms = bank_terms(patch, bank)
 
@@ -502,31 +512,22 @@ def main():
         counts = [patch.reg("record_count[%d]" % (bank * 8 + bit)) for bit in range(8)]
         generate = [x & y for x, y in zip(a[:8], c)]
         propagate = [x ^ y for x, y in zip(a[:8], c)]
-        factors = [bank_chain(patch, bank, registers, counts, generate, propagate, carries)]
-        low = patch.find("%s_nsat_low" % label, ~a[8] & ~generate[7])
-        if low is not None and not low.inverted:
-            factors.append(low)
-        else:
-            not_generate = patch.find("%s_g7_n" % label, ~generate[7])
-            if not_generate is None or not_generate.inverted:
-                not_generate = patch.gate("%s_g7_n" % label, "OR2x2", A=registers[7], B=counts[7])
-            factors += [not_generate, Signal(registers[8].net, False, registers[8].values)]
+        # No overwrite is the majority of not occupancy[8], not carry 7 and
+        # "low byte zero": with occupancy[8] set, a carry out of the low byte
+        # makes a sum of 512 or more, whose low byte is zero.
+        chain = bank_chain(patch, bank, registers, counts, generate, propagate, carries)
+        not_carry = patch.gate("%s_c7_n" % label, "OA21x2", A1=Signal(registers[7].net, False, registers[7].values),
+                               A2=Signal(counts[7].net, False, counts[7].values), B=chain)
+        not_top = Signal(registers[8].net, False, registers[8].values)
         groups = nor_groups(patch, label, terms)
         while len(groups) > 3:
             groups = [patch.gate("%s_g%d_and" % (label, len(groups)), "AND2x2", A=groups[0], B=groups[1])] + groups[2:]
-        # no overwrite: the low byte is zero, or the sum is not saturated
-        first, second = (groups, factors) if len(groups) >= len(factors) else (factors, groups)
-        master = {(1, 1): "OR2x2", (2, 1): "AO21x1", (3, 1): "AO31x2", (2, 2): "AO22x1", (3, 2): "AO32x1",
-                  (3, 3): "AO33x2"}[(len(first), len(second))]
-        if master == "OR2x2":
-            nones.append(patch.gate("%s_none" % label, master, A=first[0], B=second[0]))
-        elif len(second) == 1:
-            nones.append(patch.gate("%s_none" % label, master, B=second[0],
-                                    **{"A%d" % (number + 1): signal for number, signal in enumerate(first)}))
-        else:
-            pins = {"A%d" % (number + 1): signal for number, signal in enumerate(first)}
-            pins.update({"B%d" % (number + 1): signal for number, signal in enumerate(second)})
-            nones.append(patch.gate("%s_none" % label, master, **pins))
+        zero = groups[0]
+        if len(groups) == 3:
+            zero = patch.gate("%s_zero" % label, "AND3x1", A=groups[0], B=groups[1], C=groups[2])
+        elif len(groups) == 2:
+            zero = patch.gate("%s_zero" % label, "AND2x2", A=groups[0], B=groups[1])
+        nones.append(patch.gate("%s_none" % label, "MAJx2", A=not_top, B=not_carry, C=zero))
 
     # no bank overwrites
     quads = []
