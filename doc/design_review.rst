@@ -300,7 +300,10 @@ netlist (eco-signoff-1, checks-eco-1).
        already loads from the ID value.
      - ``equiv`` in the changed top's sign-off, and ``make
        patch_gates-selftest`` (three gate lists with one wrong master,
-       each refused)
+       each refused). The simulated check first used a formula of its own
+       for the compare and passed a list that missed sums of 512 and more,
+       which ``equiv`` then failed (eco-signoff-2); it now takes the RTL's
+       10-bit compare
    * - R22
      - The ECO's new wires pass beside old nets, and their coupling slows
        old paths that the stage may not repair. Detailed routing of the
@@ -310,4 +313,7 @@ netlist (eco-signoff-1, checks-eco-1).
        (``route_held.py``), and an old net is routed again only where a new
        pin needs its place.
      - The routed setup and hold of the changed top against release 1.1's,
-       and ``nets_rerouted`` among the change's goals
+       and ``nets_rerouted`` among the change's goals. In release build 5
+       the spliced routing failed the sign-off's routing check (106
+       corner-spacing violations and 10 shorts against held wires,
+       eco-signoff-2), a miss that stands open

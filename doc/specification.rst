@@ -1310,18 +1310,21 @@ Equivalence with the resynthesised RTL proves the result.
      - Cells
      - Logic
    * - Overwrite compare, each of 16 banks
-     - 6 to 8
-     - The sum exceeds 256 when it saturates and the low byte of occupancy
-       plus count is not zero. Each bank's adder keeps its sum bits 1 to 5
-       as nets, and sum bits 0 and 6 are each the AND of two nets that it
-       keeps. An AND2 and an OR2 give not (propagate 7 and carry 6), which
-       with the kept propagate-or-carry net is sum bit 7 and with not
-       generate 7 and not occupancy[8] the saturation test. An AOI221, an
-       AOI211 and a NOR2 give "low byte zero", and an AO32 or AO33 the
-       bank's "no overwrite". Where a bank keeps a net of its own for a
-       term, or only its inverse, the gate list uses it, or builds the term.
-       The saturation nets of the synthesised adders are not used, because
-       they also hold the reverse update's decode, which arrives late.
+     - 7 to 9
+     - The sum exceeds 256 unless occupancy[8] is clear and carry 7 is
+       clear, or occupancy[8] is clear and the low byte of occupancy plus
+       count is zero, or carry 7 is clear and that byte is zero: a MAJ of
+       not occupancy[8], not carry 7 and "low byte zero". With occupancy[8]
+       set, a carry out of the low byte makes a sum of 512 or more, whose
+       low byte is zero. Each bank's adder keeps its sum bits 1 to 5 as
+       nets, and sum bits 0 and 6 are each the AND of two kept nets. An
+       AO21 gives not (propagate 7 and carry 6), which with a kept net is
+       sum bit 7, and an OA21 from it not carry 7. An AOI221, an AOI211, a
+       NOR2 and an AND3 give "low byte zero". Where a bank keeps a net of
+       its own for a term, or only its inverse, the gate list uses it, or
+       builds the term. The saturation nets of the synthesised adders are
+       not used, because they also hold the reverse update's decode, which
+       arrives late.
    * - Any bank, qualified
      - 7
      - Five AND4 over the banks. A kept net of ``record_valid`` outside
@@ -1387,7 +1390,11 @@ the database predate the top's repair and miss some of its pins (DRT-0218).
 The routed wires are then copied into the ECO's database, net by net, and
 the script fails unless every other net's wire equals the start's and no
 marker remains. ``flow/shiso_ckpt_eco/route.tcl`` extracts and times the
-result.
+result. The router does not judge corner spacing, and some overlaps,
+against special shapes as the sign-off judges them against wires: the
+spliced top of release build 5 failed the sign-off's routing check with 106
+corner-spacing violations and 10 shorts, each between a routed net and a
+held one. The held routing is therefore not yet usable as it stands.
 
 The patch's gates are LVT, the flavour of the top's flops and clock
 buffers. An RVT compare missed setup at SS by 112 ps once routed, and the

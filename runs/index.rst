@@ -1564,6 +1564,39 @@ report when it ran, and that report was later overwritten.
      - 
      - 
      - :doc:`release_1_2`
+   * - lane-signoff-15
+     - 39a4b95
+     - ``ckpt_lane``
+     - Release build 5, the lane's sign-off again by hand after a second ``make`` emptied its folder: SIGNOFF PASS, 29 passed (``lock`` 2 of 2, ``record`` 16 of 16)
+     - +44.2 ps
+     - 0
+     - +4.7 ps
+     - 
+     - 0
+     - 
+     - :doc:`release_1_2`
+   * - eco-signoff-2
+     - 39a4b95
+     - ``shiso_ckpt``
+     - Release build 5, the reworked ECO's top: ``frozen`` 7 of 7, slack 96 of 96, gate simulation 24 of 24; failed ``equiv`` and ``rtl`` (``status_sticky[8]``: sums of 512 and more), ``routing`` (106 corner-spacing violations and 10 shorts, routed nets against held ones) and ``lvs`` (the shorts, and the wells ``tool:`` row)
+     - 
+     - 
+     - 
+     - 
+     - 116
+     - 
+     - :doc:`release_1_2`
+   * - patch-gates-2
+     - 3b11ea8
+     - ``shiso_ckpt``
+     - ``patch_gates.py`` checked against the RTL's 10-bit compare: the list of eco-6 refused (``ring_overwrite``); the majority form, 142 cells, equal in simulation; the self-test refuses all three wrong lists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
    * - handoff-7
      - 44cabac
      - both

@@ -111,8 +111,8 @@ the saturation share is now built in every bank. The ECO stage of release
 build 5 was stopped at 03:36, when it was routing the first list, and begun
 again at 39a4b95 (below).
 
-Release build 5, in progress
-----------------------------
+Release build 5, not ended
+--------------------------
 
 ``scripts/release_1_2.sh`` in a fresh clone of 91a60ad with an empty build
 folder, on 15 cores, thread count 12, with the clone beside the folder of
@@ -158,6 +158,34 @@ results so far:
   were started, as ``make``'s recipe runs them.
 - The command of ``make patch_gates-selftest``, run by hand on this build's
   start netlist, refused all three wrong gate lists (patch-gates-selftest-2).
+
+- The lane's sign-off again (lane-signoff-15, 04:42:18 to 04:52:34):
+  SIGNOFF PASS, 29 passed, ``lock`` 2 of 2 and ``record`` 16 of 16.
+- ``make eco-gds eco-source THREADS=12``: finish 04:42, GDS 04:43, status 0.
+- The changed top's sign-off (eco-signoff-2, from 04:58:49): ``frozen`` 7
+  of 7 (the two new flops as the clock tree's listed exceptions),
+  placement, slack 96 of 96, gate simulation 24 of 24, bench 17 of 17,
+  electrical, IR drop, power, crossings, clocks and ``lock`` passed.
+  Failed:
+
+  - ``equiv`` and ``rtl``, 5 of 6 each: ``u_registers.status_sticky[8]``
+    differs. The gate list took an overwrite as saturation and a non-zero
+    low byte of the sum, which misses sums of 512 and more: ``occupancy[8]``
+    set together with a carry out of the low byte, a state that the ring
+    never reaches but that both checks compare. The gate list's own
+    simulated check had used the same formula and so passed it. At 3b11ea8
+    the check takes the RTL's 10-bit compare with 256, under which the
+    released list differs (patch-gates-2), and the compare is the majority
+    of not ``occupancy[8]``, not carry 7 and a zero low byte: 142 cells.
+  - ``routing`` 4 of 9 and ``lvs`` shorts: 106 corner-spacing violations on
+    M2 to M4 and 10 shorts on M2 and V2, every one between a routed net and
+    a held one but one. The router had reported no marker in the scratch
+    copy, so it does not judge corner spacing, and some overlaps, against
+    special shapes as sign-off judges them against wires. Held routing
+    therefore needs a check of the spliced result against the held wires,
+    or another way to hold them; neither was done.
+  - ``lvs`` wells: the ``tool:`` row, 1,884 n-wells in the lanes, as in
+    release 1.1's top.
 
 The rest of release build 5 (the finish of the changed top, its sign-off,
 flat timing, own checks, release run and hand-off) is not recorded here.

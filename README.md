@@ -6,7 +6,7 @@ Shiso-CKPT is the reversible-state checkpoint block of the emulator chip. It kee
 
 The picture is release 1.2's routed top from its build of record (release build 4 at 44cabac, eco-5), drawn by `make eco-image` (`flow/shiso_ckpt_eco/image.tcl`) from its final database, cells only, with the ECO's cells highlighted. [runs/shiso_ckpt_final.png](runs/shiso_ckpt_final.png) shows release 1.1's routed top, signal wires only, and [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) the routed lane.
 
-**Release 1.2's lane is signed off (SIGNOFF PASS); its top reads SIGNOFF OPEN, not signed off.** Release 1.2 adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its build of record, release build 4 at 44cabac, ran `scripts/release_1_2.sh` from an empty build folder: release 1.1's lane and top rebuilt, the ECO stage on that top, and the sign-off of all three in one `make -j2 signoff THREADS=12` (4 h 9 min), then the release runs, both hand-offs and the read-back. The changed top passed 30 checks, `frozen` and `equiv` among them, with setup +11.3 ps at SS and hold +5.2 ps at FF (eco-signoff-1). Open are the lanes' 1,884 n-wells in `lvs` (the `tool:` row that release 1.1's top has) and the change's goals: 491 cells added against 150 and 2,929 nets rerouted against 400. Setup misses the change's own target of +14.2 ps by 2.9 ps, on an old path slowed by the coupling of new wires. Its `--release` run reads SIGNOFF FAIL on those two items alone, since no pending row applies at a release (eco-release-1). The lane's database is release 1.1's to the byte, and it reads SIGNOFF PASS (lane-signoff-13, lane-release-6). The ECO stage has since been reworked to tap the adders' own nets and to route only the changed nets with every other wire held; release build 5, which runs it, had not reached the changed top's sign-off when this was written (below).
+**Release 1.2's lane is signed off (SIGNOFF PASS); its top reads SIGNOFF OPEN, not signed off.** Release 1.2 adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its build of record, release build 4 at 44cabac, ran `scripts/release_1_2.sh` from an empty build folder: release 1.1's lane and top rebuilt, the ECO stage on that top, and the sign-off of all three in one `make -j2 signoff THREADS=12` (4 h 9 min), then the release runs, both hand-offs and the read-back. The changed top passed 30 checks, `frozen` and `equiv` among them, with setup +11.3 ps at SS and hold +5.2 ps at FF (eco-signoff-1). Open are the lanes' 1,884 n-wells in `lvs` (the `tool:` row that release 1.1's top has) and the change's goals: 491 cells added against 150 and 2,929 nets rerouted against 400. Setup misses the change's own target of +14.2 ps by 2.9 ps, on an old path slowed by the coupling of new wires. Its `--release` run reads SIGNOFF FAIL on those two items alone, since no pending row applies at a release (eco-release-1). The lane's database is release 1.1's to the byte, and it reads SIGNOFF PASS (lane-signoff-13, lane-release-6). The ECO stage has since been reworked to tap the adders' own nets and to route only the changed nets with every other wire held; in release build 5 its changed top failed `equiv` on the compare and the routing check on the held routing (below), so release build 4 stays the build of record.
 
 Release 1.1's top, rebuilt from the same checkout in release 1.2's build of record, reads SIGNOFF OPEN on the lanes' n-wells alone, with its `record` check passing against release 1.1's rows of `runs/signoff.csv` and the build of record's figures (top-signoff-10). Release 1.1's build of record is one `make -j2 signoff THREADS=12` at 212d144 ([runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 (release-1, f1f0ca2) is described in [runs/release_1.rst](runs/release_1.rst). RTL freeze is declared at aaaf340, and release 1.2's RTL change is the patch `eco/ring_overwrite.patch` on it.
 
@@ -51,7 +51,7 @@ Signed off: the lane (lane-signoff-13, 28 checks, `record` 16 of 16, and lane-re
 Not signed off: the changed top, which reads SIGNOFF OPEN (eco-signoff-1): 30 checks passed, among them `frozen` 7 of 7 against release 1.1's routed top (ports, pins, pin order, outline, placement, clock tree), `equiv` 6 of 6 against the resynthesised RTL, `faults` 4 of 4, gate simulation, bench, coverage, mutants, slack in every mode at SS, TT and FF, electrical, DRC, IR drop, power and `lock`. Open are `lvs` on the lanes' 1,884 n-wells (the `tool:` row that release 1.1's top has) and `goals`, on 491 cells added against 150 and 2,929 nets rerouted against 400 (pending rows). At release, where no pending row applies, the same top reads SIGNOFF FAIL with 31 checks passed (`record` 17 of 17 against eco-signoff-1's rows, mutants 29 of 30 and 19 of 20) and failed only `lvs` wells and `goals` (eco-release-1). What stands:
 
 - The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the four faults of the change are caught.
-- The ECO stage has been reworked since release build 4 (39a4b95, [runs/release_1_2.rst](runs/release_1_2.rst), section "The reworked ECO"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist (each bank's sum, carry and saturation nets, the host strobes, the ID load from `ahb_hrdata[8]`'s cone), checks every patched next state against the change, and writes a gate list of 132 cells that `patch.tcl` applies (122 at first, patch-gates-1; `make patch_gates-selftest` refuses three wrong gate lists). `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets in a scratch copy in which every other wire is held as special shapes, releases an old net only where a DRC marker names it, and splices the wires back; on release build 4's start it routed 355 nets with no marker and left the other 18,803 unchanged (eco-held-5). The first gate list missed setup at SS by 34 ps once routed (eco-timing-1), which the present one addresses. Release build 5 runs this stage (eco-6); its lane (SIGNOFF PASS, lane-signoff-14 and lane-release-7, database release 1.1's to the byte) and release 1.1's rebuilt top (SIGNOFF OPEN on the wells alone, `record` 17 of 17, top-signoff-11) have ended, and its changed top had not been signed off when this was written.
+- The ECO stage has been reworked since release build 4 ([runs/release_1_2.rst](runs/release_1_2.rst), sections "The reworked ECO" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist (each bank's sum and carry nets, the host strobes, the ID load from `ahb_hrdata[8]`'s cone), checks every patched next state against the change by simulation, and writes the gate list that `patch.tcl` applies; `make patch_gates-selftest` refuses three wrong gate lists. `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets in a scratch copy in which every other wire is held as special shapes, releases an old net only where a DRC marker names it, and splices the wires back. Release build 5 ran this stage on release 1.1's rebuilt top (eco-6, 39a4b95): 133 cells, 407 nets routed, no router marker, setup +4.2 ps by the stage's extraction. Its sign-off (eco-signoff-2) passed `frozen` 7 of 7 and slack in every mode, and failed `equiv` and `rtl` on `status_sticky[8]` and the routing check. The compare missed sums of 512 and more (a state the ring never reaches but equivalence compares), which the simulated check shared; at 3b11ea8 the check takes the RTL's own compare and the gate list has 142 cells (patch-gates-2), not yet signed off. The spliced routing left 106 corner-spacing violations and 10 shorts between routed and held nets, which the router did not report against the held shapes; the held routing is not usable until that is solved. The lane (SIGNOFF PASS, lane-signoff-14 and -15, lane-release-7, database release 1.1's to the byte) and release 1.1's rebuilt top (SIGNOFF OPEN on the wells alone, `record` 17 of 17, top-signoff-11) are signed off as before in that build.
 - In release build 4, the ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) added 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repaired only new cells and changed nets (one hold buffer). It routed 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
 - Timing after the ECO: setup +11.3 ps at SS, 2.9 ps short of the change's target of +14.2 ps, hold +5.2 ps at FF (target +2.9 ps), every mode met at SS, TT and FF. The worst path, `steps_requested[1]` to `history_exhausted`, holds no new cell and no rerouted net: it read +21.6 ps in release 1.1's top and lost 10.2 ps to the coupling capacitance of the ECO's new wires beside its nets, which the stage may not repair by resizing old cells. The change's own compare path reads +106.8 ps.
 - Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of all 36 chains through the top's ports, 37 of 37 items, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
@@ -73,9 +73,9 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
-- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage (above) adds 133 cells and routes only the changed nets; whether its sign-off meets the goals, `frozen`, `equiv` and the setup target is not yet known, because release build 5 had not ended.
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage's corrected gate list has 142 cells but has not been signed off, and its held routing fails the sign-off's routing check (eco-signoff-2).
 - Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
-- Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage routes far fewer nets with every other wire held; its setup in release build 5 is not yet known. `make checks-eco` does not include the physical figures, which were run by hand on the changed top (physical-eco-1, 14 of 14). In release build 4, release 1.1's hand-off was written (handoff-7) but its read-back was not run; the changed top's read-back was (handoff-eco-1).
+- Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage routes far fewer nets with every other wire held; in release build 5 its own extraction read +4.2 ps on the same path, and its routing failed the sign-off's routing check. `make checks-eco` does not include the physical figures, which were run by hand on the changed top (physical-eco-1, 14 of 14). In release build 4, release 1.1's hand-off was written (handoff-7) but its read-back was not run; the changed top's read-back was (handoff-eco-1).
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
 - The 1,884 untapped n-wells in the top's run. They are the lanes' own (4 x 471), whose taps are inside `ckpt_lane`, which the top's run does not look into; the lane's own run passes wells, and the top's run on copies of the GDS without the lanes' cells passes wells (top-wells-3 and top-wells-4). signoff 1.6d reads the same 1,884 in release 1.1 (top-signoff-5 to top-signoff-7, top-release-2 and top-release-3, and top-wells-6, tried again on 2026-12-21). The row stays open with a `tool:` reason, so the top reads SIGNOFF OPEN, and its release run fails on this item.
 - The lane views read up to +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF) above flat timing at the lane pins in the build of record, against a bar of +2 ps (flat-8, `views:lane_pins` in `signoff/pending`); at TT the same build's views read up to +2.2 ps of setup (north outputs, `bist_fail[3]`) and +2.1 ps of hold (north inputs, `seq_pop_total[30]`), 8 items over the bar by up to 0.2 ps (flat-9, [runs/flat_timing_tt.rst](runs/flat_timing_tt.rst); the rebuilt top in release 1.2's build reads the same, flat-10); release 1.1's first build read +9.6 ps (flat-7), and release 1.0 +50.8 ps. Two corrections took most of it ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): flat timing's port budgets now count from the registers that the view session chose, and the view's clock pin holds the tap buffer's effective load. What is left: at FF the lanes are clocked about 1.5 ps early behind the view, whose registers are timed from an ideal edge at the tap buffers' slew, not from the buffer's edge through the lane's clock wire; output pins with long wires drive the top's net from the pin at the arc's lumped load (probed on `rec_valid`, 21.6 fF, in view-trial-5); and the lockup latches' outputs (`scan_out`) read late behind the view.
