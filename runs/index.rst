@@ -1578,13 +1578,13 @@ report when it ran, and that report was later overwritten.
    * - eco-signoff-2
      - 39a4b95
      - ``shiso_ckpt``
-     - Release build 5, the reworked ECO's top: ``frozen`` 7 of 7, slack 96 of 96, gate simulation 24 of 24; failed ``equiv`` and ``rtl`` (``status_sticky[8]``: sums of 512 and more), ``routing`` (106 corner-spacing violations and 10 shorts, routed nets against held ones) and ``lvs`` (the shorts, and the wells ``tool:`` row)
-     - 
-     - 
-     - 
+     - Release build 5, the reworked ECO's top: ``frozen`` 7 of 7, slack 96 of 96, gate simulation 24 of 24; failed ``equiv`` and ``rtl`` (``status_sticky[8]``: sums of 512 and more), ``routing`` and ``drc`` (106 corner-spacing violations and 10 shorts, routed nets against held ones), ``lvs`` (the shorts, and the wells ``tool:`` row) and goals (``nets_rerouted`` 407 of 400; ``cells_added`` 133 met); ``record`` 17 of 17, ``faults`` 4 of 4
+     - +4.3 ps
+     - 0
+     - +5.4 ps
      - 
      - 116
-     - 
+     - 2,083 um2
      - :doc:`release_1_2`
    * - patch-gates-2
      - 3b11ea8
