@@ -199,8 +199,10 @@ results so far:
   209,020 um, power 278.21 mW. ``make checks-eco`` on this top passed
   (04:59:32 to 05:15:03, status 0).
 
-The rest of release build 5 (the finish of the changed top, its sign-off,
-flat timing, own checks, release run and hand-off) is not recorded here.
+The rest of release build 5 (flat timing, the release run and the
+hand-off of the changed top) was not run. CI (``bash .ci/run`` in a fresh
+clone with an empty HOME, beside the build) passed at 8ba88b6 in 1,013 s
+and at f0c50f3 in 1,117 s.
 
 Release build 4, the build of record
 ------------------------------------
