@@ -1597,6 +1597,28 @@ report when it ran, and that report was later overwritten.
      - 
      - 
      - :doc:`release_1_2`
+   * - eco-7
+     - 3b11ea8
+     - ``shiso_ckpt``
+     - Release build 5's clone, the corrected gate list through the stage (``ECO_BUILD=build/shiso_ckpt_eco2``, 69.2 min): 143 cells added, 411 changed nets, 437 nets routed in two rounds with no marker; the stage's extraction; setup missed on the compare (``record_count[0]`` to ``status_sticky[8]``)
+     - -12.7 ps
+     - -12.7 ps
+     - +5.3 ps
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - eco-signoff-3
+     - 3b11ea8
+     - ``shiso_ckpt``
+     - ``--only equiv,frozen,goals`` on eco-7: ``equiv`` 6 of 6, ``frozen`` 7 of 7; goals: 143 cells added, 0 moved, removed, resized, 438 nets rerouted against 400
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
    * - handoff-7
      - 44cabac
      - both

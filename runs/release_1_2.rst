@@ -199,6 +199,24 @@ results so far:
   209,020 um, power 278.21 mW. ``make checks-eco`` on this top passed
   (04:59:32 to 05:15:03, status 0).
 
+The corrected gate list (3b11ea8) was run through the stage in the same
+clone, in a folder of its own (``make eco-top eco-gds
+ECO_BUILD=build/shiso_ckpt_eco2 THREADS=12``, 05:12:34 to 06:23:54, status
+0; its stage logs went to ``build/shiso_ckpt_eco/logs`` over eco-6's, whose
+figures above were read first): 142 cells from the list and 1 hold buffer,
+411 changed nets, held routing in two rounds (49.5 min and 44 markers, 26
+held nets released; then no marker for 437 nets), 69.2 min in all
+(eco-7). The stage's extraction read setup -12.7 ps at SS, on the compare
+from ``record_count[0]`` to ``status_sticky[8]``, which the majority form
+made a level deeper, and hold +5.3 ps at FF. Its folder then replaced
+eco-6's as ``build/shiso_ckpt_eco``, and ``signoff run
+signoff/shiso_ckpt_eco.toml --only equiv,frozen,goals --out
+build/signoff_eco/eco7_only`` (eco-signoff-3) passed ``equiv`` 6 of 6 and
+``frozen`` 7 of 7, with 143 cells added, none moved, removed or resized,
+and 438 nets rerouted against 400. Its ``goals`` check also reported the
+figures that only a full run measures, as errors of the ``--only`` run. The
+other checks were not run on eco-7.
+
 The rest of release build 5 (flat timing, the release run and the
 hand-off of the changed top) was not run. CI (``bash .ci/run`` in a fresh
 clone with an empty HOME, beside the build) passed at 8ba88b6 in 1,013 s

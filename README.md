@@ -51,7 +51,7 @@ Signed off: the lane (lane-signoff-13, 28 checks, `record` 16 of 16, and lane-re
 Not signed off: the changed top, which reads SIGNOFF OPEN (eco-signoff-1): 30 checks passed, among them `frozen` 7 of 7 against release 1.1's routed top (ports, pins, pin order, outline, placement, clock tree), `equiv` 6 of 6 against the resynthesised RTL, `faults` 4 of 4, gate simulation, bench, coverage, mutants, slack in every mode at SS, TT and FF, electrical, DRC, IR drop, power and `lock`. Open are `lvs` on the lanes' 1,884 n-wells (the `tool:` row that release 1.1's top has) and `goals`, on 491 cells added against 150 and 2,929 nets rerouted against 400 (pending rows). At release, where no pending row applies, the same top reads SIGNOFF FAIL with 31 checks passed (`record` 17 of 17 against eco-signoff-1's rows, mutants 29 of 30 and 19 of 20) and failed only `lvs` wells and `goals` (eco-release-1). What stands:
 
 - The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the four faults of the change are caught.
-- The ECO stage has been reworked since release build 4 ([runs/release_1_2.rst](runs/release_1_2.rst), sections "The reworked ECO" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist (each bank's sum and carry nets, the host strobes, the ID load from `ahb_hrdata[8]`'s cone), checks every patched next state against the change by simulation, and writes the gate list that `patch.tcl` applies; `make patch_gates-selftest` refuses three wrong gate lists. `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets in a scratch copy in which every other wire is held as special shapes, releases an old net only where a DRC marker names it, and splices the wires back. Release build 5 ran this stage on release 1.1's rebuilt top (eco-6, 39a4b95): 133 cells, 407 nets routed, no router marker, setup +4.2 ps by the stage's extraction. Its sign-off (eco-signoff-2) passed `frozen` 7 of 7, slack in every mode (setup +4.25 ps at SS, hold +5.37 ps at FF), `record` and the four faults, met the goal of 150 added cells with 133, and failed `equiv` and `rtl` on `status_sticky[8]`, the routing and DRC checks, and `nets_rerouted` (407 against 400, new nets counted). The compare missed sums of 512 and more (a state the ring never reaches but equivalence compares), which the simulated check shared; at 3b11ea8 the check takes the RTL's own compare and the gate list has 142 cells (patch-gates-2), not yet signed off. The spliced routing left 106 corner-spacing violations and 10 shorts between routed and held nets, which the router did not report against the held shapes; the held routing is not usable until that is solved. The lane (SIGNOFF PASS, lane-signoff-14 and -15, lane-release-7, database release 1.1's to the byte) and release 1.1's rebuilt top (SIGNOFF OPEN on the wells alone, `record` 17 of 17, top-signoff-11) are signed off as before in that build.
+- The ECO stage has been reworked since release build 4 ([runs/release_1_2.rst](runs/release_1_2.rst), sections "The reworked ECO" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist (each bank's sum and carry nets, the host strobes, the ID load from `ahb_hrdata[8]`'s cone), checks every patched next state against the change by simulation, and writes the gate list that `patch.tcl` applies; `make patch_gates-selftest` refuses three wrong gate lists. `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets in a scratch copy in which every other wire is held as special shapes, releases an old net only where a DRC marker names it, and splices the wires back. Release build 5 ran this stage on release 1.1's rebuilt top (eco-6, 39a4b95): 133 cells, 407 nets routed, no router marker, setup +4.2 ps by the stage's extraction. Its sign-off (eco-signoff-2) passed `frozen` 7 of 7, slack in every mode (setup +4.25 ps at SS, hold +5.37 ps at FF), `record` and the four faults, met the goal of 150 added cells with 133, and failed `equiv` and `rtl` on `status_sticky[8]`, the routing and DRC checks, and `nets_rerouted` (407 against 400, new nets counted). The compare missed sums of 512 and more (a state the ring never reaches but equivalence compares), which the simulated check shared; at 3b11ea8 the check takes the RTL's own compare and the gate list has 142 cells (patch-gates-2). Through the stage (eco-7) that list passed `equiv` 6 of 6 and `frozen` 7 of 7 with 143 cells added and 438 nets rerouted (eco-signoff-3, `--only equiv,frozen,goals`), but the stage's extraction read setup -12.7 ps at SS on the compare, whose majority form is a level deeper; no full sign-off of it was run. The spliced routing left 106 corner-spacing violations and 10 shorts between routed and held nets, which the router did not report against the held shapes; the held routing is not usable until that is solved. The lane (SIGNOFF PASS, lane-signoff-14 and -15, lane-release-7, database release 1.1's to the byte) and release 1.1's rebuilt top (SIGNOFF OPEN on the wells alone, `record` 17 of 17, top-signoff-11) are signed off as before in that build.
 - In release build 4, the ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) added 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repaired only new cells and changed nets (one hold buffer). It routed 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
 - Timing after the ECO: setup +11.3 ps at SS, 2.9 ps short of the change's target of +14.2 ps, hold +5.2 ps at FF (target +2.9 ps), every mode met at SS, TT and FF. The worst path, `steps_requested[1]` to `history_exhausted`, holds no new cell and no rerouted net: it read +21.6 ps in release 1.1's top and lost 10.2 ps to the coupling capacitance of the ECO's new wires beside its nets, which the stage may not repair by resizing old cells. The change's own compare path reads +106.8 ps.
 - Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of all 36 chains through the top's ports, 37 of 37 items, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
@@ -73,7 +73,7 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
-- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage's first gate list met the cell goal (133) in eco-signoff-2 but failed `equiv`; the corrected list has 142 cells and has not been signed off, and its held routing fails the sign-off's routing check and counts 407 nets (eco-signoff-2).
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage's first gate list met the cell goal (133) in eco-signoff-2 but failed `equiv`; the corrected list passes `equiv` with 143 cells (eco-signoff-3) but misses setup by 12.7 ps by the stage's extraction, and the held routing fails the sign-off's routing check and counts 407 and 438 nets.
 - Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
 - Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage routes far fewer nets with every other wire held; in release build 5 its own extraction read +4.2 ps on the same path, and its routing failed the sign-off's routing check. `make checks-eco` does not include the physical figures, which were run by hand on the changed top (physical-eco-1, 14 of 14). In release build 4, release 1.1's hand-off was written (handoff-7) but its read-back was not run; the changed top's read-back was (handoff-eco-1).
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
