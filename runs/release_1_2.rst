@@ -220,7 +220,7 @@ other checks were not run on eco-7.
 The rest of release build 5 (flat timing, the release run and the
 hand-off of the changed top) was not run. CI (``bash .ci/run`` in a fresh
 clone with an empty HOME, beside the build) passed at 8ba88b6 in 1,013 s
-and at f0c50f3 in 1,117 s, and at 178e742 in 1,095 s.
+and at f0c50f3 in 1,117 s, at 178e742 in 1,095 s and at 0149ed6 in 1,015 s.
 
 Release build 4, the build of record
 ------------------------------------
