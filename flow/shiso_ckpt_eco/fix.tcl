@@ -1,5 +1,6 @@
 # The ECO's last round, on the routed database in a session of its own:
-# slew on the nets that the patch taps. An old cell's output net that the
+# setup on the changed paths (SLVT flavours of new cells, below), then slew
+# on the nets that the patch taps. An old cell's output net that the
 # compare taps carries the new loads' wire too, and an old SDFHx1 register
 # then missed the slew limit at SS on its own output (0.347 ns against
 # 0.32, one net in a routed trial). A net of an old driver whose slew comes
@@ -7,6 +8,7 @@
 # alone: no old cell or old load changes. The round writes eco.odb, with or
 # without such nets, and its report eco_fix.rpt.
 source flow/shiso_ckpt/load.tcl
+source flow/shiso_ckpt/drt.tcl
 source flow/shiso_ckpt_eco/patch.tcl
 
 set slew_margin 0.05
@@ -32,6 +34,58 @@ proc read_names {path} {
 }
 set new_cells [read_names $build_dir/eco_new_cells.txt]
 set route_nets [read_names $build_dir/eco_route_nets.txt]
+
+# Setup on the changed paths, as routed. The repair before routing sees the
+# new nets without wires, and the routed compare then missed setup at SS by
+# 12.7 ps (record_count[0] to status_sticky[8], seven new cells deep). A new
+# cell whose output lies on a path within the margin takes the SLVT flavour
+# of its master: ASAP7's flavours share footprint and pin shapes (their LEF
+# macros differ only in the implant layer), so no wire and no other cell
+# changes. Rounds repeat until no new cell on such a path is left to swap.
+set vt_margin 10.0
+proc new_cell_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$iterm getName /]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+set swapped {}
+set wns_before [sta::worst_slack -max -corner SS]
+for {set round 0} {$round < 8} {incr round} {
+  set swaps {}
+  foreach name [lsort [dict keys $new_cells]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco fix: new cell $name is not in the database"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour] || [string match SDF* $base]} {
+      continue
+    }
+    if {[new_cell_slack $inst] < $vt_margin} {
+      lappend swaps [list $inst $master ${base}_ASAP7_75t_SL]
+    }
+  }
+  if {[llength $swaps] == 0} {
+    break
+  }
+  foreach swap $swaps {
+    lassign $swap inst from to
+    if {[[ord::get_db] findMaster $to] eq "NULL"} {
+      error "eco fix: no master $to"
+    }
+    replace_cell [$inst getName] $to
+    lappend swapped [list [$inst getName] $from $to]
+  }
+}
+set wns_after [sta::worst_slack -max -corner SS]
+report_checks -path_delay max -corner SS -through [get_nets eco_*] -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/eco_fix_setup.rpt
 
 set limit [sta::max_slew_check_limit]
 if {$limit <= 0} {
@@ -72,6 +126,11 @@ foreach name [dict keys $route_nets] {
 }
 
 set file [open $build_dir/reports/eco_fix.rpt w]
+puts $file [format "setup margin %.1f ps: %d new cells swapped to SLVT, WNS at SS %.1f ps before, %.1f ps after; hold WNS at FF %.1f ps" \
+  $vt_margin [llength $swapped] $wns_before $wns_after [sta::worst_slack -min -corner FF]]
+foreach swap $swapped {
+  puts $file "  [join $swap { }]"
+}
 puts $file [format "slew limit %.1f ps, threshold %.1f ps; %d nets to buffer" $limit $threshold [llength $fixes]]
 set buffered {}
 set tap_cells {}
@@ -142,7 +201,12 @@ if {[llength $fixes] > 0} {
   set file [open $build_dir/eco_fix_nets.txt w]
   puts $file [join $buffered \n]
   close $file
-  route_held $build_dir/eco_fix_placed.odb $build_dir/eco_fix_nets.txt $build_dir/eco.odb
+  set listed [dict create]
+  foreach name $buffered {
+    dict set listed $name 1
+  }
+  route_listed eco_fix $listed
+  write_db $build_dir/eco.odb
 } else {
   write_db $build_dir/eco.odb
 }

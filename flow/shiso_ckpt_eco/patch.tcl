@@ -37,7 +37,11 @@ proc patch_register {name} {
 # among the copies whose driver has at least 40 ps of setup slack. A tap on
 # a wide net such as the core reset then adds no long branch, and none on
 # its critical path: the nearest copy of the core reset lay on the path to a
-# lane, which then missed setup by 10.6 ps once routed.
+# lane, which then missed setup by 10.6 ps once routed. A copy that an
+# earlier gate of the patch taps is taken when its driver lies at most
+# 15 um further than the nearest one's, since each tapped net is routed
+# again and counts against the change's target on rerouted nets.
+set patch_reuse_distance 15000
 proc patch_near_copy {net x y} {
   set candidates {}
   set nets [list $net]
@@ -57,6 +61,7 @@ proc patch_near_copy {net x y} {
     }
   }
   if {[llength $candidates] == 0} {
+    dict set ::patch_tapped [$net getName] 1
     return $net
   }
   set safe {}
@@ -66,9 +71,20 @@ proc patch_near_copy {net x y} {
     }
   }
   if {[llength $safe] > 0} {
-    return [lindex [lsort -real -index 1 $safe] 0 0]
+    set safe [lsort -real -index 1 $safe]
+    set chosen [lindex $safe 0 0]
+    set limit [expr {[lindex $safe 0 1] + $::patch_reuse_distance}]
+    foreach candidate $safe {
+      if {[lindex $candidate 1] <= $limit && [dict exists $::patch_tapped [[lindex $candidate 0] getName]]} {
+        set chosen [lindex $candidate 0]
+        break
+      }
+    }
+  } else {
+    set chosen [lindex [lsort -real -decreasing -index 2 $candidates] 0 0]
   }
-  return [lindex [lsort -real -decreasing -index 2 $candidates] 0 0]
+  dict set ::patch_tapped [$chosen getName] 1
+  return $chosen
 }
 
 proc patch_location {nets} {
@@ -165,6 +181,7 @@ proc apply_ring_overwrite_patch {gates_path} {
   set ::patch_cells {}
   set ::patch_flops {}
   set ::patch_nets [dict create]
+  set ::patch_tapped [dict create]
   patch_index_registers
   set file [open $gates_path]
   set lines [split [string trim [read $file]] \n]
@@ -299,26 +316,72 @@ proc eco_global_route_start {} {
   global_route -start_incremental
 }
 
-# Detailed routing of the listed nets with every other wire held
-# (route_held.py), again with the held nets that it added to the list, six
-# rounds at most.
-proc route_held {input nets output} {
-  set ::env(ECO_ROUTE_IN) $input
-  set ::env(ECO_ROUTE_NETS) $nets
-  set ::env(ECO_ROUTE_OUT) $output
-  file delete $output
-  for {set round 0} {$round < 6} {incr round} {
-    set failed [catch {exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) \
-      flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr} message options]
-    if {!$failed} {
-      break
+# Wires of every routed net, as the database encodes them, to tell which
+# nets a detailed routing changed.
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
     }
-    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || [lindex [dict get $options -errorcode] end] != 3} {
-      error "route_held: round $round failed: $message"
+    set items {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend items [$wire getOpcode $index] [$wire getData $index]
     }
-    puts "route_held: round $round left held nets at markers; routed again with them"
+    dict set signatures [$net getName] $items
   }
-  if {![file exists $output]} {
-    error "route_held: no $output after $round rounds"
+  return $signatures
+}
+
+# Detailed routing by the route stage's loop (route_until_clean in
+# flow/shiso_ckpt/drt.tcl) on the whole database: the router routes the
+# nets without wires and keeps every other wire unless a marker makes it
+# move one. The nets to route have lost their wires before the global
+# router's incremental round ended. An earlier form routed the listed nets
+# in a scratch copy with every other wire held as special shapes, but the
+# router judged neither spacing nor shorts against those shapes: spliced
+# back, its wires broke corner spacing and shorted held wires (106 and 10,
+# seen by the sign-off's routing and DRC checks), so the router now sees
+# the real wires. Each old net whose wire the router changed besides the
+# listed ones is written to NAME_moved.txt and counted in the return value.
+proc route_listed {stage listed} {
+  set block [ord::get_db_block]
+  set before [wire_signatures $block]
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set start [clock seconds]
+  route_until_clean $stage
+  set moved {}
+  dict for {name items} $before {
+    if {[dict exists $listed $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    set now {}
+    if {$wire ne "NULL"} {
+      for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend now [$wire getOpcode $index] [$wire getData $index]
+      }
+    }
+    if {$now ne $items} {
+      lappend moved $name
+    }
   }
+  set unrouted {}
+  foreach name [dict keys $listed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ([$net getWire] eq "NULL" && [llength [patch_net_pins $net]] > 1)} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "$stage: [llength $unrouted] listed nets have no wires after detailed route: [lrange $unrouted 0 9]"
+  }
+  set file [open $::build_dir/reports/${stage}_moved.txt w]
+  puts $file [join [lsort $moved] \n]
+  close $file
+  puts [format "%s: detailed routing took %.1f min; %d listed nets routed, %d other nets moved by the router" \
+    $stage [expr {([clock seconds] - $start) / 60.0}] [dict size $listed] [llength $moved]]
+  return [llength $moved]
 }

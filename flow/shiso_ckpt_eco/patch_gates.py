@@ -395,41 +395,57 @@ def carry_signal(patch, bank, bit, a, c, generate, propagate, carries):
     return signal
 
 
-def nor_groups(patch, label, terms):
-    """Gates whose outputs are all high exactly when every term is low."""
+def zero_signal(patch, label, terms):
+    """One signal that is high exactly when every term is low, in few cells.
+
+    The single terms are ORed first (OR2 to OR5). The pairs are then folded
+    in bit order, so that the latest bits, at the top of the carry chain,
+    enter the last gate: AO22, AO21 or AO221 on the way, and AOI221, AOI22,
+    AOI21 or NAND2 at the end. Each new cell adds a routed net, which the
+    change's target on rerouted nets counts, so three cells serve a bank
+    where four did before.
+    """
     pairs = [term for term in terms if len(term) == 2]
     singles = []
     for term in terms:
         if len(term) == 1:
             singles.append(term[0] if not term[0].inverted else patch.positive("%s_t%d" % (label, len(singles)), term[0]))
-    groups = []
-    while len(pairs) >= 2:
-        first, second = pairs.pop(0), pairs.pop(0)
-        if singles:
-            groups.append(patch.gate("%s_g%d" % (label, len(groups)), "AOI221x1", A1=first[0], A2=first[1],
-                                     B1=second[0], B2=second[1], C=singles.pop(0)))
+    cells = []
+
+    def gate(master, **pins):
+        signal = patch.gate("%s_z%d" % (label, len(cells)), master, **pins)
+        cells.append(signal)
+        return signal
+
+    or_masters = {2: "OR2x2", 3: "OR3x1", 4: "OR4x1", 5: "OR5x1"}
+    nor_masters = {1: "INVx1", 2: "NOR2x1", 3: "NOR3x1"}
+    if not pairs:
+        while len(singles) > 3:
+            size = min(5, len(singles) - 2)
+            singles = [gate(or_masters[size], **dict(zip("ABCDE", singles[:size])))] + singles[size:]
+        return gate(nor_masters[len(singles)], **dict(zip("ABC", singles)))
+    while len(singles) > 1:
+        size = min(5, len(singles))
+        singles = [gate(or_masters[size], **dict(zip("ABCDE", singles[:size])))] + singles[size:]
+    rest = singles[0] if singles else None
+    while len(pairs) > 2:
+        if rest is None:
+            first, second = pairs.pop(0), pairs.pop(0)
+            rest = gate("AO22x1", A1=first[0], A2=first[1], B1=second[0], B2=second[1])
+        elif len(pairs) >= 4:
+            first, second = pairs.pop(0), pairs.pop(0)
+            rest = gate("AO221x1", A1=first[0], A2=first[1], B1=second[0], B2=second[1], C=rest)
         else:
-            groups.append(patch.gate("%s_g%d" % (label, len(groups)), "AOI22x1", A1=first[0], A2=first[1],
-                                     B1=second[0], B2=second[1]))
-    if pairs:
-        pair = pairs.pop(0)
-        if len(singles) >= 2:
-            groups.append(patch.gate("%s_g%d" % (label, len(groups)), "AOI211x1", A1=pair[0], A2=pair[1],
-                                     B=singles.pop(0), C=singles.pop(0)))
-        elif singles:
-            groups.append(patch.gate("%s_g%d" % (label, len(groups)), "AOI21x1", A1=pair[0], A2=pair[1],
-                                     B=singles.pop(0)))
-        else:
-            groups.append(patch.gate("%s_g%d" % (label, len(groups)), "NAND2x1", A=pair[0], B=pair[1]))
-    while singles:
-        chunk, singles = singles[:3], singles[3:]
-        if len(chunk) == 3:
-            groups.append(patch.gate("%s_g%d" % (label, len(groups)), "NOR3x1", A=chunk[0], B=chunk[1], C=chunk[2]))
-        elif len(chunk) == 2:
-            groups.append(patch.gate("%s_g%d" % (label, len(groups)), "NOR2x1", A=chunk[0], B=chunk[1]))
-        else:
-            groups.append(patch.gate("%s_g%d" % (label, len(groups)), "INVx1", A=chunk[0]))
-    return groups
+            first = pairs.pop(0)
+            rest = gate("AO21x1", A1=first[0], A2=first[1], B=rest)
+    if len(pairs) == 2:
+        first, second = pairs
+        if rest is None:
+            return gate("AOI22x1", A1=first[0], A2=first[1], B1=second[0], B2=second[1])
+        return gate("AOI221x1", A1=first[0], A2=first[1], B1=second[0], B2=second[1], C=rest)
+    if rest is None:
+        return gate("NAND2x1", A=pairs[0][0], B=pairs[0][1])
+    return gate("AOI21x1", A1=pairs[0][0], A2=pairs[0][1], B=rest)
 
 
 def scenarios(netlist, synth_log):
@@ -519,15 +535,14 @@ def main():
         not_carry = patch.gate("%s_c7_n" % label, "OA21x2", A1=Signal(registers[7].net, False, registers[7].values),
                                A2=Signal(counts[7].net, False, counts[7].values), B=chain)
         not_top = Signal(registers[8].net, False, registers[8].values)
-        groups = nor_groups(patch, label, terms)
-        while len(groups) > 3:
-            groups = [patch.gate("%s_g%d_and" % (label, len(groups)), "AND2x2", A=groups[0], B=groups[1])] + groups[2:]
-        zero = groups[0]
-        if len(groups) == 3:
-            zero = patch.gate("%s_zero" % label, "AND3x1", A=groups[0], B=groups[1], C=groups[2])
-        elif len(groups) == 2:
-            zero = patch.gate("%s_zero" % label, "AND2x2", A=groups[0], B=groups[1])
+        zero = zero_signal(patch, label, terms)
         nones.append(patch.gate("%s_none" % label, "MAJx2", A=not_top, B=not_carry, C=zero))
+    # Each bank's compare is checked on its own too: behind the AND of
+    # sixteen banks a wrong gate in one bank shows only where every other
+    # bank happens not to overwrite, which random values almost never give
+    # (an OR5 of one bank's sum bits taken as an AND5 passed the check of
+    # ring_overwrite alone).
+    bank_checks = [("bank %d compare" % bank, nones[bank].values, ~bank_overwrites[bank]) for bank in range(16)]
 
     # no bank overwrites
     quads = []
@@ -542,21 +557,29 @@ def main():
         overwrite = patch.gate("ring_overwrite", "NOR2x1", A=Signal(cycle_end.net, False, cycle_end.values), B=none_all)
     else:
         recording = patch.find("recording", record_valid.true() & ~update)
-        recording_n = patch.negative("recording_n", recording) if recording else None
-        if recording_n is None:
+        if recording is None:
             raise SystemExit("patch_gates: no record_valid outside UPDATE")
         empty_found = patch.find("empty", empty)
         if empty_found is None:
             high = patch.gate("empty_high", "NOR2x1", A=state[3], B=state[2])
             empty_found = patch.gate("empty", "AND3x1", A=high, B=state[1], C=state[0])
         empty_found = patch.positive("empty_p", empty_found)
-        overwrite = patch.gate("ring_overwrite", "NOR3x1", A=recording_n, B=empty_found, C=none_all)
+        if recording.inverted:
+            overwrite = patch.gate("ring_overwrite", "NOR3x1", A=Signal(recording.net, False, recording.values),
+                                   B=empty_found, C=none_all)
+        else:
+            # With the recording net in its true polarity, "outside EMPTY
+            # and no bank clear" is a NOR2, and the STATUS bit's gate below
+            # takes the recording net itself: no inverter for it.
+            quiet = patch.gate("quiet", "NOR2x1", A=empty_found, B=none_all)
+            overwrite = Signal(None, False, recording.true() & quiet.values)
+            overwrite.parts = (recording, quiet)
     expected = record_valid.true() & ~update & ~empty
     any_overwrite = np.zeros(WORDS, np.uint64)
     for value in bank_overwrites:
         any_overwrite |= value
     expected &= any_overwrite
-    checks = [("ring_overwrite", overwrite.values, expected)]
+    checks = bank_checks + [("ring_overwrite", overwrite.values, expected)]
 
     # new registers: STATUS bit 8 and IRQ_ENABLE bit 8, beside bit 7
     sticky_values = netlist.random_values()
@@ -599,7 +622,11 @@ def main():
     keep = patch.gate("status_keep", "AOI21x1", A1=status_write, A2=wdata_8_p, B=sticky_n)
     reset_p = patch.find("reset", reset)
     reset_p = reset_p if reset_p and not reset_p.inverted else patch.positive("reset", Signal(reset_n_n.net, True, reset))
-    sticky_d = patch.gate("status_d", "OA21x2", A1=overwrite, A2=keep, B=reset_p)
+    if overwrite.net is None:
+        recording, quiet = overwrite.parts
+        sticky_d = patch.gate("status_d", "AO32x1", A1=reset_p, A2=recording, A3=quiet, B1=reset_p, B2=keep)
+    else:
+        sticky_d = patch.gate("status_d", "OA21x2", A1=overwrite, A2=keep, B=reset_p)
     patch.lines.append("connect_d u_registers.status_sticky[8] %s" % sticky_d.net)
     sticky = sticky_values
     checks.append(("status_sticky[8]", sticky_d.values,
@@ -677,12 +704,13 @@ def main():
                                  B=Signal(instruction[0].net, False, instruction[0].values))
         capture = patch.gate("idcode_capture", "AND4x1", A=capture_one, B=instruction[1], C=instruction[2],
                              D=instruction[3])
-    capture_n = patch.negative("idcode_capture_n", capture)
     capture = patch.positive("idcode_capture", capture)
+    # the old capture loads 1 into bit 28 and 0 into bit 29, so an XOR with
+    # the capture flips both and leaves every other load and shift as it was
     old28 = values[netlist.register("u_tap.data_next[27]")[2]["D"]]
     old29 = values[netlist.register("u_tap.data_next[28]")[2]["D"]]
-    bit28 = patch.gate_at_d("u_tap.data_next[27]", "idcode_28", "AND2x2", B=capture_n)
-    bit29 = patch.gate_at_d("u_tap.data_next[28]", "idcode_29", "OR2x2", B=capture)
+    bit28 = patch.gate_at_d("u_tap.data_next[27]", "idcode_28", "XOR2x1", B=capture)
+    bit29 = patch.gate_at_d("u_tap.data_next[28]", "idcode_29", "XOR2x1", B=capture)
     checks.append(("idcode bit 28", bit28.values, old28 & ~capture_values))
     checks.append(("idcode bit 29", bit29.values, old29 | capture_values))
 
