@@ -299,21 +299,28 @@ netlist (eco-signoff-1, checks-eco-1).
        RTL. The ID load is taken from the cone of a bit that synthesis
        already loads from the ID value.
      - ``equiv`` in the changed top's sign-off, and ``make
-       patch_gates-selftest`` (three gate lists with one wrong master,
-       each refused). The simulated check first used a formula of its own
+       patch_gates-selftest`` (five gate lists with one wrong master,
+       each refused; a sixteen-bank OR hid a wrong gate in one bank until
+       each bank's compare was checked on its own). The simulated check first used a formula of its own
        for the compare and passed a list that missed sums of 512 and more,
        which ``equiv`` then failed (eco-signoff-2); it now takes the RTL's
        10-bit compare
    * - R22
      - The ECO's new wires pass beside old nets, and their coupling slows
        old paths that the stage may not repair. Detailed routing of the
-       changed nets in the whole top also rips up and moves old wires.
+       changed nets in the whole top also moves old wires at markers, and
+       routing them with the old wires held as special shapes hid spacing
+       and shorts from the router.
      - Medium
-     - Only the changed nets are routed, with every other wire held
-       (``route_held.py``), and an old net is routed again only where a new
-       pin needs its place.
+     - Only the changed nets are routed, in a scratch copy where the wires
+       near them are the real nets' wires (``route_held.py``); an old net
+       is routed again only where a marker or a pin needs it, and each is
+       listed. New cells on a failing routed path take SLVT flavours,
+       which change no wire.
      - The routed setup and hold of the changed top against release 1.1's,
-       and ``nets_rerouted`` among the change's goals. In release build 5
-       the spliced routing failed the sign-off's routing check (106
-       corner-spacing violations and 10 shorts against held wires,
-       eco-signoff-2), a miss that stands open
+       the sign-off's routing and DRC checks, and ``nets_rerouted`` among
+       the change's goals. The held routing of release build 5 failed the
+       routing check (106 corner-spacing violations and 10 shorts against
+       held wires, eco-signoff-2); the router's own check showed that it
+       does not judge its wires against special shapes, and the scratch
+       copy now keeps real wires

@@ -1310,7 +1310,7 @@ Equivalence with the resynthesised RTL proves the result.
      - Cells
      - Logic
    * - Overwrite compare, each of 16 banks
-     - 7 to 9
+     - 6 to 8
      - The sum exceeds 256 unless occupancy[8] is clear and carry 7 is
        clear, or occupancy[8] is clear and the low byte of occupancy plus
        count is zero, or carry 7 is clear and that byte is zero: a MAJ of
@@ -1319,25 +1319,26 @@ Equivalence with the resynthesised RTL proves the result.
        low byte is zero. Each bank's adder keeps its sum bits 1 to 5 as
        nets, and sum bits 0 and 6 are each the AND of two kept nets. An
        AO21 gives not (propagate 7 and carry 6), which with a kept net is
-       sum bit 7, and an OA21 from it not carry 7. An AOI221, an AOI211, a
-       NOR2 and an AND3 give "low byte zero". Where a bank keeps a net of
-       its own for a term, or only its inverse, the gate list uses it, or
-       builds the term. The saturation nets of the synthesised adders are
-       not used, because they also hold the reverse update's decode, which
-       arrives late.
+       sum bit 7, and an OA21 from it not carry 7. An OR5 of the kept sum
+       bits, an AO21 with bit 0's pair and an AOI221 with the pairs of bits
+       6 and 7 give "low byte zero", so that the latest bits enter the last
+       gate. Where a bank keeps a net of its own for a term, or only its
+       inverse, the gate list uses it, or builds the term. The saturation
+       nets of the synthesised adders are not used, because they also hold
+       the reverse update's decode, which arrives late.
    * - Any bank, qualified
-     - 7
-     - Five AND4 over the banks. A kept net of ``record_valid`` outside
-       ``UPDATE`` and a kept decode of ``EMPTY`` qualify the result
-       (an inverter and a NOR3).
+     - 6
+     - Five AND4 over the banks, and a NOR2 of that with a kept decode of
+       ``EMPTY``. A kept net of ``record_valid`` outside ``UPDATE``
+       qualifies the result in bit 8's gate.
    * - ``STATUS`` bit 8, ``IRQ_ENABLE`` bit 8
      - 2 flops, 5
      - Scan flops of bit 7's type on bit 7's clock net and scan enable.
        The write strobes of indices 3 and 4 and the core reset are kept
        nets. Bit 8 of ``STATUS`` clears on a write of 1 (an AOI21 with the
        data bit, which an inverter gives) and is then set by an overwrite,
-       both under the core reset. Bit 8 of ``IRQ_ENABLE`` loads on a write
-       to index 4.
+       both under the core reset (an AO32). Bit 8 of ``IRQ_ENABLE`` loads
+       on a write to index 4.
    * - ``irq`` and ``host_rdata[8]``
      - 5
      - A gate at each D pin adds bit 8 and its enable to the interrupt, and
@@ -1349,9 +1350,20 @@ Equivalence with the resynthesised RTL proves the result.
        own data bits held low is the ID load, the AND of three nets of its
        cone. A NOR2 and an AO21 at ``ahb_hrdata[0]``'s D pin add that load.
    * - ``IDCODE`` version field
-     - 5
-     - At Capture-DR with IDCODE selected, an AND2 clears bit 28 and an OR2
-       sets bit 29 of the data register.
+     - 4
+     - Capture-DR with IDCODE selected is decoded by a NOR2 and an AND4.
+       The old capture loads 1 into bit 28 and 0 into bit 29, so an XOR2
+       with the decode at each of the two D pins gives 0 and 1 and leaves
+       every other load and shift as it was.
+
+Every cell of the patch adds a routed net, and every old net that it taps
+is routed again, so the gate list is kept short: the change's target
+counts both. A tap takes the buffered copy of its net that another new
+gate already taps where that copy's driver lies within 15 um of the
+nearest one. The simulated check compares each bank's compare on its own
+as well as the ORed result, because behind the AND of sixteen banks a
+wrong gate in one bank shows only where no other bank overwrites, which
+random values almost never give.
 
 Synthesis recoded the AHB-Lite and TAP state machines as one-hot, so the
 patch reads the state bits of ``CAPTURE_DR`` and the scenarios of its
@@ -1375,26 +1387,38 @@ cells are locked while the new ones are legalized, with a site of padding
 on each side of every new cell, and the stage fails if any of them moved or
 changed.
 
-Only the nets of new cells and the nets whose pins changed are routed.
-Detailed routing of those nets in the whole top moved neighbouring wires
-and stopped on pins of old cells without an access point (DRT-1231), so
-``flow/shiso_ckpt_eco/route_held.py`` routes them in a scratch copy of the
-top read from a DEF, in which every other routed net is special, its wires
-and vias held as special shapes. A new pin can need the place of an old
-wire, which the router cannot move while it is held. When a held net stands
-at a DRC marker after 16 iterations, it joins the list and the round is run
-again from the start in a new session, up to six rounds (a second
-``detailed_route`` in one session read stale guides). An old net on the
-list is guided by the gcells of its own wire and pins, because its guides in
-the database predate the top's repair and miss some of its pins (DRT-0218).
-The routed wires are then copied into the ECO's database, net by net, and
-the script fails unless every other net's wire equals the start's and no
-marker remains. ``flow/shiso_ckpt_eco/route.tcl`` extracts and times the
-result. The router does not judge corner spacing, and some overlaps,
-against special shapes as the sign-off judges them against wires: the
-spliced top of release build 5 failed the sign-off's routing check with 106
-corner-spacing violations and 10 shorts, each between a routed net and a
-held one. The held routing is therefore not yet usable as it stands.
+Only the nets of new cells and the nets whose pins changed lose their
+wires, before the global router's incremental round ends, and only they
+are routed, by ``flow/shiso_ckpt_eco/route_held.py`` in a scratch copy of
+the top read from a DEF. The copy keeps, as real wires of real nets, every
+routed net with a wire shape in a gcell within two gcells of a listed
+net's guides, wire or pins, and drops the others, so that each pass of the
+router over the die takes minutes where the whole top took twenty. The
+router's first two passes keep every wire of a net that has one, and the
+first round stops after them. A held net at a DRC marker then joins the
+list, and the round is run again from the start in a new session (a second
+``detailed_route`` in one session read stale guides). From the second
+round on the router also runs its later passes, which may move held
+wires, and each held net whose wire moved is spliced too and named in the
+list. A later pass that stops on an old pin without
+an access point (DRT-1231) puts that pin's net on the list. An old net on
+the list is guided by the gcells of its own wire and pins, because its
+guides in the database predate the top's repair and miss some of its pins
+(DRT-0218). The routed wires are then copied into the ECO's database, net
+by net, and the script fails unless every other net's wire equals the
+start's and no marker remains.
+
+Two other forms were tried and dropped. In the first, every other net was
+held as special shapes; the router does not judge its wires against such
+shapes: its own DRC check found 226 markers in the ECO's area of release
+build 5's spliced top with every wire a net's wire, and 13 with the old
+wires held, and the sign-off's routing check failed that top with 106
+corner-spacing violations and 10 shorts. In the second, the route stage's
+loop ran on the whole top: each of the router's first two passes took
+about 20 minutes at 12 threads, and its third stopped on a scan enable pin
+of an occupancy register without an access point (DRT-1231, eco-trial-3).
+``flow/shiso_ckpt_eco/route.tcl`` extracts and times the result in a
+session of its own.
 
 The patch's gates are LVT, the flavour of the top's flops and clock
 buffers. An RVT compare missed setup at SS by 112 ps once routed, and the
@@ -1403,9 +1427,16 @@ judge the patch before routing: they moved release 1.1's own paths by up to
 25 ps of setup and 23 ps of hold, which repair may not touch.
 
 A last round (``flow/shiso_ckpt_eco/fix.tcl``) reads the routed database
-and its extracted parasitics. An old driver whose output net the patch taps
+and its extracted parasitics. First, each new cell whose output lies on a
+path within 10 ps of the setup limit at SS takes the SLVT flavour of its
+master, in rounds until none is left: ASAP7's flavours share footprint and
+pin shapes (their LEF macros differ only in the implant layer), so no wire
+and no other cell changes. The repair before routing sees the new nets
+without wires, and the routed compare of eco-7 missed setup by 12.7 ps,
+seven new cells deep; on that database the swap of 16 cells gave the
+compare +40.4 ps. Then, an old driver whose output net the patch taps
 drives the new branch's wire as well. Where such a net comes within 5% of
 the slew limit at SS, a buffer beside the old driver takes the new loads,
 the old cells stay locked while it is legalized, and the two nets are
 routed by ``route_held.py``. The round's report ``eco_fix.rpt`` lists the
-nets.
+swapped cells and the buffered nets.

@@ -23,7 +23,7 @@ eco-synth: $(ECO_BUILD)/synth.v
 # start's netlist, recoded states in the synthesis log and the chains in the
 # scan report, so those are inputs too.
 ECO_STAGE_INPUTS = $(ECO_START) build/shiso_ckpt/reports/scan_chains.rpt build/shiso_ckpt/logs/synth.log \
-  flow/shiso_ckpt_eco/eco.tcl flow/shiso_ckpt_eco/patch.tcl flow/shiso_ckpt_eco/patch_gates.py \
+  flow/shiso_ckpt_eco/eco.tcl flow/shiso_ckpt_eco/patch.tcl flow/shiso_ckpt_eco/patch_gates.py flow/shiso_ckpt_eco/route_held.py \
   flow/shiso_ckpt_eco/route.tcl flow/shiso_ckpt_eco/fix.tcl flow/shiso_ckpt/drt.tcl $(TOP_LATE_FILES)
 ECO_RUN = env TOP_BUILD_DIR=$(ECO_BUILD) TOP_SDC=$(TOP_SDC)
 

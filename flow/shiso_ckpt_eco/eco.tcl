@@ -157,11 +157,11 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-# Detailed routing of the listed nets (route_listed in patch.tcl), then the
-# routed database is extracted and timed in a session of its own (route.tcl).
-file delete $build_dir/eco.odb $build_dir/eco_routed.odb
-route_listed eco $route_nets
-write_db $build_dir/eco_routed.odb
+# Detailed routing of the listed nets with the wires near them held
+# (route_held.py), then the routed database is extracted and timed in a
+# session of its own (route.tcl).
+file delete $build_dir/eco.odb
+route_held $build_dir/eco_placed.odb $build_dir/eco_route_nets.txt $build_dir/eco_routed.odb
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/route.tcl >@ stdout 2>@ stderr
 # the last round: slew on the tapped nets (fix.tcl)
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/shiso_ckpt_eco/fix.tcl >@ stdout 2>@ stderr

@@ -8,7 +8,6 @@
 # alone: no old cell or old load changes. The round writes eco.odb, with or
 # without such nets, and its report eco_fix.rpt.
 source flow/shiso_ckpt/load.tcl
-source flow/shiso_ckpt/drt.tcl
 source flow/shiso_ckpt_eco/patch.tcl
 
 set slew_margin 0.05
@@ -201,12 +200,7 @@ if {[llength $fixes] > 0} {
   set file [open $build_dir/eco_fix_nets.txt w]
   puts $file [join $buffered \n]
   close $file
-  set listed [dict create]
-  foreach name $buffered {
-    dict set listed $name 1
-  }
-  route_listed eco_fix $listed
-  write_db $build_dir/eco.odb
+  route_held $build_dir/eco_fix_placed.odb $build_dir/eco_fix_nets.txt $build_dir/eco.odb
 } else {
   write_db $build_dir/eco.odb
 }

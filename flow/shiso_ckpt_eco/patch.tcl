@@ -316,72 +316,35 @@ proc eco_global_route_start {} {
   global_route -start_incremental
 }
 
-# Wires of every routed net, as the database encodes them, to tell which
-# nets a detailed routing changed.
-proc wire_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
+# Detailed routing of the listed nets in a scratch copy that keeps every
+# routed net near them as it is (route_held.py), again with the nets that
+# it added to the list (status 3) or with markers between listed nets alone
+# (status 4); from the second round on with the router's later passes,
+# which may move held wires. Eight rounds at most.
+# The list then names every net whose wire changed.
+proc route_held {input nets output} {
+  set ::env(ECO_ROUTE_IN) $input
+  set ::env(ECO_ROUTE_NETS) $nets
+  set ::env(ECO_ROUTE_OUT) $output
+  set ::env(ECO_ROUTE_ITERATIONS) 2
+  file delete $output
+  for {set round 0} {$round < 8} {incr round} {
+    set failed [catch {exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) \
+      flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr} message options]
+    if {!$failed} {
+      break
     }
-    set items {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-      lappend items [$wire getOpcode $index] [$wire getData $index]
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code end] ni {3 4}} {
+      error "route_held: round $round failed: $message"
     }
-    dict set signatures [$net getName] $items
+    # After the first round the router also runs its later passes: in a
+    # trial, rounds of two passes each released from 57 held nets down to
+    # one, while about 40 markers between listed nets stayed.
+    set ::env(ECO_ROUTE_ITERATIONS) 16
+    puts "route_held: round $round ended with status [lindex $code end]; routed again"
   }
-  return $signatures
-}
-
-# Detailed routing by the route stage's loop (route_until_clean in
-# flow/shiso_ckpt/drt.tcl) on the whole database: the router routes the
-# nets without wires and keeps every other wire unless a marker makes it
-# move one. The nets to route have lost their wires before the global
-# router's incremental round ended. An earlier form routed the listed nets
-# in a scratch copy with every other wire held as special shapes, but the
-# router judged neither spacing nor shorts against those shapes: spliced
-# back, its wires broke corner spacing and shorted held wires (106 and 10,
-# seen by the sign-off's routing and DRC checks), so the router now sees
-# the real wires. Each old net whose wire the router changed besides the
-# listed ones is written to NAME_moved.txt and counted in the return value.
-proc route_listed {stage listed} {
-  set block [ord::get_db_block]
-  set before [wire_signatures $block]
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  set start [clock seconds]
-  route_until_clean $stage
-  set moved {}
-  dict for {name items} $before {
-    if {[dict exists $listed $name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    set now {}
-    if {$wire ne "NULL"} {
-      for {set index 0} {$index < [$wire length]} {incr index} {
-        lappend now [$wire getOpcode $index] [$wire getData $index]
-      }
-    }
-    if {$now ne $items} {
-      lappend moved $name
-    }
+  if {![file exists $output]} {
+    error "route_held: no $output after $round rounds"
   }
-  set unrouted {}
-  foreach name [dict keys $listed] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ([$net getWire] eq "NULL" && [llength [patch_net_pins $net]] > 1)} {
-      lappend unrouted $name
-    }
-  }
-  if {[llength $unrouted] > 0} {
-    error "$stage: [llength $unrouted] listed nets have no wires after detailed route: [lrange $unrouted 0 9]"
-  }
-  set file [open $::build_dir/reports/${stage}_moved.txt w]
-  puts $file [join [lsort $moved] \n]
-  close $file
-  puts [format "%s: detailed routing took %.1f min; %d listed nets routed, %d other nets moved by the router" \
-    $stage [expr {([clock seconds] - $start) / 60.0}] [dict size $listed] [llength $moved]]
-  return [llength $moved]
 }

@@ -1,4 +1,4 @@
-# The routed ECO (eco_routed.odb from eco.tcl) extracted and timed in a
+# The routed ECO (eco_routed.odb from route_held.py) extracted and timed in a
 # session of its own, for the last round (fix.tcl).
 source flow/shiso_ckpt/load.tcl
 source flow/shiso_ckpt_eco/patch.tcl
