@@ -111,6 +111,110 @@ the saturation share is now built in every bank. The ECO stage of release
 build 5 was stopped at 03:36, when it was routing the first list, and begun
 again at 39a4b95 (below).
 
+Release 1.2's ECO routed with real wires
+----------------------------------------
+
+These runs followed release build 5, on its clone's start (release 1.1's
+top rebuilt at 91a60ad, ``build/shiso_ckpt/eco.odb``) unless they say
+otherwise. None of them is a release build.
+
+- The router's own DRC check (``drt::check_drc`` over the box from
+  (60, 320) to (140, 390) um, the ECO's area, drc-probe-1). On eco-6's
+  spliced database, every wire a net's wire: 226 markers (113 corner
+  spacing, 11 shorts, 70 end-of-line keep-out, 11 end-of-line spacing, 13
+  metal spacing, 8 minimum width). On the start database, which the
+  sign-off's routing check passes: 97 (6 corner spacing, no short). On
+  eco-6's database with every net but the 407 routed ones held as special
+  shapes, as the held routing had them: 13, and 13 again with the held
+  nets typed as supply. The router does not judge its wires against
+  special shapes, so the held routing's clean report meant nothing.
+- ``fix.tcl`` with the SLVT swap, on eco-7's routed database and parasitics
+  (vt-swap-1): 16 new cells on the compare swapped in one round; the
+  compare from -12.7 ps to +40.4 ps at SS; WNS +3.7 ps, on release 1.1's
+  own path ``steps_requested[1]`` to ``history_exhausted``; hold WNS +5.3
+  ps at FF; no tapped net near the slew limit.
+- The gate list with the folded "low byte zero", the XOR for the IDCODE
+  fields and the AO32 for ``STATUS`` bit 8 (patch-gates-3, on release build
+  5's start netlist): 124 cells, 2 of them flops, 221 nets found by
+  function, all 24 simulated next states equal (16 banks' compares, the
+  ORed result and 7 registers' next states). The self-test case now names
+  five swapped gates, all refused (patch-gates-selftest-3). Before each
+  bank's compare was checked on its own, an OR5 of one bank's sum bits
+  taken as an AND5 passed, because behind the AND of sixteen banks it shows
+  only where no other bank overwrites.
+- The stage up to its routing (eco-trial-2, at the commit's gate list, 2
+  threads): 125 cells added (124 and a hold buffer of the repair) and 389
+  changed nets to route, where eco-7 had 143 and 411. Reusing a tapped copy
+  within 15 um saved 4 nets.
+- The route stage's loop on the whole top (eco-trial-3, 7cc03bf, 12
+  threads, 07:47 to 08:16): 394 nets without wires; the router's first pass
+  took 20 min and left 1,140 markers, the second 18 min and 132, and the
+  third stopped on ``u_cycle_table.g_ring[1].occupancy[8]``'s scan enable
+  pin without an access point (DRT-1231). Release build 6 (below) carried
+  the same stage and was stopped for that reason.
+- The scratch copy with real wires near the listed nets (route-trial-1 and
+  route-trial-2, eco-trial-2's placed database, 12 threads): about 8,300
+  nets held as they are and 10,400 dropped. In route-trial-1 the first
+  round stopped on the same scan enable pin after two passes (8.5 min); the
+  pin's net was not yet read from the router's message. In route-trial-2
+  that net (``net5157``) was on the list from the start. Rounds of two
+  passes each: 133 markers and 57 held nets released, then 47 and 7, 49
+  and 3, 39 and 1, then 34 markers between listed nets alone; a sixth
+  round with all of the router's passes (10.4 min) left no marker and moved
+  9 held nets. 57 min in all; 458 listed nets and the 9 moved ones spliced,
+  the other 18,693 nets' wires equal to the input's. At 1e5d2bd the second
+  and later rounds run all passes, and a DRT-1231 stop's pin is read from
+  the router's messages and its net put on the list; neither change was
+  run through whole rounds here.
+- The rest of the stage on route-trial-2 by hand, in the same trial folder
+  (``route.tcl``, ``fix.tcl``, the top's ``finish.tcl`` and ``gds.py``,
+  10:28 to 10:31): extraction read setup -12.9 ps at SS and hold +5.1 ps at
+  FF; the last round swapped 8 new cells to SLVT (bank 3's compare, the
+  AND4 tree, ``eco_quiet`` and ``eco_status_d``) and read +14.3 ps, and
+  found no tapped net near the slew limit (eco-8).
+- The changed top's sign-off on eco-8 (``signoff run
+  signoff/shiso_ckpt_eco.toml -j 12``, 10:34 to 10:54, eco-signoff-4):
+  SIGNOFF FAIL with 30 passed. Passed: ``equiv`` 6 of 6, ``rtl`` 6 of 6,
+  ``frozen`` 7 of 7 (125 cells added, none moved, removed or resized),
+  ``routing`` 6 of 6 (no open, short or rule violation), ``drc`` (0 judged
+  markers on 156 of 780 windows), slack 96 of 96 (setup +14.29 ps at SS,
+  hold +5.26 ps at FF, every mode at SS, TT and FF), gate simulation 24 of
+  24, bench 17 of 17, ``faults`` 4 of 4, IR drop 1.47%, power 278.21 mW.
+  Open: ``lvs`` on the wells ``tool:`` row alone, and ``goals`` on
+  ``nets_rerouted``, 466 against 400 (its pending row now gives these
+  figures). Failed: ``record``, 16 of 17, on cell area (2,081.3 um2 against
+  2,124.6 um2 in ``runs/signoff.csv``, whose changed-top row is release
+  build 4's, with 491 cells added; only a release build renews it). Setup
+  now meets the change's target of +14.2 ps by 0.09 ps, and hold its target
+  of +2.9 ps.
+- ``make checks-eco`` on eco-8 (scan shift of the top's chains, four-state
+  reset and BIST through the TAP on its final netlist, 11:52:32 to
+  12:03:58, checks-eco-2): status 0; scan shift of all 36 chains (325 to
+  327 flops), four-state reset known on every output, BIST through the TAP
+  with IDCODE 0x25C4B001 read back, and with a stuck read bit only lane 2
+  bank 1's flag set. The picture ``runs/shiso_ckpt_eco_trial.png``
+  (``flow/shiso_ckpt_eco/image.tcl`` on eco-8's final database, the ECO's
+  cells highlighted) shows them in the north strip around the cycle-table
+  macros.
+
+Release build 6 (``scripts/release_1_2.sh`` in a fresh clone of 7cc03bf
+with an empty build folder, from 08:15:23) was stopped at 08:59:24 when
+eco-trial-3, which ran the same routing, had stopped on DRT-1231. By then
+the lane's stages had run (route 1,309 s at 12 threads), its ``final.odb``
+equalled release 1.1's to the byte (sha256 8fbc24ee...), and its sign-off
+read SIGNOFF PASS with 29 checks passed (lane-signoff-16); the lane's
+``--release`` run and release 1.1's top (in global routing) were stopped
+with it.
+
+What stands between this ECO and release 1.2's closure: ``nets_rerouted``
+(466 against 400), and one ``make signoff`` from an empty build folder at
+one commit with the release runs, hand-off and read-back after it. The
+changed nets alone are 389, so the old nets that the router must release
+or move to route them clean are what is over; fewer taps per bank or new
+cells placed where their wires find room are the ways left, and neither
+was tried.
+
+
 Release build 5, not ended
 --------------------------
 

@@ -34,9 +34,9 @@ Runs are listed in [runs/index.rst](runs/index.rst); release 1.1's builds and re
 | March BIST | passes on the final netlists | passes through the TAP on both final netlists, and a stuck read bit sets its flag alone; on release 1.2's top too, with IDCODE 0x25C4B001 | 212d144: checks-7; 44cabac: checks-eco-1 |
 | Scan shift | passes on the final netlists | the lane's 8 chains and the top's 36 chains pass on the final netlists; release 1.2's top chains pass on its final netlist | 212d144: checks-7; 44cabac: checks-eco-1 |
 | DRC and LVS | no class of error beyond a stock block's | lane 0 markers in the judged rules, LVS pass; top 0 markers in the judged rules on 156 of the die's 780 windows (244,497 in 20 rules that stock blocks also break), LVS open on 1,884 n-wells with no tap, which lie in the lanes (`tool:` row; the top's own wells pass, top-wells-4; signoff 1.6d unchanged, top-wells-5 and top-wells-6); release 1.2's top the same, with 245,510 markers in the 20 rules that are not judged | 212d144: lane-signoff-10; top-signoff-7; 44cabac: eco-signoff-1 |
-| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 491 added (489 by the patch, 1 hold buffer of the repair, 1 buffer of the last round), none moved, removed or resized; `frozen` 7 of 7 and `equiv` 6 of 6 | 44cabac: eco-5, eco-signoff-1 (release build 4) |
-| Release 1.2: nets rerouted | at most 400 | 3,111 routed by the stage (819 changed nets and every signal net of the 1,486 old cells on them), 2,929 counted as rerouted by the sign-off | 44cabac: eco-5, eco-signoff-1 |
-| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | every mode met; setup +11.3 ps at SS, 2.9 ps short of the target, on `steps_requested[1]` to `history_exhausted`, an old path with no new cell or rerouted net, slowed 10.2 ps by the coupling of new wires beside it; hold +5.2 ps at FF; the change's compare +106.8 ps; power 278.22 mW against 278.20 | 44cabac: eco-signoff-1, eco-5 |
+| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 491 added (489 by the patch, 1 hold buffer of the repair, 1 buffer of the last round), none moved, removed or resized; `frozen` 7 of 7 and `equiv` 6 of 6; the reworked stage on release build 5's start, not a release build: 125 added (124 by the patch, 1 hold buffer), none moved, removed or resized, `frozen` 7 of 7 and `equiv` 6 of 6 | 44cabac: eco-5, eco-signoff-1 (release build 4); 1e5d2bd: eco-8, eco-signoff-4 |
+| Release 1.2: nets rerouted | at most 400 | 3,111 routed by the stage (819 changed nets and every signal net of the 1,486 old cells on them), 2,929 counted as rerouted by the sign-off; the reworked stage: 466 counted by the sign-off (389 changed nets, 69 old nets released and 9 moved by the router), routing and DRC clean | 44cabac: eco-5, eco-signoff-1; 1e5d2bd: route-trial-2, eco-signoff-4 |
+| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | every mode met; setup +11.3 ps at SS, 2.9 ps short of the target, on `steps_requested[1]` to `history_exhausted`, an old path with no new cell or rerouted net, slowed 10.2 ps by the coupling of new wires beside it; hold +5.2 ps at FF; the change's compare +106.8 ps; power 278.22 mW against 278.20; the reworked stage: every mode met, setup +14.29 ps at SS, hold +5.26 ps at FF | 44cabac: eco-signoff-1, flat-12; 1e5d2bd: eco-signoff-4 |
 
 The skew, SLVT, hold buffer and scan figures are those of the project's own checks on the final databases (`make checks`), which read placement parasitics. `runs/signoff.csv` holds the sign-off figures of both levels from release 1.1's first build, against which the build of record's `record` check passed (top cell area +0.96%, wire length +0.18%); it was not renewed.
 
@@ -51,7 +51,7 @@ Signed off: the lane (lane-signoff-13, 28 checks, `record` 16 of 16, and lane-re
 Not signed off: the changed top, which reads SIGNOFF OPEN (eco-signoff-1): 30 checks passed, among them `frozen` 7 of 7 against release 1.1's routed top (ports, pins, pin order, outline, placement, clock tree), `equiv` 6 of 6 against the resynthesised RTL, `faults` 4 of 4, gate simulation, bench, coverage, mutants, slack in every mode at SS, TT and FF, electrical, DRC, IR drop, power and `lock`. Open are `lvs` on the lanes' 1,884 n-wells (the `tool:` row that release 1.1's top has) and `goals`, on 491 cells added against 150 and 2,929 nets rerouted against 400 (pending rows). At release, where no pending row applies, the same top reads SIGNOFF FAIL with 31 checks passed (`record` 17 of 17 against eco-signoff-1's rows, mutants 29 of 30 and 19 of 20) and failed only `lvs` wells and `goals` (eco-release-1). What stands:
 
 - The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the four faults of the change are caught.
-- The ECO stage has been reworked since release build 4 ([runs/release_1_2.rst](runs/release_1_2.rst), sections "The reworked ECO" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist (each bank's sum and carry nets, the host strobes, the ID load from `ahb_hrdata[8]`'s cone), checks every patched next state against the change by simulation, and writes the gate list that `patch.tcl` applies; `make patch_gates-selftest` refuses three wrong gate lists. `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets in a scratch copy in which every other wire is held as special shapes, releases an old net only where a DRC marker names it, and splices the wires back. Release build 5 ran this stage on release 1.1's rebuilt top (eco-6, 39a4b95): 133 cells, 407 nets routed, no router marker, setup +4.2 ps by the stage's extraction. Its sign-off (eco-signoff-2) passed `frozen` 7 of 7, slack in every mode (setup +4.25 ps at SS, hold +5.37 ps at FF), `record` and the four faults, met the goal of 150 added cells with 133, and failed `equiv` and `rtl` on `status_sticky[8]`, the routing and DRC checks, and `nets_rerouted` (407 against 400, new nets counted). The compare missed sums of 512 and more (a state the ring never reaches but equivalence compares), which the simulated check shared; at 3b11ea8 the check takes the RTL's own compare and the gate list has 142 cells (patch-gates-2). Through the stage (eco-7) that list passed `equiv` 6 of 6 and `frozen` 7 of 7 with 143 cells added and 438 nets rerouted (eco-signoff-3, `--only equiv,frozen,goals`), but the stage's extraction read setup -12.7 ps at SS on the compare, whose majority form is a level deeper; no full sign-off of it was run. The spliced routing left 106 corner-spacing violations and 10 shorts between routed and held nets, which the router did not report against the held shapes; the held routing is not usable until that is solved. The lane (SIGNOFF PASS, lane-signoff-14 and -15, lane-release-7, database release 1.1's to the byte) and release 1.1's rebuilt top (SIGNOFF OPEN on the wells alone, `record` 17 of 17, top-signoff-11) are signed off as before in that build.
+- The ECO stage has been reworked since release build 4, and is not yet through a release build ([runs/release_1_2.rst](runs/release_1_2.rst), sections "Release 1.2's ECO routed with real wires" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist, checks each bank's compare and every patched next state against the RTL's own compare by simulation, and writes the gate list that `patch.tcl` applies: 124 cells (`make patch_gates-selftest` refuses five wrong lists). `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets, in a scratch copy that keeps the routed nets near them as real wires, releasing an old net only at a marker or a pin without access; an earlier form that held the old wires as special shapes left 106 corner-spacing violations and 10 shorts (eco-signoff-2), because the router does not judge its wires against such shapes (drc-probe-1). `fix.tcl` gives new cells on a failing routed path their SLVT flavour, which changes no wire. On release build 5's start, by hand with the scripts of 1e5d2bd (eco-8, eco-signoff-4): 125 cells added, none moved, removed or resized; `equiv`, `rtl`, `frozen` 7 of 7, `routing`, `drc` and slack in every mode passed (setup +14.29 ps at SS, meeting the change's target of +14.2 ps, hold +5.26 ps at FF); open on the wells `tool:` row and on `nets_rerouted` (466 against 400: the 389 changed nets and 78 old nets that the router released or moved); `record` failed on cell area against release build 4's row of the changed top, which only a release build renews. Release build 6 (7cc03bf) was stopped after its lane signed off again (lane-signoff-16, the database release 1.1's to the byte), because the whole-top routing of that commit had stopped on DRT-1231 in a trial (eco-trial-3). A picture of eco-8 with the ECO's cells marked: [runs/shiso_ckpt_eco_trial.png](runs/shiso_ckpt_eco_trial.png).
 - In release build 4, the ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) added 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repaired only new cells and changed nets (one hold buffer). It routed 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
 - Timing after the ECO: setup +11.3 ps at SS, 2.9 ps short of the change's target of +14.2 ps, hold +5.2 ps at FF (target +2.9 ps), every mode met at SS, TT and FF. The worst path, `steps_requested[1]` to `history_exhausted`, holds no new cell and no rerouted net: it read +21.6 ps in release 1.1's top and lost 10.2 ps to the coupling capacitance of the ECO's new wires beside its nets, which the stage may not repair by resizing old cells. The change's own compare path reads +106.8 ps.
 - Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of all 36 chains through the top's ports, 37 of 37 items, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
@@ -73,9 +73,9 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
-- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage's first gate list met the cell goal (133) in eco-signoff-2 but failed `equiv`; the corrected list passes `equiv` with 143 cells (eco-signoff-3) but misses setup by 12.7 ps by the stage's extraction, and the held routing fails the sign-off's routing check and counts 407 and 438 nets.
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage meets the cell goal (125, eco-signoff-4) with routing, DRC, `equiv` and timing passing, but counts 466 rerouted nets: the 389 changed nets and 78 old nets that the router released or moved to route them clean among the real wires. Fewer taps per bank, or new cells placed where their wires find room, were not tried. No release build has yet run the reworked stage to its end: release build 6 was stopped after the lane's sign-off.
 - Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
-- Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage routes far fewer nets with every other wire held; in release build 5 its own extraction read +4.2 ps on the same path, and its routing failed the sign-off's routing check. `make checks-eco` does not include the physical figures, which were run by hand on the changed top (physical-eco-1, 14 of 14). In release build 4, release 1.1's hand-off was written (handoff-7) but its read-back was not run; the changed top's read-back was (handoff-eco-1).
+- Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps in its build of record. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage met the target by 0.09 ps (+14.29 ps, eco-signoff-4, after the SLVT swap of 8 new cells), which is no margin. `make checks-eco` does not include the physical figures, which were run by hand on the changed top of the build of record.
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
 - The 1,884 untapped n-wells in the top's run. They are the lanes' own (4 x 471), whose taps are inside `ckpt_lane`, which the top's run does not look into; the lane's own run passes wells, and the top's run on copies of the GDS without the lanes' cells passes wells (top-wells-3 and top-wells-4). signoff 1.6d reads the same 1,884 in release 1.1 (top-signoff-5 to top-signoff-7, top-release-2 and top-release-3, and top-wells-6, tried again on 2026-12-21). The row stays open with a `tool:` reason, so the top reads SIGNOFF OPEN, and its release run fails on this item.
 - The lane views read up to +3.1 ps of hold (scan outputs, SS) and +2.3 ps of setup (north outputs, FF) above flat timing at the lane pins in the build of record, against a bar of +2 ps (flat-8, `views:lane_pins` in `signoff/pending`); at TT the same build's views read up to +2.2 ps of setup (north outputs, `bist_fail[3]`) and +2.1 ps of hold (north inputs, `seq_pop_total[30]`), 8 items over the bar by up to 0.2 ps (flat-9, [runs/flat_timing_tt.rst](runs/flat_timing_tt.rst); the rebuilt top in release 1.2's build reads the same, flat-10); release 1.1's first build read +9.6 ps (flat-7), and release 1.0 +50.8 ps. Two corrections took most of it ([runs/flat_timing_view_error.rst](runs/flat_timing_view_error.rst)): flat timing's port budgets now count from the registers that the view session chose, and the view's clock pin holds the tap buffer's effective load. What is left: at FF the lanes are clocked about 1.5 ps early behind the view, whose registers are timed from an ideal edge at the tap buffers' slew, not from the buffer's edge through the lane's clock wire; output pins with long wires drive the top's net from the pin at the arc's lumped load (probed on `rec_valid`, 21.6 fF, in view-trial-5); and the lockup latches' outputs (`scan_out`) read late behind the view.
