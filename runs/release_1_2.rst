@@ -215,6 +215,9 @@ cells placed where their wires find room are the ways left, and neither
 was tried.
 
 
+CI at eb30aa6 (``bash .ci/run`` in a fresh clone with an empty HOME)
+passed in 846 s.
+
 Release build 5, not ended
 --------------------------
 
