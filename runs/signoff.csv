@@ -28,18 +28,3 @@ shiso_ckpt,setup_slack_ns,0.012148
 shiso_ckpt,synth_cells,8664
 shiso_ckpt,timed_endpoints,23747
 shiso_ckpt,wire_length_um,207192
-shiso_ckpt_eco,bench_restore_rate,16
-shiso_ckpt_eco,bench_write_rate,16
-shiso_ckpt_eco,cell_area_um2,2124.6
-shiso_ckpt_eco,core_area_um2,74724.2
-shiso_ckpt_eco,die_area_um2,74936.5
-shiso_ckpt_eco,excepted_endpoints,2022
-shiso_ckpt_eco,exceptions,27
-shiso_ckpt_eco,hold_slack_ns,0.00521
-shiso_ckpt_eco,max_delays_ns,16.5735
-shiso_ckpt_eco,period_ns,0.94118
-shiso_ckpt_eco,power_mw,278.221
-shiso_ckpt_eco,setup_slack_ns,0.01134
-shiso_ckpt_eco,synth_cells,8807
-shiso_ckpt_eco,timed_endpoints,23763
-shiso_ckpt_eco,wire_length_um,211828
