@@ -216,6 +216,34 @@ or move to route them clean are what is over; fewer taps per bank or new
 cells placed where their wires find room are the ways left, and neither
 was tried.
 
+Two routing trials followed on the same start, by hand at 7a9dfea in a
+trial folder with 8 threads, beside release build 7; neither is a
+release build and neither changed the stage:
+
+- Every round with all of the router's passes (route-trial-3,
+  ``ECO_ROUTE_ITERATIONS=16`` from the first round, the stage's 389 nets).
+  The first round stopped on DRT-1231 at the same scan enable pin after two
+  passes (1,085 and 179 markers over the scratch copy); ``route_held.py``
+  read the pin from the router's messages, put ``net5157`` on the list and
+  ended with status 3, as written at 1e5d2bd. The second round left 1,087,
+  191, 133, 8 and no marker after its first five passes (13.2 min), but the
+  router had moved 95 held nets: 485 nets spliced, against route-trial-2's
+  467, and the other 18,675 nets' wires equal to the input's. Letting the
+  router move held wires from the start costs more nets than releasing the
+  held nets at the first rounds' markers.
+- The listed nets' global routing guides each widened by one gcell on its
+  own layer (guide-trial-1, code in the trial folder only, the first round
+  alone): 123 markers and 49 held nets at them after two passes, against
+  133 and 57 in route-trial-2's first round at 12 threads. That saves a
+  handful of released nets, far from the 66 that the goal needs.
+
+The changed nets are 389 of the goal's 400, so the goal needs an old net
+released or moved for no more than 11 of them. On the start's netlist the
+16 compares take 13 to 15 tapped nets (236 in all) and 6 new cells each
+(96); the
+tapped nets are mostly the adder's own two-pin nets (median 2 pins and 3.5
+um of wire), while the released ones had a median of 4 pins and 8.2 um.
+
 
 CI at eb30aa6 (``bash .ci/run`` in a fresh clone with an empty HOME)
 passed in 846 s.

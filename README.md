@@ -51,7 +51,7 @@ Signed off: the lane (lane-signoff-13, 28 checks, `record` 16 of 16, and lane-re
 Not signed off: the changed top, which reads SIGNOFF OPEN (eco-signoff-1): 30 checks passed, among them `frozen` 7 of 7 against release 1.1's routed top (ports, pins, pin order, outline, placement, clock tree), `equiv` 6 of 6 against the resynthesised RTL, `faults` 4 of 4, gate simulation, bench, coverage, mutants, slack in every mode at SS, TT and FF, electrical, DRC, IR drop, power and `lock`. Open are `lvs` on the lanes' 1,884 n-wells (the `tool:` row that release 1.1's top has) and `goals`, on 491 cells added against 150 and 2,929 nets rerouted against 400 (pending rows). At release, where no pending row applies, the same top reads SIGNOFF FAIL with 31 checks passed (`record` 17 of 17 against eco-signoff-1's rows, mutants 29 of 30 and 19 of 20) and failed only `lvs` wells and `goals` (eco-release-1). What stands:
 
 - The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the four faults of the change are caught.
-- The ECO stage has been reworked since release build 4, and is not yet through a release build ([runs/release_1_2.rst](runs/release_1_2.rst), sections "Release 1.2's ECO routed with real wires" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist, checks each bank's compare and every patched next state against the RTL's own compare by simulation, and writes the gate list that `patch.tcl` applies: 124 cells (`make patch_gates-selftest` refuses five wrong lists). `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets, in a scratch copy that keeps the routed nets near them as real wires, releasing an old net only at a marker or a pin without access; an earlier form that held the old wires as special shapes left 106 corner-spacing violations and 10 shorts (eco-signoff-2), because the router does not judge its wires against such shapes (drc-probe-1). `fix.tcl` gives new cells on a failing routed path their SLVT flavour, which changes no wire. On release build 5's start, by hand with the scripts of 1e5d2bd (eco-8, eco-signoff-4): 125 cells added, none moved, removed or resized; `equiv`, `rtl`, `frozen` 7 of 7, `routing`, `drc` and slack in every mode passed (setup +14.29 ps at SS, meeting the change's target of +14.2 ps, hold +5.26 ps at FF); open on the wells `tool:` row and on `nets_rerouted` (466 against 400: the 389 changed nets and 78 old nets that the router released or moved); `record` failed on cell area against release build 4's row of the changed top, which only a release build renews. Release build 6 (7cc03bf) was stopped after its lane signed off again (lane-signoff-16, the database release 1.1's to the byte), because the whole-top routing of that commit had stopped on DRT-1231 in a trial (eco-trial-3). A picture of eco-8 with the ECO's cells marked: [runs/shiso_ckpt_eco_trial.png](runs/shiso_ckpt_eco_trial.png).
+- The ECO stage has been reworked since release build 4, and is not yet through a release build ([runs/release_1_2.rst](runs/release_1_2.rst), sections "Release 1.2's ECO routed with real wires" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist, checks each bank's compare and every patched next state against the RTL's own compare by simulation, and writes the gate list that `patch.tcl` applies: 124 cells (`make patch_gates-selftest` refuses five wrong lists). `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets, in a scratch copy that keeps the routed nets near them as real wires, releasing an old net only at a marker or a pin without access; an earlier form that held the old wires as special shapes left 106 corner-spacing violations and 10 shorts (eco-signoff-2), because the router does not judge its wires against such shapes (drc-probe-1). `fix.tcl` gives new cells on a failing routed path their SLVT flavour, which changes no wire. On release build 5's start, by hand with the scripts of 1e5d2bd (eco-8, eco-signoff-4): 125 cells added, none moved, removed or resized; `equiv`, `rtl`, `frozen` 7 of 7, `routing`, `drc` and slack in every mode passed (setup +14.29 ps at SS, meeting the change's target of +14.2 ps, hold +5.26 ps at FF); open on the wells `tool:` row and on `nets_rerouted` (466 against 400: the 389 changed nets and 78 old nets that the router released or moved); `record` failed on cell area against release build 4's rows of the changed top, which hold the 491-cell gate list and were taken out of `runs/signoff.csv` (e66de5a) so that the next release build records the present ECO's first rows. Release build 6 (7cc03bf) was stopped after its lane signed off again (lane-signoff-16, the database release 1.1's to the byte), because the whole-top routing of that commit had stopped on DRT-1231 in a trial (eco-trial-3). A picture of eco-8 with the ECO's cells marked: [runs/shiso_ckpt_eco_trial.png](runs/shiso_ckpt_eco_trial.png).
 - In release build 4, the ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) added 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repaired only new cells and changed nets (one hold buffer). It routed 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
 - Timing after the ECO: setup +11.3 ps at SS, 2.9 ps short of the change's target of +14.2 ps, hold +5.2 ps at FF (target +2.9 ps), every mode met at SS, TT and FF. The worst path, `steps_requested[1]` to `history_exhausted`, holds no new cell and no rerouted net: it read +21.6 ps in release 1.1's top and lost 10.2 ps to the coupling capacitance of the ECO's new wires beside its nets, which the stage may not repair by resizing old cells. The change's own compare path reads +106.8 ps.
 - Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of all 36 chains through the top's ports, 37 of 37 items, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
@@ -73,7 +73,7 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
-- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage meets the cell goal (125, eco-signoff-4) with routing, DRC, `equiv` and timing passing, but counts 466 rerouted nets: the 389 changed nets and 78 old nets that the router released or moved to route them clean among the real wires. Fewer taps per bank, or new cells placed where their wires find room, were not tried. No release build has yet run the reworked stage to its end: release build 6 was stopped after the lane's sign-off.
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage meets the cell goal (125, eco-signoff-4) with routing, DRC, `equiv` and timing passing, but counts 466 rerouted nets: the 389 changed nets and 78 old nets that the router released or moved to route them clean among the real wires. Letting the router move held wires from its first round moved 95 (485 nets, route-trial-3), and guides widened by a gcell released 49 held nets in the first round where 57 were (guide-trial-1); with 389 changed nets the goal leaves room for 11 old ones, so it needs fewer taps per bank (13 to 15 now) as well as fewer released nets, which were not tried. No release build has yet run the reworked stage to its end: release build 6 was stopped after the lane's sign-off, and release build 7 (7a9dfea) in the top's routing, because the stale rows of the changed top would have failed its `record` check.
 - Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
 - Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps in its build of record. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage met the target by 0.09 ps (+14.29 ps, eco-signoff-4, after the SLVT swap of 8 new cells), which is no margin. `make checks-eco` does not include the physical figures, which were run by hand on the changed top of the build of record.
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
