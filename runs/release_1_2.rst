@@ -236,6 +236,18 @@ release build and neither changed the stage:
   alone): 123 markers and 49 held nets at them after two passes, against
   133 and 57 in route-trial-2's first round at 12 threads. That saves a
   handful of released nets, far from the 66 that the goal needs.
+- Each M2 guide of a listed net given copies on M3 and M4 (guide-trial-2,
+  the same way, 4 threads, first round alone): 111 markers and 50 held
+  nets at them. In both guide trials about three markers in four lay on M2
+  (92 of 123, 77 of 111), where the cells' pins are reached; 45 of
+  guide-trial-1's markers were between a held and a tapped net, 31 between
+  a held and a new net.
+- Nets for fewer taps (patch-gates-probe-1, ``patch_gates.py``'s search by
+  simulation on the start's netlist, each bank): no net carries the bit-7
+  generate or its inverse, the carry out of bit 7, sum bit 0 or 7, sum bit
+  8, the saturation without the reverse decode, or "low byte not zero";
+  sum bit 6 is a net in banks 3, 4 and 13 alone, where the list already
+  uses it. The list's 13 to 15 taps a bank are what these nets allow.
 
 The changed nets are 389 of the goal's 400, so the goal needs an old net
 released or moved for no more than 11 of them. On the start's netlist the
