@@ -1400,8 +1400,12 @@ list, and the round is run again from the start in a new session (a second
 ``detailed_route`` in one session read stale guides). From the second
 round on the router also runs its later passes, which may move held
 wires, and each held net whose wire moved is spliced too and named in the
-list. A later pass that stops on an old pin without
-an access point (DRT-1231) puts that pin's net on the list. An old net on
+list. A pass that stops on an old pin without an access point (DRT-1231)
+puts that pin's net on the list, and the next round runs as many passes as
+the stopped one. Such a stop ended the first round after two passes in
+route-trial-3, and the round after it, with all passes, moved 95 held
+nets.
+An old net on
 the list is guided by the gcells of its own wire and pins, because its
 guides in the database predate the top's repair and miss some of its pins
 (DRT-0218). The routed wires are then copied into the ECO's database, net

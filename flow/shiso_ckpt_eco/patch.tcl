@@ -318,9 +318,11 @@ proc eco_global_route_start {} {
 
 # Detailed routing of the listed nets in a scratch copy that keeps every
 # routed net near them as it is (route_held.py), again with the nets that
-# it added to the list (status 3) or with markers between listed nets alone
-# (status 4); from the second round on with the router's later passes,
-# which may move held wires. Eight rounds at most.
+# it added to the list (status 3 for held nets at markers, 5 for a pin
+# without an access point) or with markers between listed nets alone
+# (status 4); from the round after the first one that ended its passes on,
+# with the router's later passes, which may move held wires. Eight rounds
+# at most.
 # The list then names every net whose wire changed.
 proc route_held {input nets output} {
   set ::env(ECO_ROUTE_IN) $input
@@ -335,13 +337,19 @@ proc route_held {input nets output} {
       break
     }
     set code [dict get $options -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code end] ni {3 4}} {
+    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code end] ni {3 4 5}} {
       error "route_held: round $round failed: $message"
     }
     # After the first round the router also runs its later passes: in a
     # trial, rounds of two passes each released from 57 held nets down to
-    # one, while about 40 markers between listed nets stayed.
-    set ::env(ECO_ROUTE_ITERATIONS) 16
+    # one, while about 40 markers between listed nets stayed. A round that
+    # stopped on a pin without an access point (status 5) had not ended its
+    # passes and does not count: with all passes from the round after such
+    # a stop, the router moved 95 held nets where rounds of two passes had
+    # released 68 and it then moved 9 (route-trial-3, route-trial-2).
+    if {[lindex $code end] != 5} {
+      set ::env(ECO_ROUTE_ITERATIONS) 16
+    }
     puts "route_held: round $round ended with status [lindex $code end]; routed again"
   }
   if {![file exists $output]} {

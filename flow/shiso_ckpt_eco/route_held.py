@@ -5,7 +5,7 @@ openroad -python, with ECO_ROUTE_IN (the placed database), ECO_ROUTE_NETS
 (the nets to route, one a line), ECO_ROUTE_OUT and ECO_ROUTE_ITERATIONS.
 A scratch copy keeps the routed nets near the listed ones as real wires and
 drops the rest; the routed wires are spliced into the input, and the run
-fails unless every other net's wire is unchanged. Status 3 or 4 asks the
+fails unless every other net's wire is unchanged. Status 3, 4 or 5 asks the
 caller for another round (see "detailed route" below).
 """
 import bisect
@@ -299,7 +299,9 @@ step_done("guides")
 # the router's later passes, which may move held wires: those nets are then
 # spliced too and counted. A later pass can stop on an old pin without an
 # access point (DRT-1231, seen on a scan enable pin when the whole top was
-# routed): that pin's net is added to the list, status 3.
+# routed): that pin's net is added to the list, status 5. Such a stop
+# comes before the round's passes have ended, so the caller runs the next
+# round with the same number of passes.
 route_iterations = int(os.environ.get("ECO_ROUTE_ITERATIONS", "2"))
 tcl("set_routing_layers -signal $signal_layers -clock $clock_layers")
 route_started = time.time()
@@ -325,7 +327,7 @@ if status != "0":
         file.write("\n".join(sorted(route_names | {name})) + "\n")
     print(f"route_held: {pin.group(1)} had no access point (DRT-1231); its net {name} added to "
           f"{os.environ['ECO_ROUTE_NETS']}; run again", flush=True)
-    sys.exit(3)
+    sys.exit(5)
 if not os.path.exists(drc_report):
     fail(f"the router wrote no marker report {drc_report}")
 with open(drc_report) as file:
