@@ -319,17 +319,18 @@ proc eco_global_route_start {} {
 # Detailed routing of the listed nets in a scratch copy that keeps every
 # routed net near them as it is (route_held.py), again with the nets that
 # it added to the list (status 3 for held nets at markers, 5 for a pin
-# without an access point) or with markers between listed nets alone
-# (status 4); from the round after the first one that ended its passes on,
-# with the router's later passes, which may move held wires. Eight rounds
-# at most.
+# without an access point), with more gcells' nets held where its wires had
+# left the held ones (status 3, the list's .region file), or with markers
+# between listed nets alone (status 4); from the round after the first one
+# that ended its passes on, with the router's later passes, which may move
+# held wires. Eight rounds at most.
 # The list then names every net whose wire changed.
 proc route_held {input nets output} {
   set ::env(ECO_ROUTE_IN) $input
   set ::env(ECO_ROUTE_NETS) $nets
   set ::env(ECO_ROUTE_OUT) $output
   set ::env(ECO_ROUTE_ITERATIONS) 2
-  file delete $output
+  file delete $output $nets.region
   for {set round 0} {$round < 8} {incr round} {
     set failed [catch {exec openroad -python -no_init -no_splash -exit -threads $::env(THREADS) \
       flow/shiso_ckpt_eco/route_held.py >@ stdout 2>@ stderr} message options]

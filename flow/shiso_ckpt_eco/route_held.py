@@ -234,6 +234,20 @@ for name in route_names:
         box = iterm.getBBox()
         mark(box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
+# Gcells that an earlier round found routed wires in, beyond the marked
+# ones (see "escape" below), are marked too.
+region_path = os.environ["ECO_ROUTE_NETS"] + ".region"
+region = set()
+if os.path.exists(region_path):
+    with open(region_path) as file:
+        for line in file:
+            i, j = (int(field) for field in line.split())
+            region.add((i, j))
+for i, j in region:
+    for di in range(-margin, margin + 1):
+        for dj in range(-margin, margin + 1):
+            marked.add((i + di, j + dj))
+
 held = 0
 dropped = 0
 rewired = 0
@@ -351,6 +365,39 @@ if markers:
     sys.exit(4)
 moved = sorted(name for name in held_names if shape_list(scratch.findNet(name).getWire()) != held_before[name])
 print(f"route_held: the router moved {len(moved)} held nets: {moved[:20]}", flush=True)
+
+# escape: the router's later passes may route a net, a moved held net above
+# all, out of the marked gcells, where the scratch copy has dropped the
+# other nets and the router saw none of them. In release build 8 two moved
+# nets shorted there with four dropped ones, and its sign-off's routing
+# check failed. Every new shape must lie in a gcell whose eight neighbours
+# are marked; otherwise those gcells join the region file and the round
+# runs again with the nets there held.
+escaped = set()
+escaped_nets = set()
+for name in sorted(route_names | set(moved)):
+    wire = scratch.findNet(name).getWire()
+    if wire is None:
+        continue
+    old_shapes = set(held_before.get(name, []))
+    for item, coordinates in wire_shapes(wire):
+        if (item.getName(),) + tuple(coordinates) in old_shapes:
+            continue
+        x1, y1, x2, y2 = shape_box(item, coordinates)
+        i1, i2 = gcell_range(x1, x2, grid_x)
+        j1, j2 = gcell_range(y1, y2, grid_y)
+        for i in range(i1, i2 + 1):
+            for j in range(j1, j2 + 1):
+                if any((i + di, j + dj) not in marked for di in (-1, 0, 1) for dj in (-1, 0, 1)):
+                    escaped.add((i, j))
+                    escaped_nets.add(name)
+if escaped:
+    with open(region_path, "a") as file:
+        for i, j in sorted(escaped):
+            file.write(f"{i} {j}\n")
+    print(f"route_held: {len(escaped_nets)} nets routed into {len(escaped)} gcells beside unmarked ones: "
+          f"{sorted(escaped_nets)[:20]}; those gcells added to {region_path}; run again", flush=True)
+    sys.exit(3)
 step_done("detailed route")
 
 # splice into the input
