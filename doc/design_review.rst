@@ -21,7 +21,7 @@ judged the routed top; the top's items below name what they passed and what
 they missed. The clean rebuild release-1 repeated every one of those figures
 (lane-signoff-7, top-signoff-4, flat-5, checks-4). Rows R15 to R20 are the
 hazards of release 1.2's ring overwrite status, each with what covers it on
-the patched RTL, and R21 and R22 those of its ECO. The runs that they name are those of release 1.2's bench,
+the patched RTL, and R21 to R23 those of its ECO. The runs that they name are those of release 1.2's bench,
 which passed all twelve of them (``signoff run signoff/shiso_ckpt_eco.toml
 --only lock,design,bench``), and the faults are those of
 ``signoff/shiso_ckpt_eco.toml``, each caught by that bench in ``signoff``'s
@@ -324,3 +324,19 @@ netlist (eco-signoff-1, checks-eco-1).
        held wires, eco-signoff-2); the router's own check showed that it
        does not judge its wires against special shapes, and the scratch
        copy now keeps real wires
+   * - R23
+     - The scratch copy keeps only the nets near the listed ones. A held
+       net that the router's later passes move, or a listed net, can be
+       routed out to where the copy dropped the other nets, which the
+       router then never sees.
+     - High
+     - ``route_held.py`` checks every new wire shape: each must lie in a
+       gcell whose eight neighbours are marked; otherwise the gcells go to
+       a region file and the round runs again with their nets held. The
+       round after a DRT-1231 stop keeps two passes, so held nets are
+       released at markers before the later passes may move them.
+     - Release build 8's changed top failed the sign-off's routing and LVS
+       checks on four shorts of two moved held nets with dropped nets
+       (eco-signoff-5). The test, applied after the fact, finds those two
+       nets among eight on that result and one net on route-trial-2's
+       (escape-probe-1). Not yet through a release build.

@@ -1403,8 +1403,13 @@ wires, and each held net whose wire moved is spliced too and named in the
 list. A pass that stops on an old pin without an access point (DRT-1231)
 puts that pin's net on the list, and the next round runs as many passes as
 the stopped one. Such a stop ended the first round after two passes in
-route-trial-3, and the round after it, with all passes, moved 95 held
-nets.
+route-trial-3 and release build 8, and the round after it, with all
+passes, moved 95 held nets. The scratch copy holds no net away from the
+listed ones, so a wire that a later pass routes out there meets nets that
+the router never saw: in release build 8 two moved held nets shorted so.
+Every new wire shape must therefore lie in a gcell whose eight neighbours
+are marked; otherwise those gcells are written to a region file beside the
+list, and the round runs again with their nets held.
 An old net on
 the list is guided by the gcells of its own wire and pins, because its
 guides in the database predate the top's repair and miss some of its pins

@@ -6,7 +6,7 @@ Shiso-CKPT is the reversible-state checkpoint block of the emulator chip. It kee
 
 The picture is release 1.2's routed top from its build of record (release build 4 at 44cabac, eco-5), drawn by `make eco-image` (`flow/shiso_ckpt_eco/image.tcl`) from its final database, cells only, with the ECO's cells highlighted. [runs/shiso_ckpt_final.png](runs/shiso_ckpt_final.png) shows release 1.1's routed top, signal wires only, and [runs/ckpt_lane_final.png](runs/ckpt_lane_final.png) the routed lane.
 
-**Release 1.2's lane is signed off (SIGNOFF PASS); its top reads SIGNOFF OPEN, not signed off.** Release 1.2 adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its build of record, release build 4 at 44cabac, ran `scripts/release_1_2.sh` from an empty build folder: release 1.1's lane and top rebuilt, the ECO stage on that top, and the sign-off of all three in one `make -j2 signoff THREADS=12` (4 h 9 min), then the release runs, both hand-offs and the read-back. The changed top passed 30 checks, `frozen` and `equiv` among them, with setup +11.3 ps at SS and hold +5.2 ps at FF (eco-signoff-1). Open are the lanes' 1,884 n-wells in `lvs` (the `tool:` row that release 1.1's top has) and the change's goals: 491 cells added against 150 and 2,929 nets rerouted against 400. Setup misses the change's own target of +14.2 ps by 2.9 ps, on an old path slowed by the coupling of new wires. Its `--release` run reads SIGNOFF FAIL on those two items alone, since no pending row applies at a release (eco-release-1). The lane's database is release 1.1's to the byte, and it reads SIGNOFF PASS (lane-signoff-13, lane-release-6). The ECO stage has since been reworked to tap the adders' own nets and to route only the changed nets with every other wire held; in release build 5 its changed top failed `equiv` on the compare and the routing check on the held routing (below), so release build 4 stays the build of record.
+**Release 1.2's lane is signed off (SIGNOFF PASS); its top reads SIGNOFF OPEN, not signed off.** Release 1.2 adds `STATUS` bit 8, `RING_OVERWRITE`, with its enable in `IRQ_ENABLE` bit 8, the `ID` revision field (0x5C4B0101) and the TAP's `IDCODE` version 2 (0x25C4B001), as a functional ECO on release 1.1's routed top ([runs/release_1_2.rst](runs/release_1_2.rst)). Its build of record, release build 4 at 44cabac, ran `scripts/release_1_2.sh` from an empty build folder: release 1.1's lane and top rebuilt, the ECO stage on that top, and the sign-off of all three in one `make -j2 signoff THREADS=12` (4 h 9 min), then the release runs, both hand-offs and the read-back. The changed top passed 30 checks, `frozen` and `equiv` among them, with setup +11.3 ps at SS and hold +5.2 ps at FF (eco-signoff-1). Open are the lanes' 1,884 n-wells in `lvs` (the `tool:` row that release 1.1's top has) and the change's goals: 491 cells added against 150 and 2,929 nets rerouted against 400. Setup misses the change's own target of +14.2 ps by 2.9 ps, on an old path slowed by the coupling of new wires. Its `--release` run reads SIGNOFF FAIL on those two items alone, since no pending row applies at a release (eco-release-1). The lane's database is release 1.1's to the byte, and it reads SIGNOFF PASS (lane-signoff-13, lane-release-6). The ECO stage has since been reworked to tap the adders' own nets and to route only the changed nets with every other wire held; in release build 5 its changed top failed `equiv` on the compare and the routing check on the held routing, and in release build 8 (e66de5a), the first release build to run the reworked stage to its end, the routing check again, on four shorts between moved held nets and nets that the stage's scratch copy had left out (eco-signoff-5, below), so release build 4 stays the build of record.
 
 Release 1.1's top, rebuilt from the same checkout in release 1.2's build of record, reads SIGNOFF OPEN on the lanes' n-wells alone, with its `record` check passing against release 1.1's rows of `runs/signoff.csv` and the build of record's figures (top-signoff-10). Release 1.1's build of record is one `make -j2 signoff THREADS=12` at 212d144 ([runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 (release-1, f1f0ca2) is described in [runs/release_1.rst](runs/release_1.rst). RTL freeze is declared at aaaf340, and release 1.2's RTL change is the patch `eco/ring_overwrite.patch` on it.
 
@@ -34,9 +34,9 @@ Runs are listed in [runs/index.rst](runs/index.rst); release 1.1's builds and re
 | March BIST | passes on the final netlists | passes through the TAP on both final netlists, and a stuck read bit sets its flag alone; on release 1.2's top too, with IDCODE 0x25C4B001 | 212d144: checks-7; 44cabac: checks-eco-1 |
 | Scan shift | passes on the final netlists | the lane's 8 chains and the top's 36 chains pass on the final netlists; release 1.2's top chains pass on its final netlist | 212d144: checks-7; 44cabac: checks-eco-1 |
 | DRC and LVS | no class of error beyond a stock block's | lane 0 markers in the judged rules, LVS pass; top 0 markers in the judged rules on 156 of the die's 780 windows (244,497 in 20 rules that stock blocks also break), LVS open on 1,884 n-wells with no tap, which lie in the lanes (`tool:` row; the top's own wells pass, top-wells-4; signoff 1.6d unchanged, top-wells-5 and top-wells-6); release 1.2's top the same, with 245,510 markers in the 20 rules that are not judged | 212d144: lane-signoff-10; top-signoff-7; 44cabac: eco-signoff-1 |
-| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 491 added (489 by the patch, 1 hold buffer of the repair, 1 buffer of the last round), none moved, removed or resized; `frozen` 7 of 7 and `equiv` 6 of 6; the reworked stage on release build 5's start, not a release build: 125 added (124 by the patch, 1 hold buffer), none moved, removed or resized, `frozen` 7 of 7 and `equiv` 6 of 6 | 44cabac: eco-5, eco-signoff-1 (release build 4); 1e5d2bd: eco-8, eco-signoff-4 |
-| Release 1.2: nets rerouted | at most 400 | 3,111 routed by the stage (819 changed nets and every signal net of the 1,486 old cells on them), 2,929 counted as rerouted by the sign-off; the reworked stage: 466 counted by the sign-off (389 changed nets, 69 old nets released and 9 moved by the router), routing and DRC clean | 44cabac: eco-5, eco-signoff-1; 1e5d2bd: route-trial-2, eco-signoff-4 |
-| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | every mode met; setup +11.3 ps at SS, 2.9 ps short of the target, on `steps_requested[1]` to `history_exhausted`, an old path with no new cell or rerouted net, slowed 10.2 ps by the coupling of new wires beside it; hold +5.2 ps at FF; the change's compare +106.8 ps; power 278.22 mW against 278.20; the reworked stage: every mode met, setup +14.29 ps at SS, hold +5.26 ps at FF | 44cabac: eco-signoff-1, flat-12; 1e5d2bd: eco-signoff-4 |
+| Release 1.2: cells added, moved, removed | at most 150 added, none moved or removed | 491 added (489 by the patch, 1 hold buffer of the repair, 1 buffer of the last round), none moved, removed or resized; `frozen` 7 of 7 and `equiv` 6 of 6; the reworked stage on release build 5's start, not a release build: 125 added (124 by the patch, 1 hold buffer), none moved, removed or resized, `frozen` 7 of 7 and `equiv` 6 of 6; release build 8: the same 125, `frozen` and `equiv` passing, but the routing check failed | 44cabac: eco-5, eco-signoff-1 (release build 4); 1e5d2bd: eco-8, eco-signoff-4; e66de5a: eco-9, eco-signoff-5 (release build 8) |
+| Release 1.2: nets rerouted | at most 400 | 3,111 routed by the stage (819 changed nets and every signal net of the 1,486 old cells on them), 2,929 counted as rerouted by the sign-off; the reworked stage: 466 counted by the sign-off (389 changed nets, 69 old nets released and 9 moved by the router), routing and DRC clean; release build 8: 485 (95 held nets moved after a DRT-1231 stop), with 4 shorts | 44cabac: eco-5, eco-signoff-1; 1e5d2bd: route-trial-2, eco-signoff-4; e66de5a: eco-signoff-5 |
+| Release 1.2: timing after the ECO | every mode met at SS, TT and FF; setup at SS at least +14.2 ps, hold at FF at least +2.9 ps | every mode met; setup +11.3 ps at SS, 2.9 ps short of the target, on `steps_requested[1]` to `history_exhausted`, an old path with no new cell or rerouted net, slowed 10.2 ps by the coupling of new wires beside it; hold +5.2 ps at FF; the change's compare +106.8 ps; power 278.22 mW against 278.20; the reworked stage: every mode met, setup +14.29 ps at SS, hold +5.26 ps at FF; release build 8: every mode met, setup +14.6 ps at SS, hold +4.4 ps at FF, 278.21 mW, on a top whose routing check failed | 44cabac: eco-signoff-1, flat-12; 1e5d2bd: eco-signoff-4; e66de5a: eco-signoff-5 |
 
 The skew, SLVT, hold buffer and scan figures are those of the project's own checks on the final databases (`make checks`), which read placement parasitics. `runs/signoff.csv` holds the sign-off figures of both levels from release 1.1's first build, against which the build of record's `record` check passed (top cell area +0.96%, wire length +0.18%); it was not renewed.
 
@@ -51,7 +51,7 @@ Signed off: the lane (lane-signoff-13, 28 checks, `record` 16 of 16, and lane-re
 Not signed off: the changed top, which reads SIGNOFF OPEN (eco-signoff-1): 30 checks passed, among them `frozen` 7 of 7 against release 1.1's routed top (ports, pins, pin order, outline, placement, clock tree), `equiv` 6 of 6 against the resynthesised RTL, `faults` 4 of 4, gate simulation, bench, coverage, mutants, slack in every mode at SS, TT and FF, electrical, DRC, IR drop, power and `lock`. Open are `lvs` on the lanes' 1,884 n-wells (the `tool:` row that release 1.1's top has) and `goals`, on 491 cells added against 150 and 2,929 nets rerouted against 400 (pending rows). At release, where no pending row applies, the same top reads SIGNOFF FAIL with 31 checks passed (`record` 17 of 17 against eco-signoff-1's rows, mutants 29 of 30 and 19 of 20) and failed only `lvs` wells and `goals` (eco-release-1). What stands:
 
 - The RTL change is the patch `eco/ring_overwrite.patch`, applied by `make eco-source` to a copy. On the patched RTL the bench passes 12 of 12 runs with coverage 97.9% of lines and mutants 29 of 30 and 19 of 20, and the four faults of the change are caught.
-- The ECO stage has been reworked since release build 4, and is not yet through a release build ([runs/release_1_2.rst](runs/release_1_2.rst), sections "Release 1.2's ECO routed with real wires" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist, checks each bank's compare and every patched next state against the RTL's own compare by simulation, and writes the gate list that `patch.tcl` applies: 124 cells (`make patch_gates-selftest` refuses five wrong lists). `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets, in a scratch copy that keeps the routed nets near them as real wires, releasing an old net only at a marker or a pin without access; an earlier form that held the old wires as special shapes left 106 corner-spacing violations and 10 shorts (eco-signoff-2), because the router does not judge its wires against such shapes (drc-probe-1). `fix.tcl` gives new cells on a failing routed path their SLVT flavour, which changes no wire. On release build 5's start, by hand with the scripts of 1e5d2bd (eco-8, eco-signoff-4): 125 cells added, none moved, removed or resized; `equiv`, `rtl`, `frozen` 7 of 7, `routing`, `drc` and slack in every mode passed (setup +14.29 ps at SS, meeting the change's target of +14.2 ps, hold +5.26 ps at FF); open on the wells `tool:` row and on `nets_rerouted` (466 against 400: the 389 changed nets and 78 old nets that the router released or moved); `record` failed on cell area against release build 4's rows of the changed top, which hold the 491-cell gate list and were taken out of `runs/signoff.csv` (e66de5a) so that the next release build records the present ECO's first rows. Release build 6 (7cc03bf) was stopped after its lane signed off again (lane-signoff-16, the database release 1.1's to the byte), because the whole-top routing of that commit had stopped on DRT-1231 in a trial (eco-trial-3). A picture of eco-8 with the ECO's cells marked: [runs/shiso_ckpt_eco_trial.png](runs/shiso_ckpt_eco_trial.png).
+- The ECO stage has been reworked since release build 4, and no release build has yet passed with it ([runs/release_1_2.rst](runs/release_1_2.rst), sections "Release 1.2's ECO routed with real wires", "Release build 8, failed on routing" and "Release build 5, not ended"). `flow/shiso_ckpt_eco/patch_gates.py` finds the nets that the patch taps by simulating the start's netlist, checks each bank's compare and every patched next state against the RTL's own compare by simulation, and writes the gate list that `patch.tcl` applies: 124 cells (`make patch_gates-selftest` refuses five wrong lists). `flow/shiso_ckpt_eco/route_held.py` routes only the changed nets, in a scratch copy that keeps the routed nets near them as real wires, releasing an old net only at a marker or a pin without access; an earlier form that held the old wires as special shapes left 106 corner-spacing violations and 10 shorts (eco-signoff-2), because the router does not judge its wires against such shapes (drc-probe-1). `fix.tcl` gives new cells on a failing routed path their SLVT flavour, which changes no wire. On release build 5's start, by hand with the scripts of 1e5d2bd (eco-8, eco-signoff-4): 125 cells added, none moved, removed or resized; `equiv`, `rtl`, `frozen` 7 of 7, `routing`, `drc` and slack in every mode passed (setup +14.29 ps at SS, meeting the change's target of +14.2 ps, hold +5.26 ps at FF); open on the wells `tool:` row and on `nets_rerouted` (466 against 400: the 389 changed nets and 78 old nets that the router released or moved); `record` failed on cell area against release build 4's rows of the changed top, which hold the 491-cell gate list and were taken out of `runs/signoff.csv` (e66de5a) so that the next release build records the present ECO's first rows. Release build 6 (7cc03bf) was stopped after its lane signed off again (lane-signoff-16, the database release 1.1's to the byte), because the whole-top routing of that commit had stopped on DRT-1231 in a trial (eco-trial-3). A picture of eco-8 with the ECO's cells marked: [runs/shiso_ckpt_eco_trial.png](runs/shiso_ckpt_eco_trial.png).
 - In release build 4, the ECO stage (`flow/shiso_ckpt_eco/eco.tcl`, patch `flow/shiso_ckpt_eco/patch.tcl`, routing `route.tcl`, last round `fix.tcl`) added 489 LVT cells, two of them scan flops on `STATUS` bit 7's clock net stitched into top chain 33, and repaired only new cells and changed nets (one hold buffer). It routed 3,111 nets again (the changed nets and every signal net of the 1,486 old cells on them), which ended clean in 42.5 min, and its last round put a buffer on the one tapped register output near the slew limit (`_00672_`, 348.7 ps against 320 ps). No old cell moved, was removed or was resized. The stage took 75.2 min (eco-5).
 - Timing after the ECO: setup +11.3 ps at SS, 2.9 ps short of the change's target of +14.2 ps, hold +5.2 ps at FF (target +2.9 ps), every mode met at SS, TT and FF. The worst path, `steps_requested[1]` to `history_exhausted`, holds no new cell and no rerouted net: it read +21.6 ps in release 1.1's top and lost 10.2 ps to the coupling capacitance of the ECO's new wires beside its nets, which the stage may not repair by resizing old cells. The change's own compare path reads +106.8 ps.
 - Flat timing of the changed top passes with the view-error bar open as in release 1.1 (flat-12: +11.3 ps setup at SS, +2.9 ps hold at FF), and its own checks pass on its final netlist (checks-eco-1: scan shift of all 36 chains through the top's ports, 37 of 37 items, four-state reset 34 of 34, BIST through the TAP with IDCODE 0x25C4B001, and with a stuck read bit).
@@ -73,7 +73,7 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
-- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage meets the cell goal (125, eco-signoff-4) with routing, DRC, `equiv` and timing passing, but counts 466 rerouted nets: the 389 changed nets and 78 old nets that the router released or moved to route them clean among the real wires. Letting the router move held wires from its first round moved 95 (485 nets, route-trial-3), and guides widened by a gcell released 49 held nets in the first round where 57 were (guide-trial-1); with 389 changed nets the goal leaves room for 11 old ones, so it needs fewer taps per bank (13 to 15 now) as well as fewer released nets, which were not tried. No release build has yet run the reworked stage to its end: release build 6 was stopped after the lane's sign-off, and release build 7 (7a9dfea) in the top's routing, because the stale rows of the changed top would have failed its `record` check.
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage meets the cell goal (125, eco-signoff-4) with routing, DRC, `equiv` and timing passing, but counts 466 rerouted nets: the 389 changed nets and 78 old nets that the router released or moved to route them clean among the real wires. Letting the router move held wires from its first round moved 95 (485 nets, route-trial-3), and guides widened by a gcell released 49 held nets in the first round where 57 were (guide-trial-1); with 389 changed nets the goal leaves room for 11 old ones, so it needs fewer taps per bank (13 to 15 now) as well as fewer released nets, which were not tried. Release build 6 was stopped after the lane's sign-off, and release build 7 (7a9dfea) in the top's routing, because the stale rows of the changed top would have failed its `record` check. Release build 8 (e66de5a) counted 485 and failed the routing check (eco-signoff-5): after a DRT-1231 stop in the first round the second ran all the router's passes, which moved 95 held nets, and two of them shorted with nets that the scratch copy had dropped, which the router never saw. Since f726598 a round whose new wires reach gcells beside dropped nets runs again with those gcells' nets held, and since 313ba7b the round after a DRT-1231 stop keeps two passes; the escape test finds the two shorting nets among eight on release build 8's result (escape-probe-1), and neither change has been through a release build.
 - Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
 - Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps in its build of record. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage met the target by 0.09 ps (+14.29 ps, eco-signoff-4, after the SLVT swap of 8 new cells), which is no margin. `make checks-eco` does not include the physical figures, which were run by hand on the changed top of the build of record.
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
