@@ -130,7 +130,7 @@ programs and design file are unchanged since its build of record. Release
 `designs/shiso_ckpt_eco.json`, whose changed files lie in
 `build/eco/source`). `make -j2 signoff THREADS=12` builds and signs off both.
 
-CI (`bash .ci/run`) ran end to end in a fresh clone of 8361f6e in 14.2 min (852 s) with an empty HOME on an otherwise idle machine and passed (19.6 min at 92846cb beside the lane's route at 12 threads); it runs release 1.2's bench, coverage and mutants after `make eco-source` too. In a fresh clone the lock check reports not applicable when the folder of locked limits is not beside the checkout (in that run it was, and lock passed). `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on the build of record's final netlists passes with the view-error bar open under `signoff/pending` (flat-8). On the build of record's hand-off, `make handoff-readback` passed with the view-error bar open under `signoff/pending` (handoff-6). `make flat-timing-selftest`'s cases, run by the commands of `flow/shiso_ckpt.mk` on release 1.1's first build (the netlists of cb502eb) with the scripts of ca83d0b, failed as they must: the late clock (WNS -557.9 ps), the net without parasitics (1 driven net without parasitics), the lane view clocked 20 ps late (east outputs' hold +23.9 ps over the bar) and flat sessions that chose their own reference registers (`FAIL flat view reference/func/SS`). On the build of record's hand-off, `make handoff-readback-selftest` failed its three bad inputs as it must (the late clock read +50.7 ps of west setup). Outputs go to `build/`, which each checkout makes for itself.
+CI (`bash .ci/run`) ran end to end in a fresh clone of 8361f6e in 14.2 min (852 s) with an empty HOME on an otherwise idle machine and passed (19.6 min at 92846cb beside the lane's route at 12 threads; at 75527dc it passed in 19.2 min, 1,150 s, beside release build 8's last steps and a routing trial); it runs release 1.2's bench, coverage and mutants after `make eco-source` too. In a fresh clone the lock check reports not applicable when the folder of locked limits is not beside the checkout (in that run it was, and lock passed). `make proofs` passes, and `make proofs-selftest` fails as it must. `make flat-timing` on the build of record's final netlists passes with the view-error bar open under `signoff/pending` (flat-8). On the build of record's hand-off, `make handoff-readback` passed with the view-error bar open under `signoff/pending` (handoff-6). `make flat-timing-selftest`'s cases, run by the commands of `flow/shiso_ckpt.mk` on release 1.1's first build (the netlists of cb502eb) with the scripts of ca83d0b, failed as they must: the late clock (WNS -557.9 ps), the net without parasitics (1 driven net without parasitics), the lane view clocked 20 ps late (east outputs' hold +23.9 ps over the bar) and flat sessions that chose their own reference registers (`FAIL flat view reference/func/SS`). On the build of record's hand-off, `make handoff-readback-selftest` failed its three bad inputs as it must (the late clock read +50.7 ps of west setup). Outputs go to `build/`, which each checkout makes for itself.
 
 ## Repository
 
