@@ -339,4 +339,6 @@ netlist (eco-signoff-1, checks-eco-1).
        checks on four shorts of two moved held nets with dropped nets
        (eco-signoff-5). The test, applied after the fact, finds those two
        nets among eight on that result and one net on route-trial-2's
-       (escape-probe-1). Not yet through a release build.
+       (escape-probe-1). In escape-trial-1 the test sent one round
+       again and the next passed it, with no router marker. Not yet
+       through a release build or the sign-off.

@@ -73,7 +73,7 @@ Not signed off: the top. In the build of record it passed 30 checks of `signoff`
 
 Open:
 
-- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage meets the cell goal (125, eco-signoff-4) with routing, DRC, `equiv` and timing passing, but counts 466 rerouted nets: the 389 changed nets and 78 old nets that the router released or moved to route them clean among the real wires. Letting the router move held wires from its first round moved 95 (485 nets, route-trial-3), and guides widened by a gcell released 49 held nets in the first round where 57 were (guide-trial-1); with 389 changed nets the goal leaves room for 11 old ones, so it needs fewer taps per bank (13 to 15 now) as well as fewer released nets, which were not tried. Release build 6 was stopped after the lane's sign-off, and release build 7 (7a9dfea) in the top's routing, because the stale rows of the changed top would have failed its `record` check. Release build 8 (e66de5a) counted 485 and failed the routing check (eco-signoff-5): after a DRT-1231 stop in the first round the second ran all the router's passes, which moved 95 held nets, and two of them shorted with nets that the scratch copy had dropped, which the router never saw. Since f726598 a round whose new wires reach gcells beside dropped nets runs again with those gcells' nets held, and since 313ba7b the round after a DRT-1231 stop keeps two passes; the escape test finds the two shorting nets among eight on release build 8's result (escape-probe-1), and neither change has been through a release build.
+- Release 1.2's goals of at most 150 added cells and 400 rerouted nets are missed in its build of record (`shiso_ckpt_eco:goals:cells_added` and `nets_rerouted` in `signoff/pending`; 491 cells and 2,929 nets in eco-signoff-1). The reworked stage meets the cell goal (125, eco-signoff-4) with routing, DRC, `equiv` and timing passing, but counts 466 rerouted nets: the 389 changed nets and 78 old nets that the router released or moved to route them clean among the real wires. Letting the router move held wires from its first round moved 95 (485 nets, route-trial-3), and guides widened by a gcell released 49 held nets in the first round where 57 were (guide-trial-1); with 389 changed nets the goal leaves room for 11 old ones, so it needs fewer taps per bank (13 to 15 now) as well as fewer released nets, which were not tried. Release build 6 was stopped after the lane's sign-off, and release build 7 (7a9dfea) in the top's routing, because the stale rows of the changed top would have failed its `record` check. Release build 8 (e66de5a) counted 485 and failed the routing check (eco-signoff-5): after a DRT-1231 stop in the first round the second ran all the router's passes, which moved 95 held nets, and two of them shorted with nets that the scratch copy had dropped, which the router never saw. Since f726598 a round whose new wires reach gcells beside dropped nets runs again with those gcells' nets held, and since 313ba7b the round after a DRT-1231 stop keeps two passes; the escape test finds the two shorting nets among eight on release build 8's result (escape-probe-1); on release build 8's placed database the routing at f726598 sent one round again on the test, then ended clean with 465 nets spliced (escape-trial-1, not signed off), and neither change has been through a release build.
 - Release 1.2's top holds release 1.1's lanes, so its run counts the same 1,884 lane n-wells (`shiso_ckpt_eco:lvs:wells`, a `tool:` row as below).
 - Release 1.2's setup at SS (+11.3 ps) misses the change's own target of +14.2 ps by 2.9 ps in its build of record. The path, `steps_requested[1]` to `history_exhausted`, holds no new cell or rerouted net; it lost 10.2 ps to the coupling capacitance of the ECO's wires beside its nets, and the stage may not resize or move old cells. The reworked stage met the target by 0.09 ps (+14.29 ps, eco-signoff-4, after the SLVT swap of 8 new cells), which is no margin. `make checks-eco` does not include the physical figures, which were run by hand on the changed top of the build of record.
 - The ECO stage repeats lines of release 1.1's stage scripts (`flow/shiso_ckpt/eco.tcl`, `load.tcl`, `finish.tcl`: the extraction session, the repair session's reading, the net pin list and the routed timing report), which stay as they are so that release 1.1 rebuilds (`duplicates --change`).
