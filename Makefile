@@ -35,9 +35,8 @@ gate-selftest: build/ckpt_lane/place.odb
 	else echo "gate-selftest: the gate refused the unmatched constraint, as it must"; fi
 -include flow/checks.mk
 
-# continuous integration: bench, coverage and mutants at both levels and on
-# release 1.2's changed top, the lane and the top through placement with their
-# gates, and the early sign-off runs
+# continuous integration: bench, coverage and mutants at both levels, the lane
+# and the top through placement with their gates, and the early sign-off runs
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-lane ci-top
@@ -47,8 +46,6 @@ ci: ci-function ci-lane ci-top
 ci-function:
 	signoff run signoff/shiso_ckpt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/shiso_ckpt_function
 	signoff run signoff/ckpt_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ckpt_lane_function
-	$(MAKE) eco-source
-	signoff run signoff/shiso_ckpt_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/shiso_ckpt_eco_function
 
 ci-lane: lane-place lane-gate gate-selftest
 	signoff run signoff/ckpt_lane.toml --early build/ckpt_lane/place.odb --out $(CI_OUT)/ckpt_lane_early
@@ -76,11 +73,14 @@ proofs-selftest:
 # netlists and databases
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-checks top-flow handoff signoff-top-eco signoff-checks-eco
-signoff: signoff-lane signoff-top signoff-checks signoff-top-eco signoff-checks-eco
+# SIGNOFF_RECORD=--record renews both levels' rows of runs/signoff.csv
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff signoff-lane signoff-top signoff-checks top-flow handoff
+signoff: signoff-lane signoff-top signoff-checks
 
 signoff-lane: lane-gds
-	signoff run signoff/ckpt_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ckpt_lane
+	signoff run signoff/ckpt_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ckpt_lane $(SIGNOFF_RECORD)
 
 # The lane's views come from its final database here, named outright: the
 # default source is the lane's latest database at the time make starts, which
@@ -90,7 +90,7 @@ top-flow: lane-gds top-synth
 	$(MAKE) lane-abstract top-gds LANE_VIEW_SOURCE=build/ckpt_lane/final.odb
 
 signoff-top: signoff-lane top-flow
-	signoff run signoff/shiso_ckpt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/shiso_ckpt
+	signoff run signoff/shiso_ckpt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/shiso_ckpt $(SIGNOFF_RECORD)
 
 FINAL_NETLISTS = build/shiso_ckpt/final.v build/ckpt_lane/final.v
 
@@ -99,29 +99,6 @@ signoff-checks: signoff-lane signoff-top
 	$(MAKE) check-scan_shift-lane check-scan_shift-top check-physical-lane check-physical-top \
 	  LANE_CHECK_DB=build/ckpt_lane/final.odb TOP_CHECK_DB=build/shiso_ckpt/final.odb
 	$(MAKE) check-reset_xcheck check-bist_netlist CHECK_NETLISTS="$(FINAL_NETLISTS)"
-
-# Release 1.2: the changed top after release 1.1's, in a sign-off folder of
-# its own beside a link to the lane's run, as the read-back of its views
-# expects both levels under one folder.
-SIGNOFF_ECO_OUT := build/signoff_eco
-# The first run of the changed top records its figures, since runs/signoff.csv
-# has no row for it until that run's file is committed.
-SIGNOFF_ECO_RECORD ?= $(if $(shell grep -s '^shiso_ckpt_eco,' runs/signoff.csv),,--record)
-
-# The ECO's stages are made after the top's flow and the lane's sign-off, in a
-# make of their own: as prerequisites, make -j2 would build the top's stages
-# beside top-flow's own make, and with the lane's views from the wrong
-# database. They run beside the top's sign-off, which only reads the build.
-signoff-top-eco: signoff-lane top-flow
-	$(MAKE) eco-gds eco-source
-	mkdir -p $(SIGNOFF_ECO_OUT)
-	ln -sfn ../signoff/ckpt_lane $(SIGNOFF_ECO_OUT)/ckpt_lane
-	signoff run signoff/shiso_ckpt_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT)/shiso_ckpt $(SIGNOFF_ECO_RECORD)
-
-signoff-checks-eco: signoff-top-eco signoff-checks
-	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(SIGNOFF_ECO_OUT)/shiso_ckpt/layout/final.v \
-	  FLAT_TOP_SPEF=$(SIGNOFF_ECO_OUT)/shiso_ckpt/parasitics/CORNER.spef FLAT_OUT=$(ECO_BUILD)/flat_timing
-	$(MAKE) checks-eco
 
 # hand-off views of both levels for chip integration, written from the final
 # databases into $(HANDOFF)/LEVEL with a manifest; HANDOFF_DEPS can be emptied
@@ -200,5 +177,3 @@ handoff-readback-selftest:
 	  --jobs $(READBACK_JOBS) --out $(READBACK_SELFTEST)/late_clock/readback,$(READBACK_SELFTEST)/late_clock.log,handoff_readback,views func SS west setup: largest error +[4-9][0-9]\.)
 
 -include tb/lane.mk
--include eco/eco.mk
--include flow/shiso_ckpt_eco.mk

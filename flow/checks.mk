@@ -1,8 +1,7 @@
 # the project's own checks of what signoff does not measure
 .PHONY: checks checks-selftest check-scan_shift-lane check-scan_shift-top check-reset_xcheck check-bist_netlist \
   check-physical-lane check-physical-top scan_shift-selftest reset_xcheck-selftest bist_netlist-selftest physical-selftest \
-  check-ir-top ir-trial ir-selftest checks-eco checks-eco-rtl \
-  check-scan_shift-eco check-simulation-eco
+  check-ir-top ir-trial ir-selftest
 
 CHECKS := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 3
@@ -18,7 +17,7 @@ TOP_CHECK_OUT ?= $(CHECKS)/scan_shift/top_$(TOP_CHECK_NAME)
 # netlists for the simulations, empty for RTL
 CHECK_NETLISTS ?=
 CHECK_DESIGN ?= design.json
-CHECK_IDCODE ?= 0x15C4B001
+CHECK_IDCODE ?= 0x25C4B001
 CHECK_RUN ?= $(if $(CHECK_NETLISTS),netlist,rtl)
 
 check-scan_shift-lane:
@@ -68,23 +67,6 @@ check-physical-top:
 
 checks: check-scan_shift-lane check-scan_shift-top check-reset_xcheck check-bist_netlist check-physical-lane check-physical-top
 
-# release 1.2's top on its final netlist beside the lane's, or on the
-# patched RTL that eco-source writes
-ECO_CHECK_SETTINGS = CHECK_DESIGN=designs/shiso_ckpt_eco.json CHECK_IDCODE=0x25C4B001
-
-check-scan_shift-eco:
-	$(MAKE) check-scan_shift-top TOP_CHECK_DB=build/shiso_ckpt_eco/final.odb LANE_CHECK_DB=build/ckpt_lane/final.odb \
-	  TOP_CHECK_CHAINS=build/shiso_ckpt_eco/reports/scan_chains.rpt TOP_CHECK_OUT=$(CHECKS)/scan_shift/top_eco_final
-
-check-simulation-eco:
-	$(MAKE) check-reset_xcheck check-bist_netlist $(ECO_CHECK_SETTINGS) \
-	  CHECK_NETLISTS="build/shiso_ckpt_eco/final.v build/ckpt_lane/final.v" CHECK_RUN=eco_netlist
-
-checks-eco: check-scan_shift-eco check-simulation-eco
-
-checks-eco-rtl: eco-source
-	$(MAKE) check-reset_xcheck check-bist_netlist $(ECO_CHECK_SETTINGS) CHECK_NETLISTS= CHECK_RUN=eco_rtl
-
 # Each self-test feeds its check a bad input from tests/cases and passes only
 # when the check fails on the item that the bad input breaks.
 define expect_failure
@@ -105,13 +87,13 @@ reset_xcheck-selftest:
 	$(call expect_failure,python3 scripts/checks/reset_xcheck.py --patch tests/cases/reset_xcheck/lost_reset.patch \
 	  --out $(CHECKS)/selftest/reset_xcheck,$(CHECKS)/selftest/reset_xcheck.log,reset_xcheck,FAIL reset_xcheck lane0.rec_error)
 
-# a stuck read bit, then release 1.1's RTL against release 1.2's IDCODE
+# a stuck read bit, then the RTL against release 1.1's IDCODE
 bist_netlist-selftest:
 	@mkdir -p $(CHECKS)/selftest
 	$(call expect_failure,python3 scripts/checks/bist_netlist.py --fault-module fakeram7_256x32 \
 	  --fault-instance '$(BIST_FAULT_INSTANCE)' --out $(CHECKS)/selftest/bist_netlist,$(CHECKS)/selftest/bist_netlist.log,bist_netlist,FAIL bist_netlist lane 2 flags)
-	$(call expect_failure,python3 scripts/checks/bist_netlist.py --idcode 0x25C4B001 \
-	  --out $(CHECKS)/selftest/bist_idcode,$(CHECKS)/selftest/bist_idcode.log,bist_netlist IDCODE,FAIL bist_netlist IDCODE: read 0x15C4B001$(comma) expected 0x25C4B001)
+	$(call expect_failure,python3 scripts/checks/bist_netlist.py --idcode 0x15C4B001 \
+	  --out $(CHECKS)/selftest/bist_idcode,$(CHECKS)/selftest/bist_idcode.log,bist_netlist IDCODE,FAIL bist_netlist IDCODE: read 0x25C4B001$(comma) expected 0x15C4B001)
 
 physical-selftest:
 	@mkdir -p $(CHECKS)/selftest/physical
@@ -119,11 +101,6 @@ physical-selftest:
 	  $(CHECK_OPENROAD) tests/cases/physical/slvt_swap.tcl > $(CHECKS)/selftest/physical/swap.log 2>&1
 	$(call expect_failure,python3 scripts/checks/physical.py --db $(CHECKS)/selftest/physical/slvt.odb \
 	  --sdc constraints/ckpt_lane/func.sdc --out $(CHECKS)/selftest/physical,$(CHECKS)/selftest/physical.log,physical,FAIL physical SLVT share)
-
-# the ECO's gate list with one wrong master, on the start's netlist
-patch_gates-selftest: build/shiso_ckpt_eco/eco.odb
-	$(PYTHON_EXE) scripts/checks/patch_gates_selftest.py build/shiso_ckpt_eco/eco_start.v build/shiso_ckpt/logs/synth.log \
-	  tests/cases/patch_gates/swapped_masters.txt $(CHECKS)/selftest/patch_gates
 
 checks-selftest: scan_shift-selftest reset_xcheck-selftest bist_netlist-selftest physical-selftest
 

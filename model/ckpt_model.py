@@ -23,8 +23,9 @@ TABLE_DEPTH = 256
 SEQUENCE_MASK = (1 << 24) - 1
 COUNTER_MAX = (1 << 32) - 1
 
-ID_VALUE = 0x5C4B0100
-IDCODE = 0x15C4B001
+# ID revision field 0x01 and IDCODE version field 2
+ID_VALUE = 0x5C4B0101
+IDCODE = 0x25C4B001
 
 # register offsets
 ID = 0x000
@@ -51,7 +52,8 @@ REPLAY_ERROR = 1 << 4
 CLEAR_DONE = 1 << 5
 BIST_DONE = 1 << 6
 BIST_FAIL = 1 << 7
-STICKY_BITS = 0xFC
+RING_OVERWRITE = 1 << 8
+STICKY_BITS = 0x1FC
 
 # control bits
 START_REVERSE = 1 << 0
@@ -160,12 +162,14 @@ class Bank:
         self.flags = [False] * WORDS
         self.ring = []
         self.open_count = 0
+        self.overwriting = False
         # ring address of the next push; the bench holds reset from the start
         self.pointer = 0
 
     def forget_history(self):
         self.flags = [False] * WORDS
         self.open_count = 0
+        self.overwriting = False
 
 
 class Checkpoint:
@@ -237,6 +241,7 @@ class Checkpoint:
                 bank.pointer = (bank.pointer + 1) % RING_DEPTH
             if len(bank.ring) > RING_DEPTH:
                 bank.ring.pop(0)
+                bank.overwriting = True
             bank.open_count += 1
         bank.words[address] = tag
         return old
@@ -245,6 +250,9 @@ class Checkpoint:
         counts = []
         for bank in self.banks:
             counts.append(bank.open_count)
+            # a record of this cycle displaced one of an earlier cycle
+            if bank.overwriting:
+                self.status |= RING_OVERWRITE
             bank.forget_history()
         self.table.append((self.cycle, counts))
         if len(self.table) > TABLE_DEPTH:

@@ -11,6 +11,8 @@ module shiso_ckpt_tb;
   localparam real HCLK_PERIOD = 2.5;
   localparam real TCK_PERIOD = 20.0;
   localparam real WATCHDOG_NS = 60000.0;
+  // the bench runs from the repository root, and release 1.2's programs are written into its patched copy
+  localparam string CASES = "tests/cases/";
 
   // opcodes, shared with model/gen_cases.py
   localparam logic [7:0] OP_END = 8'h00;
@@ -42,6 +44,7 @@ module shiso_ckpt_tb;
   localparam logic [7:0] OP_TEST_MODE = 8'h1A;
   localparam logic [7:0] OP_RESET_AFTER_CLOSE = 8'h1B;
   localparam logic [7:0] OP_SOLID_START = 8'h1C;
+  localparam logic [7:0] OP_ALIGN = 8'h1D;
   localparam logic [7:0] OP_BEGIN = 8'hA5;
   localparam logic [31:0] BEGIN_SIGNATURE = 32'h5C4B7E57;
 
@@ -130,6 +133,7 @@ module shiso_ckpt_tb;
   int program_counter;
   int clock_index;
   int hclk_edges;
+  realtime hclk_fall;
   int tag_counter;
   logic checking;
   logic pending_reset_valid;
@@ -229,6 +233,7 @@ module shiso_ckpt_tb;
   end
 
   always @(posedge hclk) hclk_edges <= hclk_edges + 1;
+  always @(negedge hclk) hclk_fall = $realtime;
 
   initial begin
     #(WATCHDOG_NS);
@@ -770,14 +775,14 @@ module shiso_ckpt_tb;
       $display("BENCH FAIL no +test given");
       $finish;
     end
-    $readmemh({"tests/cases/", test_name, ".hex"}, program_memory);
+    $readmemh({CASES, test_name, ".hex"}, program_memory);
     if (program_memory[0][7:0] != OP_BEGIN || program_memory[0][39:8] != BEGIN_SIGNATURE) begin
-      $display("BENCH FAIL tests/cases/%s.hex is missing or not a bench program", test_name);
+      $display("BENCH FAIL %s%s.hex is missing or not a bench program", CASES, test_name);
       $finish;
       program_counter = PROGRAM_WORDS;
     end else if (program_memory[0][40] && !$test$plusargs("macro_fault=")) begin
       // the program expects the stuck read bits that +macro_fault places in the macro models
-      $display("BENCH FAIL tests/cases/%s.hex needs the +macro_fault plusargs named in its header", test_name);
+      $display("BENCH FAIL %s%s.hex needs the +macro_fault plusargs named in its header", CASES, test_name);
       $finish;
       program_counter = PROGRAM_WORDS;
     end else begin
@@ -810,7 +815,12 @@ module shiso_ckpt_tb;
           end
         end
         OP_BRANCH: begin
-          ahb_read_now(op[23:12], data);
+          // bit 120 branches on the data of the last transfer, such as a read in the background
+          if (op[120]) begin
+            data = ahb_last_rdata;
+          end else begin
+            ahb_read_now(op[23:12], data);
+          end
           if ((data & op[87:56]) == op[55:24]) begin
             program_counter = int'(op[119:88]);
             $display("branch at 0x%03h taken, read %h", op[23:12], data);
@@ -950,6 +960,20 @@ module shiso_ckpt_tb;
           for (int slot = 0; slot < SLOTS; slot++) begin
             solid_seen[slot] = 1'b0;
             solid_changes[slot] = 0;
+          end
+        end
+        OP_ALIGN: begin
+          // idle to a core clock whose falling edge lies in a window (ps) after a falling edge
+          // of hclk, so that an access queued now reaches the core at the same distance from
+          // the west inputs that follow it each time
+          tries = 0;
+          while (($realtime - hclk_fall) * 1000.0 < real'(op[23:8]) || ($realtime - hclk_fall) * 1000.0 >= real'(op[39:24])) begin
+            idle_tick();
+            tries++;
+            if (tries > 10000) begin
+              fail("no core clock in the hclk window");
+              break;
+            end
           end
         end
         default: begin

@@ -23,7 +23,7 @@ module ckpt_ahb_slave (
   input  logic        response_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5C4B0100;
+  localparam logic [31:0] ID_VALUE = 32'h5C4B0101;
 
   typedef enum logic [2:0] {
     IDLE,

@@ -25,11 +25,13 @@ module ckpt_cycle_table (
 
   output logic [31:0]  cycle,
   output logic [8:0]   table_occupancy,
-  output logic [143:0] ring_occupancy
+  output logic [143:0] ring_occupancy,
+  output logic         ring_overwrite
 );
 
   logic       macro_enable;
   logic [7:0] macro_address;
+  logic [15:0] bank_overwrite;
 
   // the sequencer reads only while the west port is closed and drained, so a row write never meets a read
   assign macro_enable  = record_valid | read_enable;
@@ -83,6 +85,9 @@ module ckpt_cycle_table (
 
     assign occupancy_sum = {1'b0, occupancy} + {2'b00, record_count[bank * 8 +: 8]};
 
+    // a sum of exactly 256 fills the ring without losing a record
+    assign bank_overwrite[bank] = occupancy_sum > 10'd256;
+
     always_ff @(posedge clock) begin
       if (!reset_n || occupancy_clear || (reverse_update && reverse_error)) begin
         occupancy <= '0;
@@ -95,5 +100,8 @@ module ckpt_cycle_table (
 
     assign ring_occupancy[bank * 9 +: 9] = occupancy;
   end
+
+  // a cycle end that overwrites the oldest record of some ring
+  assign ring_overwrite = record_valid & ~occupancy_clear & ~reverse_update & (|bank_overwrite);
 
 endmodule

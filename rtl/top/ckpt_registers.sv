@@ -33,6 +33,7 @@ module ckpt_registers (
   input  logic         bist_done,
   input  logic         bist_fail,
   input  logic [49:0]  bist_flags,
+  input  logic         ring_overwrite,
 
   input  logic [31:0]  cycle,
   input  logic [8:0]   table_occupancy,
@@ -49,8 +50,8 @@ module ckpt_registers (
   logic        tap_finish;
   logic        tap_running;
   logic [4:0]  ready_count;
-  logic [7:2]  status_sticky;
-  logic [7:2]  irq_enable;
+  logic [8:2]  status_sticky;
+  logic [8:2]  irq_enable;
   logic [31:0] dropped_write_count;
   logic [31:0] dropped_strobe_count;
   logic [4:0]  write_sum_low;
@@ -145,8 +146,8 @@ module ckpt_registers (
     read_value = '0;
     case (host_index)
       5'd2:    read_value[8:0]  = steps;
-      5'd3:    read_value[7:0]  = {status_sticky, armed, busy};
-      5'd4:    read_value[7:2]  = irq_enable;
+      5'd3:    read_value[8:0]  = {status_sticky, armed, busy};
+      5'd4:    read_value[8:2]  = irq_enable;
       5'd5:    read_value       = cycle;
       5'd6:    read_value[8:0]  = table_occupancy;
       5'd7:    read_value[8:0]  = steps_done;
@@ -193,7 +194,7 @@ module ckpt_registers (
       irq_enable    <= '0;
       irq           <= 1'b0;
     end else begin
-      for (int bit_index = 2; bit_index <= 7; bit_index++) begin
+      for (int bit_index = 2; bit_index <= 8; bit_index++) begin
         if (status_write && host_wdata[bit_index]) begin
           status_sticky[bit_index] <= 1'b0;
         end
@@ -216,8 +217,11 @@ module ckpt_registers (
       if (bist_done && bist_fail) begin
         status_sticky[7] <= 1'b1;
       end
+      if (ring_overwrite) begin
+        status_sticky[8] <= 1'b1;
+      end
       if (enable_write) begin
-        irq_enable <= host_wdata[7:2];
+        irq_enable <= host_wdata[8:2];
       end
       irq <= |(status_sticky & irq_enable);
     end

@@ -11,7 +11,7 @@ module ckpt_tap (
   input  logic [49:0] result_flags
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h15C4B001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h25C4B001;
   localparam logic [3:0]  IDCODE       = 4'b0001;
   localparam logic [3:0]  BIST_CTRL    = 4'b1000;
   localparam logic [3:0]  BIST_STATUS  = 4'b1001;

@@ -81,6 +81,7 @@ module shiso_ckpt #(
   logic [31:0]  cycle;
   logic [8:0]   table_occupancy;
   logic [143:0] ring_occupancy;
+  logic         ring_overwrite;
   logic         table_read;
   logic [7:0]   table_address;
   logic [127:0] table_data;
@@ -216,6 +217,7 @@ module shiso_ckpt #(
     .bist_done         (bist_finished),
     .bist_fail         (bist_failed),
     .bist_flags        (bist_flags),
+    .ring_overwrite    (ring_overwrite),
     .cycle             (cycle),
     .table_occupancy   (table_occupancy),
     .steps_done        (steps_done),
@@ -287,7 +289,8 @@ module shiso_ckpt #(
     .bist_fail       (table_fail),
     .cycle           (cycle),
     .table_occupancy (table_occupancy),
-    .ring_occupancy  (ring_occupancy)
+    .ring_occupancy  (ring_occupancy),
+    .ring_overwrite  (ring_overwrite)
   );
 
   ckpt_bist_controller u_bist_controller (

@@ -70,7 +70,7 @@ def main():
     parser.add_argument("--fault-instance", help="instance path as %%m prints it")
     parser.add_argument("--fault-flag", type=int, help="the flag that the fault must set, 0 to 49; without it every flag must stay clear")
     parser.add_argument("--fault-bit", type=int, default=5)
-    parser.add_argument("--idcode", type=lambda text: int(text, 16), default=0x15C4B001, help="expected IDCODE, hex")
+    parser.add_argument("--idcode", type=lambda text: int(text, 16), default=0x25C4B001, help="expected IDCODE, hex")
     parser.add_argument("--polls", type=int, default=200)
     parser.add_argument("--scan-chains", type=int, default=36)
     parser.add_argument("--timeout", type=int, default=3600)
