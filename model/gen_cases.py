@@ -98,6 +98,12 @@ BIST_CLEARED_READ = 300
 ALIGN_WINDOW = (860, 960)
 QUEUED = 6
 
+# Core clocks from the rise of core_rst_n until core-register accesses are
+# served: the core's ready rises at the 21st edge and takes up to three hclk
+# clocks to reach the slave. Programs wait this long before an access that
+# must succeed.
+READY_CLOCKS = 32
+
 
 def field(value, low, width):
     assert 0 <= value < (1 << width), (value, width)
@@ -120,6 +126,7 @@ class Program:
         self.labels = {}
         self.fixups = []
         self.marks = 0
+        self.ready_wait = 0
 
     def emit(self, value):
         self.ops.append(value)
@@ -148,6 +155,7 @@ class Program:
             expectation = kind | (int(unknown) << 2) | ((0 if unknown else old) << 3) | (int(solid) << 23)
             value |= field(expectation, 137 + 24 * slot, 24)
         self.emit(value)
+        self.ready_wait = max(0, self.ready_wait - 1)
 
     def clock(self, writes=None, strobe=False, maybe=False, solid=False):
         """One clock through the model. Returns the tagged writes. With solid, each
@@ -167,6 +175,7 @@ class Program:
     def idle(self, clocks):
         if clocks:
             self.emit(OP_IDLE | field(clocks, 8, 32))
+        self.ready_wait = max(0, self.ready_wait - clocks)
 
     def expect_restores(self, model=None):
         model = model or self.model
@@ -185,6 +194,8 @@ class Program:
     def ahb(self, write, offset, value=0, expect=0, mask=FULL, error=False, size=2,
             add_missed=False, background=False, core_reset=False, host_reset=False,
             trans=None, zero_wait=False, reset_wait=0):
+        if not error and offset != m.ID:
+            self.idle(self.ready_wait)
         op = OP_AHB | field(int(write), 8, 1) | field(size, 9, 3) | field(offset, 12, 12)
         op |= field(value, 24, 32) | field(int(error), 56, 1) | field(expect, 57, 32)
         op |= field(mask, 89, 32) | field(int(add_missed), 121, 1) | field(int(background), 122, 1)
@@ -274,6 +285,8 @@ class Program:
 
     def core_reset(self, level):
         self.emit(OP_CORE_RESET | field(level, 8, 1))
+        if level:
+            self.ready_wait = READY_CLOCKS
 
     def host_reset(self, cycles):
         self.emit(OP_AHB_RESET | field(cycles, 8, 8))

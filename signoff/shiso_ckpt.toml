@@ -91,23 +91,23 @@ reason = "asserts asynchronously, released through the two-flop reset synchroniz
 # register handshake with the AHB-Lite side and bist handshake with the TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["host_request", "host_acknowledge", "host_ready", "core_irq", "tap_request", "tap_acknowledge", "tap_ready"]
-reason = "four-phase level request and acknowledge, ready and interrupt, each into a two-flop synchronizer"
+from = ["host_request", "host_acknowledge", "host_ready", "host_ready_echo", "core_irq", "tap_request", "tap_acknowledge", "tap_ready", "tap_ready_echo"]
+reason = "four-phase level request and acknowledge, ready, its echo and interrupt, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["host_index", "host_write", "host_wdata"]
-reason = "request data held by the AHB-Lite side until the acknowledge, taken by the core after the synchronized request"
+reason = "request data held by the AHB-Lite side until the acknowledge, with no reset, taken by the core after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["host_rdata", "host_error"]
-reason = "response held by the core until the request falls, used by the AHB-Lite side after the synchronized acknowledge"
+reason = "response held by the core until its next access, with no reset, used by the AHB-Lite side after the synchronized acknowledge, which a core reset leaves alone"
 
 [[crossing]]
 scheme = "qualified"
 from = ["tap_fail", "tap_flags"]
-reason = "bist result held by the core until the request falls, captured by the TAP after the synchronized acknowledge"
+reason = "bist result held by the core until the next TAP run ends, with no reset, captured by the TAP after the synchronized acknowledge, which a core reset leaves alone"
 
 # each side clears its half of a handshake when the other side's reset is seen through a synchronizer
 [[crossing]]
@@ -129,3 +129,20 @@ workload = "test=workload"
 [[rebuilt]]
 committed = "signoff/shiso_ckpt.power.toml"
 built = "build/shiso_ckpt/power_sources.toml"
+
+# faults of the ring overwrite logic
+[[fault]]
+patch = "tests/faults/ring_overwrite_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_overwrite_boundary.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_overwrite_clear_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_overwrite_enable_ignored.patch"
+fails = "bench"

@@ -13,6 +13,7 @@ module ckpt_ahb_slave (
   output logic        ahb_hresp,
   output logic        ahb_irq,
   input  logic        core_ready,
+  output logic        core_ready_echo,
   input  logic        core_irq,
   output logic        request,
   output logic [4:0]  request_index,
@@ -30,7 +31,9 @@ module ckpt_ahb_slave (
     REQUEST,
     RESPONSE,
     ERROR_FIRST,
-    ERROR_SECOND
+    ERROR_SECOND,
+    READY_LOST_FIRST,
+    READY_LOST_SECOND
   } state_t;
 
   state_t     state;
@@ -77,6 +80,22 @@ module ckpt_ahb_slave (
   assign id_offset    = (word_index == 10'd0);
   assign core_offset  = ((word_index >= 10'd1) & (word_index <= 10'd12)) | ((word_index >= 10'd16) & (word_index <= 10'd31));
 
+  // the core waits for this echo of its readiness after its own reset
+  always_ff @(posedge hclk) begin
+    core_ready_echo <= core_ready_seen;
+  end
+
+  // no reset: request data already crossing must survive hresetn
+  always_ff @(posedge hclk) begin
+    if (hresetn && (state == IDLE || state == ERROR_SECOND) && transfer) begin
+      request_index <= word_index[4:0];
+      request_write <= ahb_hwrite;
+    end
+    if (hresetn && state == REQUEST && core_ready_seen && !acknowledge_seen) begin
+      request_wdata <= ahb_hwdata;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state         <= IDLE;
@@ -84,9 +103,6 @@ module ckpt_ahb_slave (
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
       request       <= 1'b0;
-      request_index <= '0;
-      request_write <= 1'b0;
-      request_wdata <= '0;
     end else begin
       case (state)
         IDLE, ERROR_SECOND: begin
@@ -103,8 +119,6 @@ module ckpt_ahb_slave (
             end else begin
               state         <= REQUEST;
               ahb_hreadyout <= 1'b0;
-              request_index <= word_index[4:0];
-              request_write <= ahb_hwrite;
             end
           end
         end
@@ -115,18 +129,16 @@ module ckpt_ahb_slave (
             state     <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
           end else if (!acknowledge_seen) begin
-            state         <= RESPONSE;
-            request       <= 1'b1;
-            request_wdata <= ahb_hwdata;
+            state   <= RESPONSE;
+            request <= 1'b1;
           end
         end
 
-        RESPONSE: begin
-          if (!core_ready_seen) begin
-            state     <= ERROR_FIRST;
-            request   <= 1'b0;
-            ahb_hresp <= 1'b1;
-          end else if (acknowledge_seen) begin
+        // An acknowledge raised before a core reset acted can arrive up to a
+        // clock after the readiness fall, so the request is held two more
+        // clocks for it before the transfer ends with ERROR.
+        RESPONSE, READY_LOST_FIRST, READY_LOST_SECOND: begin
+          if (acknowledge_seen) begin
             request <= 1'b0;
             if (response_error) begin
               state     <= ERROR_FIRST;
@@ -136,6 +148,14 @@ module ckpt_ahb_slave (
               ahb_hreadyout <= 1'b1;
               ahb_hrdata    <= response_rdata;
             end
+          end else if (state == READY_LOST_SECOND) begin
+            state     <= ERROR_FIRST;
+            request   <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end else if (state == READY_LOST_FIRST) begin
+            state <= READY_LOST_SECOND;
+          end else if (!core_ready_seen) begin
+            state <= READY_LOST_FIRST;
           end
         end
 

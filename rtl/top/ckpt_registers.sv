@@ -12,11 +12,13 @@ module ckpt_registers (
   output logic [31:0]  host_rdata,
   output logic         host_error,
   output logic         host_ready,
+  input  logic         host_ready_echo,
   output logic         irq,
 
   input  logic         tap_request,
   output logic         tap_acknowledge,
   output logic         tap_ready,
+  input  logic         tap_ready_echo,
   output logic         tap_fail,
   output logic [49:0]  tap_flags,
 
@@ -49,8 +51,12 @@ module ckpt_registers (
   logic        tap_start;
   logic        tap_finish;
   logic        tap_running;
-  logic [4:0]  ready_count;
+  logic [6:0]  ready_count;
   logic [8:2]  status_sticky;
+  logic [7:2]  status_set;
+  logic [8:2]  status_value;
+  logic        host_echo_low_seen;
+  logic        tap_echo_low_seen;
   logic [8:2]  irq_enable;
   logic [31:0] dropped_write_count;
   logic [31:0] dropped_strobe_count;
@@ -75,18 +81,22 @@ module ckpt_registers (
   logic [8:0]  ring_value;
 
   // readiness toward the other domains
-  // held low for 24 clocks after reset so that a short core reset is still seen at 50 MHz
+  // Each rises once that side has echoed it low since our reset. An echo or a
+  // request from before the reset reaches us within 16 clocks of it from the
+  // AHB-Lite side and within 100 from the TAP (three periods of hclk or tck
+  // to see our readiness fall, one to echo it), so each echo is read only
+  // from then on.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       ready_count <= '0;
       host_ready  <= 1'b0;
       tap_ready   <= 1'b0;
     end else begin
-      if (ready_count != 5'd24) begin
-        ready_count <= ready_count + 5'd1;
+      if (ready_count != 7'd100) begin
+        ready_count <= ready_count + 7'd1;
       end
-      host_ready <= (ready_count >= 5'd4);
-      tap_ready  <= (ready_count == 5'd24);
+      host_ready <= host_echo_low_seen;
+      tap_ready  <= tap_echo_low_seen;
     end
   end
 
@@ -96,10 +106,13 @@ module ckpt_registers (
     .reset_n        (reset_n),
     .request        (host_request),
     .source_reset_n (hresetn),
+    .ready_echo     (host_ready_echo),
+    .echo_settled   (ready_count >= 7'd16),
     .accept_ready   (1'b1),
     .finish         (host_finish),
     .start          (host_start),
-    .acknowledge    (host_acknowledge)
+    .acknowledge    (host_acknowledge),
+    .echo_low_seen  (host_echo_low_seen)
   );
 
   // tap bist crossing
@@ -109,10 +122,13 @@ module ckpt_registers (
     .reset_n        (reset_n),
     .request        (tap_request),
     .source_reset_n (trst_n),
+    .ready_echo     (tap_ready_echo),
+    .echo_settled   (ready_count == 7'd100),
     .accept_ready   (~busy & ~host_start),
     .finish         (tap_finish),
     .start          (tap_start),
-    .acknowledge    (tap_acknowledge)
+    .acknowledge    (tap_acknowledge),
+    .echo_low_seen  (tap_echo_low_seen)
   );
 
   // access decode
@@ -146,7 +162,7 @@ module ckpt_registers (
     read_value = '0;
     case (host_index)
       5'd2:    read_value[8:0]  = steps;
-      5'd3:    read_value[8:0]  = {status_sticky, armed, busy};
+      5'd3:    read_value[8:0]  = {status_value, armed, busy};
       5'd4:    read_value[8:2]  = irq_enable;
       5'd5:    read_value       = cycle;
       5'd6:    read_value[8:0]  = table_occupancy;
@@ -163,14 +179,16 @@ module ckpt_registers (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       host_finish <= 1'b0;
-      host_rdata  <= '0;
-      host_error  <= 1'b0;
     end else begin
       host_finish <= host_start;
-      if (host_start) begin
-        host_rdata <= host_write ? 32'd0 : read_value;
-        host_error <= write_error;
-      end
+    end
+  end
+
+  // no reset: a response already crossing must survive a core reset
+  always_ff @(posedge clock) begin
+    if (host_start) begin
+      host_rdata <= host_write ? 32'd0 : read_value;
+      host_error <= write_error;
     end
   end
 
@@ -188,6 +206,15 @@ module ckpt_registers (
   end
 
   // status and interrupt
+  // the done bits are set in the clock after busy falls, so a read in that clock sees them set already
+  assign status_set[2] = reverse_done;
+  assign status_set[3] = history_exhausted;
+  assign status_set[4] = replay_error;
+  assign status_set[5] = clear_done;
+  assign status_set[6] = bist_done;
+  assign status_set[7] = bist_done & bist_fail;
+  assign status_value  = status_sticky | {1'b0, status_set};
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       status_sticky <= '0;
@@ -199,23 +226,10 @@ module ckpt_registers (
           status_sticky[bit_index] <= 1'b0;
         end
       end
-      if (reverse_done) begin
-        status_sticky[2] <= 1'b1;
-      end
-      if (history_exhausted) begin
-        status_sticky[3] <= 1'b1;
-      end
-      if (replay_error) begin
-        status_sticky[4] <= 1'b1;
-      end
-      if (clear_done) begin
-        status_sticky[5] <= 1'b1;
-      end
-      if (bist_done) begin
-        status_sticky[6] <= 1'b1;
-      end
-      if (bist_done && bist_fail) begin
-        status_sticky[7] <= 1'b1;
+      for (int bit_index = 2; bit_index <= 7; bit_index++) begin
+        if (status_set[bit_index]) begin
+          status_sticky[bit_index] <= 1'b1;
+        end
       end
       if (ring_overwrite) begin
         status_sticky[8] <= 1'b1;
@@ -233,16 +247,18 @@ module ckpt_registers (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       tap_running <= 1'b0;
-      tap_fail    <= 1'b0;
-      tap_flags   <= '0;
-    end else begin
-      if (tap_start) begin
-        tap_running <= 1'b1;
-      end else if (tap_finish) begin
-        tap_running <= 1'b0;
-        tap_fail    <= bist_fail;
-        tap_flags   <= bist_flags;
-      end
+    end else if (tap_start) begin
+      tap_running <= 1'b1;
+    end else if (tap_finish) begin
+      tap_running <= 1'b0;
+    end
+  end
+
+  // no reset: a result already crossing must survive a core reset
+  always_ff @(posedge clock) begin
+    if (tap_finish) begin
+      tap_fail  <= bist_fail;
+      tap_flags <= bist_flags;
     end
   end
 

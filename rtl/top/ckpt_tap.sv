@@ -7,6 +7,7 @@ module ckpt_tap (
   output logic        bist_request,
   input  logic        bist_acknowledge,
   input  logic        core_ready,
+  output logic        core_ready_echo,
   input  logic        result_fail,
   input  logic [49:0] result_flags
 );
@@ -150,6 +151,15 @@ module ckpt_tap (
     .data_in  (core_ready),
     .data_out (core_ready_seen)
   );
+
+  // the core waits for this echo of its readiness after its own reset
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      core_ready_echo <= 1'b0;
+    end else begin
+      core_ready_echo <= core_ready_seen;
+    end
+  end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin

@@ -56,11 +56,13 @@ module shiso_ckpt #(
   logic [31:0]  host_rdata;
   logic         host_error;
   logic         host_ready;
+  logic         host_ready_echo;
   logic         core_irq;
 
   logic         tap_request;
   logic         tap_acknowledge;
   logic         tap_ready;
+  logic         tap_ready_echo;
   logic         tap_fail;
   logic [49:0]  tap_flags;
 
@@ -162,6 +164,7 @@ module shiso_ckpt #(
     .ahb_hresp      (ahb_hresp),
     .ahb_irq        (ahb_irq),
     .core_ready     (host_ready),
+    .core_ready_echo (host_ready_echo),
     .core_irq       (core_irq),
     .request        (host_request),
     .request_index  (host_index),
@@ -181,6 +184,7 @@ module shiso_ckpt #(
     .bist_request     (tap_request),
     .bist_acknowledge (tap_acknowledge),
     .core_ready       (tap_ready),
+    .core_ready_echo  (tap_ready_echo),
     .result_fail      (tap_fail),
     .result_flags     (tap_flags)
   );
@@ -198,10 +202,12 @@ module shiso_ckpt #(
     .host_rdata        (host_rdata),
     .host_error        (host_error),
     .host_ready        (host_ready),
+    .host_ready_echo   (host_ready_echo),
     .irq               (core_irq),
     .tap_request       (tap_request),
     .tap_acknowledge   (tap_acknowledge),
     .tap_ready         (tap_ready),
+    .tap_ready_echo    (tap_ready_echo),
     .tap_fail          (tap_fail),
     .tap_flags         (tap_flags),
     .start_reverse     (start_reverse),
