@@ -409,7 +409,7 @@ falling edge of ``tck``.
    * - ``IDCODE``
      - 0001
      - 32
-     - 0x15C4B001
+     - 0x15C4B001 in release 1.1 and 0x25C4B001 in release 1.2
    * - ``BIST_CTRL``
      - 1000
      - 1
@@ -452,11 +452,12 @@ core clock, one operation per clock:
      - ascending
      - read 0
 
-That is 2,560 clocks of operations over 256 addresses, and a run ends within
-about 2,600 ``core_clk`` cycles (2.45 us). The whole run has not been timed
-in simulation. To run BIST, shift ``BIST_CTRL`` into the instruction register
-and 1 into its data register, then select ``BIST_STATUS`` and capture it
-until done is 1.
+That is 2,560 clocks of operations over 256 addresses. The lanes' clear of
+the history flags and open counts follows (128 clocks), and a run ends within
+2,730 ``core_clk`` cycles (2.57 us) of its start in the core. The
+specification's Figures give the length measured in simulation. To run BIST,
+shift ``BIST_CTRL`` into the instruction register and 1 into its data
+register, then select ``BIST_STATUS`` and capture it until done is 1.
 
 Fail flag ``i`` of ``BIST_STATUS`` sits in bit ``3 + i``. For lane ``k``,
 bank ``b`` it is ``i = 12 k + 3 b`` for the state bank, one more for the

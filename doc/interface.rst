@@ -199,7 +199,9 @@ access to them inserts wait states while it crosses to ``core_clk`` and back.
      - ``STEPS``
      - RW, core
      - 1
-     - Bits 8:0: steps ``N`` of the next reverse, 1 to 256.
+     - Bits 8:0: steps ``N`` of the next reverse, 1 to 256. A write while a
+       reverse is armed or running sets ``N`` of the next reverse, and the
+       running one keeps the ``N`` with which it started.
    * - 0x00C
      - ``STATUS``
      - RO/W1C, core
@@ -269,10 +271,13 @@ Within a lane the fail flags are ordered by bank, then state bank, value
 ring, meta ring: bit ``3*b`` is the state bank of bank ``b``, ``3*b + 1`` its
 value ring and ``3*b + 2`` its meta ring.
 
-An access to an unmapped offset, a write to a read-only register other than
-the W1C and WC ones, a ``CONTROL`` write with more than one start bit or
-while ``BUSY`` is set, and a ``STEPS`` write outside 1 to 256 end with ERROR
-and change nothing. A ``CONTROL`` write of zero is accepted and does nothing.
+Bits outside the named fields read as 0 and are ignored on write, and a
+``STEPS`` write is judged on all 32 bits. An access to an unmapped offset, a
+write to a read-only register other than the W1C and WC ones, a ``CONTROL``
+write with more than one start bit or while ``BUSY`` is set, and a ``STEPS``
+write outside 1 to 256 end with ERROR and change nothing. A ``CONTROL``
+write without start bits (0 or 0x8, for example) is accepted and does
+nothing.
 
 ``ahb_irq`` is high while any ``STATUS`` bit from 2 to 7 (from 2 to 8 in
 release 1.2) is set together with its enable. It is synchronized to ``hclk``
@@ -382,12 +387,14 @@ Reverse
 A reverse of ``N`` steps undoes the ``N`` most recently ended design cycles,
 newest first.
 
-1. The start arms the lanes (``ARMED`` reads 1). The next strobe that the
-   lanes sample is accepted with the writes of its clock; from the clock
-   after it the west port is closed. Because the port closes right after a
-   cycle end, no cycle is open during the reverse and a reverse is never
-   refused. A stream that has stopped must send one strobe for the reverse
-   to go on.
+1. The start arms the lanes. ``ARMED`` reads 1 from the accepted start
+   until the lanes have drained after the closing strobe, and 0 from then to
+   the end of the reverse, so it falls before the first restored word. The
+   next strobe that the lanes sample is accepted with the writes of its
+   clock; from the clock after it the west port is closed. Because the port
+   closes right after a cycle end, no cycle is open during the reverse and a
+   reverse is never refused. A stream that has stopped must send one strobe
+   for the reverse to go on.
 2. After the pipelines have drained and the last cycle's table row is
    written, the sequencer takes the largest number of whole steps ``S`` (at
    most ``N``) such that the table holds at least ``S`` cycle ends and, for
@@ -406,8 +413,11 @@ newest first.
 ``S`` is less than ``N``; with ``S`` of zero nothing is restored. Each popped
 record must carry its valid bit and a sequence number within the ``S`` cycles
 and no newer than the record popped before it, else the reverse stops with
-``REPLAY_ERROR``. A replay error means that a ring was corrupted; the state
-banks are then partly restored, both occupancies are emptied and the cycle
+``REPLAY_ERROR``. A replay error means that a ring was corrupted. The bank
+of the failing record restores only the records that it popped before it.
+Each other bank of that lane restores its records popped up to and
+including the failing record's position, and none after it, and the other
+lanes finish their totals. Both occupancies are then emptied and the cycle
 counter drops by ``S``.
 
 Test access port
@@ -448,7 +458,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
 
 A TAP request waits until the core is idle, then runs the BIST. ``done`` is
 set once its result has returned to the TAP and stays set until the next
-request or a TAP reset.
+request or until the TAP enters Test-Logic-Reset, through ``trst_n`` or
+through TMS.
 
 Resets
 ------
@@ -466,7 +477,12 @@ Resets
        is abandoned. State banks, rings and the table keep their contents,
        but both occupancies are empty. A write sampled in the last few
        clocks before the reset asserts may or may not have reached its
-       state bank. West inputs are ignored up to and
+       state bank. East words due at or before the third rising edge of
+       ``core_clk`` after ``core_rst_n`` falls may appear (at that edge, the
+       old words of writes sampled five clocks earlier, or the next restored
+       word of an abandoned reverse). None appears after that edge until the
+       old word of the first write accepted after the reset. West inputs are
+       ignored up to and
        including the fourth rising edge of ``core_clk`` after
        ``core_rst_n`` rises; the fifth edge samples the first write that is
        accepted. AHB accesses to core registers
@@ -507,7 +523,8 @@ Concurrent requests
        later ones are dropped. The clear then overwrites their data.
    * - A start while an operation runs
      - ERROR on AHB-Lite; a TAP request waits for the core to be idle.
-       A ``CONTROL`` write of zero is accepted even while ``BUSY``.
+       A ``CONTROL`` write without start bits is accepted even while
+       ``BUSY``.
    * - BIST against traffic
      - Traffic is dropped and counted while BIST runs.
    * - AHB-Lite against a core reset
@@ -551,7 +568,7 @@ delay what each side sees of the other:
    * - ``core_rst_n``
      - in
      - Synchronous reset, active low, driven from a ``core_clk`` register
-       in the top.
+       in the top. The lane registers it like the ``seq_*`` inputs.
    * - ``west_valid[3:0]``, ``west_addr[27:0]``, ``west_data[255:0]``,
        ``west_cycle_end``
      - in
@@ -561,10 +578,15 @@ delay what each side sees of the other:
      - The lane's four east slots.
    * - ``seq_arm``
      - in
-     - Level. Close the port after the next sampled strobe.
+     - Level. With ``seq_arm`` sampled high in clock ``m``, the first strobe
+       sampled in clock ``m`` or later is taken and closes the port from the
+       next clock.
    * - ``seq_close``
      - in
-     - Level. Close the port now.
+     - Level. With ``seq_close`` sampled high in clock ``m``, writes and
+       strobes from clock ``m + 1`` are dropped. Once ``seq_arm`` and
+       ``seq_close`` are both sampled low in clock ``m``, the port takes
+       writes and strobes from clock ``m + 1``.
    * - ``seq_clear``
      - in
      - Pulse. Zero every state bank word and clear flags and open counts.

@@ -150,8 +150,10 @@ Each bank checks every record that it pops. With ``d`` the distance
 ``d`` must be less than ``S``, and ``d`` must be no smaller than the distance
 of the record popped before it in the same reverse (the first pop compares
 with 0). A record that fails is not written back or sent east, raises
-``rec_error`` and stops every bank of its lane; the other lanes finish their
-totals. The reverse then ends with ``REPLAY_ERROR``, the state banks
+``rec_error`` and stops every bank of its lane. Each other bank of that lane
+restores its records popped up to and including the failing record's
+position, and none after it. The other lanes finish their totals. The
+reverse then ends with ``REPLAY_ERROR``, the state banks
 are partly restored, both occupancies are emptied and the cycle counter
 drops by ``S``. The check needs no step boundaries inside the bank, which is
 what allows one total per bank. It sees a lost or stale record and a record
@@ -218,8 +220,9 @@ Power-up and reset state
 
 Old words sent east are unknown until a clear has run, so the testbench runs
 a clear after reset before it checks east data. A reverse straight after a
-reset finds a table occupancy of zero and ends with ``HISTORY_EXHAUSTED``
-without popping, so unknown ring contents are never restored.
+reset can undo only the cycle that its closing strobe ends, so only records
+made since the reset are restored. It ends with ``HISTORY_EXHAUSTED`` when
+``N`` is more than 1.
 
 Lane
 ----
@@ -312,9 +315,9 @@ Port state
        counted in reset)
 
 The port opens one clock after reset ends. With the two synchronizer stages
-and the re-timing flop in the top, the first write accepted after
-``core_rst_n`` rises is the one sampled at the fifth rising edge of
-``core_clk``.
+and the re-timing flop in the top and the lane's own reset register, the
+first write accepted after ``core_rst_n`` rises is the one sampled at the
+fifth rising edge of ``core_clk``.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -340,9 +343,9 @@ North ports
 The ``seq_*`` and ``bist_*`` inputs are registered at the lane's north edge,
 and the ``rec_*`` and ``bist_fail`` outputs leave from registers. The top
 registers the same signals on its side. A value driven by a top register in
-clock ``n`` thus acts inside the lane in clock ``n + 2``. ``core_rst_n`` is
-the one north input without a lane register (see Reset distribution), and
-``scan_en`` and ``test_mode`` are static.
+clock ``n`` thus acts inside the lane in clock ``n + 2``. Each lane also
+registers ``core_rst_n`` once, so the lanes take the reset one clock after
+the top (see Reset distribution). ``scan_en`` and ``test_mode`` are static.
 
 Top
 ---
@@ -472,9 +475,11 @@ order.
 
 That is 10 operations for each of 256 addresses, 2,560 clocks of operations.
 The 128-word state banks take the same stream and ignore the 1,280
-operations above address 127. Drain, the two north register stages each way,
-the read and the compare add about 20 clocks (first estimate), so a run ends
-within 2,600 clocks (2.45 us) of its start in the core domain. Solid
+operations above address 127. The sequencer then runs the lanes' clear of
+``WORDS`` clocks (128) to clear the history flags and open counts. Closing
+and draining the port, the north register stages, the controller's own drain
+and the reopening add 38 clocks, so a run ends within 2,730 clocks (2.57 us)
+of its start in the core domain. Solid
 backgrounds find stuck-at, transition, address-decoder and word-to-word
 coupling faults, but not coupling between bits of one word.
 
@@ -490,9 +495,10 @@ at any time within a clock. Fed straight to the synchronous reset logic, its
 fall would reach some flops before an edge and others after it, and a state
 bank could be written with part of its controls reset. After the flop, both
 assertion and release are single-cycle paths that the timer checks. The
-reset therefore takes effect at the second rising edge after the
-synchronizer output falls, and ``core_clk`` must run for at least three
-clocks while ``core_rst_n`` is low.
+reset therefore takes effect in the top at the second rising edge after the
+synchronizer output falls, and in the lanes, which register it once more,
+at the third. ``core_clk`` must run for at least three clocks while
+``core_rst_n`` is low.
 
 In ``test_mode`` the ``core_rst_n`` pin replaces the synchronizer output
 ahead of the re-timing flop, so the tester holds reset inactive during shift
@@ -1098,9 +1104,12 @@ Figures
    * - Top registers against lane registers
      - within 50 ps
      - +14.9 ps at SS, -14.3 ps at FF (run top-build-1)
-   * - BIST run
-     - 2,560 operation clocks, under 2,600 in all
-     - not yet measured
+   * - BIST run, from the clock that accepts the start to the first clock
+       whose writes the port takes
+     - 2,560 operation clocks and a clear of 128, within 2,730 in all
+     - 2,726 clocks, through ``CONTROL`` and through the TAP alike (RTL
+       simulation of ``test=exhaust`` and ``test=tap`` at 100a95c, counted
+       at the lanes' port)
    * - ``bench_write_rate``
      - 16 (at least)
      - 16.00 on RTL (run bench-1) and in the lane's sign-off
@@ -1116,8 +1125,9 @@ Figures
        top-signoff-2 and lane-signoff-5)
 
 The run names are those of ``runs/index.rst``. Every figure comes from a
-routed and extracted database, except the clock tree figures. Paths through
-the SRAM macros rest on typical-only views, so every slack is an estimate.
+routed and extracted database, except the clock tree figures and the BIST
+run's length. Paths through the SRAM macros rest on typical-only views, so
+every slack is an estimate.
 The block holds about 69,000 cells, four routed lanes of 13,475 and the
 top's 15,014, against the first estimate of 93,000, with ``WORDS`` at 128,
 the largest accepted value.
