@@ -181,9 +181,10 @@ module ckpt_tap (
         bist_done <= 1'b0;
         bist_fail <= 1'b0;
       end else if (state == UPDATE_DR && instruction == BIST_CTRL && data_shift[0] && !bist_request && !acknowledge_seen) begin
-        bist_request <= 1'b1;
-        bist_done    <= 1'b0;
-        bist_fail    <= 1'b0;
+        // a request that a core not yet seen ready might take is never raised
+        bist_request <= core_ready_seen;
+        bist_done    <= ~core_ready_seen;
+        bist_fail    <= ~core_ready_seen;
       end
     end
   end
