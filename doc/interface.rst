@@ -337,11 +337,9 @@ undoes only whole steps whose records every bank still holds, and ends with
    * - ``core_rst_n`` alone during overwriting traffic
      - Bit 8, its enable and the occupancies clear. A cycle end in flight
        when the reset asserts is lost. Core-domain accesses end with ERROR
-       until the core's ready has reached the ``hclk`` side: an address
-       phase that the slave samples at or before the second rising edge of
-       ``hclk`` after the eighth rising edge of ``core_clk`` that follows
-       the rise of ``core_rst_n`` ends with ERROR, so a transfer in the
-       first ``hclk`` clock after the rise does. ``ID`` is served
+       until the core's ready has reached the ``hclk`` side, as given under
+       Resets, so a transfer in the first ``hclk`` clock after the rise ends
+       with ERROR. ``ID`` is served
        throughout. The first access that the core performs reads bit 8 and
        its enable as 0.
    * - ``hresetn`` alone during overwriting traffic
@@ -359,7 +357,9 @@ Operations
 
 Only one operation (reverse, clear or BIST) runs at a time. ``BUSY`` is set
 from the accepted start until the operation has ended and the west port has
-reopened.
+reopened. A ``STATUS`` read that shows ``BUSY`` 0 after an operation also
+shows that operation's done bits (and ``HISTORY_EXHAUSTED`` and
+``REPLAY_ERROR`` where they are due).
 
 Clear
 ~~~~~
@@ -485,10 +485,23 @@ Resets
        ignored up to and
        including the fourth rising edge of ``core_clk`` after
        ``core_rst_n`` rises; the fifth edge samples the first write that is
-       accepted. AHB accesses to core registers
-       end with ERROR while the core is in reset, and an access that is
-       waiting when the reset asserts ends with ERROR. A pending TAP BIST
-       request ends with the fail bit set.
+       accepted. AHB accesses to core registers end with ERROR while the
+       core is in reset and until its readiness has reached the ``hclk``
+       side: an address phase that the slave samples at or before the
+       second rising edge of ``hclk`` after the 21st rising edge of
+       ``core_clk`` that follows the rise of ``core_rst_n`` ends with ERROR.
+       An access that is waiting when the reset asserts ends with ERROR and
+       has no effect after the reset, unless its response is already
+       crossing. A transfer that ends at or before the fifth rising edge of
+       ``hclk`` after the fall may therefore end with OKAY, a read then
+       returning the register's value from before the reset and a write
+       having acted before it. A pending TAP BIST request ends with done and
+       fail set, unless its run ended before the reset acted, in which case
+       the TAP reports that run's result. A ``BIST_CTRL`` request that the
+       TAP updates while it sees the core as not ready ends at its Update-DR
+       edge with done and fail set, and no run starts. This holds during the
+       reset and up to the second rising edge of ``tck`` after the 105th
+       rising edge of ``core_clk`` that follows the rise of ``core_rst_n``.
    * - ``hresetn``
      - Resets the AHB-Lite slave and its half of the register handshake. An
        access in progress in the core domain completes there; its response
@@ -529,7 +542,8 @@ Concurrent requests
      - Traffic is dropped and counted while BIST runs.
    * - AHB-Lite against a core reset
      - ERROR while the core is in reset, including an access that was
-       waiting when the reset asserted.
+       waiting when the reset asserted, except a transfer whose response
+       was already crossing (see Resets).
    * - AHB-Lite access and TAP BIST request together
      - Order is free: the first accepted in the core runs, the other one
        sees ``BUSY`` (AHB-Lite: ERROR; TAP: waits).

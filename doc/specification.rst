@@ -365,13 +365,37 @@ Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Both handshakes use a level request and a level acknowledge, each
-synchronized by two flops (``ckpt_sync``), with the request's data held
-stable until the acknowledge (scheme ``qualified``). Each side sees the
-other side's reset through a synchronizer and clears its own half of the
-handshake, so a reset of either domain alone leaves both ends idle. A
-transfer that is waiting when either reset asserts ends with ERROR, or with
-a failed BIST status on the TAP side. The core acts only on a request that it
-has seen low since its own reset ended.
+synchronized by two flops (``ckpt_sync``). The request's address, direction
+and write data are held from the request until the acknowledge, and the
+core's read data, response and BIST result from the acknowledge until its
+next access or run (scheme ``qualified``). No reset clears these data
+registers, so a reset on one side never changes data that the other side is
+about to take. Each side sees the other side's reset through a synchronizer
+and clears its own half of the handshake, so a reset of either domain alone
+leaves both ends idle.
+
+The core's own reset does not clear its acknowledge. An access or BIST run
+that the core finished before the reset acted therefore still reaches the
+other side as finished, with its data. The core's readiness toward each side
+(``host_ready``, ``tap_ready``) falls at the reset, and each side echoes the
+readiness that it sees back to the core (``host_ready_echo``,
+``tap_ready_echo``). After its reset the core raises a readiness and acts on
+that side's requests only once the echo has been seen low and the request
+has then been seen low. A request raised on a stale view of the readiness is
+therefore never performed. The echo is read only from the 16th clock after
+the reset ends for the AHB-Lite side and the 100th for the TAP, because an
+echo or request from before the reset can take three periods of ``hclk`` or
+``tck`` to see the readiness fall and one more to echo it. Neither side
+raises a request while it sees the core as not ready.
+
+A waiting AHB-Lite transfer whose core readiness falls ends with ERROR
+unless the acknowledge is seen within two more ``hclk`` clocks. The
+acknowledge of an access that the core performed before its reset acted
+arrives within that time, so such a transfer ends with its own response, and
+a transfer that ends with ERROR has had no effect after the reset. The TAP
+ends a pending request with done and fail set when the readiness falls,
+unless the acknowledge has been seen, in which case it takes the run's
+result.
 
 .. list-table::
    :header-rows: 1
@@ -391,15 +415,15 @@ has seen low since its own reset ended.
      - synchronizer, qualified
    * - ``core_clk``
      - ``hclk``
-     - Interrupt level, core reset state
+     - Interrupt level, core readiness
      - synchronizer
    * - ``hclk``
      - ``core_clk``
-     - ``hclk`` reset state
+     - ``hclk`` reset state, readiness echo
      - synchronizer
    * - ``tck``
      - ``core_clk``
-     - BIST request, TAP reset state
+     - BIST request, TAP reset state, readiness echo
      - synchronizer
    * - ``core_clk``
      - ``tck``
@@ -407,7 +431,7 @@ has seen low since its own reset ended.
      - synchronizer, qualified
    * - ``core_clk``
      - ``tck``
-     - Core reset state
+     - Core readiness
      - synchronizer
 
 Sequencer
@@ -598,17 +622,21 @@ not fit a 10 ns period.
    * - ``core_rst_n``
      - Asserted asynchronously, released through two synchronizer flops,
        then re-timed by one plain flop
-     - Every core flop, synchronously, except synchronizer stages
+     - Every core flop, synchronously, except synchronizer stages and the
+       handshake's response and BIST result registers
    * - ``hresetn``
      - Synchronous to ``hclk``, no synchronizer
-     - Every ``hclk`` flop, synchronously
+     - Every ``hclk`` flop, synchronously, except synchronizer stages, the
+       request data registers and the readiness echo
    * - ``trst_n``
      - Asynchronous
      - The TAP
 
 Only synchronizer stages and the TAP have flops with an asynchronous reset.
-Every other flop takes its domain's reset synchronously, so it maps to a
-plain flop and becomes a scan flop. What each reset does alone is stated in
+Every other flop takes its domain's reset synchronously or has none, so it
+maps to a plain flop and becomes a scan flop. The handshake's data registers
+have no reset because they must keep their value across the other side's
+reset (see Clock-domain crossings). What each reset does alone is stated in
 the interface document.
 
 .. list-table::
