@@ -10,7 +10,10 @@ module shiso_ckpt_tb;
   localparam int ERROR_LIMIT = 20;
   localparam real HCLK_PERIOD = 2.5;
   localparam real TCK_PERIOD = 20.0;
-  localparam real WATCHDOG_NS = 60000.0;
+  localparam real WATCHDOG_NS = 1000000.0;
+  localparam int RESET_EDGES = 3;
+  localparam int RETRY_LIMIT = 200;
+  localparam int POLL_READ_LIMIT = 4000;
   // the bench runs from the repository root, and release 1.2's programs are written into its patched copy
   localparam string CASES = "tests/cases/";
 
@@ -45,12 +48,20 @@ module shiso_ckpt_tb;
   localparam logic [7:0] OP_RESET_AFTER_CLOSE = 8'h1B;
   localparam logic [7:0] OP_SOLID_START = 8'h1C;
   localparam logic [7:0] OP_ALIGN = 8'h1D;
+  localparam logic [7:0] OP_CASE = 8'h1E;
+  localparam logic [7:0] OP_SWEEP_END = 8'h1F;
+  localparam logic [7:0] OP_WAIT_RESET = 8'h20;
+  localparam logic [7:0] OP_PROBE_RUN = 8'h21;
+  localparam logic [7:0] OP_RESET_NEAR_OPEN = 8'h22;
+  localparam logic [7:0] OP_PROBE_UNTIL_AHB = 8'h23;
+  localparam logic [7:0] OP_HCLK_SHIFT = 8'h24;
   localparam logic [7:0] OP_BEGIN = 8'hA5;
   localparam logic [31:0] BEGIN_SIGNATURE = 32'h5C4B7E57;
 
   localparam logic [1:0] KIND_ACCEPT = 2'd0;
   localparam logic [1:0] KIND_DROP = 2'd1;
   localparam logic [1:0] KIND_MAYBE = 2'd2;
+  localparam logic [1:0] KIND_PROBE = 2'd3;
 
   // clocks and resets
   real core_period;
@@ -87,7 +98,9 @@ module shiso_ckpt_tb;
   logic tdo;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  assign core_rst_n = program_core_rst_n & ahb_core_rst_n;
+  logic timed_core_rst_n = 1'b1;
+
+  assign core_rst_n = program_core_rst_n & ahb_core_rst_n & timed_core_rst_n;
 
   shiso_ckpt dut (
     .core_clk       (core_clk),
@@ -138,6 +151,30 @@ module shiso_ckpt_tb;
   logic checking;
   logic pending_reset_valid;
   logic pending_reset_level;
+  int error_limit;
+
+  // sweep cases and their timed core resets
+  string case_name;
+  logic case_open = 1'b0;
+  int case_errors;
+  int sweep_cases;
+  int sweep_failed;
+  int sweep_okay;
+  int sweep_error;
+  logic timed_reset_armed = 1'b0;
+  realtime timed_reset_at;
+  logic reset_seen = 1'b0;
+  realtime reset_fall;
+  realtime reset_reference;
+  string reset_reference_name;
+
+  // west port probes: a write each clock whose acceptance is only recorded
+  realtime drive_time [256];
+  logic probe_closed;
+  logic probe_reopened;
+  int probe_close_clock;
+  int probe_open_clock;
+  int run_clocks;
 
   // forward expectations, indexed by the clock in which the east word is due
   logic fwd_set [8][SLOTS];
@@ -183,6 +220,7 @@ module shiso_ckpt_tb;
   logic ahb_active;
   logic [31:0] ahb_last_rdata;
   logic ahb_last_error;
+  logic ahb_abandoned;
 
   // tap master
   logic [OP_WIDTH-1:0] tap_queue [64];
@@ -201,12 +239,31 @@ module shiso_ckpt_tb;
     return value;
   endfunction
 
+  // the case, and the core reset that it placed, ahead of each failure line
+  function automatic string case_text();
+    string text;
+    string side;
+    realtime offset;
+    if (!case_open) return "";
+    text = {"case ", case_name};
+    if (reset_seen) begin
+      offset = reset_fall - reset_reference;
+      side = "after";
+      if (offset < 0) begin
+        offset = -offset;
+        side = "before";
+      end
+      text = {text, $sformatf(", core_rst_n fell at %0.3f ns, %0.3f ns %s the %s", reset_fall, offset, side, reset_reference_name)};
+    end
+    return {text, ": "};
+  endfunction
+
   function automatic void fail(input string message);
     errors++;
-    if (errors <= ERROR_LIMIT) begin
-      $display("BENCH ERROR at %0.1f ns, clock %0d, op %0d: %s", $realtime, clock_index, program_counter - 1, message);
+    if (errors <= error_limit) begin
+      $display("BENCH ERROR at %0.1f ns, clock %0d, op %0d: %s%s", $realtime, clock_index, program_counter - 1, case_text(), message);
     end
-    if (errors == ERROR_LIMIT) begin
+    if (errors == error_limit) begin
       $display("BENCH FAIL %0d errors, stopping", errors);
       $finish;
     end
@@ -220,10 +277,21 @@ module shiso_ckpt_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // hclk_shift lengthens one low phase, which moves hclk against core_clk as two
+  // asynchronous clocks drift
+  real hclk_shift = 0.0;
+
   initial begin
     hclk = 1'b0;
     #0.37;
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+      if (!hclk && hclk_shift > 0.0) begin
+        #(hclk_shift);
+        hclk_shift = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -240,6 +308,32 @@ module shiso_ckpt_tb;
     $display("BENCH FAIL watchdog at %0.1f ns, op %0d", $realtime, program_counter - 1);
     $finish;
   end
+
+  // timed core reset, low for the specification's minimum of three core clock edges
+  initial begin
+    forever begin
+      wait (timed_reset_armed);
+      if (timed_reset_at > $realtime) #(timed_reset_at - $realtime);
+      timed_core_rst_n = 1'b0;
+      reset_fall = $realtime;
+      reset_seen = 1'b1;
+      repeat (RESET_EDGES) @(posedge core_clk);
+      @(negedge core_clk);
+      timed_core_rst_n = 1'b1;
+      timed_reset_armed = 1'b0;
+    end
+  end
+
+  function automatic void arm_core_reset(input realtime at, input realtime reference, input string reference_name);
+    if (timed_reset_armed) begin
+      fail("a timed core reset is still pending");
+      return;
+    end
+    timed_reset_at = at;
+    reset_reference = reference;
+    reset_reference_name = reference_name;
+    timed_reset_armed = 1'b1;
+  endfunction
 
   // east checks, one clock at a time
 
@@ -304,6 +398,19 @@ module shiso_ckpt_tb;
       if (checking && core_rst_n) begin
         if (valid === 1'bx || valid === 1'bz) begin
           fail($sformatf("slot %0d east_valid is unknown", slot));
+        end else if (fwd_set[index][slot] && fwd_kind[index][slot] == KIND_PROBE) begin
+          if (valid && address === fwd_addr[index][slot]) begin
+            if (probe_closed && !probe_reopened) begin
+              probe_reopened = 1'b1;
+              probe_open_clock = clock_index - 5;
+            end
+          end else begin
+            if (!probe_closed) begin
+              probe_closed = 1'b1;
+              probe_close_clock = clock_index - 5;
+            end
+            if (valid) observe_restore(slot, address, data);
+          end
         end else if (fwd_set[index][slot] && fwd_kind[index][slot] == KIND_MAYBE && !(valid && address === fwd_addr[index][slot])) begin
           // a write that may have been dropped; a word with another address is a restored one
           missed_writes++;
@@ -358,6 +465,7 @@ module shiso_ckpt_tb;
       staged_valid = 16'h0;
     end
     due = (clock_index + 5) % 8;
+    drive_time[clock_index % 256] = $realtime;
     west_cycle_end = staged_strobe;
     west_valid = staged_valid;
     west_addr = staged_addresses;
@@ -403,12 +511,30 @@ module shiso_ckpt_tb;
     hresetn = 1'b1;
   endtask
 
-  task automatic ahb_transfer(input logic [OP_WIDTH-1:0] op);
+  task automatic ahb_address(input logic [OP_WIDTH-1:0] op);
+    ahb_hsel = 1'b1;
+    ahb_htrans = op[125] ? op[127:126] : 2'b10;
+    ahb_haddr = op[23:12];
+    ahb_hwrite = op[8];
+    ahb_hsize = op[11:9];
+  endtask
+
+  // a timed core reset counts from the rising edge of hclk that samples the address phase
+  function automatic void address_sampled(input logic [OP_WIDTH-1:0] op);
+    if (op[7:0] == OP_AHB && op[132]) begin
+      arm_core_reset($realtime + real'(op[148:133]) / 1000.0, $realtime, "address phase");
+    end
+  endfunction
+
+  // with follow, the next transfer's address phase is driven in this one's data
+  // phase and sampled in the clock in which this one ends; with address_taken, this
+  // transfer's own address phase was sampled that way
+  task automatic ahb_transfer(input logic [OP_WIDTH-1:0] op, input logic address_taken, input logic follow,
+                              input logic [OP_WIDTH-1:0] next, output logic next_taken,
+                              output logic response, output logic [31:0] rdata);
     logic write;
-    logic [2:0] size;
     logic [11:0] address;
     logic [31:0] wdata;
-    logic [1:0] trans;
     logic sampled_ready;
     logic sampled_response;
     logic [31:0] sampled_data;
@@ -419,39 +545,46 @@ module shiso_ckpt_tb;
     int reset_wait;
     int waits;
     write = op[8];
-    size = op[11:9];
     address = op[23:12];
     wdata = op[55:24];
-    trans = op[125] ? op[127:126] : 2'b10;
     reset_abandon = 1'b0;
     reset_wanted = op[123] | op[124];
     reset_applied = 1'b0;
     reset_wait = int'(op[131:129]);
+    next_taken = 1'b0;
+    response = 1'bx;
+    rdata = 32'hx;
+    ahb_abandoned = 1'b0;
 
     // address phase
-    ahb_hsel = 1'b1;
-    ahb_htrans = trans;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    ahb_hsize = size;
-    waits = 0;
-    forever begin
-      #(HCLK_PERIOD / 4.0);
-      sampled_ready = ahb_hreadyout;
-      @(posedge hclk);
-      if (sampled_ready === 1'b1) break;
-      waits++;
-      if (waits > 200) begin
-        fail("ahb address phase never accepted");
-        return;
+    if (!address_taken) begin
+      ahb_address(op);
+      waits = 0;
+      forever begin
+        #(HCLK_PERIOD / 4.0);
+        sampled_ready = ahb_hreadyout;
+        @(posedge hclk);
+        if (sampled_ready === 1'b1) break;
+        waits++;
+        if (waits > 200) begin
+          fail("ahb address phase never accepted");
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          return;
+        end
+        @(negedge hclk);
       end
+      address_sampled(op);
       @(negedge hclk);
     end
 
     // data phase
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
+    if (follow) begin
+      ahb_address(next);
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+    end
     // a read leaves ones on hwdata, which the slave must ignore
     ahb_hwdata = write ? wdata : 32'hFFFFFFFF;
     error_first = 1'b0;
@@ -473,6 +606,7 @@ module shiso_ckpt_tb;
       if (reset_abandon) begin
         @(negedge hclk);
         ahb_hold_reset(3);
+        ahb_abandoned = 1'b1;
         return;
       end
       if (sampled_ready === 1'b1) break;
@@ -488,8 +622,15 @@ module shiso_ckpt_tb;
       end
       @(negedge hclk);
     end
+    if (follow && sampled_ready === 1'b1) begin
+      next_taken = 1'b1;
+      address_sampled(next);
+    end else if (follow) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+    end
 
-    // response checks
+    // protocol checks
     if (reset_wanted && !reset_applied) begin
       fail($sformatf("ahb transfer at 0x%03h ended before its reset at wait state %0d", address, reset_wait));
     end
@@ -499,22 +640,83 @@ module shiso_ckpt_tb;
     if (op[128] && waits != 0) begin
       fail($sformatf("ahb transfer at 0x%03h took %0d wait states, expected none", address, waits));
     end
-    ahb_last_error = sampled_response;
-    ahb_last_rdata = sampled_data;
-    if (op[56] !== sampled_response) begin
-      fail($sformatf("ahb %s at 0x%03h: response %s, expected %s", write ? "write" : "read", address, sampled_response ? "ERROR" : "OKAY", op[56] ? "ERROR" : "OKAY"));
-    end else if (!write && !sampled_response) begin
-      logic [31:0] expected;
+    if (sampled_ready === 1'b1) begin
+      response = sampled_response;
+      rdata = sampled_data;
+    end
+    ahb_last_error = response;
+    ahb_last_rdata = rdata;
+    @(negedge hclk);
+  endtask
+
+  // with bit 151 either response is accepted, and read data is still checked on OKAY
+  function automatic void ahb_check(input logic [OP_WIDTH-1:0] op, input logic response, input logic [31:0] rdata, input string what);
+    logic write;
+    logic [11:0] address;
+    logic [31:0] expected;
+    write = op[8];
+    address = op[23:12];
+    if (response !== 1'b0 && response !== 1'b1) begin
+      fail($sformatf("ahb %s at 0x%03h: %sno response", write ? "write" : "read", address, what));
+      return;
+    end
+    if (op[151]) begin
+      if (response) sweep_error++;
+      else sweep_okay++;
+    end
+    if (!op[151] && op[56] !== response) begin
+      fail($sformatf("ahb %s at 0x%03h: %sresponse %s, expected %s", write ? "write" : "read", address, what,
+                     response ? "ERROR" : "OKAY", op[56] ? "ERROR" : "OKAY"));
+    end else if (!write && !response) begin
       expected = op[88:57] + (op[121] ? 32'(missed_writes) : 32'd0);
-      if ((sampled_data & op[120:89]) !== (expected & op[120:89])) begin
-        fail($sformatf("ahb read at 0x%03h: data %h, expected %h under mask %h", address, sampled_data, expected, op[120:89]));
+      if ((rdata & op[120:89]) !== (expected & op[120:89])) begin
+        fail($sformatf("ahb read at 0x%03h: %sOKAY with data %h, expected %h under mask %h", address, what, rdata, expected, op[120:89]));
       end
     end
-    @(negedge hclk);
+  endfunction
+
+  // reads back to back until one returns OKAY with the data that bits 153 to 216
+  // wait for; that read is checked, and the one already sampled behind it is not
+  task automatic ahb_poll_back_to_back(input logic [OP_WIDTH-1:0] op);
+    logic taken;
+    logic next_taken;
+    logic response;
+    logic [31:0] rdata;
+    logic unused_taken;
+    logic unused_response;
+    logic [31:0] unused_data;
+    int reads;
+    taken = 1'b0;
+    reads = 0;
+    forever begin
+      ahb_transfer(op, taken, 1'b1, op, next_taken, response, rdata);
+      reads++;
+      if (response === 1'b0 && (rdata & op[216:185]) == op[184:153]) break;
+      if (response !== 1'b0) begin
+        fail($sformatf("back-to-back read %0d at 0x%03h: response %b, expected OKAY", reads, op[23:12], response));
+        break;
+      end
+      if (!next_taken || reads >= POLL_READ_LIMIT) begin
+        fail($sformatf("back-to-back reads at 0x%03h gave up after %0d reads at %h", op[23:12], reads, rdata));
+        break;
+      end
+      taken = next_taken;
+    end
+    if (next_taken) ahb_transfer(op, 1'b1, 1'b0, op, unused_taken, unused_response, unused_data);
+    ahb_check(op, response, rdata, $sformatf("read %0d, the first that ended the wait, ", reads));
+    ahb_last_error = response;
+    ahb_last_rdata = rdata;
   endtask
 
   initial begin
     logic [OP_WIDTH-1:0] op;
+    logic [OP_WIDTH-1:0] next;
+    logic follow;
+    logic taken;
+    logic next_taken;
+    logic response;
+    logic [31:0] rdata;
+    int tries;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_haddr = 12'h0;
@@ -525,6 +727,7 @@ module shiso_ckpt_tb;
     ahb_active = 1'b0;
     ahb_head = 0;
     ahb_tail = 0;
+    taken = 1'b0;
     repeat (4) @(negedge hclk);
     hresetn = 1'b1;
     forever begin
@@ -536,11 +739,34 @@ module shiso_ckpt_tb;
         op = ahb_queue[ahb_head % 64];
         if (op[7:0] == OP_AHB_RESET) begin
           ahb_hold_reset(int'(op[15:8]));
-          ahb_head++;
+        end else if (op[152]) begin
+          ahb_poll_back_to_back(op);
         end else begin
-          ahb_transfer(op);
-          ahb_head++;
+          // bit 149: the next queued transfer follows with no idle cycle
+          follow = op[149];
+          next = ahb_queue[(ahb_head + 1) % 64];
+          if (follow && (ahb_head + 1 == ahb_tail || next[7:0] != OP_AHB || next[152] || op[150])) begin
+            fail("a back-to-back transfer has no plain transfer queued behind it");
+            follow = 1'b0;
+          end
+          // bit 150: repeat on ERROR, as software waits for the core after a reset
+          tries = 0;
+          forever begin
+            ahb_transfer(op, taken, follow, next, next_taken, response, rdata);
+            taken = 1'b0;
+            tries++;
+            if (!op[150] || response !== 1'b1) break;
+            if (tries >= RETRY_LIMIT) break;
+          end
+          // a transfer that hresetn ended has no response to check
+          if (!ahb_abandoned && op[150] && response === 1'b1) begin
+            fail($sformatf("ahb %s at 0x%03h still ended with ERROR after %0d tries", op[8] ? "write" : "read", op[23:12], tries));
+          end else if (!ahb_abandoned) begin
+            ahb_check(op, response, rdata, "");
+          end
+          taken = next_taken;
         end
+        ahb_head++;
       end
     end
   end
@@ -714,6 +940,48 @@ module shiso_ckpt_tb;
     end
   endtask
 
+  function automatic string op_text(input logic [OP_WIDTH-1:0] op);
+    string text;
+    logic [7:0] character;
+    text = "";
+    for (int i = 0; i < 60; i++) begin
+      character = op[8 + 8*i +: 8];
+      if (character == 8'h0) break;
+      text = $sformatf("%s%c", text, character);
+    end
+    return text;
+  endfunction
+
+  function automatic void close_case();
+    if (case_open && errors > case_errors) sweep_failed++;
+    case_open = 1'b0;
+  endfunction
+
+  // probes carry no tags, since the program cannot know how many the wait takes
+  int probe_saved_tag;
+
+  task automatic start_probes();
+    probe_closed = 1'b0;
+    probe_reopened = 1'b0;
+    probe_saved_tag = tag_counter;
+  endtask
+
+  task automatic probe_tick(input int slot, input logic [6:0] address);
+    logic [111:0] addresses;
+    logic [383:0] expectation;
+    addresses = '0;
+    addresses[slot*7 +: 7] = address;
+    expectation = '0;
+    expectation[slot*24 +: 2] = KIND_PROBE;
+    tick(1'b0, 16'(1) << slot, addresses, expectation);
+  endtask
+
+  task automatic end_probes();
+    // the last probes are still in the pipeline
+    repeat (6) idle_tick();
+    tag_counter = probe_saved_tag;
+  endtask
+
   task automatic finish_run();
     repeat (8) idle_tick();
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -739,6 +1007,13 @@ module shiso_ckpt_tb;
     real lowest;
 
     errors = 0;
+    error_limit = ERROR_LIMIT;
+    void'($value$plusargs("error_limit=%d", error_limit));
+    sweep_cases = 0;
+    sweep_failed = 0;
+    sweep_okay = 0;
+    sweep_error = 0;
+    run_clocks = 0;
     clock_index = 0;
     hclk_edges = 0;
     tag_counter = 0;
@@ -858,6 +1133,11 @@ module shiso_ckpt_tb;
               break;
             end
           end
+          // bit 192: the value that ended the poll must also match bits 256 to 383
+          if (op[192] && (tap_last_out & op[383:320]) !== (op[319:256] & op[383:320])) begin
+            fail($sformatf("tap read %h (busy %b, done %b, fail %b), expected %h under mask %h", tap_last_out,
+                           tap_last_out[0], tap_last_out[1], tap_last_out[2], op[319:256], op[383:320]));
+          end
         end
         OP_EXPECT_RESTORE: begin
           int slot;
@@ -975,6 +1255,100 @@ module shiso_ckpt_tb;
               break;
             end
           end
+        end
+        OP_CASE: begin
+          close_case();
+          case_name = op_text(op);
+          case_open = 1'b1;
+          case_errors = errors;
+          reset_seen = 1'b0;
+          sweep_cases++;
+        end
+        OP_SWEEP_END: begin
+          close_case();
+          if (sweep_cases == 0) fail($sformatf("sweep %s ran no case", op_text(op)));
+          if (sweep_error + sweep_okay == 0) begin
+            $display("sweep %s: %0d of %0d cases failed", op_text(op), sweep_failed, sweep_cases);
+          end else begin
+            $display("sweep %s: %0d of %0d cases failed, the swept transfers ended with ERROR %0d times and with OKAY %0d times",
+                     op_text(op), sweep_failed, sweep_cases, sweep_error, sweep_okay);
+          end
+          sweep_cases = 0;
+          sweep_failed = 0;
+          sweep_okay = 0;
+          sweep_error = 0;
+        end
+        OP_WAIT_RESET: begin
+          tries = 0;
+          while (timed_reset_armed && tries < 20000) begin
+            idle_tick();
+            tries++;
+          end
+          if (timed_reset_armed) fail("the timed core reset never ended");
+          if (!reset_seen) fail("the core reset of this case never fell");
+        end
+        OP_PROBE_RUN: begin
+          // core clocks from the first dropped probe to the first one taken again
+          start_probes();
+          tries = 0;
+          while (!probe_reopened && tries < 10000) begin
+            probe_tick(int'(op[11:8]), op[18:12]);
+            tries++;
+          end
+          end_probes();
+          if (!probe_closed) begin
+            fail("west port never closed");
+          end else if (!probe_reopened) begin
+            fail("west port never reopened");
+          end else begin
+            run_clocks = probe_open_clock - probe_close_clock;
+            $display("west port closed at clock %0d and reopened %0d clocks later", probe_close_clock, run_clocks);
+          end
+        end
+        OP_RESET_NEAR_OPEN: begin
+          // the reopening follows the first dropped probe by the measured run
+          realtime opening;
+          if (run_clocks <= 0) fail("no measured run to place the core reset from");
+          start_probes();
+          tries = 0;
+          while (!probe_closed && tries < 4000) begin
+            probe_tick(int'(op[11:8]), op[18:12]);
+            tries++;
+          end
+          end_probes();
+          if (!probe_closed) begin
+            fail("west port never closed");
+          end else begin
+            opening = drive_time[probe_close_clock % 256] + core_period / 2.0 + real'(run_clocks) * core_period;
+            if (opening + real'($signed(op[55:24])) / 1000.0 <= $realtime) fail("the port closed too late to place the core reset");
+            arm_core_reset(opening + real'($signed(op[55:24])) / 1000.0, opening, "port reopening");
+            tries = 0;
+            while (timed_reset_armed && tries < 20000) begin
+              idle_tick();
+              tries++;
+            end
+            if (timed_reset_armed) fail("the timed core reset never ended");
+            if (!reset_seen) fail("the core reset of this case never fell");
+          end
+        end
+        OP_HCLK_SHIFT: begin
+          hclk_shift = real'(op[23:8]) / 1000.0;
+          tries = 0;
+          while (hclk_shift > 0.0 && tries < 100) begin
+            idle_tick();
+            tries++;
+          end
+          if (hclk_shift > 0.0) fail("hclk shift never taken");
+        end
+        OP_PROBE_UNTIL_AHB: begin
+          start_probes();
+          tries = 0;
+          while ((ahb_active || ahb_head != ahb_tail) && tries < 20000) begin
+            probe_tick(int'(op[11:8]), op[18:12]);
+            tries++;
+          end
+          end_probes();
+          if (ahb_active || ahb_head != ahb_tail) fail("ahb master stuck");
         end
         default: begin
           fail($sformatf("bad opcode %h", op[7:0]));
