@@ -85,7 +85,7 @@
       "+test=clear",
       "+test=ahb",
       "+test=tap",
-      "+test=bist_fault +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_value,u_lane2.*g_bank[3].u_bank.u_state,u_cycle_table.*g_macro[0].u_row +macro_fault_bit=9",
+      "+test=bist_fault +macro_fault=u_lane0.*g_bank[0].u_bank.u_value,u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_value,u_lane2.*g_bank[1].u_bank.u_meta,u_lane2.*g_bank[3].u_bank.u_state,u_cycle_table.*g_macro[0].u_row,u_cycle_table.*g_macro[1].u_row +macro_fault_bit=9",
       "+test=record_fault +macro_fault=u_lane0.*g_bank[1].u_bank.u_meta +macro_fault_bit=9",
       "+test=record_newer +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[1].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane0.*g_bank[3].u_bank.u_meta,u_lane1.*g_bank[0].u_bank.u_meta,u_lane1.*g_bank[1].u_bank.u_meta,u_lane1.*g_bank[2].u_bank.u_meta,u_lane1.*g_bank[3].u_bank.u_meta,u_lane2.*g_bank[0].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_meta,u_lane2.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[3].u_bank.u_meta,u_lane3.*g_bank[0].u_bank.u_meta,u_lane3.*g_bank[1].u_bank.u_meta,u_lane3.*g_bank[2].u_bank.u_meta,u_lane3.*g_bank[3].u_bank.u_meta +macro_fault_bit=8 +macro_fault_value=1",
       "+test=ring_overwrite"

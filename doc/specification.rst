@@ -995,7 +995,15 @@ records are in ``runs/``.
        reset, the first write at the fifth edge, a reverse straight after
        reset, a reset while an AHB-Lite access waits, the reset in
        ``test_mode``, and core resets during March elements M1 and M3 with
-       the state banks read back through old words.
+       the state banks read back through old words. Two sweeps place a core
+       reset of three ``core_clk`` edges in 0.1 ns steps after the address
+       phase of a register access, at four phases of ``hclk`` against
+       ``core_clk``: writes of ``IRQ_ENABLE``, ``STEPS`` and a clear that
+       follow a core read with no idle cycle (0 to 3 ns), and reads of
+       ``STEPS``, ``IRQ_ENABLE`` and ``TABLE_OCCUPANCY`` (0 to 12 ns). A
+       write may end with ERROR or OKAY, but afterwards the register must
+       read its reset value and no clear may run. A read must end with ERROR
+       or return the value from before the reset.
    * - ``test=reset_host``
      - ``hresetn`` alone during a core access and during traffic, with a
        transfer in its first cycle read back, and ``trst_n`` alone during a
@@ -1003,18 +1011,25 @@ records are in ``runs/``.
    * - ``test=ahb``
      - Error responses, IDLE and BUSY transfers, starts while busy, sticky
        bits, the interrupt for each enable, drop counters and back-to-back
-       core accesses.
+       core accesses. ``STATUS`` is then read back to back, with writes in
+       every clock, through the end of 32 reverses, 32 clears and 32 BIST
+       runs whose ends are spread over the period of the reads. The first
+       read with ``BUSY`` 0 must hold the operation's done bit, and
+       ``HISTORY_EXHAUSTED`` after a reverse that ran short.
    * - ``test=tap``
      - IDCODE and BYPASS, March BIST through the TAP, a core reset while a
        TAP request waits, TAP requests behind a reverse and a clear, and
        ``trst_n`` during a BIST run.
    * - ``test=bist_fault``
-     - Read bit 9 stuck at 0 in five macros (the meta rings of lane 0 banks 0
-       and 2, the value ring of lane 2 bank 1, the state bank of lane 2
-       bank 3 and the first cycle-table macro). March BIST through the TAP
-       must set exactly their five flags. A second run through ``CONTROL``
-       must read every flag clear after its start and the same five at its
-       end, and a core reset must clear them.
+     - Read bit 9 stuck at 0 in eight macros (the meta rings of lane 0 banks
+       0 and 2 and lane 2 bank 1, the value rings of lane 0 bank 0 and lane 2
+       bank 1, the state bank of lane 2 bank 3 and both cycle-table macros).
+       March BIST through the TAP must set exactly their eight flags. A
+       second run through ``CONTROL`` must read every flag clear after its
+       start and the same eight at its end, and a core reset must clear
+       them. In 36 more runs through the TAP a core reset falls from 40 ns
+       before to 104 ns after the clock edge at which the west port
+       reopens, and ``BIST_STATUS`` must read done with the fail bit.
    * - ``test=record_fault``
      - Read bit 9 stuck at 0 in the meta ring of lane 0 bank 1, so that a
        record of cycle 13 reads as cycle 9, just outside a reverse of four

@@ -51,6 +51,13 @@ OP_TEST_MODE = 0x1A
 OP_RESET_AFTER_CLOSE = 0x1B
 OP_SOLID_START = 0x1C
 OP_ALIGN = 0x1D
+OP_CASE = 0x1E
+OP_SWEEP_END = 0x1F
+OP_WAIT_RESET = 0x20
+OP_PROBE_RUN = 0x21
+OP_RESET_NEAR_OPEN = 0x22
+OP_PROBE_UNTIL_AHB = 0x23
+OP_HCLK_SHIFT = 0x24
 OP_BEGIN = 0xA5
 
 KIND_ACCEPT = 0
@@ -72,11 +79,11 @@ BIST_RESET_DELAYS = (400, 402, 1674, 1676)
 
 # stuck read bits of the fault runs, which design.json and designs/ckpt_lane.json
 # pass to the macro models as the plusargs that MacroFaults.plusargs() gives.
-# bist_fault: one macro of each kind, bit 9 stuck at 0 in every read: the
-# meta rings of lane 0 banks 0 and 2 (flags 2 and 8), the value ring of lane 2
-# bank 1 (flag 28), the state bank of lane 2 bank 3 (flag 33) and the first
-# cycle-table macro (flag 48).
-BIST_FAULTS = m.MacroFaults((2, 8, 28, 33, 48), bit=9, value=0)
+# bist_fault: bit 9 stuck at 0 in every read of eight macros: the meta rings
+# of lane 0 banks 0 and 2 and lane 2 bank 1 (flags 2, 8 and 29), the value
+# rings of lane 0 bank 0 and lane 2 bank 1 (flags 1 and 28), the state bank of
+# lane 2 bank 3 (flag 33) and both cycle-table macros (flags 48 and 49).
+BIST_FAULTS = m.MacroFaults((1, 2, 8, 28, 29, 33, 48, 49), bit=9, value=0)
 # record_fault: the meta ring of lane 0 bank 1 (flag 5), bit 9, which is bit 2
 # of a record's sequence number, stuck at 0 in every read.
 RECORD_FAULTS = m.MacroFaults((5,), bit=9, value=0)
@@ -84,6 +91,10 @@ RECORD_FAULTS = m.MacroFaults((5,), bit=9, value=0)
 # bit 1 of a record's sequence number, stuck at 1 in every read, so that the
 # record check of every bank meets it.
 NEWER_FAULTS = m.MacroFaults(range(m.META, m.LANES * m.MACROS_PER_LANE, 3), bit=8, value=1)
+
+# the bank that takes the probe writes, which find the west port's closing and
+# reopening; none of its macros is faulted in any run
+PROBE_SLOT = 15
 
 # clocks from a bist start through CONTROL to the read of the fail flags in
 # that run: after its bist_clear, which follows the drain, and before element
@@ -184,7 +195,15 @@ class Program:
 
     def ahb(self, write, offset, value=0, expect=0, mask=FULL, error=False, size=2,
             add_missed=False, background=False, core_reset=False, host_reset=False,
-            trans=None, zero_wait=False, reset_wait=0):
+            trans=None, zero_wait=False, reset_wait=0, reset_after=None, follow=False,
+            retry=False, either=False, until=None):
+        """reset_after (ps): a core reset of three core clock edges falls that long after
+        the edge that samples the address phase. follow: the next transfer's address
+        phase is driven in this one's data phase. retry: repeat while the response is
+        ERROR. either: OKAY and ERROR are both accepted, and read data is checked on
+        OKAY. until (value, mask): repeat the read back to back until its data match,
+        then check that read."""
+        assert not (retry and follow)
         op = OP_AHB | field(int(write), 8, 1) | field(size, 9, 3) | field(offset, 12, 12)
         op |= field(value, 24, 32) | field(int(error), 56, 1) | field(expect, 57, 32)
         op |= field(mask, 89, 32) | field(int(add_missed), 121, 1) | field(int(background), 122, 1)
@@ -192,6 +211,11 @@ class Program:
         if trans is not None:
             op |= field(1, 125, 1) | field(trans, 126, 2)
         op |= field(int(zero_wait), 128, 1) | field(reset_wait, 129, 3)
+        if reset_after is not None:
+            op |= field(1, 132, 1) | field(reset_after, 133, 16)
+        op |= field(int(follow), 149, 1) | field(int(retry), 150, 1) | field(int(either), 151, 1)
+        if until is not None:
+            op |= field(1, 152, 1) | field(until[0], 153, 32) | field(until[1], 185, 32)
         self.emit(op)
 
     def read(self, offset, expect=None, mask=FULL, error=None, size=2, **options):
@@ -256,10 +280,49 @@ class Program:
         self.emit(OP_WAIT_HCLK | field(12, 8, 32))
         self.emit(OP_CHECK_IRQ | field(int(self.model.irq()), 8, 1))
 
-    def align(self):
+    def align(self, window=ALIGN_WINDOW):
         # the last access's handshake returns to idle first, else it delays the next one
         self.idle(16)
-        self.emit(OP_ALIGN | field(ALIGN_WINDOW[0], 8, 16) | field(ALIGN_WINDOW[1], 24, 16))
+        self.emit(OP_ALIGN | field(window[0], 8, 16) | field(window[1], 24, 16))
+
+    # sweeps
+
+    def text_op(self, opcode, text):
+        data = text.encode("ascii")
+        assert 0 < len(data) <= 60, text
+        self.emit(opcode | field(int.from_bytes(data, "little"), 8, 8 * len(data)))
+
+    def case(self, name):
+        """The bench names this case in every failure until the next one."""
+        self.text_op(OP_CASE, name)
+
+    def sweep_end(self, name):
+        """The bench prints how many cases since the last sweep failed."""
+        self.text_op(OP_SWEEP_END, name)
+
+    def wait_reset(self):
+        """Wait until the timed core reset of this case has fallen and risen again."""
+        self.emit(OP_WAIT_RESET)
+
+    def probe_run(self, slot, address):
+        """Probe writes in every clock through a whole closed period of the west port,
+        which the bench measures for reset_near_opening."""
+        self.emit(OP_PROBE_RUN | field(slot, 8, 4) | field(address, 12, 7))
+
+    def reset_near_opening(self, slot, address, offset_ps):
+        """Probe writes until the port closes, then a core reset offset_ps from the
+        clock edge at which the port reopens after a run of the measured length."""
+        self.emit(OP_RESET_NEAR_OPEN | field(slot, 8, 4) | field(address, 12, 7)
+                  | field(offset_ps & FULL, 24, 32))
+
+    def hclk_shift(self, shift_ps):
+        """Lengthen the next low phase of hclk, which moves its edges against core_clk."""
+        if shift_ps:
+            self.emit(OP_HCLK_SHIFT | field(shift_ps, 8, 16))
+
+    def probe_until_ahb(self, slot, address):
+        """Probe writes until the register port is idle. The model does not see them."""
+        self.emit(OP_PROBE_UNTIL_AHB | field(slot, 8, 4) | field(address, 12, 7))
 
     def test_mode(self, level):
         self.emit(OP_TEST_MODE | field(level, 8, 1))
@@ -295,9 +358,12 @@ class Program:
     def tap_wait(self):
         self.emit(OP_TAP_WAIT)
 
-    def tap_poll(self, length, value, mask, tries=50):
-        self.emit(OP_TAP_POLL | field(length, 8, 8) | field(value, 32, 64) | field(mask, 96, 64)
-                  | field(tries, 160, 32))
+    def tap_poll(self, length, value, mask, tries=50, check=None):
+        """With check (value, mask), the scan that ends the poll must match it too."""
+        op = OP_TAP_POLL | field(length, 8, 8) | field(value, 32, 64) | field(mask, 96, 64) | field(tries, 160, 32)
+        if check is not None:
+            op |= field(1, 192, 1) | field(check[0], 256, 64) | field(check[1], 320, 64)
+        self.emit(op)
 
     # common sequences
 
@@ -428,6 +494,81 @@ def fitting_steps(model, closing):
     return steps
 
 
+# Core resets against register accesses. Each case starts at a core falling edge
+# that lies in one of these windows (ps after a falling edge of hclk), which sets
+# the phase of core_clk against hclk at the access. The reset falls the given
+# delays (ps) after the rising edge of hclk that samples the access's address
+# phase and is held for three core clock edges.
+RESET_PHASES = ((0, 100), (235, 335), (470, 570), (705, 805))
+WRITE_RESET_DELAYS = range(0, 3001, 100)
+READ_RESET_DELAYS = range(0, 12001, 100)
+
+
+def write_reset_sweep(program):
+    """Writes that follow a core read with no idle cycle, each against a core reset.
+    ERROR must leave no effect, and OKAY is right only for a write that the reset
+    then undid, so after the reset the register reads its reset value and no clear
+    runs: STATUS stays 0 and the west port takes writes."""
+    writes = (("irq_enable", m.IRQ_ENABLE), ("steps", m.STEPS), ("clear", m.CONTROL))
+    number = 0
+    for name, offset in writes:
+        for phase, window in enumerate(RESET_PHASES):
+            for delay in WRITE_RESET_DELAYS:
+                program.case("write_reset %s phase %d fall %d ps" % (name, phase, delay))
+                value = {m.IRQ_ENABLE: m.STICKY_BITS, m.STEPS: program.random.randint(2, 256),
+                         m.CONTROL: m.START_CLEAR}[offset]
+                program.align(window)
+                program.read((m.CYCLE, m.IRQ_ENABLE)[number % 2], background=True, follow=True)
+                program.write(offset, value, apply=False, background=True, either=True, reset_after=delay)
+                program.ahb_wait()
+                program.wait_reset()
+                program.model.reset_core()
+                if offset == m.CONTROL:
+                    # a clear that started before the reset has zeroed part of the state banks
+                    for bank in program.model.banks:
+                        bank.words = [m.UNKNOWN] * m.WORDS
+                program.model.release_core()
+                program.read(m.STATUS, retry=True)
+                if offset == m.CONTROL:
+                    for index in range(2):
+                        program.clock({slot: (number + index) % m.WORDS for slot in (0, 15)})
+                    # longer than a clear, which would have set CLEAR_DONE by now
+                    program.idle(160)
+                    program.read(m.STATUS)
+                    program.read(m.DROPPED_WRITES)
+                else:
+                    program.read(offset)
+                    # the next case starts from the reset value even where this one failed
+                    program.write(offset, (1 if offset == m.STEPS else 0))
+                number += 1
+    program.sweep_end("write_reset")
+
+
+def read_reset_sweep(program):
+    """Reads against a core reset. ERROR, or OKAY with the value from before the reset."""
+    reads = (("steps", m.STEPS), ("irq_enable", m.IRQ_ENABLE), ("table_occupancy", m.TABLE_OCCUPANCY))
+    for name, offset in reads:
+        for phase, window in enumerate(RESET_PHASES):
+            for delay in READ_RESET_DELAYS:
+                program.case("read_reset %s phase %d fall %d ps" % (name, phase, delay))
+                if offset == m.STEPS:
+                    program.write(m.STEPS, 200)
+                elif offset == m.IRQ_ENABLE:
+                    program.write(m.IRQ_ENABLE, program.random.randrange(1, 128) << 2)
+                else:
+                    for _ in range(3):
+                        program.clock(strobe=True)
+                program.align(window)
+                program.read(offset, background=True, either=True, reset_after=delay)
+                program.ahb_wait()
+                program.wait_reset()
+                program.model.reset_core()
+                program.model.release_core()
+                program.read(m.STATUS, retry=True)
+                program.read(offset)
+    program.sweep_end("read_reset")
+
+
 def build_reset_core():
     program = Program("reset_core", 2)
     program.start()
@@ -538,6 +679,12 @@ def build_reset_core():
         for address in range(m.WORDS):
             program.clock({slot: address for slot in range(m.BANKS)}, solid=True)
         program.idle(8)
+
+    # core_rst_n alone while a register write or read waits for the core
+    program.mark()
+    write_reset_sweep(program)
+    program.mark()
+    read_reset_sweep(program)
     program.finish()
     return program
 
@@ -826,6 +973,55 @@ def build_clear():
     return program
 
 
+# The reads start after hclk has been moved by a shift (ps) against core_clk and
+# after a delay (core clocks) of 0 to 7 hclk periods, which places the end of the
+# operation everywhere within the period of back-to-back reads (about 19 ns).
+BUSY_POLL_SHIFTS = range(0, 2500, 625)
+BUSY_POLL_DELAYS = (0, 3, 5, 8, 11, 13, 16, 19)
+BUSY_POLL_BIST_TRIALS = 32
+
+
+def busy_poll_sweep(program):
+    """STATUS read back to back until BUSY reads 0, through the end of each kind of
+    operation, with writes in every clock. The read that ends the wait must hold
+    the operation's done bits."""
+    others = [slot for slot in range(m.BANKS) if slot != PROBE_SLOT]
+    grid = [(shift, delay) for shift in BUSY_POLL_SHIFTS for delay in BUSY_POLL_DELAYS]
+    program.acknowledge()
+    for name, start in (("reverse", m.START_REVERSE), ("clear", m.START_CLEAR), ("bist", m.START_BIST)):
+        trials = grid if start != m.START_BIST else program.random.sample(grid, BUSY_POLL_BIST_TRIALS)
+        for number, (shift, delay) in enumerate(trials):
+            program.case("busy_poll %s shift %d ps delay %d" % (name, shift, delay))
+            program.emit(OP_WINDOW)
+            if start == m.START_REVERSE:
+                # four cycle ends held, so a reverse of 6 steps ends with HISTORY_EXHAUSTED
+                for _ in range(3):
+                    program.clock(random_writes(program, others), strobe=True)
+                program.write(m.STEPS, (2, 6)[number % 2])
+                program.write(m.CONTROL, start)
+                program.poll(m.STATUS, m.ARMED, m.ARMED)
+                program.clock(random_writes(program, others), strobe=True)
+                program.expect_restores()
+            else:
+                # writes until about the clock in which the start closes the port
+                program.write(m.CONTROL, start, apply=False, background=True)
+                for _ in range(program.random.randrange(4, 16)):
+                    program.clock(random_writes(program, others), maybe=True)
+                program.ahb_wait()
+                program.model.start(start)
+            program.model.finish()
+            program.hclk_shift(shift)
+            program.idle(delay)
+            program.ahb(False, m.STATUS, expect=program.model.status, background=True, until=(0, m.BUSY))
+            program.probe_until_ahb(PROBE_SLOT, 0)
+            program.restore_end()
+            # writes taken after the reopening leave words and records that the model lacks
+            program.write(m.CONTROL, m.START_CLEAR)
+            program.wait_idle()
+            program.acknowledge()
+    program.sweep_end("busy_poll")
+
+
 def build_ahb():
     program = Program("ahb", 8)
     program.start()
@@ -932,6 +1128,13 @@ def build_ahb():
         program.write(m.STATUS, bit)
         program.read(m.STATUS)
         program.check_irq()
+
+    # STATUS polled back to back through the end of each operation
+    program.mark()
+    program.write(m.IRQ_ENABLE, 0)
+    program.write(m.CONTROL, m.START_CLEAR)
+    program.wait_idle()
+    busy_poll_sweep(program)
     program.finish()
     return program
 
@@ -1066,6 +1269,43 @@ def tap_result(model, fail):
     return 0b010 | (int(fail) << 2) | (model.bist_flags() << 3)
 
 
+# The core reset falls 40 ns before to 104 ns after the clock edge at which the
+# west port reopens at the end of a TAP BIST run.
+BIST_RESET_OFFSETS = [-40000 + round(index * 144000 / 35) for index in range(36)]
+
+
+def bist_reset_sweep(program):
+    """TAP BIST runs on the faulted macros against a core reset near their end. The
+    TAP must report done with the fail bit: the result, or the failed end of a
+    pending request."""
+    program.case("bist_reset without a reset")
+    program.tap_ir(IR_BIST_CTRL)
+    program.tap_dr(1, data_in=1, background=True)
+    program.probe_run(PROBE_SLOT, 0)
+    program.tap_wait()
+    program.model.start(m.START_BIST)
+    program.model.finish()
+    program.tap_ir(IR_BIST_STATUS)
+    program.tap_poll(53, 0b010, 0b011, tries=40, check=(tap_result(program.model, True), (1 << 53) - 1))
+    program.read(m.STATUS)
+    for offset in (m.BIST_FAIL0, m.BIST_FAIL1, m.BIST_FAIL2):
+        program.read(offset)
+    program.acknowledge()
+
+    for offset in BIST_RESET_OFFSETS:
+        program.case("bist_reset fall %d ps from the reopening" % offset)
+        program.tap_ir(IR_BIST_CTRL)
+        program.tap_dr(1, data_in=1, background=True)
+        program.reset_near_opening(PROBE_SLOT, 0, offset)
+        program.tap_wait()
+        program.model.reset_core()
+        program.model.release_core()
+        program.tap_ir(IR_BIST_STATUS)
+        program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b110, 0b111))
+        program.read(m.STATUS, retry=True)
+    program.sweep_end("bist_reset")
+
+
 def build_bist_fault():
     program = Program("bist_fault", 10, BIST_FAULTS)
     # traffic keeps away from the faulty state bank, whose old words the model does not predict
@@ -1082,7 +1322,7 @@ def build_bist_fault():
     program.tap_poll(53, 0b010, 0b011, tries=40)
     program.model.start(m.START_BIST)
     program.model.finish()
-    assert program.model.status & m.BIST_FAIL and program.model.bist_words() == (0x000104, 0x000210, 0x000001)
+    assert program.model.status & m.BIST_FAIL and program.model.bist_words() == (0x000106, 0x000230, 0x000003)
     result = tap_result(program.model, True)
     program.tap_dr(53, expect=result, mask=(1 << 53) - 1)
     program.read(m.STATUS)
@@ -1125,6 +1365,10 @@ def build_bist_fault():
         program.clock(random_writes(program, clean, 16), strobe=index % 6 == 5)
     program.idle(8)
     program.check_registers()
+
+    # a core reset around the end of a failing run through the tap
+    program.mark()
+    bist_reset_sweep(program)
     program.finish()
     return program
 
