@@ -13,7 +13,7 @@ module shiso_ckpt_tb;
   localparam real WATCHDOG_NS = 1000000.0;
   localparam int RESET_EDGES = 3;
   localparam int RETRY_LIMIT = 200;
-  localparam int POLL_READ_LIMIT = 4000;
+  localparam int POLL_READ_LIMIT = 800;
   // the bench runs from the repository root, and release 1.2's programs are written into its patched copy
   localparam string CASES = "tests/cases/";
 
@@ -649,6 +649,16 @@ module shiso_ckpt_tb;
     @(negedge hclk);
   endtask
 
+  function automatic string direction(input logic write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string response_name(input logic response);
+    if (response) return "ERROR";
+    return "OKAY";
+  endfunction
+
   // with bit 151 either response is accepted, and read data is still checked on OKAY
   function automatic void ahb_check(input logic [OP_WIDTH-1:0] op, input logic response, input logic [31:0] rdata, input string what);
     logic write;
@@ -657,7 +667,7 @@ module shiso_ckpt_tb;
     write = op[8];
     address = op[23:12];
     if (response !== 1'b0 && response !== 1'b1) begin
-      fail($sformatf("ahb %s at 0x%03h: %sno response", write ? "write" : "read", address, what));
+      fail($sformatf("ahb %s at 0x%03h: %sno response", direction(write), address, what));
       return;
     end
     if (op[151]) begin
@@ -665,8 +675,8 @@ module shiso_ckpt_tb;
       else sweep_okay++;
     end
     if (!op[151] && op[56] !== response) begin
-      fail($sformatf("ahb %s at 0x%03h: %sresponse %s, expected %s", write ? "write" : "read", address, what,
-                     response ? "ERROR" : "OKAY", op[56] ? "ERROR" : "OKAY"));
+      fail($sformatf("ahb %s at 0x%03h: %sresponse %s, expected %s", direction(write), address, what,
+                     response_name(response), response_name(op[56])));
     end else if (!write && !response) begin
       expected = op[88:57] + (op[121] ? 32'(missed_writes) : 32'd0);
       if ((rdata & op[120:89]) !== (expected & op[120:89])) begin
@@ -760,7 +770,7 @@ module shiso_ckpt_tb;
           end
           // a transfer that hresetn ended has no response to check
           if (!ahb_abandoned && op[150] && response === 1'b1) begin
-            fail($sformatf("ahb %s at 0x%03h still ended with ERROR after %0d tries", op[8] ? "write" : "read", op[23:12], tries));
+            fail($sformatf("ahb %s at 0x%03h still ended with ERROR after %0d tries", direction(op[8]), op[23:12], tries));
           end else if (!ahb_abandoned) begin
             ahb_check(op, response, rdata, "");
           end
