@@ -62,12 +62,12 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases/sustained.hex",
       "tests/cases/workload.hex",
       "tests/cases/reset_core.hex",
       "tests/cases/reset_host.hex",
       "tests/cases/arm.hex",
       "tests/cases/exhaust.hex",
-      "tests/cases/clear.hex",
       "tests/cases/ahb.hex",
       "tests/cases/tap.hex",
       "tests/cases/bist_fault.hex",
@@ -77,12 +77,12 @@
     ],
     "seconds": 30,
     "plusargs": [
+      "+test=sustained",
       "+test=workload",
       "+test=reset_core",
       "+test=reset_host",
       "+test=arm",
       "+test=exhaust",
-      "+test=clear",
       "+test=ahb",
       "+test=tap",
       "+test=bist_fault +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_value,u_lane2.*g_bank[3].u_bank.u_state,u_cycle_table.*g_macro[0].u_row +macro_fault_bit=9",

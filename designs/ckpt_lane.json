@@ -41,33 +41,33 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "data": [
+      "tests/cases/sustained.hex",
       "tests/cases/workload.hex",
       "tests/cases/reset_core.hex",
       "tests/cases/reset_host.hex",
       "tests/cases/arm.hex",
       "tests/cases/exhaust.hex",
-      "tests/cases/review.hex",
-      "tests/cases/clear.hex",
       "tests/cases/ahb.hex",
       "tests/cases/tap.hex",
       "tests/cases/bist_fault.hex",
       "tests/cases/record_fault.hex",
-      "tests/cases/record_newer.hex"
+      "tests/cases/record_newer.hex",
+      "tests/cases/ring_overwrite.hex"
     ],
     "seconds": 30,
     "plusargs": [
+      "+test=sustained",
       "+test=workload",
       "+test=reset_core",
       "+test=reset_host",
       "+test=arm",
       "+test=exhaust",
-      "+test=review",
-      "+test=clear",
       "+test=ahb",
       "+test=tap",
       "+test=bist_fault +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_value,u_lane2.*g_bank[3].u_bank.u_state,u_cycle_table.*g_macro[0].u_row +macro_fault_bit=9",
       "+test=record_fault +macro_fault=u_lane0.*g_bank[1].u_bank.u_meta +macro_fault_bit=9",
-      "+test=record_newer +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[1].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane0.*g_bank[3].u_bank.u_meta,u_lane1.*g_bank[0].u_bank.u_meta,u_lane1.*g_bank[1].u_bank.u_meta,u_lane1.*g_bank[2].u_bank.u_meta,u_lane1.*g_bank[3].u_bank.u_meta,u_lane2.*g_bank[0].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_meta,u_lane2.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[3].u_bank.u_meta,u_lane3.*g_bank[0].u_bank.u_meta,u_lane3.*g_bank[1].u_bank.u_meta,u_lane3.*g_bank[2].u_bank.u_meta,u_lane3.*g_bank[3].u_bank.u_meta +macro_fault_bit=8 +macro_fault_value=1"
+      "+test=record_newer +macro_fault=u_lane0.*g_bank[0].u_bank.u_meta,u_lane0.*g_bank[1].u_bank.u_meta,u_lane0.*g_bank[2].u_bank.u_meta,u_lane0.*g_bank[3].u_bank.u_meta,u_lane1.*g_bank[0].u_bank.u_meta,u_lane1.*g_bank[1].u_bank.u_meta,u_lane1.*g_bank[2].u_bank.u_meta,u_lane1.*g_bank[3].u_bank.u_meta,u_lane2.*g_bank[0].u_bank.u_meta,u_lane2.*g_bank[1].u_bank.u_meta,u_lane2.*g_bank[2].u_bank.u_meta,u_lane2.*g_bank[3].u_bank.u_meta,u_lane3.*g_bank[0].u_bank.u_meta,u_lane3.*g_bank[1].u_bank.u_meta,u_lane3.*g_bank[2].u_bank.u_meta,u_lane3.*g_bank[3].u_bank.u_meta +macro_fault_bit=8 +macro_fault_value=1",
+      "+test=ring_overwrite"
     ]
   },
   "spec": "doc/specification.rst",

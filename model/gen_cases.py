@@ -90,6 +90,10 @@ NEWER_FAULTS = m.MacroFaults(range(m.META, m.LANES * m.MACROS_PER_LANE, 3), bit=
 # m2 reads its first background of ones, 768 operations into the run
 BIST_CLEARED_READ = 300
 
+# clocks of 16 writes in the power workload, against about 300 clocks of reset,
+# clear and closing reads around them
+SUSTAINED_CLOCKS = 8000
+
 # Window of core falling edges, in ps after a falling edge of hclk, from which
 # trials count their clocks. An access queued six clocks later lies 1.51 to
 # 1.61 ns after a falling edge of hclk. From 1.10 to 2.02 ns the core takes it
@@ -353,21 +357,13 @@ def check_old_words(program, addresses):
     program.clock(addresses)
 
 
-# runs
-
-
-def build_workload():
-    program = Program("workload", 1)
-    program.start()
-    program.mark()
-
-    # sustained traffic with short cycles, uneven per bank
-    sustained = 800
+def sustained_traffic(program, clocks):
+    """A write in every bank in every clock, in cycles of 1 to 12 clocks with new
+    address spreads and bases for each cycle and one write in four repeating the
+    bank's last address. The last clock carries a strobe."""
     previous = {}
     cycle_left = 0
-    spreads = [128] * m.BANKS
-    program.emit(OP_RATE_START)
-    for index in range(sustained):
+    for index in range(clocks):
         if cycle_left == 0:
             cycle_left = program.random.choice([1, 1, 2, 3, 4, 6, 8, 12])
             spreads = [program.random.choice([1, 2, 4, 16, 128]) for _ in range(m.BANKS)]
@@ -379,11 +375,40 @@ def build_workload():
             else:
                 writes[slot] = (bases[slot] + program.random.randrange(spreads[slot])) % 128
         cycle_left -= 1
-        strobe = cycle_left == 0 or index == sustained - 1
-        if index == sustained - 1:
+        strobe = cycle_left == 0 or index == clocks - 1
+        if index == clocks - 1:
             cycle_left = 0
         program.clock(writes, strobe=strobe)
         previous = writes
+
+
+# runs
+
+
+def build_sustained():
+    program = Program("sustained", 13)
+
+    program.start()
+    program.mark()
+    program.emit(OP_RATE_START)
+    sustained_traffic(program, SUSTAINED_CLOCKS)
+    program.emit(OP_RATE_STOP)
+
+    program.mark()
+    for offset in (m.STATUS, m.CYCLE, m.TABLE_OCCUPANCY, m.DROPPED_WRITES):
+        program.read(offset)
+    program.finish()
+    return program
+
+
+def build_workload():
+    program = Program("workload", 1)
+    program.start()
+    program.mark()
+
+    # sustained traffic with short cycles, uneven per bank
+    program.emit(OP_RATE_START)
+    sustained_traffic(program, 800)
     program.emit(OP_RATE_STOP)
 
     # deepest reverse whose records are all still held
@@ -406,6 +431,13 @@ def build_workload():
     program.clock(strobe=True)
     program.idle(8)
     program.check_registers()
+
+    # the clear cases follow a core reset, so that the bench keeps to twelve runs
+    program.mark()
+    program.core_reset(0)
+    program.model.reset_core()
+    program.idle(16)
+    clear_cases(program)
     program.finish()
     return program
 
@@ -790,8 +822,7 @@ def review_cases(program):
         program.reverse(10, random_writes(program, range(m.BANKS)))
 
 
-def build_clear():
-    program = Program("clear", 7)
+def clear_cases(program):
     program.start()
 
     # a clear against writes in the middle of a cycle
@@ -822,8 +853,6 @@ def build_clear():
     program.clock({slot: 21 for slot in range(m.BANKS)})
     program.idle(8)
     program.check_registers()
-    program.finish()
-    return program
 
 
 def build_ahb():
@@ -1652,8 +1681,8 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     total = 0
     faulted = []
-    for build in (build_workload, build_reset_core, build_reset_host, build_arm, build_exhaust,
-                  build_clear, build_ahb, build_tap, build_bist_fault, build_record_fault,
+    for build in (build_sustained, build_workload, build_reset_core, build_reset_host, build_arm,
+                  build_exhaust, build_ahb, build_tap, build_bist_fault, build_record_fault,
                   build_record_newer, build_ring_overwrite):
         program = build()
         path = program.save(arguments.out)

@@ -94,7 +94,7 @@ files = [
   "rtl/lane/ckpt_lane.sv",
   "tb/ckpt_lane_tb.sv",
 ]
-plusargs = ["+test=forward", "+test=pop", "+test=bist", "+test=clear", "+test=workload", "+test=stress"]
+plusargs = ["+test=forward", "+test=pop", "+test=bist", "+test=clear", "+test=workload", "+test=stress", "+test=sustained"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -114,4 +114,4 @@ reason = "every scan chain ends in a lockup latch (DLLx1) that holds its last bi
 
 # fed over the lane's own M6 supply pins, as the top's grid reaches them from M7
 [power]
-workload = "test=workload"
+workload = "test=sustained"

@@ -123,7 +123,7 @@ to = ["u_registers.u_tap_handshake.u_source_reset_sync.stage1"]
 reason = "trst_n seen by the core through a two-flop synchronizer"
 
 [power]
-workload = "test=workload"
+workload = "test=sustained"
 
 # the bump feed points follow the floorplan, so the committed copy must equal the one the grid stage writes
 [[rebuilt]]

@@ -52,6 +52,7 @@ module ckpt_lane_tb;
   logic core_clk;
   logic core_rst_n;
   int edge_index;
+  int accepted_writes;
 
   // lane inputs, all driven from bench registers at the rising edge
   logic [3:0]   west_valid;
@@ -227,7 +228,8 @@ module ckpt_lane_tb;
 
   task automatic finish_run();
     if (errors == 0) begin
-      $display("run %s: %0d clocks", test_name, edge_index);
+      $display("run %s: %0d clocks, %0d writes accepted, %0.2f a clock", test_name, edge_index, accepted_writes,
+               real'(accepted_writes) / real'(edge_index));
       $display("BENCH PASS");
     end else begin
       $display("run %s: %0d errors", test_name, errors);
@@ -445,6 +447,7 @@ module ckpt_lane_tb;
       dropped = 3'd0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (stage_valid[bank] && accepted) begin
+          accepted_writes = accepted_writes + 1;
           forward_valid[due % HORIZON][bank] = 1'b1;
           forward_addr[due % HORIZON][bank] = stage_addr[bank];
           forward_data[due % HORIZON][bank] = word_value[bank][stage_addr[bank]];
@@ -1173,11 +1176,10 @@ module ckpt_lane_tb;
     end
   endtask
 
-  // lane 0's traffic in the block's workload, with the idle clocks that the
-  // block's register accesses and sequencer leave; this run gives the
-  // activity for power. The block's reverse is as deep as its fullest ring of
-  // sixteen allows, so the other twelve banks' addresses are drawn too and
-  // only their records' cycle numbers are kept.
+  // lane 0's traffic in the block's workload run, with the idle clocks that
+  // the block's register accesses and sequencer leave. The block's reverse is
+  // as deep as its fullest ring of sixteen allows, so the other twelve banks'
+  // addresses are drawn too and only their records' cycle numbers are kept.
   localparam int BLOCK_BANKS = 16;
 
   task automatic run_workload();
@@ -1345,6 +1347,56 @@ module ckpt_lane_tb;
     tick();
     mark = edge_index;
     idle_until(mark + 547);
+  endtask
+
+  // the power workload: after a reset and a clear, a write in every bank in
+  // every clock, in cycles of 1 to 12 clocks with new spreads and bases for
+  // every cycle and one write in four repeating the bank's last address
+  localparam int SUSTAINED_CLOCKS = 8000;
+
+  task automatic run_sustained();
+    int cycle_lengths [8];
+    int spreads [5];
+    int spread [BANKS];
+    int base [BANKS];
+    int previous [BANKS];
+    int cycle_left;
+
+    random_state = 32'h5EED_0016;
+    cycle_lengths = '{1, 1, 2, 3, 4, 6, 8, 12};
+    spreads = '{1, 2, 4, 16, 128};
+
+    reset_lane(7, 1'b1);
+    quiet_west();
+    idle(4);
+    clear_lane();
+
+    cycle_left = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      previous[bank] = -1;
+    end
+    for (int clock = 0; clock < SUSTAINED_CLOCKS; clock++) begin
+      if (cycle_left == 0) begin
+        cycle_left = cycle_lengths[random_below(8)];
+        for (int bank = 0; bank < BANKS; bank++) begin
+          spread[bank] = spreads[random_below(5)];
+          base[bank] = random_below(WORDS);
+        end
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (previous[bank] < 0 || random_below(4) != 0) begin
+          previous[bank] = (base[bank] + random_below(spread[bank])) % WORDS;
+        end
+        stage(bank, previous[bank], random64());
+      end
+      cycle_left = cycle_left - 1;
+      if (cycle_left == 0 || clock == SUSTAINED_CLOCKS - 1) begin
+        stage_strobe = 1'b1;
+        cycle_left = 0;
+      end
+      tick();
+    end
+    quiet_west();
   endtask
 
   task automatic bist_operation(input logic write, input logic read, input int addr, input logic data);
@@ -1564,6 +1616,7 @@ module ckpt_lane_tb;
   // run selection
   initial begin
     errors = 0;
+    accepted_writes = 0;
     check_from = 1 << 30;
     random_state = 32'h5EED_0001;
     core_rst_n = 1'b0;
@@ -1643,13 +1696,14 @@ module ckpt_lane_tb;
       test_name = "forward";
     end
     case (test_name)
-      "workload": run_workload();
-      "stress":   run_stress();
-      "forward":  run_forward();
-      "pop":      run_pop();
-      "bist":     run_bist();
-      "clear":    run_clear();
-      default:    fail($sformatf("unknown run %s", test_name));
+      "sustained": run_sustained();
+      "workload":  run_workload();
+      "stress":    run_stress();
+      "forward":   run_forward();
+      "pop":       run_pop();
+      "bist":      run_bist();
+      "clear":     run_clear();
+      default:     fail($sformatf("unknown run %s", test_name));
     endcase
 
     idle(20);

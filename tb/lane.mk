@@ -4,7 +4,7 @@ LANE_TB_BUILD := build/lanetb
 LANE_TB_THREADS ?= 4
 LANE_TB_SOURCES := $(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv \
   $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) tb/ckpt_lane_tb.sv
-LANE_TB_TESTS := workload stress forward pop bist clear
+LANE_TB_TESTS := sustained workload stress forward pop bist clear
 LANE_TB_PERIOD := 0.94118
 
 .PHONY: sim-lane $(addprefix sim-lane-,$(LANE_TB_TESTS))
@@ -19,7 +19,7 @@ $(addprefix sim-lane-,$(LANE_TB_TESTS)): sim-lane-%: $(LANE_TB_BUILD)/obj/Vckpt_
 	@mkdir -p $(LANE_TB_BUILD)/runs
 	@$(LANE_TB_BUILD)/obj/Vckpt_lane_tb +test=$* +period_ns=$(LANE_TB_PERIOD) > $(LANE_TB_BUILD)/runs/$*.log 2>&1; \
 	last=$$(grep -v "^- " $(LANE_TB_BUILD)/runs/$*.log | tail -1); \
-	printf '%-8s %s\n' $* "$$last"; \
+	printf '%-10s %s\n' $* "$$last"; \
 	test "$$last" = "BENCH PASS"
 
 sim-lane: $(LANE_TB_BUILD)/obj/Vckpt_lane_tb

@@ -175,6 +175,7 @@ module shiso_ckpt_tb;
   int rate_count;
   int rate_first;
   int rate_last;
+  int accepted_writes;
 
   // ahb master
   logic [OP_WIDTH-1:0] ahb_queue [64];
@@ -314,6 +315,7 @@ module shiso_ckpt_tb;
           if (!valid) begin
             fail($sformatf("slot %0d old word for address %0d missing", slot, fwd_addr[index][slot]));
           end else begin
+            accepted_writes++;
             if (window_missed && fwd_kind[index][slot] == KIND_MAYBE) begin
               fail($sformatf("slot %0d write accepted after a write of clock %0d was dropped", slot, window_missed_clock));
             end
@@ -721,6 +723,8 @@ module shiso_ckpt_tb;
         fail($sformatf("slot %0d restored words left unmatched at the end", slot));
       end
     end
+    $display("run %s: %0d clocks, %0d writes accepted, %0.2f a clock", test_name, clock_index, accepted_writes,
+             real'(accepted_writes) / real'(clock_index));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -757,6 +761,7 @@ module shiso_ckpt_tb;
     rate_count = 0;
     rate_first = -1;
     rate_last = -1;
+    accepted_writes = 0;
     for (int i = 0; i < 8; i++) begin
       for (int slot = 0; slot < SLOTS; slot++) fwd_set[i][slot] = 1'b0;
     end
