@@ -76,7 +76,8 @@ netlist (eco-signoff-1, checks-eco-1).
      - A table occupancy counts cycle ends up to 256 and drops by the steps
        undone. A reverse stops with ``HISTORY_EXHAUSTED`` when it runs out.
        Reset, BIST and clear empty both occupancies.
-     - ``test=exhaust``, ``test=reset_core``, ``test=clear`` (pass)
+     - ``test=exhaust``, ``test=reset_core``, the clear cases of
+       ``test=workload`` (pass)
    * - R4
      - The kit's only reset flop, DFFASRHQNx1, has no scan twin, and SDFH has
        no reset pin. The history flags, pointers, occupancies and counts,
@@ -157,8 +158,8 @@ netlist (eco-signoff-1, checks-eco-1).
      - Clear and BIST close the west port, drain the pipelines and clear
        every history flag and open record count before the port reopens.
        The three operations exclude one another.
-     - ``test=clear``, ``test=exhaust`` (pass), the lane bench's ``clear``
-       (pass), the Murphi bank model (no error)
+     - The clear cases of ``test=workload``, ``test=exhaust`` (pass), the
+       lane bench's ``clear`` (pass), the Murphi bank model (no error)
    * - R11
      - Bank 0 has counts (8, 0) and bank 1 (0, 8) in two steps. Per-step
        counts released in lockstep take 16 clocks for 8 records a bank, a

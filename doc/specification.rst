@@ -968,12 +968,19 @@ records are in ``runs/``.
 
    * - Run
      - Content
+   * - ``test=sustained``
+     - Reset and a clear, then 8,000 clocks of 16 writes per clock in the
+       traffic of ``test=workload``, then four register reads. The writes
+       fill 8,000 of its 8,371 clocks. Prints ``FIGURE write_rate`` and gives
+       the activity for power at both levels.
    * - ``test=workload``
      - Clear, then 800 clocks of 16 writes per clock in cycles of 1 to 12
        clocks with uneven address spreads across banks, then the deepest
        reverse whose records are all held, with traffic dropped while it
-       runs, and the restored state read back through old words. Prints both
-       figures and gives the activity for power.
+       runs, and the restored state read back through old words. After a
+       core reset, a clear against writes in the middle of a cycle, then the
+       same addresses again in one cycle and a reverse back to the cleared
+       zero. Prints both figures.
    * - ``test=arm``
      - A write or a lone strobe in every clock from 3 before to 14 after a
        reverse start, and reverses that wait for their strobe after
@@ -987,9 +994,6 @@ records are in ``runs/``.
      - One record followed by 260 cycle ends and reverses of 256 and 2 steps,
        BIST through ``CONTROL`` against traffic, a reverse straight after
        BIST, and a reverse cut short by ring occupancy.
-   * - ``test=clear``
-     - A clear against writes in the middle of a cycle, then the same
-       addresses again in one cycle and a reverse back to the cleared zero.
    * - ``test=reset_core``
      - ``core_rst_n`` alone in mid-traffic, inputs and registers during the
        reset, the first write at the fifth edge, a reverse straight after
@@ -1050,9 +1054,11 @@ sent east. The same bench reads BIST backgrounds other than the ones written,
 which sets the fail flags. It is an extra bench of the lane's sign-off
 configuration, so it counts for coverage and mutants but not at a release.
 Its ``test=workload`` repeats the traffic that lane 0 sees in the block's
-workload (writes, macro accesses and data toggles per clock within 3% per
-lane, one reverse of about 90 steps), and ``test=stress`` writes in every
-bank in every clock.
+``test=workload`` before the clear cases (writes, macro accesses and data
+toggles per clock within 3% per lane, one reverse of about 90 steps).
+``test=stress`` writes in every bank in every clock for 800 clocks, and
+``test=sustained`` does so in the block's traffic mix for 8,000 of its 8,176
+clocks.
 
 The project's own scripts cover what ``signoff`` does not measure: scan shift
 through every chain on the final netlists, a four-state reset simulation in

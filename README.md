@@ -100,7 +100,7 @@ RTL freeze: the RTL is frozen at aaaf340. The top's runs called for no RTL chang
 |---|---|
 | `bash .ci/run` | the CI test: runs `make ci` (function checks at both levels, both levels through placement with their gates and floorplan check, and the `--early` sign-off runs) |
 | `make sim` | the twelve testbench programs on RTL with Verilator, three of them with stuck read bits in chosen macros |
-| `make sim-lane` | the lane's own bench (`workload`, `stress`, `forward`, `pop`, `bist`, `clear`) on the lane partition |
+| `make sim-lane` | the lane's own bench (`sustained`, `workload`, `stress`, `forward`, `pop`, `bist`, `clear`) on the lane partition |
 | `make model` | the two Murphi models of the replay protocol (not in CI) |
 | `make proofs` | the induction proof behind the top's false path from the lane chain ends |
 | `make lane-place top-place` | the lane and the top through placement |
