@@ -106,19 +106,22 @@ checks-selftest: scan_shift-selftest reset_xcheck-selftest bist_netlist-selftest
 
 # Static drop of the top from its own estimate: the instance power of a
 # sign-off run, the bumps that the grid stage wrote, and the kit's resistances.
+# The instance power is kept per run, so that naming another run never reuses
+# the power of the last one.
 IR_RUN ?= build/signoff/shiso_ckpt
 IR_DB ?= build/shiso_ckpt/final.odb
 IR_SOURCES ?= build/shiso_ckpt/power_sources.toml
 IR_LIMIT ?= 1.8
 IR_NAME ?= $(basename $(notdir $(IR_DB)))
 IR_OUT = $(CHECKS)/ir/$(IR_NAME)
+IR_POWER = $(CHECKS)/ir/power/$(subst /,_,$(IR_RUN)).txt
 IR_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 
-$(CHECKS)/ir/power.txt: $(IR_RUN)/ir/VDD.tcl scripts/checks/ir_power.py
+$(IR_POWER): $(IR_RUN)/ir/VDD.tcl scripts/checks/ir_power.py
 	@mkdir -p $(dir $@)
 	python3 scripts/checks/ir_power.py $< $@
 
-check-ir-top: $(CHECKS)/ir/power.txt
+check-ir-top: $(IR_POWER)
 	@mkdir -p $(IR_OUT)
 	for net in VDD VSS; do \
 	  env IR_DB=$(IR_DB) IR_NET=$$net IR_POWER=$< IR_SOURCES=$(IR_SOURCES) IR_LIMIT=$(IR_LIMIT) IR_OUT=$(IR_OUT)/$$net \
@@ -131,7 +134,7 @@ TRIAL_DB ?= build/shiso_ckpt/place.odb
 TRIAL_SETTINGS ?=
 TRIAL_NAME ?= trial
 
-ir-trial: $(CHECKS)/ir/power.txt
+ir-trial: $(IR_POWER)
 	@mkdir -p $(CHECKS)/ir/$(TRIAL_NAME)
 	env TOP_BUILD_DIR=$(CHECKS)/ir/$(TRIAL_NAME) TRIAL_DB=$(TRIAL_DB) TRIAL_SETTINGS=$(TRIAL_SETTINGS) \
 	  $(IR_OPENROAD) scripts/checks/ir_grid_trial.tcl > $(CHECKS)/ir/$(TRIAL_NAME)/trial.log 2>&1
@@ -139,5 +142,5 @@ ir-trial: $(CHECKS)/ir/power.txt
 	  IR_NAME=$(TRIAL_NAME)
 
 # the grid of the first routed top, with straps of 1.6 um at 10 um, must fail the limit
-ir-selftest: $(CHECKS)/ir/power.txt
+ir-selftest: $(IR_POWER)
 	! $(MAKE) ir-trial TRIAL_SETTINGS=tests/cases/ir/narrow_grid.tcl TRIAL_NAME=selftest_narrow
