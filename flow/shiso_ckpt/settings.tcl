@@ -51,8 +51,8 @@ set pin_layer_vertical M5
 
 # power grid
 set strap_m7 {width 0.544 pitch 5.4 spacing 0.1}
-set strap_m8 {width 0.96 pitch 2.92 offset 0.5}
-set strap_m9 {width 0.96 pitch 2.92 offset 0.5}
+set strap_m8 {width 0.48 pitch 1.2 offset 0.5}
+set strap_m9 {width 0.48 pitch 1.2 offset 0.5}
 set v6_cut_pitch {0.08 0.08}
 set bump_pitch 50.0
 set bump_pad 16.0
