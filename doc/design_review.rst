@@ -21,7 +21,10 @@ judged the routed top; the top's items below name what they passed and what
 they missed. The clean rebuild release-1 repeated every one of those figures
 (lane-signoff-7, top-signoff-4, flat-5, checks-4). Rows R15 to R20 are the
 hazards of release 1.2's ring overwrite status, each with what covers it on
-the patched RTL, and R21 to R23 those of its ECO. The runs that they name are those of release 1.2's bench,
+the patched RTL, and R21 to R23 those of its ECO. Rows R24 to R27 are
+the core-reset and status races found after release 1.2's change, each
+with the bench sweep that failed on the RTL before the change (100a95c)
+and passes on the RTL after it. The runs that they name are those of release 1.2's bench,
 which passed all twelve of them (``signoff run signoff/shiso_ckpt_eco.toml
 --only lock,design,bench``), and the faults are those of
 ``signoff/shiso_ckpt_eco.toml``, each caught by that bench in ``signoff``'s
@@ -343,3 +346,56 @@ netlist (eco-signoff-1, checks-eco-1).
        (escape-probe-1). In escape-trial-1 the test sent one round
        again and the next passed it, with no router marker. Not yet
        through a release build or the sign-off.
+   * - R24
+     - A write waits in the slave when a short core reset clears the
+       core's acknowledge and readiness together. The slave sees the
+       acknowledge fall first, raises its request on a stale view of the
+       readiness, and the core, out of reset, performs it, while the slave
+       ends the transfer with ERROR once it sees the readiness fall.
+     - High
+     - After its reset the core acts on a request only once the slave has
+       echoed its readiness low and has then dropped the request, and
+       reads the echo only from the 16th clock after the reset ends (100
+       for the TAP), when no echo or request from before the reset can
+       still be in flight. Neither side raises a request while it sees the
+       core as not ready.
+     - ``test=reset_core``, sweep ``write_reset``: writes of
+       ``IRQ_ENABLE``, ``STEPS`` and a clear back to back after a core
+       read, with a three-clock reset swept over their first 3 ns at four
+       clock phases (117 of 372 cases failed before the change, none
+       after)
+   * - R25
+     - A core reset clears the read data and response, or the BIST result,
+       while the acknowledge is already in the other side's synchronizer,
+       which then takes the cleared value as a normal response (OKAY with
+       0, or done with fail 0 on a failing macro).
+     - High
+     - The core's reset leaves its acknowledge alone, and the response and
+       BIST result registers have no reset. A waiting transfer whose
+       readiness falls waits two more ``hclk`` clocks for the acknowledge
+       before it ends with ERROR, so an access that the core performed
+       before the reset ends with its own response.
+     - ``test=reset_core``, sweep ``read_reset``: reads of ``STEPS``,
+       ``IRQ_ENABLE`` and ``TABLE_OCCUPANCY`` with the reset swept over
+       their first 12 ns (594 of 1,452 failed before, none after);
+       ``test=bist_fault``, sweep ``bist_reset``: a failing TAP BIST with
+       the reset from 40 ns before to 104 ns after the port reopens (9 of
+       37 failed before, none after)
+   * - R26
+     - ``hresetn`` clears the request's address, direction and data while
+       the request is still in the core's synchronizer, so the core can
+       perform a different access than the one that was requested.
+     - Medium
+     - The request data registers have no reset.
+     - ``test=reset_host`` (``hresetn`` during a core access); no sweep
+       places ``hresetn`` against the request's crossing
+   * - R27
+     - ``BUSY`` falls in the clock before the done bits are set, so a
+       ``STATUS`` read in that clock shows neither, and software that polls
+       ``BUSY`` misses the result.
+     - Medium
+     - A ``STATUS`` read returns bits 2 to 7 as set in the clock of their
+       set pulses.
+     - ``test=ahb``, sweep ``busy_poll``: ``STATUS`` read back to back
+       through the end of 32 reverses, 32 clears and 32 BIST runs (4 of
+       96 failed before, none after)

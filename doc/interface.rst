@@ -482,8 +482,7 @@ Resets
        old words of writes sampled five clocks earlier, or the next restored
        word of an abandoned reverse). None appears after that edge until the
        old word of the first write accepted after the reset. West inputs are
-       ignored up to and
-       including the fourth rising edge of ``core_clk`` after
+       ignored up to and including the fourth rising edge of ``core_clk`` after
        ``core_rst_n`` rises; the fifth edge samples the first write that is
        accepted. AHB accesses to core registers end with ERROR while the
        core is in reset and until its readiness has reached the ``hclk``
@@ -491,11 +490,14 @@ Resets
        second rising edge of ``hclk`` after the 21st rising edge of
        ``core_clk`` that follows the rise of ``core_rst_n`` ends with ERROR.
        An access that is waiting when the reset asserts ends with ERROR and
-       has no effect after the reset, unless its response is already
-       crossing. A transfer that ends at or before the fifth rising edge of
-       ``hclk`` after the fall may therefore end with OKAY, a read then
-       returning the register's value from before the reset and a write
-       having acted before it. A pending TAP BIST request ends with done and
+       has no effect after the reset, unless the core performed it before
+       the reset acted at the second rising edge of ``core_clk`` after the
+       fall. Its acknowledge is then already crossing, and the transfer ends
+       with its own response at or before the seventh rising edge of
+       ``hclk`` after the fall (the fifth in RTL simulation, where the
+       crossing has no delay), a read returning the register's value from
+       before the reset and a write having acted before it. A pending TAP
+       BIST request ends with done and
        fail set, unless its run ended before the reset acted, in which case
        the TAP reports that run's result. A ``BIST_CTRL`` request that the
        TAP updates while it sees the core as not ready ends at its Update-DR
