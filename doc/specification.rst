@@ -1019,15 +1019,14 @@ records are in ``runs/``.
      - A write or a lone strobe in every clock from 3 before to 14 after a
        reverse start, and reverses that wait for their strobe after
        ``ARMED`` reads 1.
-   * - ``test=review``
-     - A reverse of 128 steps in which one bank has one record in each older
-       step and 128 in the newest while the others have one a step, and
-       reverses whose records straddle sequence numbers 256, 512 and 1024.
-       Prints ``FIGURE restore_rate``.
    * - ``test=exhaust``
      - One record followed by 260 cycle ends and reverses of 256 and 2 steps,
        BIST through ``CONTROL`` against traffic, a reverse straight after
-       BIST, and a reverse cut short by ring occupancy.
+       BIST, and a reverse cut short by ring occupancy. After a core reset, a
+       reverse of 128 steps in which one bank has one record in each older
+       step and 128 in the newest while the others have one a step, and
+       reverses whose records straddle sequence numbers 256, 512 and 1024.
+       Prints ``FIGURE restore_rate``.
    * - ``test=reset_core``
      - ``core_rst_n`` alone in mid-traffic, inputs and registers during the
        reset, the first write at the fifth edge, a reverse straight after
@@ -1082,6 +1081,13 @@ records are in ``runs/``.
        reads newer than the newest cycle in a reverse of 256 steps. Each
        bank must restore only the records popped before the failing one. A
        reverse whose records all have bit 1 set must restore normally.
+   * - ``test=ring_overwrite``
+     - ``RING_OVERWRITE`` at 255, exactly 256 and 257 records in one bank
+       and after three cycles of 128 in a bank of another lane, the
+       interrupt with its enables, writes of 1, clear, BIST and reverse on a
+       full ring, the set against a write of 1 in one clock, an overwriting
+       strobe against each start, each reset alone during overwriting
+       traffic, and ``ID`` and ``IDCODE``.
 
 ``FIGURE write_rate`` is the number of writes whose old word was checked,
 divided by the clocks of the sustained window from its first to its last
@@ -1204,17 +1210,14 @@ field 2, so that software and the TAP can tell the releases apart. The
 interface document gives the bit's exact behaviour and the outcome wherever
 requests meet on it.
 
-Release 1.1 is signed off and frozen, and the change is made as an ECO on
-its routed top. Release 1.1's RTL, model, bench and programs stay as they
-are, so that make rebuilds release 1.1. The change of the RTL, the reference
-model, the case generator and the bench is one patch,
-``eco/ring_overwrite.patch``. ``make eco-source`` copies the files that it
-touches to ``build/eco/source``, applies it there without fuzz, fails when it
-does not apply, and writes release 1.2's programs with the patched
-generator. It runs again whenever the content of the patch, of the files that
-it touches or of the design file changes. ``designs/shiso_ckpt_eco.json``
-describes the changed top, with its changed files taken from that copy, and
-``signoff/shiso_ckpt_eco.toml`` judges it.
+The change is in the RTL of the top, with the model, the generator and the
+bench, and the top is laid out anew from it together with the mended
+core-reset crossings (see Clock-domain crossings). The lanes are not
+touched. Earlier builds of release 1.2 made the change as an ECO on release
+1.1's routed top instead. That stage (``flow/shiso_ckpt_eco``), its patch
+(``eco/ring_overwrite.patch``) and its configuration
+(``signoff/shiso_ckpt_eco.toml``) stay in the tree outside the build, run at
+389c1d2, and are described in ``runs/release_1_2.rst``.
 
 RTL of the change
 ~~~~~~~~~~~~~~~~~
@@ -1245,266 +1248,35 @@ the ring occupancies and the status register.
    * - ``ckpt_ahb_slave.sv``, ``ckpt_tap.sv``
      - ``ID_VALUE`` 0x5C4B0101 and ``IDCODE_VALUE`` 0x25C4B001.
 
-The two new flops keep the names that synthesis gives them,
-``u_registers.status_sticky[8]`` and ``u_registers.irq_enable[8]``, which the
-netlist patch of the ECO relies on. A cycle end adds at most 128 records to
-an occupancy of at most 256, so the sum needs no more than the 10 bits that
-the adder already has.
+A cycle end adds at most 128 records to an occupancy of at most 256, so the
+sum needs no more than the 10 bits that the adder already has.
 
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patched model sets ``RING_OVERWRITE`` at a cycle end when a record of
-that cycle has displaced a record of an earlier cycle from a bank's ring,
-which is the same condition as the RTL's sum above 256. It clears the bit with a core
+The model sets ``RING_OVERWRITE`` at a cycle end when a record of that cycle
+has displaced a record of an earlier cycle from a bank's ring, which is the
+same condition as the RTL's sum above 256. It clears the bit with a core
 reset and a write of 1. Every program therefore checks the bit wherever it
 reads ``STATUS``, and ``test=workload``, ``test=reset_host`` and
 ``test=exhaust`` overwrite rings and see it set. The programs that read
-``ID`` or ``IDCODE`` expect the new values.
-
-The bench allows twelve runs at most. Release 1.2 therefore runs the cases of
-``test=review`` at the end of ``test=exhaust``, after a core reset, and adds
-``test=ring_overwrite``. That run covers the boundary (255, exactly 256 and
-257 records in one bank, and three cycles of 128 in a bank of another lane),
-the interrupt with enable bit 8 alone, with bits 7:2 alone and with all of
-them, writes of 1 to bit 8 and to the other bits, clear, BIST and reverse on
-a full ring and with the bit set, a reverse after an overwrite, the set
-against a write of 1 in one clock, an overwriting strobe against the start
-of a clear, a BIST run and a reverse, ``hresetn`` and ``core_rst_n`` alone
-during overwriting traffic with an access in the first ``hclk`` clock after
-each, and ``ID`` and ``IDCODE`` after a TAP reset.
+``ID`` or ``IDCODE`` expect release 1.2's values.
 
 The set and the write of 1 meet in one clock only at one distance between the
 strobe and the register access, and the access crosses from ``hclk``. The
-bench therefore starts each trial at a fixed ``hclk`` phase of the core clock
-(opcode ``OP_ALIGN``), after the last access's handshake has settled. A
-trial first sweeps the strobe against a ``STATUS`` read and then, at the same
-phase and distance, against a write of 1 to bit 8. Where the read sees the
-bit set, the set came before the access and the write must leave the bit
-clear. Everywhere else, and so in the trial whose set falls in the clock of
-the write, the bit must stay set. In RTL simulation the set met the access
-in one clock at one of the ten distances swept. The trials against a clear,
-a BIST or a reverse start branch on ``DROPPED_STROBES`` and ``ARMED`` as
-``test=arm`` does.
+bench therefore starts each trial of ``test=ring_overwrite`` at a fixed
+``hclk`` phase of the core clock (opcode ``OP_ALIGN``), after the last
+access's handshake has settled. A trial first sweeps the strobe against a
+``STATUS`` read and then, at the same phase and distance, against a write of
+1 to bit 8. Where the read sees the bit set, the set came before the access
+and the write must leave the bit clear. Everywhere else, and so in the trial
+whose set falls in the clock of the write, the bit must stay set. In RTL
+simulation the set met the access in one clock at one of the ten distances
+swept. The trials against a clear, a BIST or a reverse start branch on
+``DROPPED_STROBES`` and ``ARMED`` as ``test=arm`` does.
 
-Four faults in ``signoff/shiso_ckpt_eco.toml`` edit the patch (a set stuck at
-0, a compare of 256 or more, a write of 1 to bit 8 that is lost, and an
-interrupt that ignores enable bit 8). Each must fail the bench, and
-``signoff``'s fault check found each of them caught. It names the first run
-that failed, ``test=workload`` for the first and third and
-``test=ring_overwrite`` for the other two, and in runs by hand
-``test=ring_overwrite`` failed with each of the four. A set that loses to a
-clear in the same clock, tried by hand, failed ``test=ring_overwrite``
-alone.
-
-On the patched RTL, ``signoff run signoff/shiso_ckpt_eco.toml --only
-lock,design,bench,faults`` passed all twelve runs and caught the four
-faults, and release 1.1's bench still passes all of its own on release 1.1's
-RTL. A run with coverage and mutants on the same RTL and programs passed
-both: 97.9% of lines and 97.6% of branches, 29 of 30 mutants and 19 of 20
-control mutants caught. The control survivor is release 1.1's,
-``replay_error`` stuck at 0 in ``pop_read``. On the changed top's layout in
-release 1.2's build of record, the sign-off's gate simulation passed and
-``make checks-eco`` passed scan shift, the four-state reset check and BIST
-through the TAP with IDCODE 0x25C4B001 on its final netlist
-(``runs/release_1_2.rst``).
-
-Targets of the change
-~~~~~~~~~~~~~~~~~~~~~
-
-The ECO is judged by the limits of release 1.1 and by its own targets.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Target
-   * - Cells moved
-     - 0
-   * - Cells removed
-     - 0
-   * - Cells added, fill aside
-     - at most 150
-   * - Nets rerouted
-     - at most 400
-   * - Timing
-     - met in every mode at SS, TT and FF
-   * - Setup at SS
-     - at least +14.2 ps (release 1.1's +16.2 ps less 2 ps)
-   * - Hold at FF
-     - at least +2.9 ps (release 1.1's +4.9 ps less 2 ps)
-
-ECO on the routed top
-~~~~~~~~~~~~~~~~~~~~~
-
-The stage that makes the change on release 1.1's routed top is
-``flow/shiso_ckpt_eco/eco.tcl``. It starts from the database that the top's
-finish stage reads (``build/shiso_ckpt/eco.odb``, routed and repaired,
-before fill), and the finish stage then runs again on its result. The lane
-is not touched.
-
-Synthesis flattens the top and names its gates afresh, so the patch cannot
-name the nets that it taps. ``flow/shiso_ckpt_eco/patch_gates.py`` finds
-them by their function instead. It simulates the start's netlist with
-biased random values on every register, port and macro output, holding a
-few registers and ports in some of the words so that the host strobes, the
-ID read and the IDCODE capture occur, and takes a net when its values equal
-those of the wanted function in either polarity. What the netlist lacks is
-built from register outputs. Before it writes the gate list, it simulates
-the patched next state of every changed register against the RTL change and
-stops on any difference, and ``make patch_gates-selftest`` shows that it
-refuses a list with one wrong gate. ``flow/shiso_ckpt_eco/patch.tcl`` then
-creates the gates and places each at its drivers' centre. Each old input
-is taken from the copy of its net, behind buffers, nearest the new gate
-among those whose driver has at least 40 ps of setup slack, so that no tap
-loads a critical path such as the core reset's tree to the lanes.
-Equivalence with the resynthesised RTL proves the result.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 58
-
-   * - Part
-     - Cells
-     - Logic
-   * - Overwrite compare, each of 16 banks
-     - 6 to 8
-     - The sum exceeds 256 unless occupancy[8] is clear and carry 7 is
-       clear, or occupancy[8] is clear and the low byte of occupancy plus
-       count is zero, or carry 7 is clear and that byte is zero: a MAJ of
-       not occupancy[8], not carry 7 and "low byte zero". With occupancy[8]
-       set, a carry out of the low byte makes a sum of 512 or more, whose
-       low byte is zero. Each bank's adder keeps its sum bits 1 to 5 as
-       nets, and sum bits 0 and 6 are each the AND of two kept nets. An
-       AO21 gives not (propagate 7 and carry 6), which with a kept net is
-       sum bit 7, and an OA21 from it not carry 7. An OR5 of the kept sum
-       bits, an AO21 with bit 0's pair and an AOI221 with the pairs of bits
-       6 and 7 give "low byte zero", so that the latest bits enter the last
-       gate. Where a bank keeps a net of its own for a term, or only its
-       inverse, the gate list uses it, or builds the term. The saturation
-       nets of the synthesised adders are not used, because they also hold
-       the reverse update's decode, which arrives late.
-   * - Any bank, qualified
-     - 6
-     - Five AND4 over the banks, and a NOR2 of that with a kept decode of
-       ``EMPTY``. A kept net of ``record_valid`` outside ``UPDATE``
-       qualifies the result in bit 8's gate.
-   * - ``STATUS`` bit 8, ``IRQ_ENABLE`` bit 8
-     - 2 flops, 5
-     - Scan flops of bit 7's type on bit 7's clock net and scan enable.
-       The write strobes of indices 3 and 4 and the core reset are kept
-       nets. Bit 8 of ``STATUS`` clears on a write of 1 (an AOI21 with the
-       data bit, which an inverter gives) and is then set by an overwrite,
-       both under the core reset (an AO32). Bit 8 of ``IRQ_ENABLE`` loads
-       on a write to index 4.
-   * - ``irq`` and ``host_rdata[8]``
-     - 5
-     - A gate at each D pin adds bit 8 and its enable to the interrupt, and
-       bit 8 of ``STATUS`` and ``IRQ_ENABLE`` to a read, from the kept read
-       start and index decodes.
-   * - ``ID`` revision field
-     - 2
-     - ``ahb_hrdata[8]`` loads 1 from the ID value. Its next state with its
-       own data bits held low is the ID load, the AND of three nets of its
-       cone. A NOR2 and an AO21 at ``ahb_hrdata[0]``'s D pin add that load.
-   * - ``IDCODE`` version field
-     - 4
-     - Capture-DR with IDCODE selected is decoded by a NOR2 and an AND4.
-       The old capture loads 1 into bit 28 and 0 into bit 29, so an XOR2
-       with the decode at each of the two D pins gives 0 and 1 and leaves
-       every other load and shift as it was.
-
-Every cell of the patch adds a routed net, and every old net that it taps
-is routed again, so the gate list is kept short: the change's target
-counts both. A tap takes the buffered copy of its net that another new
-gate already taps where that copy's driver lies within 15 um of the
-nearest one. The simulated check compares each bank's compare on its own
-as well as the ORed result, because behind the AND of sixteen banks a
-wrong gate in one bank shows only where no other bank overwrites, which
-random values almost never give.
-
-Synthesis recoded the AHB-Lite and TAP state machines as one-hot, so the
-patch reads the state bits of ``CAPTURE_DR`` and the scenarios of its
-simulation from the recoding table in the top's synthesis log. The data
-register's bit k carries the name ``data_next[k-1]``, its alias in the
-shift.
-
-Equivalence compares every value of a recoded state register, those that
-the state machine never reaches among them, so a patch that decodes a state
-from its own reading of the one-hot bits can differ from the resynthesised
-RTL in unreachable states. An earlier patch that decoded the ID read from
-the ``IDLE`` and ``ERROR_SECOND`` bits alone differed in exactly such states
-(``ahb_hrdata[0]``, 1 of 1,541 registers). Taking the ID load from bit 8's
-own cone follows synthesis in every state.
-
-The new flops join the top chain whose neighbouring ``core_clk`` flops are
-nearest, between two of them, and the chain report grows by one flop for
-each. Repair may change only the new cells and the nets whose pins changed,
-with the stage's margins of 15 ps of setup and 6 ps of hold. The existing
-cells are locked while the new ones are legalized, with a site of padding
-on each side of every new cell, and the stage fails if any of them moved or
-changed.
-
-Only the nets of new cells and the nets whose pins changed lose their
-wires, before the global router's incremental round ends, and only they
-are routed, by ``flow/shiso_ckpt_eco/route_held.py`` in a scratch copy of
-the top read from a DEF. The copy keeps, as real wires of real nets, every
-routed net with a wire shape in a gcell within two gcells of a listed
-net's guides, wire or pins, and drops the others, so that each pass of the
-router over the die takes minutes where the whole top took twenty. The
-router's first two passes keep every wire of a net that has one, and the
-first round stops after them. A held net at a DRC marker then joins the
-list, and the round is run again from the start in a new session (a second
-``detailed_route`` in one session read stale guides). From the second
-round on the router also runs its later passes, which may move held
-wires, and each held net whose wire moved is spliced too and named in the
-list. A pass that stops on an old pin without an access point (DRT-1231)
-puts that pin's net on the list, and the next round runs as many passes as
-the stopped one. Such a stop ended the first round after two passes in
-route-trial-3 and release build 8, and the round after it, with all
-passes, moved 95 held nets. The scratch copy holds no net away from the
-listed ones, so a wire that a later pass routes out there meets nets that
-the router never saw: in release build 8 two moved held nets shorted so.
-Every new wire shape must therefore lie in a gcell whose eight neighbours
-are marked; otherwise those gcells are written to a region file beside the
-list, and the round runs again with their nets held.
-An old net on
-the list is guided by the gcells of its own wire and pins, because its
-guides in the database predate the top's repair and miss some of its pins
-(DRT-0218). The routed wires are then copied into the ECO's database, net
-by net, and the script fails unless every other net's wire equals the
-start's and no marker remains.
-
-Two other forms were tried and dropped. In the first, every other net was
-held as special shapes; the router does not judge its wires against such
-shapes: its own DRC check found 226 markers in the ECO's area of release
-build 5's spliced top with every wire a net's wire, and 13 with the old
-wires held, and the sign-off's routing check failed that top with 106
-corner-spacing violations and 10 shorts. In the second, the route stage's
-loop ran on the whole top: each of the router's first two passes took
-about 20 minutes at 12 threads, and its third stopped on a scan enable pin
-of an occupancy register without an access point (DRT-1231, eco-trial-3).
-``flow/shiso_ckpt_eco/route.tcl`` extracts and times the result in a
-session of its own.
-
-The patch's gates are LVT, the flavour of the top's flops and clock
-buffers. An RVT compare missed setup at SS by 112 ps once routed, and the
-same wires with LVT gates met it. Placement estimates did not serve to
-judge the patch before routing: they moved release 1.1's own paths by up to
-25 ps of setup and 23 ps of hold, which repair may not touch.
-
-A last round (``flow/shiso_ckpt_eco/fix.tcl``) reads the routed database
-and its extracted parasitics. First, each new cell whose output lies on a
-path within 10 ps of the setup limit at SS takes the SLVT flavour of its
-master, in rounds until none is left: ASAP7's flavours share footprint and
-pin shapes (their LEF macros differ only in the implant layer), so no wire
-and no other cell changes. The repair before routing sees the new nets
-without wires, and the routed compare of eco-7 missed setup by 12.7 ps,
-seven new cells deep; on that database the swap of 16 cells gave the
-compare +40.4 ps. Then, an old driver whose output net the patch taps
-drives the new branch's wire as well. Where such a net comes within 5% of
-the slew limit at SS, a buffer beside the old driver takes the new loads,
-the old cells stay locked while it is legalized, and the two nets are
-routed by ``route_held.py``. The round's report ``eco_fix.rpt`` lists the
-swapped cells and the buffered nets.
+Four faults in ``signoff/shiso_ckpt.toml`` edit the RTL: a set stuck at 0, a
+compare of 256 or more, a write of 1 to bit 8 that is lost, and an
+interrupt that ignores enable bit 8. Each must fail the bench. Applied by
+hand to the RTL of 7fa3e88, each failed ``test=ring_overwrite`` (19, 20, 20
+and 7 errors).
