@@ -324,12 +324,17 @@ Each clock domain has its own reset, and each may be asserted alone.
      - Resets the lanes, sequencer, cycle counter, occupancies, history flags,
        drop counters, core registers (``STEPS`` returns to 1) and the BIST
        controller, and abandons a running operation. State banks, rings and
-       the table keep their contents. AHB-Lite accesses to core registers end with ERROR, and a
-       waiting TAP BIST request ends with its fail bit set.
+       the table keep their contents. AHB-Lite accesses to core registers
+       end with ERROR until the core's readiness reaches the slave, and a
+       waiting access ends with ERROR and no effect unless the core
+       performed it before the reset acted. A waiting TAP BIST request ends
+       with its fail bit set unless its run had already ended. The
+       interface document gives the exact clocks.
      - Asserted asynchronously, released through a synchronizer. ``core_clk``
        must run for at least three clocks while it is low. West inputs are
        ignored up to the fourth rising edge after the release, and the fifth
-       samples the first accepted write.
+       samples the first accepted write. Core registers are served from
+       about 30 ``core_clk`` clocks after the release.
    * - ``hresetn``
      - Resets the AHB-Lite slave and its half of the register handshake. A
        core access in progress completes in the core, and its response is
