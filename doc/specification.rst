@@ -368,9 +368,10 @@ Both handshakes use a level request and a level acknowledge, each
 synchronized by two flops (``ckpt_sync``). The request's address, direction
 and write data are held from the request until the acknowledge, and the
 core's read data, response and BIST result from the acknowledge until its
-next access or run (scheme ``qualified``). No reset clears these data
-registers, so a reset on one side never changes data that the other side is
-about to take. Each side sees the other side's reset through a synchronizer
+next access or run (scheme ``qualified``). ``hresetn`` does not clear the
+request's data, and a core reset clears the core's response and result
+only while no acknowledge is pending, so a reset on one side never changes
+data that the other side is about to take. Each side sees the other side's reset through a synchronizer
 and clears its own half of the handshake, so a reset of either domain alone
 leaves both ends idle.
 
@@ -622,8 +623,9 @@ not fit a 10 ns period.
    * - ``core_rst_n``
      - Asserted asynchronously, released through two synchronizer flops,
        then re-timed by one plain flop
-     - Every core flop, synchronously, except synchronizer stages and the
-       handshake's response and BIST result registers
+     - Every core flop, synchronously, except synchronizer stages. The
+       handshake's response and BIST result registers take it only while
+       no acknowledge is pending
    * - ``hresetn``
      - Synchronous to ``hclk``, no synchronizer
      - Every ``hclk`` flop, synchronously, except synchronizer stages, the
@@ -635,8 +637,10 @@ not fit a 10 ns period.
 Only synchronizer stages and the TAP have flops with an asynchronous reset.
 Every other flop takes its domain's reset synchronously or has none, so it
 maps to a plain flop and becomes a scan flop. The handshake's data registers
-have no reset because they must keep their value across the other side's
-reset (see Clock-domain crossings). What each reset does alone is stated in
+must keep their value across a reset of the side that holds them while the
+other side may still take it (see Clock-domain crossings). Every top scan
+chain ends on a ``core_clk`` flop, all of which take the core reset, so no
+``scan_out`` is unknown after reset. What each reset does alone is stated in
 the interface document.
 
 .. list-table::
@@ -1190,11 +1194,11 @@ the largest accepted value.
 RTL freeze
 ----------
 
-The RTL is frozen at aaaf340. The top's first runs to GDS and through
-``signoff`` (top-build-1 to top-signoff-2) called for changes of the flow,
-the constraints and the sign-off configuration, and for none of the RTL. A
-later RTL change needs a reason from a report, a review or a failing test,
-and CI runs the bench, coverage and mutants on every change.
+Release 1.1's RTL was frozen at aaaf340. Release 1.2's RTL adds the ring
+overwrite status and the mended core-reset crossings, and is unchanged
+since b04ab3b. A later RTL change needs a reason from a report, a review or
+a failing test, and CI runs the bench, coverage and mutants on every
+change.
 
 Release 1.2: ring overwrite status
 ----------------------------------

@@ -39,10 +39,10 @@ neither.
 Changes
 -------
 
-- The core's own reset no longer clears its acknowledge, and the response
-  and BIST result registers have no reset. An access or run that the core
-  finished before its reset acted reaches the other side as finished, with
-  its data.
+- The core's own reset no longer clears its acknowledge, and it clears the
+  response and BIST result registers only while no acknowledge is pending.
+  An access or run that the core finished before its reset acted reaches
+  the other side as finished, with its data.
 - Each side echoes the readiness that it sees back to the core
   (``host_ready_echo``, ``tap_ready_echo``). After its reset the core acts
   on a request only once the echo has been seen low and the request has

@@ -102,12 +102,12 @@ reason = "request data held by the AHB-Lite side until the acknowledge, with no 
 [[crossing]]
 scheme = "qualified"
 from = ["host_rdata", "host_error"]
-reason = "response held by the core until its next access, with no reset, used by the AHB-Lite side after the synchronized acknowledge, which a core reset leaves alone"
+reason = "response held by the core until its next access, and cleared by a core reset only while no acknowledge is pending, used by the AHB-Lite side after the synchronized acknowledge, which a core reset leaves alone"
 
 [[crossing]]
 scheme = "qualified"
 from = ["tap_fail", "tap_flags"]
-reason = "bist result held by the core until the next TAP run ends, with no reset, captured by the TAP after the synchronized acknowledge, which a core reset leaves alone"
+reason = "bist result held by the core until the next TAP run ends, and cleared by a core reset only while no acknowledge is pending, captured by the TAP after the synchronized acknowledge, which a core reset leaves alone"
 
 # each side clears its half of a handshake when the other side's reset is seen through a synchronizer
 [[crossing]]

@@ -184,11 +184,14 @@ module ckpt_registers (
     end
   end
 
-  // no reset: a response already crossing must survive a core reset
+  // a core reset clears the response only while none is on its way to the host
   always_ff @(posedge clock) begin
     if (host_start) begin
       host_rdata <= host_write ? 32'd0 : read_value;
       host_error <= write_error;
+    end else if (!reset_n && !host_finish && !host_acknowledge) begin
+      host_rdata <= '0;
+      host_error <= 1'b0;
     end
   end
 
@@ -254,11 +257,14 @@ module ckpt_registers (
     end
   end
 
-  // no reset: a result already crossing must survive a core reset
+  // a core reset clears the result only while none is on its way to the TAP
   always_ff @(posedge clock) begin
     if (tap_finish) begin
       tap_fail  <= bist_fail;
       tap_flags <= bist_flags;
+    end else if (!reset_n && !tap_acknowledge) begin
+      tap_fail  <= 1'b0;
+      tap_flags <= '0;
     end
   end
 
