@@ -638,9 +638,13 @@ Only synchronizer stages and the TAP have flops with an asynchronous reset.
 Every other flop takes its domain's reset synchronously or has none, so it
 maps to a plain flop and becomes a scan flop. The handshake's data registers
 must keep their value across a reset of the side that holds them while the
-other side may still take it (see Clock-domain crossings). Every top scan
-chain ends on a ``core_clk`` flop, all of which take the core reset, so no
-``scan_out`` is unknown after reset. What each reset does alone is stated in
+other side may still take it (see Clock-domain crossings). In functional
+mode a chain's last flop drives its ``scan_out``, which must be known after
+reset. The core's response and result registers therefore take the core
+reset while no acknowledge is pending. The ``hclk`` side's request data and
+readiness echo have no reset. The stitching does not keep them off the
+chains' ends, so the four-state reset check on the final netlists is what
+shows that none ends a chain. What each reset does alone is stated in
 the interface document.
 
 .. list-table::

@@ -1,0 +1,88 @@
+Release 1.2 laid out from its RTL
+=================================
+
+Release 1.2's ring overwrite status was first made as an ECO on release
+1.1's routed top (:doc:`release_1_2`), and no build of that form passed the
+top's sign-off goals. The RTL then needed the core-reset mends of
+:doc:`core_reset_races` as well, so the change and the mends went into the
+RTL (100a95c, 7fa3e88, b04ab3b) and the top is laid out anew by the stage
+rules, with release 1.1's lane unchanged. The ECO's stage, patch and
+configuration run at 389c1d2.
+
+Two other changes came into the same layout:
+
+- Power and drop are judged on ``test=sustained``, which holds 16 writes a
+  clock for 8,000 of its 8,371 clocks (:doc:`sustained_workload`). The lanes
+  then draw 82.3 mW each against 66.1 mW on ``test=workload``, and scaling
+  the top's drop of release 1.1 (1.47% and 1.46% at 278.2 mW) gave about
+  1.82% against the top's 1.8%.
+- The top's M8 and M9 straps are 0.48 um at 1.2 um (grid trial 4 of
+  :doc:`top_power_grid`, 7% less drop than the straps of 0.96 um at 2.92 um
+  on the placed top of that record). M8 and M9 carry no signals, and the
+  straps' spacing of 0.12 um breaks only rules that stock blocks break too.
+
+Each build ran ``scripts/release.sh`` in a fresh clone with an empty build
+folder at 12 threads: ``make -j2 signoff THREADS=12 SIGNOFF_RECORD=--record``
+(both levels to GDS, both sign-offs with ``--record``, flat timing, the
+proof and the own checks), the lane's ``--release`` run beside it, then the
+top's ``--release`` run, its picture, ``make handoff`` and
+``make handoff-readback``.
+
+Release build 9, failed the four-state reset check
+--------------------------------------------------
+
+Commit 5fa0474, 04:28 to 06:13 for the make (status 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Result
+   * - Lane
+     - Synthesis 7 s, placement 48, clock tree 47, route 740, finish 32,
+       GDS 3, views 38, 41 and 40 (SS, TT, FF). ``final.odb`` is release
+       1.1's to the byte (``8fbc24ee308e6366...``). lane-signoff-19: SIGNOFF
+       PASS, 28 passed, setup +44.2 ps at SS, hold +4.7 ps at FF, 82.28 mW on
+       ``test=sustained``, drop 0.451% (VDD) and 0.458% (VSS) against 0.6%.
+       lane-release-10: SIGNOFF PASS, 29 passed, ``record`` 16 of 16,
+       mutants 29 of 30 and 19 of 20.
+   * - Top
+     - Placement 88 s, clock tree 325, global route 494, route 1,104, ECO
+       round 1,077, finish 46, GDS 16; the GDS at 05:37:59, 1 h 10 min
+       after the make began. Setup at SS after the tree +1.3 ps, at global
+       route -30.3 ps (release 1.1: -83.9 ps), after detailed route -10.3
+       ps, after the ECO round's repair and routing +18.7 ps with hold +6.3
+       ps at FF; 0 router markers.
+   * - top-signoff-13
+     - SIGNOFF OPEN, 30 passed, open on ``lvs`` wells alone (the 1,884
+       lane n-wells of the ``tool:`` row). Setup +18.7 ps at SS (func,
+       capture, bist), +103.3 ps in shift, hold +3.4 ps at FF
+       (``west_data[166]`` into lane 0). 344.2 mW on ``test=sustained``,
+       drop 1.692% (VDD, 11.8 mV) and 1.699% (VSS, 11.9 mV) against 1.8%.
+       16,206 cells, cell area 2,090.3 um2, 0 judged DRC markers (279,663 in
+       the 20 stock rules on 156 of 780 windows), crossings 13 of 13, faults
+       4 of 4, mutants 29 of 30 and 19 of 20, coverage 98.3% of lines.
+   * - flat-14
+     - 96 passed, 36 open under ``views:lane_pins`` (up to +3.0 ps of hold
+       at ``u_lane3/scan_out[1]`` and +2.9 ps of setup at
+       ``u_lane0/rec_valid``), 0 failed. Setup +18.6 ps at SS, hold +1.3 ps
+       at FF; ``core_clk`` skew across both levels 55.3 ps.
+   * - checks-11
+     - Scan shift 9 of 9 and 37 of 37; physical figures 6 of 6 and 14 of 14
+       (top SLVT 479 of 16,068 cells, 2.98%; hold buffers 3.13% of cell
+       area; ``core_clk`` skew 25.2 ps at SS); BIST through the TAP 8 of 8
+       and 9 of 9. The four-state reset check failed 33 of 34::
+
+           FAIL reset_xcheck scan_out: unknown in 666 of 666 clocks, first at 163.437 ns, bits 0c0800000 (hex mask)
+
+The three unknown outputs, ``scan_out[23]``, ``[30]`` and ``[31]``, are
+driven by the last flops of their chains, ``tap_flags[35]``, ``[31]`` and
+``[30]``. At 5fa0474 the BIST result registers had no reset, so that a core
+reset could not clear a result on its way to the TAP, and in functional mode
+a chain's last flop drives ``scan_out``. 2f03cf6 gives the response and
+result registers the core reset again while no acknowledge is pending. On
+the placed top of that commit, whose chains end on ``tap_flags[41]``,
+``[37]``, ``[20]`` and ``[48]``, the check passed 34 of 34 with the lane's
+final netlist. The build's ``--release`` run of the top and its hand-off
+were stopped, and release build 10 began from 2f03cf6.
