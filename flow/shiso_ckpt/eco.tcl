@@ -78,6 +78,76 @@ foreach net [$block getNets] {
 set start [clock seconds]
 global_route -start_incremental
 
+# The sign-off holds port registers within 5% of the period of the mean
+# register arrival. A leaf that the tree builder hung far from the strip, on
+# a long branch, clocks its registers late (71 ps over the mean at SS in
+# release build 10), so a register more than 40 ps over the mean moves to the
+# nearest leaf whose registers arrive within 10 ps of it. The bound is 47 ps,
+# and the moved pin's wire is only estimated here.
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+set register_clocks {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock]} {
+    lappend register_clocks [$inst findITerm [get_property $pin lib_pin_name]]
+  }
+}
+set arrivals [dict create]
+foreach iterm $register_clocks {
+  dict set arrivals $iterm [clock_arrival $iterm]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $arrivals $iterm]} {
+      lappend sinks [dict get $arrivals $iterm]
+    }
+  }
+  if {[llength $sinks] == 0 || abs([tcl::mathop::+ {*}$sinks] / [llength $sinks] - $mean_arrival) > 10.0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+    }
+  }
+}
+
+set moved_clocks 0
+dict for {iterm arrival} $arrivals {
+  if {$arrival - $mean_arrival <= 40.0} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf near the mean arrival for [[$iterm getInst] getName]"
+  }
+  puts [format "eco: %s clocked %.1f ps after the mean, moved to %s" [[$iterm getInst] getName] [expr {$arrival - $mean_arrival}] [$best getName]]
+  $iterm disconnect
+  $iterm connect $best
+  incr moved_clocks
+}
+puts [format "eco: %d registers moved to another leaf, mean arrival %.1f ps" $moved_clocks $mean_arrival]
+
 # Timing-driven placement buffered the lane chain ends before the chains were
 # stitched, and stitching left those buffers without loads. Cells whose
 # outputs reach no load are removed until none is left, and the nets that fed
