@@ -24,14 +24,10 @@ hazards of release 1.2's ring overwrite status, each with what covers it on
 the patched RTL, and R21 to R23 those of its ECO. Rows R24 to R27 are
 the core-reset and status races found after release 1.2's change, each
 with the bench sweep that failed on the RTL before the change (100a95c)
-and passes on the RTL after it. The runs that they name are those of release 1.2's bench,
-which passed all twelve of them (``signoff run signoff/shiso_ckpt_eco.toml
---only lock,design,bench``), and the faults are those of
-``signoff/shiso_ckpt_eco.toml``, each caught by that bench in ``signoff``'s
-fault check. In release 1.2's build of record (44cabac) the changed top's
-sign-off passed that bench (17 of 17 items), its four faults and gate
-simulation, and BIST through the TAP read IDCODE 0x25C4B001 on its final
-netlist (eco-signoff-1, checks-eco-1).
+and passes on the RTL after it. The runs that they name are those of release 1.2's bench, and the faults
+those of ``signoff/shiso_ckpt.toml``, each caught by that bench in
+``signoff``'s fault check (top-signoff-14). Rows R21 to R23 concern the ECO
+on release 1.1's top, which runs at 389c1d2.
 
 .. list-table::
    :header-rows: 1

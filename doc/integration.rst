@@ -171,37 +171,36 @@ sustained-write workload. Since drop scales with current, that is 2.4% at
 the workload's own power, shared as 1.8% for the top's grid and 0.6% for each
 lane's. The chip's own drop to the bumps comes on top of these.
 
-.. list-table:: Supply grid (top-build-5, top-signoff-3, lane-signoff-6)
+.. list-table:: Supply grid (top-build-10, top-signoff-14, lane-signoff-20)
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
    * - M9 straps (vertical)
-     - 0.96 um wide, VDD and VSS alternating, each net every 2.92 um
+     - 0.48 um wide, VDD and VSS alternating, each net every 1.2 um
    * - M8 straps (horizontal)
-     - 0.96 um wide, VDD and VSS alternating, each net every 2.92 um
+     - 0.48 um wide, VDD and VSS alternating, each net every 1.2 um
    * - M7 straps (vertical, over the lanes and the strip)
      - 0.544 um wide, VDD and VSS pairs 0.1 um apart every 5.4 um, astride
        the lanes' centre line, landing on the lanes' M6 pins
    * - Power at the workload
-     - 278.1 mW (``test=workload`` at TT, 0.7 V); 278.2 mW in release 1.1
-       (top-signoff-7), with the same drops
+     - 344.1 mW (``test=sustained`` at TT, 0.7 V)
    * - Supply current at the workload and at 1.25 times it
-     - 397 mA and 497 mA
+     - 492 mA and 614 mA
    * - Current per bump, even share over 16
-     - 24.8 mA and 31.0 mA
+     - 30.7 mA and 38.4 mA
    * - Static drop in the top's grid (limit 1.8%)
-     - 1.47% on VDD (10.3 mV), 1.46% on VSS (10.2 mV)
+     - 1.691% on VDD (11.8 mV), 1.698% on VSS (11.9 mV)
    * - Static drop in a lane (limit 0.6%)
-     - 0.415% on VDD, 0.315% on VSS
+     - 0.451% on VDD, 0.458% on VSS
 
 M8 and M9 carry only the supply, and the chip must not route over the block
 on them.
 
 The current per bump is the total divided evenly. The split between bumps
-was not measured. The lanes draw 95% of the power, and the specification
-estimates 34 mA at the workload (42.5 mA at 1.25 times it) for a bump over a
+was not measured. The lanes draw 96% of the power, and the specification
+estimates 43 mA at the workload (54 mA at 1.25 times it) for a bump over a
 lane.
 
 Clocks

@@ -849,17 +849,17 @@ top's M7 straps over its M6 pins.
 SRAM power for this analysis is fixed at 3.0 mW per state bank, 2.0 mW per
 256x64 macro and 1.2 mW per meta ring. That is 4 x (3.0 + 2.0 + 1.2) =
 24.8 mW per lane, 4.0 mW in the top and 103.2 mW for the block. The logic's
-power comes from the workload run on the final netlist. A lane draws 66.1 mW
-with these SRAM figures, and its static drop is 0.415% on VDD and 0.315% on
-VSS (lane sign-off).
+power comes from the sustained-write run (``test=sustained``) on the final
+netlist. A lane draws 82.3 mW with these SRAM figures, and its static drop is
+0.451% on VDD and 0.458% on VSS (lane-signoff-20).
 
 Top grid
 ~~~~~~~~
 
-The block draws 278 mW (top-signoff-2), 397 mA at 0.7 V, or 24.8 mA for each
-bump of a net. The lanes draw 95% of it, at 4.8 W/mm2 over their outline, so
-a bump over a lane carries about 6.9 uA/um2 x 5,000 um2 = 34 mA, its share of
-the checkerboard being two 50 um squares. Sheet and via resistances are those
+The block draws 344.1 mW on ``test=sustained`` (top-signoff-14), 492 mA at
+0.7 V, or 30.7 mA for each bump of a net. The lanes draw 96% of it, at 6.0
+W/mm2 over their outline, so a bump over a lane carries about 8.6 uA/um2 x
+5,000 um2 = 43 mA, its share of the checkerboard being two 50 um squares. Sheet and via resistances are those
 that the sign-off analysis uses for the kit.
 
 .. list-table::
@@ -870,11 +870,11 @@ that the sign-off analysis uses for the kit.
      - Straps, each net
      - Resistance
    * - M9, vertical
-     - 0.96 um at 2.92 um
-     - 0.401 ohm/sq, 1.22 ohm/sq over the strap pitch
+     - 0.48 um at 1.2 um
+     - 0.401 ohm/sq, 1.0 ohm/sq over the strap pitch
    * - M8, horizontal
-     - 0.96 um at 2.92 um
-     - As M9, 72 cuts of 6.3 ohm at each crossing
+     - 0.48 um at 1.2 um
+     - As M9, cuts of 6.3 ohm at each crossing
    * - M7, vertical
      - 0.544 um at 5.4 um, pairs 0.1 um apart
      - 0.401 ohm/sq, 84 cuts of 8.2 ohm to M8
@@ -886,13 +886,13 @@ that the sign-off analysis uses for the kit.
      - 0.463 and 0.38 ohm/sq
 
 M8 and M9 each conduct in one direction, and together they act as a sheet of
-0.401 x 2.92 / 0.96 = 1.22 ohm/sq. The M8 and M9 widths stay under 1 um so
-that a spacing of 0.5 um is enough, which packs more metal than 1 to 2 um
-straps at their 1 um spacing. A bump feeds a disc of about 40 um radius from
-its pad, whose 16 um square acts as a disc of about 9 um. The spreading drop
-is then I R / 2 pi x (ln(40 / 9) - 1/2) = 0.034 x 1.22 / 6.28 x 0.99 = 6.5 mV.
-Each pad feeds the 5 straps of its net that lie under it, at points 2 um
-apart along each strap.
+0.401 x 1.2 / 0.48 = 1.0 ohm/sq. Straps of 0.48 um at a spacing of 0.12 um
+pack 80% metal, and the rules that their spacing breaks (M8.S.6 to M8.S.8
+and their M9 twins) are broken by stock blocks too and are not judged. A bump
+feeds a disc of about 40 um radius from its pad, whose 16 um square acts as a
+disc of about 9 um. The spreading drop is then I R / 2 pi x (ln(40 / 9) -
+1/2) = 0.043 x 1.0 / 6.28 x 0.99 = 6.8 mV. Each pad feeds the straps of its
+net that lie under it, at points 2 um apart along each strap.
 
 The analysis draws each lane's supply current out of its M6 pins at each
 pin's centre and two ends. Those points lie on the lanes' centre line and
@@ -939,9 +939,11 @@ estimate gave the sign-off figures exactly (35.05 mV and 36.46 mV).
      - 9.95 mV
      - 10.05 mV
 
-The strip's own cells, with the mesh above M7 ideal, drop 2.5 mV at most.
-The routed top dropped 1.47% on VDD (10.3 mV) and 1.46% on VSS in its
-sign-off run (top-signoff-3). The grid trials are in the run records.
+The table's shares were measured with straps of 0.96 um at 2.92 um and
+release 1.1's power. The strip's own cells, with the mesh above M7 ideal,
+drop 2.5 mV at most. The routed top drops 1.691% on VDD (11.8 mV) and 1.698% on VSS
+(11.9 mV) at 344.1 mW in its sign-off run (top-signoff-14). The grid trials are in
+the run records.
 
 Test
 ----
@@ -1179,13 +1181,13 @@ Figures
    * - ``bench_restore_rate``
      - 16 (at least)
      - 16.00 on RTL (run bench-1) and in the lane's sign-off
-   * - Lane power, block power at the workload
+   * - Lane power, block power at ``test=sustained``
      -
-     - 66.1 mW, 278.1 mW (runs lane-signoff-5 and top-signoff-2)
+     - 82.3 mW, 344.1 mW (runs lane-signoff-20 and top-signoff-14)
    * - Static drop, top and lane
      - at most 1.8% and 0.6%
-     - top 5.0% (VDD) and 5.2% (VSS), lane 0.415% and 0.315% (runs
-       top-signoff-2 and lane-signoff-5)
+     - top 1.691% (VDD) and 1.698% (VSS), lane 0.451% and 0.458% (runs
+       top-signoff-14 and lane-signoff-20)
 
 The run names are those of ``runs/index.rst``. Every figure comes from a
 routed and extracted database, except the clock tree figures and the BIST

@@ -86,3 +86,75 @@ the placed top of that commit, whose chains end on ``tap_flags[41]``,
 ``[37]``, ``[20]`` and ``[48]``, the check passed 34 of 34 with the lane's
 final netlist. The build's ``--release`` run of the top and its hand-off
 were stopped, and release build 10 began from 2f03cf6.
+
+Release build 10, build of record
+---------------------------------
+
+Commit 2f03cf6, 06:17 to 07:34 for the make (status 2, on the top's
+sign-off), then the top again from the ECO round at 1ce0e60 in the same
+clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Result
+   * - Lane
+     - Route 708 s, views 44, 39 and 34 s. ``final.odb`` release 1.1's to
+       the byte again. lane-signoff-20: SIGNOFF PASS, 28 passed, the same
+       figures as lane-signoff-19. lane-release-11: SIGNOFF PASS, 29
+       passed, ``record`` 16 of 16 against the rows that lane-signoff-20
+       recorded, mutants 29 of 30 and 19 of 20.
+   * - Top, first pass (top-build-10)
+     - Placement 86 s, clock tree 325, global route 429, route 1,051, ECO
+       round 985, finish 35, GDS 9. Setup at SS after the tree -1.0 ps, at
+       global route +1.6 ps, after detailed route +16.2 ps, after the ECO
+       round +16.2 ps with hold +6.6 ps at FF; 0 router markers.
+   * - top-signoff-14
+     - SIGNOFF FAIL, 29 passed, failed ``clocks``, open ``lvs`` wells.
+       Setup +15.1 ps at SS, hold +3.3 ps at FF, 344.07 mW, drop 1.691%
+       and 1.698%, 15,759 cells. ``clocks`` failed nine port skew items,
+       one register in every mode and corner::
+
+           fail port_skew/func/SS/core_clk: 0.071051 ns (at most 0.047059), dropped_strobes[3]$_SDFF_PN0_/CLK at 0.5697, mean 0.4986; 1 of 39 port registers over
+
+``make handoff`` and ``make handoff-readback`` of this first pass gave 25
+passed, 6 open under ``views:top_ports`` (up to +2.3 ps of west hold at FF)
+and 0 failed (handoff-9). The own checks did not run, because the make
+stops at the failed sign-off.
+
+The three ``dropped_strobes`` registers of lanes 1 to 3 had been placed in
+the channel between the lanes beside the lane pins that feed them, on a
+four-sink leaf (``clkbuf_leaf_66``) 100 um down the channel from its branch
+buffer in the north strip. The register tree balances leaves, not the wire
+to a leaf that stands alone, and the ECO round repairs data paths only. In
+release build 9 no register stood there (port skew at most 11.8 ps).
+1ce0e60 adds a rule to the ECO round: a ``core_clk`` register of the top
+more than 40 ps over the mean arrival of the top's registers moves to the
+nearest leaf net whose registers arrive within 10 ps of the mean. On this
+top it moved ``dropped_strobes[1]`` to ``[3]`` (73.7 ps over a mean of
+530.4 ps) to ``clknet_leaf_26_core_clk``, removed the unloaded leaf buffer
+and routed 32 nets again. On release build 9's routed top the rule, run
+by hand on the round's own reading of that database, moves no register
+(mean 514.0 ps).
+
+The top's second pass (top-build-11, from the ECO round of 1ce0e60) read
+after routing setup +16.2 ps at SS but hold -7.6 ps at FF, and its sign-off,
+top-signoff-15, read SIGNOFF FAIL with 28 passed: ``slack`` on five hold
+endpoints at FF (-7.6 ps, ``seq_pop_total[50]`` to a ``row_count`` scan
+input, 30.0 ps in all) and ``clocks`` on the slew of the three moved clock
+pins (81.3 ps at TT against 60 ps), the long branch from the new leaf to the
+channel. The rule made the top worse than the one port skew miss that it was
+written for, and 0a269f2 takes it out. Its own checks were stopped.
+
+A third pass of the top from the ECO round at 0a269f2, whose flow equals
+2f03cf6's, was started at 09:10 to give the first pass's top again with its
+own checks, ``--release`` run and hand-off; it had not ended when this
+record was written. The build of record's top is therefore the first pass
+(top-build-10, top-signoff-14): not signed off, failing ``clocks`` on the
+port skew of ``dropped_strobes[3]`` and open on the lanes' n-wells, with its
+own checks not run. Release build 9's own checks (checks-11, flat-14) are
+the latest on this RTL less the result registers' conditional reset, and
+that reset's four-state check passed on the placed top of 2f03cf6.
+
