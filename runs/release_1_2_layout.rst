@@ -150,8 +150,11 @@ written for, and 0a269f2 takes it out. Its own checks were stopped.
 
 A third pass of the top from the ECO round at 0a269f2, whose flow equals
 2f03cf6's, was started at 09:10 to give the first pass's top again with its
-own checks, ``--release`` run and hand-off; it had not ended when this
-record was written. The build of record's top is therefore the first pass
+own checks, ``--release`` run and hand-off. Its ECO round repeated the first
+pass's (3 cells changed, 30 nets routed again, setup +16.2 ps at SS and hold
++6.6 ps at FF after routing) and its GDS was written at 09:28. Its flat
+timing, own checks and ``--release`` run had not ended when this record was
+written, at 09:42. The build of record's top is therefore the first pass
 (top-build-10, top-signoff-14): not signed off, failing ``clocks`` on the
 port skew of ``dropped_strobes[3]`` and open on the lanes' n-wells, with its
 own checks not run. Release build 9's own checks (checks-11, flat-14) are
