@@ -642,10 +642,10 @@ other side may still take it (see Clock-domain crossings). In functional
 mode a chain's last flop drives its ``scan_out``, which must be known after
 reset. The core's response and result registers therefore take the core
 reset while no acknowledge is pending. The ``hclk`` side's request data and
-readiness echo have no reset. The stitching does not keep them off the
-chains' ends, so the four-state reset check on the final netlists is what
-shows that none ends a chain. What each reset does alone is stated in
-the interface document.
+readiness echo have no reset, nor have the sequencer's counters and totals.
+The stitching ends no chain on a register without a reset, and the
+four-state reset check on the final netlists shows every ``scan_out`` known.
+What each reset does alone is stated in the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -830,7 +830,10 @@ pins of lanes 1 to 3, and uses M8 and M9 for power only.
 lane's clock pin, so the four lane pins arrive within 20 ps of one another.
 The top's own core registers are balanced to the lanes' mean register arrival
 within the 50 ps that the lane budgets carry. ``hclk`` and ``tck`` stay in
-the top strip.
+the top strip. Every top register stands in the strip: global placement can
+leave a register over a lane, and legalized into the channel beside it, it
+would hang on a clock leaf of its own far down the channel, late against the
+other port registers.
 
 Power
 -----
@@ -969,7 +972,7 @@ chain is 305, 0.3% above the mean of 304.05.
 
 Synchronizer stages, the core reset's re-timing flop and the TAP with its
 registers are left off the chains. No chain ends on a synchronizer's first
-stage. ICG test enables are driven by ``scan_en``, and shift hold must close
+stage or on a register without a reset. ICG test enables are driven by ``scan_en``, and shift hold must close
 at FF with hold buffers under 8% of the cell area.
 
 BIST

@@ -38,6 +38,31 @@ foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Global placement may leave cells over a lane, where a register pulled
+# between lane pins and the strip's logic is then legalized into the channel
+# beside it, on a clock leaf of its own far from the tree. Such registers go
+# to the strip's lower edge, straight above, before legalization.
+proc registers_below_strip {block strip_bottom} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    if {[[$inst getBBox] yMin] < $strip_bottom} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set moved 0
+foreach inst [registers_below_strip $block $lane_top] {
+  lassign [$inst getLocation] x y
+  $inst setLocation $x $lane_top
+  incr moved
+}
+puts "place: $moved registers moved from over the lanes into the strip"
+
 # Port buffers were held in their columns for global placement. Repair may
 # now size them, and legalization keeps them in the column.
 foreach inst [$block getInsts] {
@@ -84,6 +109,10 @@ repair_timing -setup -setup_margin 0
 repair_design -max_wire_length $max_wire_length -slew_margin 10
 detailed_placement
 check_placement -verbose
+set below [registers_below_strip $block $lane_top]
+if {[llength $below] > 0} {
+  error "place: [llength $below] registers outside the strip, [[lindex $below 0] getName] first"
+}
 
 estimate_parasitics -placement
 write_stage_reports place

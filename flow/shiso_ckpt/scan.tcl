@@ -41,19 +41,32 @@ proc flops_after {flop} {
   return $found
 }
 
-# a chain must not end on a synchronizer's first stage
+# A chain must not end on a synchronizer's first stage, nor on a register
+# without a reset, whose unknown value would reach the scan output after the
+# reset (synthesis names those $_DFF_P_, $_DFF_N_ or $_DFFE_PP_ and the like).
+proc chain_end_allowed {flop} {
+  set name [$flop getName]
+  return [expr {![string match *_sync.stage1* $name] && ![regexp {\$_DFFE?_[NP]+_$} $name]}]
+}
+
+# the part's last allowed flop of the last flop's clock domain goes to its
+# end; a part with none stays as it is, and the four-state reset check judges it
 proc move_sync_end {flops} {
-  set count 0
-  while {$count < [llength $flops] && [string match *_sync.stage1* [[lindex $flops end] getName]]} {
-    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
-    incr count
+  set domain [dict get $::flop_domain [[lindex $flops end] getName]]
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $flops $index]
+    if {[dict get $::flop_domain [$flop getName]] eq $domain && [chain_end_allowed $flop]} {
+      return [concat [lreplace $flops $index $index] [list $flop]]
+    }
   }
+  puts "scan: no flop of a part of [llength $flops] may end a chain; the part is left as it is"
   return $flops
 }
 
 # the flops nearest a lane's chain end, each next one nearest the last, taken
 # out of the pool; far ones would leave half a cycle for a long wire from the
-# lane's lockup latch in the modes that time the scan inputs at speed
+# lane's lockup latch in the modes that time the scan inputs at speed; the
+# last one is the nearest that may end a chain if none before it may
 proc nearest_flops {pool_name iterm count} {
   upvar 1 $pool_name pool
   set box [$iterm getBBox]
@@ -61,17 +74,29 @@ proc nearest_flops {pool_name iterm count} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set picked {}
   for {set n 0} {$n < $count} {incr n} {
+    set need_end [expr {$n == $count - 1}]
+    foreach flop $picked {
+      if {[chain_end_allowed $flop]} {
+        set need_end 0
+      }
+    }
     set best -1
     set best_distance 0
-    set index 0
+    set index -1
     foreach flop $pool {
+      incr index
+      if {$need_end && ![chain_end_allowed $flop]} {
+        continue
+      }
       lassign [$flop getLocation] fx fy
       set distance [expr {abs($fx - $x) + abs($fy - $y)}]
       if {$best < 0 || $distance < $best_distance} {
         set best $index
         set best_distance $distance
       }
-      incr index
+    }
+    if {$best < 0} {
+      error "scan: no flop left in the pool that may end a chain"
     }
     set flop [lindex $pool $best]
     set pool [lreplace $pool $best $best]
