@@ -155,6 +155,22 @@ if {[llength $reset_pins] != 2} {
 }
 unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_L]
 insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $reset_pins -buffer_name reset_sync_delay -net_name reset_sync_delayed
+
+# The same pin also reaches the core reset register's D through the test
+# mode's select, a hold path of capture alone with the same 0 ps minimum
+# (-0.1 ps at FF in release build 11): a delay cell ahead of that select too.
+set capture_pins {}
+foreach iterm [[[$block findBTerm core_rst_n] getNet] getITerms] {
+  foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && ![string match reset_sync_delay* [[$load getInst] getName]]} {
+      lappend capture_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+}
+if {[llength $capture_pins] != 1} {
+  error "eco: [llength $capture_pins] pins beside the reset synchronizer behind core_rst_n, 1 expected"
+}
+insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $capture_pins -buffer_name reset_capture_delay -net_name reset_capture_delayed
 set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_L]
 
 # Only new and resized cells move in legalization: the others are locked.
