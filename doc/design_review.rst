@@ -200,7 +200,9 @@ on release 1.1's top, which runs at 389c1d2.
        its reset inputs (pass, lane-signoff-3), the top's crossings (pass,
        top-signoff-2 and top-signoff-3). The top's reset net met removal in ``capture`` once
        the ECO put a delay cell ahead of the synchronizer's reset pins
-       (top-signoff-3, pass)
+       (top-signoff-3, pass), and its hold into the re-timing flop through
+       the test mode's select once a second one went ahead of that select
+       (top-signoff-16 missed it by 0.1 ps; top-signoff-17, pass)
    * - R14
      - At the workload's 278 mW on 0.075 mm2 (3.5 W/mm2, 4.8 W/mm2 over the
        lanes), a bump over a lane carries about 34 mA. The plan's mesh of

@@ -153,11 +153,132 @@ A third pass of the top from the ECO round at 0a269f2, whose flow equals
 own checks, ``--release`` run and hand-off. Its ECO round repeated the first
 pass's (3 cells changed, 30 nets routed again, setup +16.2 ps at SS and hold
 +6.6 ps at FF after routing) and its GDS was written at 09:28. Its flat
-timing, own checks and ``--release`` run had not ended when this record was
-written, at 09:42. The build of record's top is therefore the first pass
-(top-build-10, top-signoff-14): not signed off, failing ``clocks`` on the
-port skew of ``dropped_strobes[3]`` and open on the lanes' n-wells, with its
-own checks not run. Release build 9's own checks (checks-11, flat-14) are
-the latest on this RTL less the result registers' conditional reset, and
-that reset's four-state check passed on the placed top of 2f03cf6.
+timing, own checks and ``--release`` run were ended unfinished when the
+machine stopped, and none of them reported.
+
+Release build 11
+----------------
+
+Commit b718f67, 10:57 to 12:11 for the make (status 2, on the top's
+sign-off), then the top again from the ECO round at d8b64eb in the same
+clone, 14:39 to 15:39 for the second make (status 0).
+
+Two changes to the top's placement and scan came from release build 10:
+
+- Global placement had left ``dropped_strobes[1]`` to ``[3]`` over lane 0
+  (at y 262 um), between the lane pins that feed them and the strip's
+  logic, and legalization moved them into the channel under the lane (y
+  250 um), where the tree builder gave them a leaf of their own. In release
+  build 10's routed top the wire to that leaf had 218 ps of slew at SS and
+  took the registers 73.7 ps over the mean of the top's registers, against
+  35.9 ps estimated at the tree. b718f67 moves every register that global
+  placement leaves below the strip to the strip's lower edge, straight
+  above, before legalization, and the place stage fails if a register
+  stands outside the strip after it. On build 10's place.odb that check
+  fails (3 registers, ``dropped_strobes[1]`` first). On build 10's
+  floorplan it moved 11 registers, and the tree stage then estimated the
+  port registers within -15.9 ps and +19.6 ps of the mean at SS (up to
+  +36.2 ps before), with setup at placement unchanged at +3.9 ps.
+- Build 10's final netlist ended 8 of the 36 chains on registers without a
+  reset (sequencer totals and row counts), whose unknown value can reach
+  ``scan_out`` after reset; the four-state check never ran on that netlist.
+  The stitching now ends no chain on a
+  register without a reset or on a synchronizer's first stage: the last
+  allowed flop of a part's last domain goes to its end, and a lane's
+  appended part takes the nearest allowed flop last. On build 10's
+  floorplan no chain then ends on one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Result
+   * - Lane
+     - Route 673 s. ``final.odb`` release 1.1's to the byte again.
+       lane-signoff-21: SIGNOFF PASS, 28 passed, the figures of
+       lane-signoff-20. lane-release-12: SIGNOFF PASS, 29 passed,
+       ``record`` 16 of 16, mutants 29 of 30 and 19 of 20.
+   * - Top, first pass (top-build-12)
+     - Placement 84 s (11 registers moved into the strip), clock tree 272,
+       global route 436, route 1,066, ECO round 902, finish 37, GDS 8.
+       Setup at SS after the tree +0.8 ps, at global route +0.3 ps, after
+       detailed route -10.1 ps, after the ECO round +17.2 ps with hold
+       +8.8 ps at FF; 0 router markers.
+   * - top-signoff-16
+     - SIGNOFF FAIL, 28 passed. ``clocks`` passed every port skew item
+       (8.8 ps at SS, the largest of 39 port registers) and failed only on
+       the pending row ``shiso_ckpt:clocks:port_skew/*``, which had nothing
+       left to cover. ``slack`` failed one hold endpoint in capture at FF::
+
+           fail hold/capture/FF: -0.000106 ns (at least 0), core_rst_n to core_reset_n$_DFF_P_/D; 1 of 4639 endpoints miss, by 0.000106 ns in all
+
+       Setup +17.2 ps at SS, 344.20 mW, drop 1.692% (VDD) and 1.699%
+       (VSS), 16,233 cells, ``core_clk`` skew 22.8 ps, clock slew 25.5 ps.
+       ``lvs`` wells open under its ``tool:`` row.
+   * - top-release-4
+     - ``--release`` of the same top: SIGNOFF FAIL on the same items, 29
+       passed, ``record`` 17 of 17.
+   * - handoff-10
+     - Hand-off and read-back of top-build-12: 26 passed, 5 open under
+       ``views:top_ports`` (up to +2.7 ps of east setup at FF), 0 failed.
+
+In capture the tester's reset is a core input with a 0 ps minimum, and it
+reaches the core reset register's D through the test mode's select. The
+flow repairs on the functional constraints, which bound that input without
+a hold check, so only the ECO round can see the path; it already put a delay
+cell ahead of the reset synchronizer's pins for the same reason. d8b64eb
+puts another ahead of the select and takes the port skew row out of
+``signoff/pending``. The make then ran the top again from the ECO round:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Result
+   * - lane-signoff-22
+     - The lane's sign-off again in the same make, its inputs unchanged:
+       SIGNOFF PASS, 28 passed, the same figures; its ``--record`` rows are
+       in ``runs/signoff.csv``.
+   * - Top, second pass (top-build-13)
+     - ECO round 1,218 s: 127 unloaded cells removed, 23 cells new, resized
+       or moved, 84 nets routed again in 18.9 min, 0 router markers; setup
+       +17.2 ps at SS and hold +8.8 ps at FF after routing. Finish 46 s,
+       GDS 15 s.
+   * - top-signoff-17
+     - SIGNOFF OPEN, 30 passed, open on ``lvs`` wells alone (the lanes'
+       1,884 n-wells of the ``tool:`` row). Setup +17.2 ps at SS (func,
+       capture, bist; ``bist_addr[4]`` into lane 3), +56.7 ps in shift,
+       hold +8.2 ps at FF (``west_data[100]`` into lane 0); port registers
+       within 8.8 ps of their mean, ``core_clk`` skew 22.8 ps, clock slew
+       25.5 ps. 344.20 mW on ``test=sustained``, drop 1.692% (VDD, 11.8
+       mV) and 1.699% (VSS, 11.9 mV) against 1.8%. 16,234 cells, cell area
+       2,085.3 um2, 0 judged DRC markers (279,633 in 19 stock rules on 156
+       of 780 windows), crossings 13 of 13, faults 4 of 4, mutants 29 of
+       30 and 19 of 20, coverage 98.3% of lines.
+   * - flat-15
+     - 96 passed, 37 open under ``views:lane_pins`` (up to +3.0 ps of hold
+       at ``u_lane3/scan_out[1]`` and +2.5 ps of setup at
+       ``u_lane0/bist_fail[1]`` at FF), 0 failed. Setup +16.9 ps at SS,
+       hold +4.7 ps at FF; ``core_clk`` skew across both levels 56.1 ps at
+       SS; the top's 1,330 registers arrive at 485.1 ps on average, the
+       lanes' 10,388 at 483.2 ps.
+   * - checks-12
+     - Scan shift 9 of 9 and 37 of 37; physical figures 6 of 6 and 14 of 14
+       (top SLVT 421 of 16,096 cells, 2.62%; hold buffers 3.79% of cell
+       area; ``core_clk`` skew 16.2 ps at SS); four-state reset 34 of 34;
+       BIST through the TAP 8 of 8, and 9 of 9 with a stuck read bit in lane 2 bank 1's meta ring, whose flag alone is set.
+   * - handoff-11
+     - ``make handoff`` and ``make handoff-readback`` of top-build-13: 26
+       passed, 5 open under ``views:top_ports`` (up to +2.7 ps of east
+       setup at FF, ``east_data[252]``), 0 failed.
+   * - top-release-5
+     - ``--release`` of top-build-13: SIGNOFF FAIL on ``lvs`` wells alone,
+       31 passed, ``record`` 17 of 17 against top-signoff-17's rows; a
+       release run counts the open ``tool:`` row as a failure.
+
+Release build 11 is the build of record: the lane is signed off, and the
+top reads SIGNOFF OPEN with every check passed but ``lvs`` wells, which
+stays open under its ``tool:`` row, so the top is not signed off.
 
