@@ -58,6 +58,7 @@ OP_PROBE_RUN = 0x21
 OP_RESET_NEAR_OPEN = 0x22
 OP_PROBE_UNTIL_AHB = 0x23
 OP_HCLK_SHIFT = 0x24
+OP_TAP_STOP = 0x25
 OP_BEGIN = 0xA5
 
 KIND_ACCEPT = 0
@@ -374,6 +375,14 @@ class Program:
 
     def tap_wait(self):
         self.emit(OP_TAP_WAIT)
+
+    def tap_stop(self, state, reset_edges, resume_clocks):
+        """tck stops in Pause-DR, Shift-DR (of a BIST_CTRL scan that updates at the
+        third rising edge after tck runs again) or Run-Test/Idle, and core_rst_n
+        falls and rises while it is stopped."""
+        states = {"pause": 0, "shift": 1, "idle": 2}
+        self.emit(OP_TAP_STOP | field(states[state], 8, 2) | field(reset_edges, 16, 8)
+                  | field(resume_clocks, 24, 16))
 
     def tap_poll(self, length, value, mask, tries=50, check=None):
         """With check (value, mask), the scan that ends the poll must match it too."""
@@ -1302,6 +1311,42 @@ def build_tap():
     program.tap_dr(53, expect=0, mask=0b111)
     program.tap_reset()
     program.tap_dr(32, expect=m.IDCODE, mask=FULL)
+
+    # tck stopped in Pause-DR or Shift-DR of a BIST_CTRL scan while core_rst_n
+    # falls and rises: the update, at the third rising edge of tck after it runs
+    # again, comes long after the interface's bound, so the run takes place
+    for state, reset_edges, resume_clocks in (("pause", 3, 150), ("pause", 13, 600),
+                                              ("shift", 3, 600), ("shift", 13, 150)):
+        program.mark()
+        program.tap_ir(IR_BIST_CTRL)
+        program.tap_stop(state, reset_edges, resume_clocks)
+        program.model.reset_core()
+        program.model.release_core()
+        program.tap_ir(IR_BIST_STATUS)
+        program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b010, 0b111))
+        program.model.start(m.START_BIST)
+        program.model.finish()
+        program.read(m.STATUS, expect=m.BIST_DONE, mask=m.BIST_DONE | m.BIST_FAIL | m.BUSY)
+        program.check_registers()
+        program.acknowledge()
+
+    # tck stopped in Run-Test/Idle while a TAP run is abandoned by a core reset:
+    # the pending request ends with done and fail set once tck runs again
+    program.mark()
+    program.tap_ir(IR_BIST_CTRL)
+    program.tap_dr(1, data_in=1)
+    program.poll(m.STATUS, m.BUSY, m.BUSY)
+    program.tap_stop("idle", 3, 150)
+    program.model.reset_core()
+    for bank in program.model.banks:
+        bank.words = [m.UNKNOWN] * m.WORDS
+    program.model.release_core()
+    program.tap_ir(IR_BIST_STATUS)
+    program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b110, 0b111))
+    program.check_registers()
+    program.write(m.CONTROL, m.START_CLEAR)
+    program.wait_idle()
+    program.acknowledge()
     program.finish()
     return program
 

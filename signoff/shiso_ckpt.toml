@@ -88,10 +88,23 @@ from = ["core_rst_n"]
 modes = ["func", "bist"]
 reason = "asserts asynchronously, released through the two-flop reset synchronizer"
 
+# the core's readiness toward the TAP: in test mode sampled as data, which trst_n alone clears
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap_ready"]
+modes = ["shift", "capture"]
+reason = "test mode takes the core's readiness into the TAP's two-flop synchronizer as data"
+
+# outside test mode it clears the TAP's view at once, so that a core reset reaches it while tck is stopped
+[[crossing]]
+scheme = "reset"
+from = ["tap_ready"]
+reason = "the core's readiness clears the TAP's two-flop view of it asynchronously, and its rise is released through those flops as through a reset synchronizer"
+
 # register handshake with the AHB-Lite side and bist handshake with the TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["host_request", "host_acknowledge", "host_ready", "host_ready_echo", "core_irq", "tap_request", "tap_acknowledge", "tap_ready", "tap_ready_echo"]
+from = ["host_request", "host_acknowledge", "host_ready", "host_ready_echo", "core_irq", "tap_request", "tap_acknowledge", "tap_ready_echo"]
 reason = "four-phase level request and acknowledge, ready, its echo and interrupt, each into a two-flop synchronizer"
 
 [[crossing]]

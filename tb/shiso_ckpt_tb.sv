@@ -55,6 +55,7 @@ module shiso_ckpt_tb;
   localparam logic [7:0] OP_RESET_NEAR_OPEN = 8'h22;
   localparam logic [7:0] OP_PROBE_UNTIL_AHB = 8'h23;
   localparam logic [7:0] OP_HCLK_SHIFT = 8'h24;
+  localparam logic [7:0] OP_TAP_STOP = 8'h25;
   localparam logic [7:0] OP_BEGIN = 8'hA5;
   localparam logic [31:0] BEGIN_SIGNATURE = 32'h5C4B7E57;
 
@@ -99,8 +100,9 @@ module shiso_ckpt_tb;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   logic timed_core_rst_n = 1'b1;
+  logic tap_core_rst_n = 1'b1;
 
-  assign core_rst_n = program_core_rst_n & ahb_core_rst_n & timed_core_rst_n;
+  assign core_rst_n = program_core_rst_n & ahb_core_rst_n & timed_core_rst_n & tap_core_rst_n;
 
   shiso_ckpt dut (
     .core_clk       (core_clk),
@@ -295,10 +297,19 @@ module shiso_ckpt_tb;
     end
   end
 
+  // a stop requested while tck is high holds it at 0 from its next falling edge
+  logic tck_hold = 1'b0;
+
   initial begin
     tck = 1'b0;
     #3.1;
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = 1'b1;
+      #(TCK_PERIOD / 2.0);
+      tck = 1'b0;
+      if (tck_hold) wait (!tck_hold);
+    end
   end
 
   always @(posedge hclk) hclk_edges <= hclk_edges + 1;
@@ -870,6 +881,39 @@ module shiso_ckpt_tb;
           fail($sformatf("tap data register out %h, expected %h under mask %h", data_out, op[159:96], op[223:160]));
         end
       end
+      OP_TAP_STOP: begin
+        // tck stops at 0 in Pause-DR (0) or Shift-DR (1) of a BIST_CTRL scan that
+        // shifts in the 1, or in Run-Test/Idle (2). While it is stopped, core_rst_n
+        // is low for op[23:16] rising edges of core_clk, and tck runs again op[39:24]
+        // clocks after the rise. A scan then updates at the third rising edge.
+        tap_leave_reset();
+        if (op[9:8] != 2'd2) begin
+          tap_step(1'b1, 1'b0, unused);
+          tap_step(1'b0, 1'b0, unused);
+          tap_step(1'b0, 1'b0, unused);
+          if (op[9:8] == 2'd0) begin
+            tap_step(1'b1, 1'b1, unused);
+            tap_step(1'b0, 1'b0, unused);
+          end
+        end
+        tck_hold = 1'b1;
+        @(negedge tck);
+        tms = op[9:8] != 2'd2;
+        tdi = op[9:8] == 2'd1;
+        repeat (4) @(posedge core_clk);
+        @(negedge core_clk);
+        tap_core_rst_n = 1'b0;
+        repeat (int'(op[23:16])) @(posedge core_clk);
+        @(negedge core_clk);
+        tap_core_rst_n = 1'b1;
+        repeat (int'(op[39:24])) @(posedge core_clk);
+        tck_hold = 1'b0;
+        @(posedge tck);
+        if (op[9:8] != 2'd2) begin
+          tap_step(1'b1, 1'b0, unused);
+          tap_step(1'b0, 1'b0, unused);
+        end
+      end
       default: fail("bad tap operation");
     endcase
   endtask
@@ -1130,6 +1174,10 @@ module shiso_ckpt_tb;
         OP_TAP_DR: begin
           tap_push(op);
           if (!op[16]) tap_wait();
+        end
+        OP_TAP_STOP: begin
+          tap_push(op);
+          tap_wait();
         end
         OP_TAP_WAIT: tap_wait();
         OP_TAP_POLL: begin

@@ -83,9 +83,10 @@ module ckpt_registers (
   // readiness toward the other domains
   // Each rises once that side has echoed it low since our reset. An echo or a
   // request from before the reset reaches us within 16 clocks of it from the
-  // AHB-Lite side and within 100 from the TAP (three periods of hclk or tck
-  // to see our readiness fall, one to echo it), so each echo is read only
-  // from then on.
+  // AHB-Lite side (three periods of hclk to see our readiness fall, one to
+  // echo it) and within 100 from the TAP (the same in tck periods in test
+  // mode; otherwise the TAP's view and echo fall with our readiness), so
+  // each echo is read only from then on.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       ready_count <= '0;

@@ -9,7 +9,8 @@ module ckpt_tap (
   input  logic        core_ready,
   output logic        core_ready_echo,
   input  logic        result_fail,
-  input  logic [49:0] result_flags
+  input  logic [49:0] result_flags,
+  input  logic        test_mode
 );
 
   localparam logic [31:0] IDCODE_VALUE = 32'h25C4B001;
@@ -45,6 +46,9 @@ module ckpt_tap (
   logic        serial_out;
   logic        acknowledge_seen;
   logic        core_ready_seen;
+  logic        ready_clear_n;
+  logic        ready_seen_late;
+  logic        ready_seen_later;
   logic        bist_done;
   logic        bist_fail;
   logic [49:0] bist_flags;
@@ -143,21 +147,35 @@ module ckpt_tap (
     .data_out (acknowledge_seen)
   );
 
+  // The core's readiness clears the TAP's view of it at once, so that a core
+  // reset reaches the view, and its echo, while tck is stopped. The view rises
+  // through both flops as from a reset synchronizer. In test mode the
+  // readiness is sampled as data instead, and only trst_n clears the flops.
+  assign ready_clear_n = trst_n & (core_ready | test_mode);
+
   ckpt_sync #(
     .RESET_VALUE (1'b0)
   ) u_core_ready_sync (
     .clock    (tck),
-    .reset_n  (trst_n),
-    .data_in  (core_ready),
+    .reset_n  (ready_clear_n),
+    .data_in  (core_ready | ~test_mode),
     .data_out (core_ready_seen)
   );
 
   // the core waits for this echo of its readiness after its own reset
+  assign core_ready_echo = core_ready_seen;
+
+  // A pending request ends failed only once the view has been low at two
+  // edges in a row. The view falls at once, but an acknowledge raised before
+  // the reset acted takes two edges to be seen, and a view cleared while tck
+  // was stopped is low at the first two edges after it runs again.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      core_ready_echo <= 1'b0;
+      ready_seen_late  <= 1'b0;
+      ready_seen_later <= 1'b0;
     end else begin
-      core_ready_echo <= core_ready_seen;
+      ready_seen_late  <= core_ready_seen;
+      ready_seen_later <= ready_seen_late;
     end
   end
 
@@ -173,7 +191,7 @@ module ckpt_tap (
         bist_done    <= 1'b1;
         bist_fail    <= result_fail;
         bist_flags   <= result_flags;
-      end else if (bist_request && !core_ready_seen) begin
+      end else if (bist_request && !ready_seen_late && !ready_seen_later) begin
         bist_request <= 1'b0;
         bist_done    <= 1'b1;
         bist_fail    <= 1'b1;

@@ -186,7 +186,8 @@ module shiso_ckpt #(
     .core_ready       (tap_ready),
     .core_ready_echo  (tap_ready_echo),
     .result_fail      (tap_fail),
-    .result_flags     (tap_flags)
+    .result_flags     (tap_flags),
+    .test_mode        (test_mode)
   );
 
   ckpt_registers u_registers (
