@@ -1312,6 +1312,11 @@ def build_tap():
     program.tap_reset()
     program.tap_dr(32, expect=m.IDCODE, mask=FULL)
 
+    # a passing TAP run against a core reset just after it ended: the TAP
+    # reports its result
+    program.mark()
+    tap_result_reset_sweep(program)
+
     # tck stopped in Pause-DR or Shift-DR of a BIST_CTRL scan while core_rst_n
     # falls and rises: the update, at the third rising edge of tck after it runs
     # again, comes long after the interface's bound, so the run takes place
@@ -1391,6 +1396,46 @@ def bist_reset_sweep(program):
         program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b110, 0b111))
         program.read(m.STATUS, retry=True)
     program.sweep_end("bist_reset")
+
+
+# core resets from 5 ns to 40 ns after the clock edge at which the port reopens
+# at the end of a passing TAP run, in steps of 1 ns. The run's acknowledge rises
+# a few clocks after the reopening: at the bench's clock periods a reset that
+# falls up to 4 ns after it acts before the acknowledge, and the TAP then
+# rightly reports the failed end of a pending request.
+TAP_RESULT_OFFSETS = range(5000, 40001, 1000)
+
+
+def tap_result_reset_sweep(program):
+    """Passing TAP BIST runs against a core reset that falls after the run's
+    acknowledge has risen. The TAP must report the run's result, done
+    with fail 0, and not the failed end of a pending request, while its view of
+    the readiness falls before its acknowledge synchronizer has seen the
+    acknowledge."""
+    program.case("tap_result_reset without a reset")
+    program.tap_ir(IR_BIST_CTRL)
+    program.tap_dr(1, data_in=1, background=True)
+    program.probe_run(PROBE_SLOT, 0)
+    program.tap_wait()
+    program.model.start(m.START_BIST)
+    program.model.finish()
+    program.tap_ir(IR_BIST_STATUS)
+    program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b010, 0b111))
+    program.read(m.STATUS)
+    program.acknowledge()
+
+    for offset in TAP_RESULT_OFFSETS:
+        program.case("tap_result_reset fall %d ps after the reopening" % offset)
+        program.tap_ir(IR_BIST_CTRL)
+        program.tap_dr(1, data_in=1, background=True)
+        program.reset_near_opening(PROBE_SLOT, 0, offset)
+        program.tap_wait()
+        program.model.reset_core()
+        program.model.release_core()
+        program.tap_ir(IR_BIST_STATUS)
+        program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b010, 0b111))
+        program.read(m.STATUS, retry=True)
+    program.sweep_end("tap_result_reset")
 
 
 def build_bist_fault():
