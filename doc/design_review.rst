@@ -24,7 +24,9 @@ hazards of release 1.2's ring overwrite status, each with what covers it on
 the patched RTL, and R21 to R23 those of its ECO. Rows R24 to R27 are
 the core-reset and status races found after release 1.2's change, each
 with the bench sweep that failed on the RTL before the change (100a95c)
-and passes on the RTL after it. The runs that they name are those of release 1.2's bench, and the faults
+and passes on the RTL after it. Row R28 is the TAP's view of the core's
+readiness with ``tck`` stopped across a core reset, with the cases that
+fail on a98832a's RTL and pass on 1e59bcb's. The runs that they name are those of release 1.2's bench, and the faults
 those of ``signoff/shiso_ckpt.toml``, each caught by that bench in
 ``signoff``'s fault check (top-signoff-14). Rows R21 to R23 concern the ECO
 on release 1.1's top, which runs at 389c1d2.
@@ -397,3 +399,29 @@ on release 1.1's top, which runs at 389c1d2.
      - ``test=ahb``, sweep ``busy_poll``: ``STATUS`` read back to back
        through the end of 32 reverses, 32 clears and 32 BIST runs (4 of
        96 failed before, none after)
+   * - R28
+     - ``tck`` stops in a stable state while the core is reset. The TAP's
+       view of the readiness and its echo move only on ``tck`` edges, so
+       the core, waiting for the echo to fall, stays not ready until
+       ``tck`` runs again, and the TAP then needs about five edges to see
+       the readiness fall and rise. A ``BIST_CTRL`` update at the third
+       edge, long after the interface's bound, ends with done and fail set,
+       and a part with good macros reports a BIST failure.
+     - High
+     - Outside test mode ``tap_ready`` clears the TAP's two readiness flops
+       at once, and the view, which is also the echo, rises through them
+       as through a reset synchronizer. A pending request ends failed only
+       once the view has been low at two edges in a row, so that an
+       acknowledge raised before the reset acted is still taken first. The
+       AHB-Lite side keeps its echo on ``hclk`` edges: its bound assumes
+       that the fabric clock runs through a core reset, and no case stops
+       ``hclk``.
+     - ``test=tap``: four cases with ``tck`` stopped in Pause-DR or
+       Shift-DR, 3 or 13 reset edges and 150 or 600 clocks before it runs
+       again, each updating at the third edge (all four failed before the
+       change, none after); one with ``tck`` stopped in Run-Test/Idle while
+       a reset abandons the TAP's run, and sweep ``tap_result_reset``, a
+       reset 5 ns to 40 ns after a passing run's reopening (pass before and
+       after; with the pending request ended on the first low view, or on
+       the synchronized view as before the change, the sweep fails 6 and
+       20 or more of its 37 cases)

@@ -503,7 +503,9 @@ Resets
        TAP updates while it sees the core as not ready ends at its Update-DR
        edge with done and fail set, and no run starts. This holds during the
        reset and up to the second rising edge of ``tck`` after the 105th
-       rising edge of ``core_clk`` that follows the rise of ``core_rst_n``.
+       rising edge of ``core_clk`` that follows the rise of ``core_rst_n``,
+       also when ``tck`` is stopped in a stable state during or after the
+       reset; a request that the TAP updates later runs.
    * - ``hresetn``
      - Resets the AHB-Lite slave and its half of the register handshake. An
        access in progress in the core domain completes there; its response

@@ -385,18 +385,29 @@ that side's requests only once the echo has been seen low and the request
 has then been seen low. A request raised on a stale view of the readiness is
 therefore never performed. The echo is read only from the 16th clock after
 the reset ends for the AHB-Lite side and the 100th for the TAP, because an
-echo or request from before the reset can take three periods of ``hclk`` or
-``tck`` to see the readiness fall and one more to echo it. Neither side
-raises a request while it sees the core as not ready.
+echo or request from before the reset can take three periods of ``hclk``
+(or of ``tck`` in test mode) to see the readiness fall and one more to echo
+it. Neither side raises a request while it sees the core as not ready.
+
+The TAP's view of the readiness is its own echo. Outside test mode
+``tap_ready`` clears both flops of that view asynchronously, together with
+``trst_n``, and the view rises through them as through a reset synchronizer.
+A core reset therefore reaches the view and the echo while ``tck`` is
+stopped, which IEEE 1149.1 allows in any stable state, and a request that
+the TAP updates from the second rising edge of ``tck`` after the readiness
+has risen runs, however long ``tck`` was stopped before. In test mode the
+readiness is sampled as data and only ``trst_n`` clears the two flops.
 
 A waiting AHB-Lite transfer whose core readiness falls ends with ERROR
 unless the acknowledge is seen within two more ``hclk`` clocks. The
 acknowledge of an access that the core performed before its reset acted
 arrives within that time, so such a transfer ends with its own response, and
 a transfer that ends with ERROR has had no effect after the reset. The TAP
-ends a pending request with done and fail set when the readiness falls,
-unless the acknowledge has been seen, in which case it takes the run's
-result.
+ends a pending request with done and fail set once its view of the
+readiness has been low at two rising edges of ``tck`` in a row, unless the
+acknowledge has been seen by then, in which case it takes the run's result.
+The acknowledge of a run that ended before the reset acted reaches the TAP
+within those two edges, even when ``tck`` was stopped across the reset.
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +443,8 @@ result.
      - synchronizer, qualified
    * - ``core_clk``
      - ``tck``
-     - Core readiness
-     - synchronizer
+     - Core readiness, which clears the TAP's view of it outside test mode
+     - reset; synchronizer in test mode
 
 Sequencer
 ~~~~~~~~~
@@ -1069,7 +1080,16 @@ records are in ``runs/``.
    * - ``test=tap``
      - IDCODE and BYPASS, March BIST through the TAP, a core reset while a
        TAP request waits, TAP requests behind a reverse and a clear, and
-       ``trst_n`` during a BIST run.
+       ``trst_n`` during a BIST run. In 36 passing runs through the TAP a
+       core reset falls from 5 ns to 40 ns after the clock edge at which the
+       west port reopens, after the run's acknowledge has risen, and
+       ``BIST_STATUS`` must read done with fail 0. In four cases ``tck``
+       stops in Pause-DR or Shift-DR of a ``BIST_CTRL`` scan while
+       ``core_rst_n`` is low for 3 or 13 edges, and runs again 150 or 600
+       clocks after the rise; the update at its third rising edge must run
+       BIST to done with fail 0 and set ``BIST_DONE``. In a fifth, ``tck``
+       stops in Run-Test/Idle while a core reset abandons the TAP's run, and
+       ``BIST_STATUS`` must read done with fail set once it runs again.
    * - ``test=bist_fault``
      - Read bit 9 stuck at 0 in eight macros (the meta rings of lane 0 banks
        0 and 2 and lane 2 bank 1, the value rings of lane 0 bank 0 and lane 2
@@ -1205,7 +1225,8 @@ RTL freeze
 
 Release 1.1's RTL was frozen at aaaf340. Release 1.2's RTL adds the ring
 overwrite status and the mended core-reset crossings, and is unchanged
-since b04ab3b. A later RTL change needs a reason from a report, a review or
+since 1e59bcb, where the TAP's view of the core's readiness came to fall
+with the readiness while ``tck`` is stopped. A later RTL change needs a reason from a report, a review or
 a failing test, and CI runs the bench, coverage and mutants on every
 change.
 
