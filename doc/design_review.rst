@@ -423,5 +423,5 @@ on release 1.1's top, which runs at 389c1d2.
        a reset abandons the TAP's run, and sweep ``tap_result_reset``, a
        reset 5 ns to 40 ns after a passing run's reopening (pass before and
        after; with the pending request ended on the first low view, or on
-       the synchronized view as before the change, the sweep fails 6 and
-       20 or more of its 37 cases)
+       the synchronized view as before the change, the sweep fails 5 and
+       26 of its 37 cases)

@@ -1315,7 +1315,7 @@ def build_tap():
     # a passing TAP run against a core reset just after it ended: the TAP
     # reports its result
     program.mark()
-    tap_result_reset_sweep(program)
+    tap_reset_sweep(program, "tap_result_reset", TAP_RESULT_OFFSETS, False)
 
     # tck stopped in Pause-DR or Shift-DR of a BIST_CTRL scan while core_rst_n
     # falls and rises: the update, at the third rising edge of tck after it runs
@@ -1362,15 +1362,26 @@ def tap_result(model, fail):
 
 
 # The core reset falls 40 ns before to 104 ns after the clock edge at which the
-# west port reopens at the end of a TAP BIST run.
+# west port reopens at the end of a TAP BIST run on the faulted macros, where
+# the TAP must report done with the fail bit: the result, or the failed end of
+# a pending request.
 BIST_RESET_OFFSETS = [-40000 + round(index * 144000 / 35) for index in range(36)]
 
+# core resets from 5 ns to 40 ns after the clock edge at which the port reopens
+# at the end of a passing TAP run, in steps of 1 ns, where the TAP must report
+# the run's result, done with fail 0, while its view of the readiness falls
+# before its acknowledge synchronizer has seen the acknowledge. The run's
+# acknowledge rises a few clocks after the reopening: at the bench's clock
+# periods a reset that falls up to 4 ns after it acts before the acknowledge,
+# and the TAP then rightly reports the failed end of a pending request.
+TAP_RESULT_OFFSETS = range(5000, 40001, 1000)
 
-def bist_reset_sweep(program):
-    """TAP BIST runs on the faulted macros against a core reset near their end. The
-    TAP must report done with the fail bit: the result, or the failed end of a
-    pending request."""
-    program.case("bist_reset without a reset")
+
+def tap_reset_sweep(program, name, offsets, fail):
+    """TAP BIST runs against a core reset offset from the reopening of the port
+    at their end, after one run without a reset that measures the run. fail
+    is the fail bit that every run must report."""
+    program.case("%s without a reset" % name)
     program.tap_ir(IR_BIST_CTRL)
     program.tap_dr(1, data_in=1, background=True)
     program.probe_run(PROBE_SLOT, 0)
@@ -1378,14 +1389,14 @@ def bist_reset_sweep(program):
     program.model.start(m.START_BIST)
     program.model.finish()
     program.tap_ir(IR_BIST_STATUS)
-    program.tap_poll(53, 0b010, 0b011, tries=40, check=(tap_result(program.model, True), (1 << 53) - 1))
+    program.tap_poll(53, 0b010, 0b011, tries=40, check=(tap_result(program.model, fail), (1 << 53) - 1))
     program.read(m.STATUS)
     for offset in (m.BIST_FAIL0, m.BIST_FAIL1, m.BIST_FAIL2):
         program.read(offset)
     program.acknowledge()
 
-    for offset in BIST_RESET_OFFSETS:
-        program.case("bist_reset fall %d ps from the reopening" % offset)
+    for offset in offsets:
+        program.case("%s fall %d ps from the reopening" % (name, offset))
         program.tap_ir(IR_BIST_CTRL)
         program.tap_dr(1, data_in=1, background=True)
         program.reset_near_opening(PROBE_SLOT, 0, offset)
@@ -1393,49 +1404,9 @@ def bist_reset_sweep(program):
         program.model.reset_core()
         program.model.release_core()
         program.tap_ir(IR_BIST_STATUS)
-        program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b110, 0b111))
+        program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b010 | int(fail) << 2, 0b111))
         program.read(m.STATUS, retry=True)
-    program.sweep_end("bist_reset")
-
-
-# core resets from 5 ns to 40 ns after the clock edge at which the port reopens
-# at the end of a passing TAP run, in steps of 1 ns. The run's acknowledge rises
-# a few clocks after the reopening: at the bench's clock periods a reset that
-# falls up to 4 ns after it acts before the acknowledge, and the TAP then
-# rightly reports the failed end of a pending request.
-TAP_RESULT_OFFSETS = range(5000, 40001, 1000)
-
-
-def tap_result_reset_sweep(program):
-    """Passing TAP BIST runs against a core reset that falls after the run's
-    acknowledge has risen. The TAP must report the run's result, done
-    with fail 0, and not the failed end of a pending request, while its view of
-    the readiness falls before its acknowledge synchronizer has seen the
-    acknowledge."""
-    program.case("tap_result_reset without a reset")
-    program.tap_ir(IR_BIST_CTRL)
-    program.tap_dr(1, data_in=1, background=True)
-    program.probe_run(PROBE_SLOT, 0)
-    program.tap_wait()
-    program.model.start(m.START_BIST)
-    program.model.finish()
-    program.tap_ir(IR_BIST_STATUS)
-    program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b010, 0b111))
-    program.read(m.STATUS)
-    program.acknowledge()
-
-    for offset in TAP_RESULT_OFFSETS:
-        program.case("tap_result_reset fall %d ps after the reopening" % offset)
-        program.tap_ir(IR_BIST_CTRL)
-        program.tap_dr(1, data_in=1, background=True)
-        program.reset_near_opening(PROBE_SLOT, 0, offset)
-        program.tap_wait()
-        program.model.reset_core()
-        program.model.release_core()
-        program.tap_ir(IR_BIST_STATUS)
-        program.tap_poll(53, 0b010, 0b011, tries=40, check=(0b010, 0b111))
-        program.read(m.STATUS, retry=True)
-    program.sweep_end("tap_result_reset")
+    program.sweep_end(name)
 
 
 def build_bist_fault():
@@ -1500,7 +1471,7 @@ def build_bist_fault():
 
     # a core reset around the end of a failing run through the tap
     program.mark()
-    bist_reset_sweep(program)
+    tap_reset_sweep(program, "bist_reset", BIST_RESET_OFFSETS, True)
     program.finish()
     return program
 
