@@ -63,6 +63,40 @@ proc move_sync_end {flops} {
   return $flops
 }
 
+# A synchronizer's first stage may feed nothing but its second stage, and a
+# lockup latch follows the last flop of a clock domain inside a part, so no
+# first stage stands there: the domain's nearest earlier other flop in the
+# part trades places with it.
+proc move_sync_before_lockup {flops} {
+  set count [llength $flops]
+  for {set index 0} {$index < $count - 1} {incr index} {
+    set flop [lindex $flops $index]
+    set domain [dict get $::flop_domain [$flop getName]]
+    set next_domain [dict get $::flop_domain [[lindex $flops [expr {$index + 1}]] getName]]
+    if {$next_domain eq $domain || ![string match *_sync.stage1* [$flop getName]]} {
+      continue
+    }
+    set traded 0
+    for {set other_index [expr {$index - 1}]} {$other_index >= 0} {incr other_index -1} {
+      set other [lindex $flops $other_index]
+      if {[dict get $::flop_domain [$other getName]] ne $domain} {
+        break
+      }
+      if {![string match *_sync.stage1* [$other getName]]} {
+        set flops [lreplace $flops $other_index $other_index $flop]
+        set flops [lreplace $flops $index $index $other]
+        puts "scan: [$other getName] ahead of a lockup latch in place of [$flop getName]"
+        set traded 1
+        break
+      }
+    }
+    if {!$traded} {
+      error "scan: [$flop getName] would feed a lockup latch, and no other $domain flop of its part can take its place"
+    }
+  }
+  return $flops
+}
+
 # the flops nearest a lane's chain end, each next one nearest the last, taken
 # out of the pool; far ones would leave half a cycle for a long wire from the
 # lane's lockup latch in the modes that time the scan inputs at speed; the
@@ -301,7 +335,7 @@ proc scan_stitch {lane_length domains} {
   set start 0
   for {set k 0} {$k < $top_chain_count} {incr k} {
     set size [expr {($left - $start) / ($top_chain_count - $k)}]
-    set part [move_sync_end [lrange $rest $start [expr {$start + $size - 1}]]]
+    set part [move_sync_before_lockup [move_sync_end [lrange $rest $start [expr {$start + $size - 1}]]]]
     incr start $size
     lassign [stitch [input_net "scan_in\[$chain\]"] "" $part $scan_enable] tail clock lockups
     if {$clock ne $first} {
