@@ -656,6 +656,8 @@ reset while no acknowledge is pending. The ``hclk`` side's request data and
 readiness echo have no reset, nor have the sequencer's counters and totals.
 The stitching ends no chain on a register without a reset, and the
 four-state reset check on the final netlists shows every ``scan_out`` known.
+Nor does it put a synchronizer's first stage last in its clock domain ahead
+of a lockup latch, since that stage may feed its second stage alone.
 What each reset does alone is stated in the interface document.
 
 .. list-table::

@@ -87,8 +87,8 @@ the placed top of that commit, whose chains end on ``tap_flags[41]``,
 final netlist. The build's ``--release`` run of the top and its hand-off
 were stopped, and release build 10 began from 2f03cf6.
 
-Release build 10, build of record
----------------------------------
+Release build 10
+----------------
 
 Commit 2f03cf6, 06:17 to 07:34 for the make (status 2, on the top's
 sign-off), then the top again from the ECO round at 1ce0e60 in the same
@@ -278,7 +278,125 @@ puts another ahead of the select and takes the port skew row out of
        31 passed, ``record`` 17 of 17 against top-signoff-17's rows; a
        release run counts the open ``tool:`` row as a failure.
 
-Release build 11 is the build of record: the lane is signed off, and the
+Release build 11 was the build of record until release build 12.
+
+Release build 12, build of record
+---------------------------------
+
+Commit 9262e25, 16:53 to 18:21 for the make (status 2, on the top's
+sign-off), then the top again from its floorplan at f3b07f9 in the same
+clone, 18:28 to 20:01 for the second make (status 0), and the release steps
+after it.
+
+The RTL of 1e59bcb changes the TAP: the core's readiness clears the TAP's
+view of it at once outside test mode, so that a request updated after the
+interface's bound runs when ``tck`` was stopped across a core reset
+(:doc:`tap_stopped_clock`). The lane's RTL is unchanged. The commits after
+9262e25 change the bench's ``test=tap`` program and its generator
+(cbd5499), the documents, and the scan stitching (f3b07f9); the second make
+therefore rebuilt the top from its floorplan and ran both sign-offs with
+the final bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Result
+   * - Lane
+     - Route 718 s. ``final.odb`` release 1.1's to the byte again
+       (``8fbc24ee308e6366...``). lane-signoff-23: SIGNOFF PASS, 28
+       passed, the figures of lane-signoff-22. lane-release-13: SIGNOFF
+       PASS, 29 passed, ``record`` 16 of 16, mutants 29 of 30 and 19 of 20.
+   * - Top, first pass (top-build-14)
+     - Placement 126 s (13 registers moved into the strip), clock tree 339,
+       global route 794, route 1,208, ECO round 1,020, finish 41, GDS 10.
+       Setup at SS after placement +0.4 ps, after the tree +0.8 ps, after
+       global route -30.6 ps, before the ECO round's repair -31.5 ps, after
+       it +15.9 ps with hold +6.1 ps at FF; 0 router markers.
+   * - gr-trial-1
+     - The global route stage again on top-build-14's ``cts.odb`` with
+       timing after each step (4 threads, trial folder): +0.6 ps after its
+       setup repair, still +0.6 ps after the hold repair (704 buffers for
+       631 endpoints, against 48 in build 11) and legalization, -30.6 ps
+       after the incremental reroute, on the ring overwrite compare into
+       ``status_sticky[8]``; a second repair and reroute gave -0.1 ps. The
+       ECO round repairs on extracted parasitics and met timing in both
+       passes, so the stage was left as it is.
+   * - top-signoff-18
+     - SIGNOFF FAIL, 29 passed. ``crossings`` failed one item::
+
+           fail synchroniser/host_request: host_ready to u_ahb_slave.u_core_ready_sync.stage1: stage 1 of 2 (u_ahb_slave.u_core_ready_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_0, u_ahb_slave.core_ready_seen
+
+       The top chain that crosses from ``hclk`` to ``core_clk`` had that
+       first stage as its last ``hclk`` flop, so the stage fed the lockup
+       latch; a scan flop's SI is cut by ``scan_en``'s case analysis, a
+       latch's D is not. Build 11 had another flop there by its placement
+       order. The new crossing of ``tap_ready`` passed under its ``reset``
+       and ``synchroniser`` entries. Setup +15.9 ps, hold +6.1 ps, 344.30
+       mW, drop at most 1.700%, port registers within 8.7 ps of their
+       mean. ``lvs`` wells open under its ``tool:`` row. The make stopped
+       there; the release steps that had started were stopped.
+
+f3b07f9 trades such a first stage with the nearest earlier flop of its
+domain in the part (the place stage stops if none can take its place). The
+second make:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Result
+   * - lane-signoff-24
+     - SIGNOFF PASS, 28 passed, the same figures; its ``--record`` rows are
+       in ``runs/signoff.csv``.
+   * - Top, second pass (top-build-15)
+     - Floorplan 14 s, placement 135 s (13 registers moved; the stitching
+       put ``host_index[4]`` ahead of the lockup latch in place of
+       ``u_ahb_slave.u_core_ready_sync.stage1``), clock tree 308, global
+       route 618 (-21.7 ps after its reroute, 615 hold buffers), route
+       1,084, ECO round from -34.5 ps: 127 unloaded cells removed, 51
+       cells new, resized or moved, 149 nets routed again in 16.0 min, 0
+       router markers; setup +17.2 ps at SS and hold +6.9 ps at FF.
+   * - top-signoff-19
+     - SIGNOFF OPEN, 30 passed, open on ``lvs`` wells alone (the lanes'
+       1,884 n-wells of the ``tool:`` row). Setup +17.2 ps at SS (func,
+       capture, bist; ``dropped_strobe_count[1]`` to ``[19]``), +28.5 ps in
+       shift, hold +6.9 ps at FF (a scan path in ``u_sequencer``); port
+       registers within 14.6 ps of their mean, ``core_clk`` skew 25.7 ps,
+       clock slew 27.3 ps. 344.28 mW on ``test=sustained``, drop 1.692%
+       (VDD, 11.8 mV) and 1.700% (VSS, 11.9 mV) against 1.8%. 16,540
+       cells, cell area 2,118.3 um2, 0 judged DRC markers (279,847 in the
+       stock rules), crossings 15 of 15, faults 4 of 4, mutants 29 of 30
+       and 19 of 20, coverage 98.3% of lines.
+   * - flat-16
+     - 96 passed, 41 open under ``views:lane_pins`` (up to +3.4 ps of hold
+       at ``u_lane3/scan_out[1]`` at SS and +3.0 ps of setup at
+       ``u_lane0/rec_valid`` at FF), 0 failed. Setup +17.2 ps at SS, hold
+       +4.7 ps at FF; ``core_clk`` skew across both levels 58.8 ps at SS;
+       the top's 1,330 registers arrive at 500.1 ps on average, the lanes'
+       10,388 at 482.6 ps.
+   * - checks-13
+     - Scan shift 9 of 9 and 37 of 37; physical figures 6 of 6 and 14 of 14
+       (top SLVT 476 of 16,401 cells, 2.90%; hold buffers 4.27% of cell
+       area; ``core_clk`` skew 15.3 ps at SS); four-state reset 34 of 34;
+       BIST through the TAP 8 of 8 (IDCODE 0x25C4B001), and 9 of 9 with a
+       stuck read bit in lane 2 bank 1's meta ring, whose flag alone is set.
+   * - handoff-12
+     - ``make handoff`` and ``make handoff-readback``: 25 passed, 6 open
+       under ``views:top_ports`` (up to +2.7 ps of east setup at FF,
+       ``east_data[252]``, and +2.4 ps at ``tdo`` at SS), 0 failed. The
+       lane's LEF equals build 11's.
+   * - lane-release-14
+     - ``--release`` of the lane at f3b07f9: SIGNOFF PASS, 29 passed,
+       ``record`` 16 of 16, mutants 29 of 30 and 19 of 20.
+   * - top-release-6
+     - ``--release`` of top-build-15: SIGNOFF FAIL on ``lvs`` wells alone,
+       31 passed, ``record`` 17 of 17 against top-signoff-19's rows; a
+       release run counts the open ``tool:`` row as a failure.
+
+Release build 12 is the build of record: the lane is signed off, and the
 top reads SIGNOFF OPEN with every check passed but ``lvs`` wells, which
 stays open under its ``tool:`` row, so the top is not signed off.
 

@@ -15,16 +15,16 @@ ckpt_lane,timed_endpoints,25288
 ckpt_lane,wire_length_um,165259
 shiso_ckpt,bench_restore_rate,16
 shiso_ckpt,bench_write_rate,16
-shiso_ckpt,cell_area_um2,2085.3
+shiso_ckpt,cell_area_um2,2118.3
 shiso_ckpt,core_area_um2,74724.2
 shiso_ckpt,die_area_um2,74936.5
-shiso_ckpt,excepted_endpoints,2038
+shiso_ckpt,excepted_endpoints,2042
 shiso_ckpt,exceptions,27
-shiso_ckpt,hold_slack_ns,0.008166
+shiso_ckpt,hold_slack_ns,0.006866
 shiso_ckpt,max_delays_ns,16.5735
 shiso_ckpt,period_ns,0.94118
-shiso_ckpt,power_mw,344.202
-shiso_ckpt,setup_slack_ns,0.017182
-shiso_ckpt,synth_cells,8673
-shiso_ckpt,timed_endpoints,23859
-shiso_ckpt,wire_length_um,207193
+shiso_ckpt,power_mw,344.279
+shiso_ckpt,setup_slack_ns,0.017181
+shiso_ckpt,synth_cells,8770
+shiso_ckpt,timed_endpoints,23865
+shiso_ckpt,wire_length_um,209098
